@@ -15,7 +15,8 @@ module rgmii_tx #(
     reg       valid_q;
 
     always @(posedge clk) begin
-        data_q  <= data;
+        // idle bytes go out as zero, so the pins are defined between frames
+        data_q  <= valid ? data : 8'd0;
         valid_q <= valid;
     end
 

@@ -169,6 +169,8 @@ module sdram_ctrl #(
             sdram_cs_n <= 1'b1;
             dq_oe      <= 1'b0;
             sdram_dqm  <= 2'b11;
+            sdram_ba   <= 2'b00;
+            sdram_a    <= 13'd0;
         end else begin
             sdram_cs_n <= 1'b0;
             sdram_dqm  <= 2'b00;

@@ -422,7 +422,10 @@ module pna_top (
     // status lights
     reg [24:0] heartbeat;
     always @(posedge clk_ctl)
-        heartbeat <= heartbeat + 25'd1;
+        if (rst_ctl)
+            heartbeat <= 25'd0;
+        else
+            heartbeat <= heartbeat + 25'd1;
 
     assign led = {ecc_alarm, dsp_status[0], ~dsp_held, heartbeat[24]};
 

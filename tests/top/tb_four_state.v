@@ -60,7 +60,7 @@ module tb_four_state;
     // outputs that must always be driven, by name
     wire [47:0] driven = {led, adc_spi_cs_n, adc_spi_sck, eth_rst_n, eth_mdc, eth_tx_ctl, eth_txd, eth_txc,
                           sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba,
-                          sdram_a, sdram_dqm};
+                          sdram_a, sdram_dqm, 8'd0};
     reg [8*16-1:0] names [0:47];
     reg [8*16-1:0] name;
     integer k;

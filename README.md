@@ -83,10 +83,13 @@ Each stays until it is fixed; no target has been eased.
    samples that saturate at the 16-bit rounding do not flag the frame
    invalid, because the decimator's band saturation flag stays set from a
    restart until each band's first sample.
-6. Four-state check under Icarus (`tests/top/test_four_state.py`): the
-   design elaborates, but 15 of 40 control outputs (SDRAM command, address
-   and byte-mask pins, RGMII transmit control, PHY reset) are unknown 2,000
-   control cycles after the control reset. The cause is not found yet.
+6. Four-state check under Icarus (`tests/top/test_four_state.py`): 39 of 40
+   control outputs are known 2,000 control cycles after the control reset;
+   `led[2]`, receiver A's carrier light, becomes unknown at control cycle
+   3,118. The unknown capture samples of the first microseconds reach the
+   carrier check through the DDC filters before the first restart clears
+   them. Before the fix of the testbench's bit order the check read only 32
+   of the 40 outputs and named the wrong pins.
 7. Datapath upsets (`tests/faults/test_upsets_top.py`, slow): a flipped
    NCO phase MSB still changes the first three residuals after the next
    restart, which come from samples in the DDC and CORDIC pipelines at the
