@@ -19,6 +19,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/pna_top.json --lpf constraints/pna.lpf \
   --pre-place constraints/regions.py --placer "${PLACER:-heap}" --seed "$seed" \
+  --router router2 --threads 4 \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/pna_top.config" --write "$out/routed.json" --sdf "$out/routed.sdf" --log "$out/pnr.log" "$@" >/dev/null 2>&1 || status=$?
 
@@ -38,4 +39,5 @@ python3 scripts/region_check.py "$out/routed.json"
 python3 scripts/hold_check.py "$out/routed.sdf" --crossings build/synth/crossings.json --lpf constraints/pna.lpf \
   --report "$out/report.json" > "$out/hold.txt" || { tail -30 "$out/hold.txt"; exit 1; }
 ecppack --compress "$out/pna_top.config" "$out/pna_top.bit"
+python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" > "$out/placement.txt"
 echo "$stamp $*" > "$out/stamp"
