@@ -52,12 +52,22 @@ module event_log #(
     wire            write = any && !full;
     wire [SOURCES-1:0] taken = any ? ({{(SOURCES-1){1'b0}}, 1'b1} << source) : {SOURCES{1'b0}};
 
+    // the flags are protected, the arguments are logged data and held in one copy
     genvar k;
     generate
         for (k = 0; k < SOURCES; k = k + 1) begin : slot
-            tmr_reg #(.WIDTH(9)) pending_reg (
-                .clk(clk), .rst_p(rst_p), .en(event_pulse[k] || taken[k]),
-                .d({event_pulse[k], event_arg[8*k +: 8]}), .q({pending[k], argument[8*k +: 8]}));
+            reg [7:0] held;
+
+            tmr_reg #(.WIDTH(1)) pending_reg (
+                .clk(clk), .rst_p(rst_p), .en(event_pulse[k] || taken[k]), .d(event_pulse[k]), .q(pending[k]));
+
+            always @(posedge clk)
+                if (rst)
+                    held <= 8'h00;
+                else if (event_pulse[k] || taken[k])
+                    held <= event_arg[8*k +: 8];
+
+            assign argument[8*k +: 8] = held;
         end
     endgenerate
 
@@ -106,8 +116,16 @@ module event_log #(
         .clk(clk), .rst_p(rst_p), .en(fetch), .d(rd_ptr), .q(fetch_ptr));
     tmr_reg #(.WIDTH(1)) head_valid_reg (
         .clk(clk), .rst_p(rst_p), .en(landed || popping || clear), .d(landed && !popping && !clear), .q(head_valid));
-    tmr_reg #(.WIDTH(64)) head_reg (
-        .clk(clk), .rst_p(rst_p), .en(landed || (count == 0)), .d(count == 0 ? 64'h0 : rd_data), .q({head_time, head_event}));
+    // the head is a copy of a protected ram word and is fetched again after every pop
+    reg [63:0] head;
+
+    always @(posedge clk)
+        if (rst || count == 0)
+            head <= 64'h0;
+        else if (landed)
+            head <= rd_data;
+
+    assign {head_time, head_event} = head;
 
 endmodule
 
