@@ -154,17 +154,17 @@ def regfile_map(table):
              "    input  wire [15:0] addr,",
              "    input  wire        wr_stb,",
              "    input  wire [31:0] wdata,",
-             "    output reg         hit,",
-             "    output reg         writable,",
-             "    output reg         domain_dsp,",
-             "    output reg  [3:0]  domain_cap,",
-             "    output reg         domain_sdram,",
-             "    output reg         domain_eth,",
-             "    output reg         training_lock,",
-             "    output reg  [31:0] rdata,",
+             "    output wire        hit,",
+             "    output wire        writable,",
+             "    output wire        domain_dsp,",
+             "    output wire [3:0]  domain_cap,",
+             "    output wire        domain_sdram,",
+             "    output wire        domain_eth,",
+             "    output wire        training_lock,",
+             "    output wire [31:0] rdata,",
              f"    output wire [{len(entries) - 1}:0] shadow_write,",
              "    input  wire [7:0]  shadow_sel,",
-             f"    output reg  [{SHADOW_VALUE_W - 1}:0] shadow_value,"]
+             f"    output wire [{SHADOW_VALUE_W - 1}:0] shadow_value,"]
     body = []
     for ext in table.get("shadow_ext", []):
         ports.append(f"    input  wire [{ext['count'] * ext['width'] - 1}:0] {ext['name']}_shadow,")
@@ -172,7 +172,7 @@ def regfile_map(table):
         count = register.get("count", 1)
         access = register["access"]
         if access == "ext":
-            ports.append(f"    output reg  {width_decl(count)}sel_{register['name']},")
+            ports.append(f"    output wire {width_decl(count)}sel_{register['name']},")
             ports.append(f"    input  wire [{32 * count - 1}:0] {register['name']}_rdata,")
             continue
         for field in register["fields"]:
@@ -187,64 +187,67 @@ def regfile_map(table):
             ports.append(f"    input  wire {width_decl(count)}load_{register['name']},")
     ports[-1] = ports[-1].rstrip(",")
 
-    # element selects
+    # one-hot element selects from a group decode of addr[15:8] and a word decode of addr[7:2]
+    listed = sorted(((offset, register, e) for register in regs for e, offset in enumerate(elements(register))),
+                    key=lambda item: item[0])
+    count_all = len(listed)
+    groups = sorted({offset >> 8 for offset, _, _ in listed})
+    words = sorted({(offset >> 2) & 0x3f for offset, _, _ in listed})
+    body.append("    // address decode")
+    body.append("    // addr[1:0] is left out, because a misaligned access is refused before it can read or write")
+    for g in groups:
+        body.append(f"    wire group_{g:02x} = addr[15:8] == 8'h{g:02x};")
+    for w in words:
+        body.append(f"    wire word_{w:02x} = addr[7:2] == 6'h{w:02x};")
+    body.append(f"    wire [{count_all - 1}:0] element;")
+    body.append("")
+    for i, (offset, register, e) in enumerate(listed):
+        body.append(f"    assign element[{i}] = group_{offset >> 8:02x} & word_{(offset >> 2) & 0x3f:02x};")
+    body.append("")
+
+    def mask(test):
+        return sum(1 << i for i, item in enumerate(listed) if test(*item))
+
+    domain = lambda register: register.get("domain", "ctl")
+    writes = ("rw", "w1p", "ext")
+    body.append("    // access rules")
+    body.append("    assign hit = |element;")
+    rules = [("writable", lambda o, r, e: r["access"] in writes),
+             ("domain_dsp", lambda o, r, e: domain(r) == "dsp"),
+             ("domain_sdram", lambda o, r, e: domain(r) == "sdram"),
+             ("domain_eth", lambda o, r, e: domain(r) == "eth"),
+             ("training_lock", lambda o, r, e: bool(r.get("training")))]
+    rules += [(f"domain_cap[{k}]", lambda o, r, e, k=k: domain(r) == "cap" and e == k) for k in range(4)]
+    for name, test in rules:
+        value = mask(test)
+        if value:
+            body.append(f"    assign {name} = |(element & {count_all}'h{value:x});")
+        else:
+            body.append(f"    assign {name} = 1'b0;")
+    body.append("")
+
     body.append("    // element selects")
     for register in regs:
         count = register.get("count", 1)
-        if register["access"] in ("rw", "w1p"):
-            body.append(f"    reg {width_decl(count)}hit_{register['name']};")
-    body.append("")
-    body.append("    always @(*) begin")
-    for register in regs:
-        if register["access"] in ("rw", "w1p", "ext"):
-            target = "sel_" if register["access"] == "ext" else "hit_"
-            body.append(f"        {target}{register['name']} = 0;")
-    body += ["        hit = 1'b0;", "        writable = 1'b0;", "        domain_dsp = 1'b0;",
-             "        domain_cap = 4'b0000;", "        domain_sdram = 1'b0;", "        domain_eth = 1'b0;",
-             "        training_lock = 1'b0;", "        case (addr)"]
-    for register in regs:
+        if register["access"] not in writes:
+            continue
         target = "sel_" if register["access"] == "ext" else "hit_"
-        domain = register.get("domain", "ctl")
-        writable = register["access"] in ("rw", "w1p", "ext")
-        for e, offset in enumerate(elements(register)):
-            index = f"[{e}]" if register.get("count", 1) > 1 else ""
-            lines = ["hit = 1'b1;"]
-            if register["access"] in ("rw", "w1p", "ext"):
-                lines.insert(0, f"{target}{register['name']}{index} = 1'b1;")
-            if writable:
-                lines.append("writable = 1'b1;")
-            if domain == "dsp":
-                lines.append("domain_dsp = 1'b1;")
-            if domain == "cap":
-                lines.append(f"domain_cap[{e}] = 1'b1;")
-            if domain in ("sdram", "eth"):
-                lines.append(f"domain_{domain} = 1'b1;")
-            if register.get("training"):
-                lines.append("training_lock = 1'b1;")
-            body.append(f"            16'h{offset:04x}: begin")
-            body += [f"                {line}" for line in lines]
-            body.append("            end")
-    body += ["            default: ;", "        endcase", "    end", ""]
+        picked = [i for i, (_, r, _) in enumerate(listed) if r is register]
+        if register["access"] != "ext":
+            body.append(f"    wire {width_decl(count)}hit_{register['name']};")
+        bits = ", ".join(f"element[{i}]" for i in reversed(picked))
+        body.append(f"    assign {target}{register['name']} = {{{bits}}};" if count > 1 else
+                    f"    assign {target}{register['name']} = element[{picked[0]}];")
+    body.append("")
 
-    # read data, one cycle after the address: a registered choice inside each 256-byte group, then the group
-    groups = {}
-    for register in regs:
-        for e, offset in enumerate(elements(register)):
-            groups.setdefault(offset >> 8, []).append((offset & 0xff, register, e))
+    # read data: the selects are registered, and each word is an AND-OR over them
+    readable = [(i, register, e) for i, (_, register, e) in enumerate(listed) if register["access"] != "w1p"]
     body.append("    // read data, one cycle behind the address")
-    body.append("    reg [7:0] group;")
-    for g in sorted(groups):
-        body.append(f"    reg [31:0] group{g}_data;")
-    body += ["", "    always @(posedge clk) begin", "        group <= addr[15:8];"]
-    for g in sorted(groups):
-        body.append("        case (addr[7:0])")
-        for low, register, e in sorted(groups[g], key=lambda item: item[0]):
-            body.append(f"            8'h{low:02x}: group{g}_data <= {read_value(register, e)};")
-        body += [f"            default: group{g}_data <= 32'h0;", "        endcase"]
-    body += ["    end", "", "    always @(*) begin", "        case (group)"]
-    for g in sorted(groups):
-        body.append(f"            8'h{g:02x}: rdata = group{g}_data;")
-    body += ["            default: rdata = 32'h0;", "        endcase", "    end", ""]
+    body.append(f"    reg [{count_all - 1}:0] read_select;")
+    body += ["", "    always @(posedge clk)", "        read_select <= element;", ""]
+    terms = [f"({{32{{read_select[{i}]}}}} & {read_value(register, e)})" for i, register, e in readable]
+    body.append("    assign rdata = " + "\n                 | ".join(terms) + ";")
+    body.append("")
 
     # storage and pulses
     body.append("    // triplicated storage, a host write wins over a hardware load in the same cycle")
@@ -288,22 +291,27 @@ def regfile_map(table):
     # shadows
     body.append("    // shadow entries")
     writes = []
-    cases = []
+    values = []
     for k, (name, e, width, _, fields) in enumerate(entries):
         if fields is None:
             writes.append("1'b0")
-            cases.append(f"            8'd{k}: shadow_value = {{{{{SHADOW_VALUE_W - width}{{1'b0}}}}, "
-                         f"{name}_shadow[{e * width + width - 1}:{e * width}]}};" if width < SHADOW_VALUE_W else
-                         f"            8'd{k}: shadow_value = {name}_shadow[{e * width + width - 1}:{e * width}];")
+            value = f"{name}_shadow[{e * width + width - 1}:{e * width}]"
+            values.append(value if width == SHADOW_VALUE_W else f"{{{SHADOW_VALUE_W - width}'h0, {value}}}")
         else:
             register = next(r for r in regs if r["name"] == name)
             index = f"[{e}]" if register.get("count", 1) > 1 else ""
             load = f" | load_{name}{index}" if register.get("load") else ""
             writes.append(f"(wr_stb & hit_{name}{index}){load}")
-            cases.append(f"            8'd{k}: shadow_value = {{16'h0, {read_value(register, e)}}};")
+            values.append(f"{{16'h0, {read_value(register, e)}}}")
     body.append("    assign shadow_write = {" + ",\n                           ".join(reversed(writes)) + "};")
-    body += ["", "    always @(*) begin", "        case (shadow_sel)"] + cases + [
-        f"            default: shadow_value = {SHADOW_VALUE_W}'h0;", "        endcase", "    end"]
+    body.append("")
+    body.append(f"    wire [{len(entries) - 1}:0] entry;")
+    body.append("")
+    for k in range(len(entries)):
+        body.append(f"    assign entry[{k}] = shadow_sel == 8'd{k};")
+    body.append("")
+    terms = [f"({{{SHADOW_VALUE_W}{{entry[{k}]}}}} & {value})" for k, value in enumerate(values)]
+    body.append("    assign shadow_value = " + "\n                        | ".join(terms) + ";")
 
     lines = [f"// {STAMP}", "`default_nettype none", "", "module regfile_map ("] + ports + [");", ""]
     lines += body + ["", "endmodule", "", "`default_nettype wire", ""]

@@ -7,17 +7,17 @@ module regfile_map (
     input  wire [15:0] addr,
     input  wire        wr_stb,
     input  wire [31:0] wdata,
-    output reg         hit,
-    output reg         writable,
-    output reg         domain_dsp,
-    output reg  [3:0]  domain_cap,
-    output reg         domain_sdram,
-    output reg         domain_eth,
-    output reg         training_lock,
-    output reg  [31:0] rdata,
+    output wire        hit,
+    output wire        writable,
+    output wire        domain_dsp,
+    output wire [3:0]  domain_cap,
+    output wire        domain_sdram,
+    output wire        domain_eth,
+    output wire        training_lock,
+    output wire [31:0] rdata,
     output wire [26:0] shadow_write,
     input  wire [7:0]  shadow_sel,
-    output reg  [47:0] shadow_value,
+    output wire [47:0] shadow_value,
     input  wire [191:0] nco_word_shadow,
     input  wire [13:0] ratio_n_shadow,
     input  wire status_dsp_held,
@@ -77,12 +77,12 @@ module regfile_map (
     input  wire [3:0] lane_align_slip,
     input  wire [3:0] lane_align_error,
     input  wire [31:0] lane_frame_errors_count,
-    output reg  [3:0] sel_nco_low,
+    output wire [3:0] sel_nco_low,
     input  wire [127:0] nco_low_rdata,
-    output reg  [3:0] sel_nco_high,
+    output wire [3:0] sel_nco_high,
     input  wire [127:0] nco_high_rdata,
     output wire [3:0] nco_dither_enable,
-    output reg  [1:0] sel_ratio,
+    output wire [1:0] sel_ratio,
     input  wire [63:0] ratio_rdata,
     output wire [19:0] delay_samples,
     output wire [9:0] lms_step_shift,
@@ -117,7 +117,7 @@ module regfile_map (
     input  wire [7:0] log_event_source,
     output wire [3:0] spi_control_select,
     output wire [7:0] spi_control_divider,
-    output reg  sel_spi_data,
+    output wire sel_spi_data,
     input  wire [31:0] spi_data_rdata,
     input  wire [4:0] clock_status_active,
     input  wire [2:0] clock_status_state,
@@ -132,761 +132,334 @@ module regfile_map (
     input  wire [15:0] eth_replays_count
 );
 
-    // element selects
-    reg hit_command;
-    reg hit_control;
-    reg hit_scratch;
-    reg [3:0] hit_lane_taps_low;
-    reg [3:0] hit_lane_taps_high;
-    reg [3:0] hit_lane_control;
-    reg [3:0] hit_lane_edge;
-    reg [3:0] hit_lane_command;
-    reg hit_nco_dither;
-    reg [1:0] hit_delay;
-    reg [1:0] hit_lms;
-    reg [1:0] hit_threshold;
-    reg [1:0] hit_band_gain;
-    reg [1:0] hit_lms_shift;
-    reg [1:0] hit_seed;
-    reg hit_swap_count;
-    reg hit_swap_band;
-    reg hit_accum_shift;
-    reg hit_capture;
-    reg hit_spi_control;
+    // address decode
+    // addr[1:0] is left out, because a misaligned access is refused before it can read or write
+    wire group_00 = addr[15:8] == 8'h00;
+    wire group_01 = addr[15:8] == 8'h01;
+    wire group_02 = addr[15:8] == 8'h02;
+    wire group_03 = addr[15:8] == 8'h03;
+    wire group_04 = addr[15:8] == 8'h04;
+    wire group_05 = addr[15:8] == 8'h05;
+    wire group_06 = addr[15:8] == 8'h06;
+    wire group_07 = addr[15:8] == 8'h07;
+    wire group_08 = addr[15:8] == 8'h08;
+    wire group_09 = addr[15:8] == 8'h09;
+    wire group_0a = addr[15:8] == 8'h0a;
+    wire word_00 = addr[7:2] == 6'h00;
+    wire word_01 = addr[7:2] == 6'h01;
+    wire word_02 = addr[7:2] == 6'h02;
+    wire word_03 = addr[7:2] == 6'h03;
+    wire word_04 = addr[7:2] == 6'h04;
+    wire word_05 = addr[7:2] == 6'h05;
+    wire word_06 = addr[7:2] == 6'h06;
+    wire word_07 = addr[7:2] == 6'h07;
+    wire word_08 = addr[7:2] == 6'h08;
+    wire word_09 = addr[7:2] == 6'h09;
+    wire word_0a = addr[7:2] == 6'h0a;
+    wire word_0b = addr[7:2] == 6'h0b;
+    wire word_0c = addr[7:2] == 6'h0c;
+    wire word_0d = addr[7:2] == 6'h0d;
+    wire word_0e = addr[7:2] == 6'h0e;
+    wire word_0f = addr[7:2] == 6'h0f;
+    wire word_10 = addr[7:2] == 6'h10;
+    wire word_11 = addr[7:2] == 6'h11;
+    wire word_12 = addr[7:2] == 6'h12;
+    wire word_13 = addr[7:2] == 6'h13;
+    wire word_14 = addr[7:2] == 6'h14;
+    wire word_15 = addr[7:2] == 6'h15;
+    wire word_16 = addr[7:2] == 6'h16;
+    wire word_17 = addr[7:2] == 6'h17;
+    wire word_18 = addr[7:2] == 6'h18;
+    wire word_19 = addr[7:2] == 6'h19;
+    wire word_1a = addr[7:2] == 6'h1a;
+    wire word_1b = addr[7:2] == 6'h1b;
+    wire word_1c = addr[7:2] == 6'h1c;
+    wire word_1d = addr[7:2] == 6'h1d;
+    wire word_1e = addr[7:2] == 6'h1e;
+    wire word_1f = addr[7:2] == 6'h1f;
+    wire [110:0] element;
 
-    always @(*) begin
-        hit_command = 0;
-        hit_control = 0;
-        hit_scratch = 0;
-        hit_lane_taps_low = 0;
-        hit_lane_taps_high = 0;
-        hit_lane_control = 0;
-        hit_lane_edge = 0;
-        hit_lane_command = 0;
-        sel_nco_low = 0;
-        sel_nco_high = 0;
-        hit_nco_dither = 0;
-        sel_ratio = 0;
-        hit_delay = 0;
-        hit_lms = 0;
-        hit_threshold = 0;
-        hit_band_gain = 0;
-        hit_lms_shift = 0;
-        hit_seed = 0;
-        hit_swap_count = 0;
-        hit_swap_band = 0;
-        hit_accum_shift = 0;
-        hit_capture = 0;
-        hit_spi_control = 0;
-        sel_spi_data = 0;
-        hit = 1'b0;
-        writable = 1'b0;
-        domain_dsp = 1'b0;
-        domain_cap = 4'b0000;
-        domain_sdram = 1'b0;
-        domain_eth = 1'b0;
-        training_lock = 1'b0;
-        case (addr)
-            16'h0000: begin
-                hit = 1'b1;
-            end
-            16'h0004: begin
-                hit = 1'b1;
-            end
-            16'h0008: begin
-                hit = 1'b1;
-            end
-            16'h000c: begin
-                hit_command = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0010: begin
-                hit_control = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-            end
-            16'h0014: begin
-                hit_scratch = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-            end
-            16'h0100: begin
-                hit_lane_taps_low[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[0] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0120: begin
-                hit_lane_taps_low[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[1] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0140: begin
-                hit_lane_taps_low[2] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[2] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0160: begin
-                hit_lane_taps_low[3] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[3] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0104: begin
-                hit_lane_taps_high[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[0] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0124: begin
-                hit_lane_taps_high[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[1] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0144: begin
-                hit_lane_taps_high[2] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[2] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0164: begin
-                hit_lane_taps_high[3] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[3] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0108: begin
-                hit_lane_control[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[0] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0128: begin
-                hit_lane_control[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[1] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0148: begin
-                hit_lane_control[2] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[2] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0168: begin
-                hit_lane_control[3] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[3] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h010c: begin
-                hit = 1'b1;
-                domain_cap[0] = 1'b1;
-            end
-            16'h012c: begin
-                hit = 1'b1;
-                domain_cap[1] = 1'b1;
-            end
-            16'h014c: begin
-                hit = 1'b1;
-                domain_cap[2] = 1'b1;
-            end
-            16'h016c: begin
-                hit = 1'b1;
-                domain_cap[3] = 1'b1;
-            end
-            16'h0110: begin
-                hit_lane_edge[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0130: begin
-                hit_lane_edge[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0150: begin
-                hit_lane_edge[2] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0170: begin
-                hit_lane_edge[3] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0114: begin
-                hit_lane_command[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[0] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0134: begin
-                hit_lane_command[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[1] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0154: begin
-                hit_lane_command[2] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[2] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0174: begin
-                hit_lane_command[3] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_cap[3] = 1'b1;
-                training_lock = 1'b1;
-            end
-            16'h0118: begin
-                hit = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0138: begin
-                hit = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0158: begin
-                hit = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0178: begin
-                hit = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h011c: begin
-                hit = 1'b1;
-                domain_cap[0] = 1'b1;
-            end
-            16'h013c: begin
-                hit = 1'b1;
-                domain_cap[1] = 1'b1;
-            end
-            16'h015c: begin
-                hit = 1'b1;
-                domain_cap[2] = 1'b1;
-            end
-            16'h017c: begin
-                hit = 1'b1;
-                domain_cap[3] = 1'b1;
-            end
-            16'h0200: begin
-                sel_nco_low[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0208: begin
-                sel_nco_low[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0210: begin
-                sel_nco_low[2] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0218: begin
-                sel_nco_low[3] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0204: begin
-                sel_nco_high[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h020c: begin
-                sel_nco_high[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0214: begin
-                sel_nco_high[2] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h021c: begin
-                sel_nco_high[3] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0220: begin
-                hit_nco_dither = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0300: begin
-                sel_ratio[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0340: begin
-                sel_ratio[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0304: begin
-                hit_delay[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0344: begin
-                hit_delay[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0308: begin
-                hit_lms[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0348: begin
-                hit_lms[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h030c: begin
-                hit_threshold[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h034c: begin
-                hit_threshold[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0310: begin
-                hit_band_gain[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0350: begin
-                hit_band_gain[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0314: begin
-                hit_lms_shift[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0354: begin
-                hit_lms_shift[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0320: begin
-                hit_seed[0] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0360: begin
-                hit_seed[1] = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0400: begin
-                hit_swap_count = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0404: begin
-                hit_swap_band = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0408: begin
-                hit_accum_shift = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h040c: begin
-                hit = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0410: begin
-                hit = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0420: begin
-                hit_capture = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-                domain_dsp = 1'b1;
-            end
-            16'h0500: begin
-                hit = 1'b1;
-            end
-            16'h0504: begin
-                hit = 1'b1;
-            end
-            16'h0508: begin
-                hit = 1'b1;
-            end
-            16'h050c: begin
-                hit = 1'b1;
-            end
-            16'h0510: begin
-                hit = 1'b1;
-            end
-            16'h0514: begin
-                hit = 1'b1;
-            end
-            16'h0518: begin
-                hit = 1'b1;
-            end
-            16'h051c: begin
-                hit = 1'b1;
-            end
-            16'h0520: begin
-                hit = 1'b1;
-            end
-            16'h0524: begin
-                hit = 1'b1;
-            end
-            16'h0528: begin
-                hit = 1'b1;
-            end
-            16'h052c: begin
-                hit = 1'b1;
-            end
-            16'h0530: begin
-                hit = 1'b1;
-            end
-            16'h0534: begin
-                hit = 1'b1;
-            end
-            16'h0538: begin
-                hit = 1'b1;
-            end
-            16'h053c: begin
-                hit = 1'b1;
-            end
-            16'h0540: begin
-                hit = 1'b1;
-            end
-            16'h0544: begin
-                hit = 1'b1;
-            end
-            16'h0548: begin
-                hit = 1'b1;
-            end
-            16'h054c: begin
-                hit = 1'b1;
-            end
-            16'h0550: begin
-                hit = 1'b1;
-            end
-            16'h0554: begin
-                hit = 1'b1;
-            end
-            16'h0558: begin
-                hit = 1'b1;
-            end
-            16'h055c: begin
-                hit = 1'b1;
-            end
-            16'h0560: begin
-                hit = 1'b1;
-            end
-            16'h0564: begin
-                hit = 1'b1;
-            end
-            16'h0568: begin
-                hit = 1'b1;
-            end
-            16'h056c: begin
-                hit = 1'b1;
-            end
-            16'h0570: begin
-                hit = 1'b1;
-            end
-            16'h0574: begin
-                hit = 1'b1;
-            end
-            16'h0578: begin
-                hit = 1'b1;
-            end
-            16'h057c: begin
-                hit = 1'b1;
-            end
-            16'h0600: begin
-                hit = 1'b1;
-            end
-            16'h0604: begin
-                hit = 1'b1;
-            end
-            16'h0608: begin
-                hit = 1'b1;
-            end
-            16'h060c: begin
-                hit = 1'b1;
-            end
-            16'h0700: begin
-                hit_spi_control = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-            end
-            16'h0704: begin
-                sel_spi_data = 1'b1;
-                hit = 1'b1;
-                writable = 1'b1;
-            end
-            16'h0800: begin
-                hit = 1'b1;
-            end
-            16'h0804: begin
-                hit = 1'b1;
-            end
-            16'h0900: begin
-                hit = 1'b1;
-                domain_sdram = 1'b1;
-            end
-            16'h0904: begin
-                hit = 1'b1;
-                domain_sdram = 1'b1;
-            end
-            16'h0a00: begin
-                hit = 1'b1;
-                domain_eth = 1'b1;
-            end
-            16'h0a04: begin
-                hit = 1'b1;
-            end
-            default: ;
-        endcase
-    end
+    assign element[0] = group_00 & word_00;
+    assign element[1] = group_00 & word_01;
+    assign element[2] = group_00 & word_02;
+    assign element[3] = group_00 & word_03;
+    assign element[4] = group_00 & word_04;
+    assign element[5] = group_00 & word_05;
+    assign element[6] = group_01 & word_00;
+    assign element[7] = group_01 & word_01;
+    assign element[8] = group_01 & word_02;
+    assign element[9] = group_01 & word_03;
+    assign element[10] = group_01 & word_04;
+    assign element[11] = group_01 & word_05;
+    assign element[12] = group_01 & word_06;
+    assign element[13] = group_01 & word_07;
+    assign element[14] = group_01 & word_08;
+    assign element[15] = group_01 & word_09;
+    assign element[16] = group_01 & word_0a;
+    assign element[17] = group_01 & word_0b;
+    assign element[18] = group_01 & word_0c;
+    assign element[19] = group_01 & word_0d;
+    assign element[20] = group_01 & word_0e;
+    assign element[21] = group_01 & word_0f;
+    assign element[22] = group_01 & word_10;
+    assign element[23] = group_01 & word_11;
+    assign element[24] = group_01 & word_12;
+    assign element[25] = group_01 & word_13;
+    assign element[26] = group_01 & word_14;
+    assign element[27] = group_01 & word_15;
+    assign element[28] = group_01 & word_16;
+    assign element[29] = group_01 & word_17;
+    assign element[30] = group_01 & word_18;
+    assign element[31] = group_01 & word_19;
+    assign element[32] = group_01 & word_1a;
+    assign element[33] = group_01 & word_1b;
+    assign element[34] = group_01 & word_1c;
+    assign element[35] = group_01 & word_1d;
+    assign element[36] = group_01 & word_1e;
+    assign element[37] = group_01 & word_1f;
+    assign element[38] = group_02 & word_00;
+    assign element[39] = group_02 & word_01;
+    assign element[40] = group_02 & word_02;
+    assign element[41] = group_02 & word_03;
+    assign element[42] = group_02 & word_04;
+    assign element[43] = group_02 & word_05;
+    assign element[44] = group_02 & word_06;
+    assign element[45] = group_02 & word_07;
+    assign element[46] = group_02 & word_08;
+    assign element[47] = group_03 & word_00;
+    assign element[48] = group_03 & word_01;
+    assign element[49] = group_03 & word_02;
+    assign element[50] = group_03 & word_03;
+    assign element[51] = group_03 & word_04;
+    assign element[52] = group_03 & word_05;
+    assign element[53] = group_03 & word_08;
+    assign element[54] = group_03 & word_10;
+    assign element[55] = group_03 & word_11;
+    assign element[56] = group_03 & word_12;
+    assign element[57] = group_03 & word_13;
+    assign element[58] = group_03 & word_14;
+    assign element[59] = group_03 & word_15;
+    assign element[60] = group_03 & word_18;
+    assign element[61] = group_04 & word_00;
+    assign element[62] = group_04 & word_01;
+    assign element[63] = group_04 & word_02;
+    assign element[64] = group_04 & word_03;
+    assign element[65] = group_04 & word_04;
+    assign element[66] = group_04 & word_08;
+    assign element[67] = group_05 & word_00;
+    assign element[68] = group_05 & word_01;
+    assign element[69] = group_05 & word_02;
+    assign element[70] = group_05 & word_03;
+    assign element[71] = group_05 & word_04;
+    assign element[72] = group_05 & word_05;
+    assign element[73] = group_05 & word_06;
+    assign element[74] = group_05 & word_07;
+    assign element[75] = group_05 & word_08;
+    assign element[76] = group_05 & word_09;
+    assign element[77] = group_05 & word_0a;
+    assign element[78] = group_05 & word_0b;
+    assign element[79] = group_05 & word_0c;
+    assign element[80] = group_05 & word_0d;
+    assign element[81] = group_05 & word_0e;
+    assign element[82] = group_05 & word_0f;
+    assign element[83] = group_05 & word_10;
+    assign element[84] = group_05 & word_11;
+    assign element[85] = group_05 & word_12;
+    assign element[86] = group_05 & word_13;
+    assign element[87] = group_05 & word_14;
+    assign element[88] = group_05 & word_15;
+    assign element[89] = group_05 & word_16;
+    assign element[90] = group_05 & word_17;
+    assign element[91] = group_05 & word_18;
+    assign element[92] = group_05 & word_19;
+    assign element[93] = group_05 & word_1a;
+    assign element[94] = group_05 & word_1b;
+    assign element[95] = group_05 & word_1c;
+    assign element[96] = group_05 & word_1d;
+    assign element[97] = group_05 & word_1e;
+    assign element[98] = group_05 & word_1f;
+    assign element[99] = group_06 & word_00;
+    assign element[100] = group_06 & word_01;
+    assign element[101] = group_06 & word_02;
+    assign element[102] = group_06 & word_03;
+    assign element[103] = group_07 & word_00;
+    assign element[104] = group_07 & word_01;
+    assign element[105] = group_08 & word_00;
+    assign element[106] = group_08 & word_01;
+    assign element[107] = group_09 & word_00;
+    assign element[108] = group_09 & word_01;
+    assign element[109] = group_0a & word_00;
+    assign element[110] = group_0a & word_01;
+
+    // access rules
+    assign hit = |element;
+    assign writable = |(element & 111'h18000000004ffffffcdcdcdcdf8);
+    assign domain_dsp = |(element & 111'h7ffffffd414141408);
+    assign domain_sdram = |(element & 111'h1800000000000000000000000000);
+    assign domain_eth = |(element & 111'h2000000000000000000000000000);
+    assign training_lock = |(element & 111'h9c9c9c9c0);
+    assign domain_cap[0] = |(element & 111'h2bc0);
+    assign domain_cap[1] = |(element & 111'h2bc000);
+    assign domain_cap[2] = |(element & 111'h2bc00000);
+    assign domain_cap[3] = |(element & 111'h2bc0000000);
+
+    // element selects
+    wire hit_command;
+    assign hit_command = element[3];
+    wire hit_control;
+    assign hit_control = element[4];
+    wire hit_scratch;
+    assign hit_scratch = element[5];
+    wire [3:0] hit_lane_taps_low;
+    assign hit_lane_taps_low = {element[30], element[22], element[14], element[6]};
+    wire [3:0] hit_lane_taps_high;
+    assign hit_lane_taps_high = {element[31], element[23], element[15], element[7]};
+    wire [3:0] hit_lane_control;
+    assign hit_lane_control = {element[32], element[24], element[16], element[8]};
+    wire [3:0] hit_lane_edge;
+    assign hit_lane_edge = {element[34], element[26], element[18], element[10]};
+    wire [3:0] hit_lane_command;
+    assign hit_lane_command = {element[35], element[27], element[19], element[11]};
+    assign sel_nco_low = {element[44], element[42], element[40], element[38]};
+    assign sel_nco_high = {element[45], element[43], element[41], element[39]};
+    wire hit_nco_dither;
+    assign hit_nco_dither = element[46];
+    assign sel_ratio = {element[54], element[47]};
+    wire [1:0] hit_delay;
+    assign hit_delay = {element[55], element[48]};
+    wire [1:0] hit_lms;
+    assign hit_lms = {element[56], element[49]};
+    wire [1:0] hit_threshold;
+    assign hit_threshold = {element[57], element[50]};
+    wire [1:0] hit_band_gain;
+    assign hit_band_gain = {element[58], element[51]};
+    wire [1:0] hit_lms_shift;
+    assign hit_lms_shift = {element[59], element[52]};
+    wire [1:0] hit_seed;
+    assign hit_seed = {element[60], element[53]};
+    wire hit_swap_count;
+    assign hit_swap_count = element[61];
+    wire hit_swap_band;
+    assign hit_swap_band = element[62];
+    wire hit_accum_shift;
+    assign hit_accum_shift = element[63];
+    wire hit_capture;
+    assign hit_capture = element[66];
+    wire hit_spi_control;
+    assign hit_spi_control = element[103];
+    assign sel_spi_data = element[104];
 
     // read data, one cycle behind the address
-    reg [7:0] group;
-    reg [31:0] group0_data;
-    reg [31:0] group1_data;
-    reg [31:0] group2_data;
-    reg [31:0] group3_data;
-    reg [31:0] group4_data;
-    reg [31:0] group5_data;
-    reg [31:0] group6_data;
-    reg [31:0] group7_data;
-    reg [31:0] group8_data;
-    reg [31:0] group9_data;
-    reg [31:0] group10_data;
+    reg [110:0] read_select;
 
-    always @(posedge clk) begin
-        group <= addr[15:8];
-        case (addr[7:0])
-            8'h00: group0_data <= {32'h504e4131};
-            8'h04: group0_data <= {16'h1, 16'h0};
-            8'h08: group0_data <= {18'h0, status_ecc_alarm, status_log_pending, 2'h0, status_clock_lost, status_dsp_locked, status_cap_held, 1'h0, status_eth_held, status_sdram_held, status_dsp_held};
-            8'h0c: group0_data <= 32'h0;
-            8'h10: group0_data <= 32'h0;
-            8'h14: group0_data <= {scratch_value};
-            default: group0_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group1_data <= {1'h0, lane_taps_low_lane3[6:0], 1'h0, lane_taps_low_lane2[6:0], 1'h0, lane_taps_low_lane1[6:0], 1'h0, lane_taps_low_lane0[6:0]};
-            8'h04: group1_data <= {1'h0, lane_taps_high_frame[6:0], 1'h0, lane_taps_high_lane6[6:0], 1'h0, lane_taps_high_lane5[6:0], 1'h0, lane_taps_high_lane4[6:0]};
-            8'h08: group1_data <= {31'h0, lane_control_frame_slip[0:0]};
-            8'h0c: group1_data <= {15'h0, lane_status_failing[8:0], 5'h0, lane_status_error[0:0], lane_status_done[0:0], lane_status_busy[0:0]};
-            8'h10: group1_data <= {26'h0, lane_edge_rotate[1:0], 2'h0, lane_edge_valid[0:0], lane_edge_edge[0:0]};
-            8'h14: group1_data <= 32'h0;
-            8'h18: group1_data <= {24'h0, lane_align_error[0:0], lane_align_slip[0:0], lane_align_mismatch[0:0], lane_align_used[0:0], lane_align_measured[0:0], lane_align_quadrant[1:0], lane_align_aligned[0:0]};
-            8'h1c: group1_data <= {24'h0, lane_frame_errors_count[7:0]};
-            8'h20: group1_data <= {1'h0, lane_taps_low_lane3[13:7], 1'h0, lane_taps_low_lane2[13:7], 1'h0, lane_taps_low_lane1[13:7], 1'h0, lane_taps_low_lane0[13:7]};
-            8'h24: group1_data <= {1'h0, lane_taps_high_frame[13:7], 1'h0, lane_taps_high_lane6[13:7], 1'h0, lane_taps_high_lane5[13:7], 1'h0, lane_taps_high_lane4[13:7]};
-            8'h28: group1_data <= {31'h0, lane_control_frame_slip[1:1]};
-            8'h2c: group1_data <= {15'h0, lane_status_failing[17:9], 5'h0, lane_status_error[1:1], lane_status_done[1:1], lane_status_busy[1:1]};
-            8'h30: group1_data <= {26'h0, lane_edge_rotate[3:2], 2'h0, lane_edge_valid[1:1], lane_edge_edge[1:1]};
-            8'h34: group1_data <= 32'h0;
-            8'h38: group1_data <= {24'h0, lane_align_error[1:1], lane_align_slip[1:1], lane_align_mismatch[1:1], lane_align_used[1:1], lane_align_measured[1:1], lane_align_quadrant[3:2], lane_align_aligned[1:1]};
-            8'h3c: group1_data <= {24'h0, lane_frame_errors_count[15:8]};
-            8'h40: group1_data <= {1'h0, lane_taps_low_lane3[20:14], 1'h0, lane_taps_low_lane2[20:14], 1'h0, lane_taps_low_lane1[20:14], 1'h0, lane_taps_low_lane0[20:14]};
-            8'h44: group1_data <= {1'h0, lane_taps_high_frame[20:14], 1'h0, lane_taps_high_lane6[20:14], 1'h0, lane_taps_high_lane5[20:14], 1'h0, lane_taps_high_lane4[20:14]};
-            8'h48: group1_data <= {31'h0, lane_control_frame_slip[2:2]};
-            8'h4c: group1_data <= {15'h0, lane_status_failing[26:18], 5'h0, lane_status_error[2:2], lane_status_done[2:2], lane_status_busy[2:2]};
-            8'h50: group1_data <= {26'h0, lane_edge_rotate[5:4], 2'h0, lane_edge_valid[2:2], lane_edge_edge[2:2]};
-            8'h54: group1_data <= 32'h0;
-            8'h58: group1_data <= {24'h0, lane_align_error[2:2], lane_align_slip[2:2], lane_align_mismatch[2:2], lane_align_used[2:2], lane_align_measured[2:2], lane_align_quadrant[5:4], lane_align_aligned[2:2]};
-            8'h5c: group1_data <= {24'h0, lane_frame_errors_count[23:16]};
-            8'h60: group1_data <= {1'h0, lane_taps_low_lane3[27:21], 1'h0, lane_taps_low_lane2[27:21], 1'h0, lane_taps_low_lane1[27:21], 1'h0, lane_taps_low_lane0[27:21]};
-            8'h64: group1_data <= {1'h0, lane_taps_high_frame[27:21], 1'h0, lane_taps_high_lane6[27:21], 1'h0, lane_taps_high_lane5[27:21], 1'h0, lane_taps_high_lane4[27:21]};
-            8'h68: group1_data <= {31'h0, lane_control_frame_slip[3:3]};
-            8'h6c: group1_data <= {15'h0, lane_status_failing[35:27], 5'h0, lane_status_error[3:3], lane_status_done[3:3], lane_status_busy[3:3]};
-            8'h70: group1_data <= {26'h0, lane_edge_rotate[7:6], 2'h0, lane_edge_valid[3:3], lane_edge_edge[3:3]};
-            8'h74: group1_data <= 32'h0;
-            8'h78: group1_data <= {24'h0, lane_align_error[3:3], lane_align_slip[3:3], lane_align_mismatch[3:3], lane_align_used[3:3], lane_align_measured[3:3], lane_align_quadrant[7:6], lane_align_aligned[3:3]};
-            8'h7c: group1_data <= {24'h0, lane_frame_errors_count[31:24]};
-            default: group1_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group2_data <= nco_low_rdata[31:0];
-            8'h04: group2_data <= nco_high_rdata[31:0];
-            8'h08: group2_data <= nco_low_rdata[63:32];
-            8'h0c: group2_data <= nco_high_rdata[63:32];
-            8'h10: group2_data <= nco_low_rdata[95:64];
-            8'h14: group2_data <= nco_high_rdata[95:64];
-            8'h18: group2_data <= nco_low_rdata[127:96];
-            8'h1c: group2_data <= nco_high_rdata[127:96];
-            8'h20: group2_data <= {28'h0, nco_dither_enable};
-            default: group2_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group3_data <= ratio_rdata[31:0];
-            8'h04: group3_data <= {22'h0, delay_samples[9:0]};
-            8'h08: group3_data <= {27'h0, lms_step_shift[4:0]};
-            8'h0c: group3_data <= {8'h0, threshold_magnitude[23:0]};
-            8'h10: group3_data <= {16'h0, band_gain_band3[3:0], band_gain_band2[3:0], band_gain_band1[3:0], band_gain_band0[3:0]};
-            8'h14: group3_data <= {20'h0, lms_shift_instrument[3:0], 4'h0, lms_shift_error[3:0]};
-            8'h20: group3_data <= {14'h0, seed_delay[17:0]};
-            8'h40: group3_data <= ratio_rdata[63:32];
-            8'h44: group3_data <= {22'h0, delay_samples[19:10]};
-            8'h48: group3_data <= {27'h0, lms_step_shift[9:5]};
-            8'h4c: group3_data <= {8'h0, threshold_magnitude[47:24]};
-            8'h50: group3_data <= {16'h0, band_gain_band3[7:4], band_gain_band2[7:4], band_gain_band1[7:4], band_gain_band0[7:4]};
-            8'h54: group3_data <= {20'h0, lms_shift_instrument[7:4], 4'h0, lms_shift_error[7:4]};
-            8'h60: group3_data <= {14'h0, seed_delay[35:18]};
-            default: group3_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group4_data <= {10'h0, swap_count_frames};
-            8'h04: group4_data <= {30'h0, swap_band_band};
-            8'h08: group4_data <= {17'h0, accum_shift_band3, 1'h0, accum_shift_band2, 1'h0, accum_shift_band1, 1'h0, accum_shift_band0};
-            8'h0c: group4_data <= {snapshot_number};
-            8'h10: group4_data <= {24'h0, dsp_status_lockstep_error, dsp_status_overrun, dsp_status_unwrap_saturated, dsp_status_residual_invalid, dsp_status_carrier_ok};
-            8'h20: group4_data <= {31'h0, capture_enable};
-            default: group4_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group5_data <= {ecc_count_uncorrectable[15:0], ecc_count_corrected[15:0]};
-            8'h04: group5_data <= {ecc_count_uncorrectable[31:16], ecc_count_corrected[31:16]};
-            8'h08: group5_data <= {ecc_count_uncorrectable[47:32], ecc_count_corrected[47:32]};
-            8'h0c: group5_data <= {ecc_count_uncorrectable[63:48], ecc_count_corrected[63:48]};
-            8'h10: group5_data <= {ecc_count_uncorrectable[79:64], ecc_count_corrected[79:64]};
-            8'h14: group5_data <= {ecc_count_uncorrectable[95:80], ecc_count_corrected[95:80]};
-            8'h18: group5_data <= {ecc_count_uncorrectable[111:96], ecc_count_corrected[111:96]};
-            8'h1c: group5_data <= {ecc_count_uncorrectable[127:112], ecc_count_corrected[127:112]};
-            8'h20: group5_data <= {ecc_count_uncorrectable[143:128], ecc_count_corrected[143:128]};
-            8'h24: group5_data <= {ecc_count_uncorrectable[159:144], ecc_count_corrected[159:144]};
-            8'h28: group5_data <= {ecc_count_uncorrectable[175:160], ecc_count_corrected[175:160]};
-            8'h2c: group5_data <= {ecc_count_uncorrectable[191:176], ecc_count_corrected[191:176]};
-            8'h30: group5_data <= {ecc_count_uncorrectable[207:192], ecc_count_corrected[207:192]};
-            8'h34: group5_data <= {ecc_count_uncorrectable[223:208], ecc_count_corrected[223:208]};
-            8'h38: group5_data <= {ecc_count_uncorrectable[239:224], ecc_count_corrected[239:224]};
-            8'h3c: group5_data <= {ecc_count_uncorrectable[255:240], ecc_count_corrected[255:240]};
-            8'h40: group5_data <= {ecc_count_uncorrectable[271:256], ecc_count_corrected[271:256]};
-            8'h44: group5_data <= {ecc_count_uncorrectable[287:272], ecc_count_corrected[287:272]};
-            8'h48: group5_data <= {ecc_count_uncorrectable[303:288], ecc_count_corrected[303:288]};
-            8'h4c: group5_data <= {ecc_count_uncorrectable[319:304], ecc_count_corrected[319:304]};
-            8'h50: group5_data <= {ecc_count_uncorrectable[335:320], ecc_count_corrected[335:320]};
-            8'h54: group5_data <= {ecc_count_uncorrectable[351:336], ecc_count_corrected[351:336]};
-            8'h58: group5_data <= {ecc_count_uncorrectable[367:352], ecc_count_corrected[367:352]};
-            8'h5c: group5_data <= {ecc_count_uncorrectable[383:368], ecc_count_corrected[383:368]};
-            8'h60: group5_data <= {ecc_count_uncorrectable[399:384], ecc_count_corrected[399:384]};
-            8'h64: group5_data <= {ecc_count_uncorrectable[415:400], ecc_count_corrected[415:400]};
-            8'h68: group5_data <= {ecc_count_uncorrectable[431:416], ecc_count_corrected[431:416]};
-            8'h6c: group5_data <= {ecc_count_uncorrectable[447:432], ecc_count_corrected[447:432]};
-            8'h70: group5_data <= {ecc_count_uncorrectable[463:448], ecc_count_corrected[463:448]};
-            8'h74: group5_data <= {ecc_count_uncorrectable[479:464], ecc_count_corrected[479:464]};
-            8'h78: group5_data <= {ecc_count_uncorrectable[495:480], ecc_count_corrected[495:480]};
-            8'h7c: group5_data <= {ecc_count_uncorrectable[511:496], ecc_count_corrected[511:496]};
-            default: group5_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group6_data <= {log_status_lost, 6'h0, log_status_count};
-            8'h04: group6_data <= {log_time_low_time};
-            8'h08: group6_data <= {16'h0, log_time_high_time};
-            8'h0c: group6_data <= {16'h0, log_event_source, log_event_argument};
-            default: group6_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group7_data <= {16'h0, spi_control_divider, 4'h0, spi_control_select};
-            8'h04: group7_data <= spi_data_rdata[31:0];
-            default: group7_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group8_data <= {clock_status_pll_resets, clock_status_losses, 5'h0, clock_status_state, 3'h0, clock_status_active};
-            8'h04: group8_data <= {clock_relock_time_cycles};
-            default: group8_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group9_data <= {sdram_blocks_read, sdram_blocks_write};
-            8'h04: group9_data <= {16'h0, sdram_gaps_count};
-            default: group9_data <= 32'h0;
-        endcase
-        case (addr[7:0])
-            8'h00: group10_data <= {eth_frames_bad, eth_frames_good};
-            8'h04: group10_data <= {16'h0, eth_replays_count};
-            default: group10_data <= 32'h0;
-        endcase
-    end
+    always @(posedge clk)
+        read_select <= element;
 
-    always @(*) begin
-        case (group)
-            8'h00: rdata = group0_data;
-            8'h01: rdata = group1_data;
-            8'h02: rdata = group2_data;
-            8'h03: rdata = group3_data;
-            8'h04: rdata = group4_data;
-            8'h05: rdata = group5_data;
-            8'h06: rdata = group6_data;
-            8'h07: rdata = group7_data;
-            8'h08: rdata = group8_data;
-            8'h09: rdata = group9_data;
-            8'h0a: rdata = group10_data;
-            default: rdata = 32'h0;
-        endcase
-    end
+    assign rdata = ({32{read_select[0]}} & {32'h504e4131})
+                 | ({32{read_select[1]}} & {16'h1, 16'h0})
+                 | ({32{read_select[2]}} & {18'h0, status_ecc_alarm, status_log_pending, 2'h0, status_clock_lost, status_dsp_locked, status_cap_held, 1'h0, status_eth_held, status_sdram_held, status_dsp_held})
+                 | ({32{read_select[5]}} & {scratch_value})
+                 | ({32{read_select[6]}} & {1'h0, lane_taps_low_lane3[6:0], 1'h0, lane_taps_low_lane2[6:0], 1'h0, lane_taps_low_lane1[6:0], 1'h0, lane_taps_low_lane0[6:0]})
+                 | ({32{read_select[7]}} & {1'h0, lane_taps_high_frame[6:0], 1'h0, lane_taps_high_lane6[6:0], 1'h0, lane_taps_high_lane5[6:0], 1'h0, lane_taps_high_lane4[6:0]})
+                 | ({32{read_select[8]}} & {31'h0, lane_control_frame_slip[0:0]})
+                 | ({32{read_select[9]}} & {15'h0, lane_status_failing[8:0], 5'h0, lane_status_error[0:0], lane_status_done[0:0], lane_status_busy[0:0]})
+                 | ({32{read_select[10]}} & {26'h0, lane_edge_rotate[1:0], 2'h0, lane_edge_valid[0:0], lane_edge_edge[0:0]})
+                 | ({32{read_select[12]}} & {24'h0, lane_align_error[0:0], lane_align_slip[0:0], lane_align_mismatch[0:0], lane_align_used[0:0], lane_align_measured[0:0], lane_align_quadrant[1:0], lane_align_aligned[0:0]})
+                 | ({32{read_select[13]}} & {24'h0, lane_frame_errors_count[7:0]})
+                 | ({32{read_select[14]}} & {1'h0, lane_taps_low_lane3[13:7], 1'h0, lane_taps_low_lane2[13:7], 1'h0, lane_taps_low_lane1[13:7], 1'h0, lane_taps_low_lane0[13:7]})
+                 | ({32{read_select[15]}} & {1'h0, lane_taps_high_frame[13:7], 1'h0, lane_taps_high_lane6[13:7], 1'h0, lane_taps_high_lane5[13:7], 1'h0, lane_taps_high_lane4[13:7]})
+                 | ({32{read_select[16]}} & {31'h0, lane_control_frame_slip[1:1]})
+                 | ({32{read_select[17]}} & {15'h0, lane_status_failing[17:9], 5'h0, lane_status_error[1:1], lane_status_done[1:1], lane_status_busy[1:1]})
+                 | ({32{read_select[18]}} & {26'h0, lane_edge_rotate[3:2], 2'h0, lane_edge_valid[1:1], lane_edge_edge[1:1]})
+                 | ({32{read_select[20]}} & {24'h0, lane_align_error[1:1], lane_align_slip[1:1], lane_align_mismatch[1:1], lane_align_used[1:1], lane_align_measured[1:1], lane_align_quadrant[3:2], lane_align_aligned[1:1]})
+                 | ({32{read_select[21]}} & {24'h0, lane_frame_errors_count[15:8]})
+                 | ({32{read_select[22]}} & {1'h0, lane_taps_low_lane3[20:14], 1'h0, lane_taps_low_lane2[20:14], 1'h0, lane_taps_low_lane1[20:14], 1'h0, lane_taps_low_lane0[20:14]})
+                 | ({32{read_select[23]}} & {1'h0, lane_taps_high_frame[20:14], 1'h0, lane_taps_high_lane6[20:14], 1'h0, lane_taps_high_lane5[20:14], 1'h0, lane_taps_high_lane4[20:14]})
+                 | ({32{read_select[24]}} & {31'h0, lane_control_frame_slip[2:2]})
+                 | ({32{read_select[25]}} & {15'h0, lane_status_failing[26:18], 5'h0, lane_status_error[2:2], lane_status_done[2:2], lane_status_busy[2:2]})
+                 | ({32{read_select[26]}} & {26'h0, lane_edge_rotate[5:4], 2'h0, lane_edge_valid[2:2], lane_edge_edge[2:2]})
+                 | ({32{read_select[28]}} & {24'h0, lane_align_error[2:2], lane_align_slip[2:2], lane_align_mismatch[2:2], lane_align_used[2:2], lane_align_measured[2:2], lane_align_quadrant[5:4], lane_align_aligned[2:2]})
+                 | ({32{read_select[29]}} & {24'h0, lane_frame_errors_count[23:16]})
+                 | ({32{read_select[30]}} & {1'h0, lane_taps_low_lane3[27:21], 1'h0, lane_taps_low_lane2[27:21], 1'h0, lane_taps_low_lane1[27:21], 1'h0, lane_taps_low_lane0[27:21]})
+                 | ({32{read_select[31]}} & {1'h0, lane_taps_high_frame[27:21], 1'h0, lane_taps_high_lane6[27:21], 1'h0, lane_taps_high_lane5[27:21], 1'h0, lane_taps_high_lane4[27:21]})
+                 | ({32{read_select[32]}} & {31'h0, lane_control_frame_slip[3:3]})
+                 | ({32{read_select[33]}} & {15'h0, lane_status_failing[35:27], 5'h0, lane_status_error[3:3], lane_status_done[3:3], lane_status_busy[3:3]})
+                 | ({32{read_select[34]}} & {26'h0, lane_edge_rotate[7:6], 2'h0, lane_edge_valid[3:3], lane_edge_edge[3:3]})
+                 | ({32{read_select[36]}} & {24'h0, lane_align_error[3:3], lane_align_slip[3:3], lane_align_mismatch[3:3], lane_align_used[3:3], lane_align_measured[3:3], lane_align_quadrant[7:6], lane_align_aligned[3:3]})
+                 | ({32{read_select[37]}} & {24'h0, lane_frame_errors_count[31:24]})
+                 | ({32{read_select[38]}} & nco_low_rdata[31:0])
+                 | ({32{read_select[39]}} & nco_high_rdata[31:0])
+                 | ({32{read_select[40]}} & nco_low_rdata[63:32])
+                 | ({32{read_select[41]}} & nco_high_rdata[63:32])
+                 | ({32{read_select[42]}} & nco_low_rdata[95:64])
+                 | ({32{read_select[43]}} & nco_high_rdata[95:64])
+                 | ({32{read_select[44]}} & nco_low_rdata[127:96])
+                 | ({32{read_select[45]}} & nco_high_rdata[127:96])
+                 | ({32{read_select[46]}} & {28'h0, nco_dither_enable})
+                 | ({32{read_select[47]}} & ratio_rdata[31:0])
+                 | ({32{read_select[48]}} & {22'h0, delay_samples[9:0]})
+                 | ({32{read_select[49]}} & {27'h0, lms_step_shift[4:0]})
+                 | ({32{read_select[50]}} & {8'h0, threshold_magnitude[23:0]})
+                 | ({32{read_select[51]}} & {16'h0, band_gain_band3[3:0], band_gain_band2[3:0], band_gain_band1[3:0], band_gain_band0[3:0]})
+                 | ({32{read_select[52]}} & {20'h0, lms_shift_instrument[3:0], 4'h0, lms_shift_error[3:0]})
+                 | ({32{read_select[53]}} & {14'h0, seed_delay[17:0]})
+                 | ({32{read_select[54]}} & ratio_rdata[63:32])
+                 | ({32{read_select[55]}} & {22'h0, delay_samples[19:10]})
+                 | ({32{read_select[56]}} & {27'h0, lms_step_shift[9:5]})
+                 | ({32{read_select[57]}} & {8'h0, threshold_magnitude[47:24]})
+                 | ({32{read_select[58]}} & {16'h0, band_gain_band3[7:4], band_gain_band2[7:4], band_gain_band1[7:4], band_gain_band0[7:4]})
+                 | ({32{read_select[59]}} & {20'h0, lms_shift_instrument[7:4], 4'h0, lms_shift_error[7:4]})
+                 | ({32{read_select[60]}} & {14'h0, seed_delay[35:18]})
+                 | ({32{read_select[61]}} & {10'h0, swap_count_frames})
+                 | ({32{read_select[62]}} & {30'h0, swap_band_band})
+                 | ({32{read_select[63]}} & {17'h0, accum_shift_band3, 1'h0, accum_shift_band2, 1'h0, accum_shift_band1, 1'h0, accum_shift_band0})
+                 | ({32{read_select[64]}} & {snapshot_number})
+                 | ({32{read_select[65]}} & {24'h0, dsp_status_lockstep_error, dsp_status_overrun, dsp_status_unwrap_saturated, dsp_status_residual_invalid, dsp_status_carrier_ok})
+                 | ({32{read_select[66]}} & {31'h0, capture_enable})
+                 | ({32{read_select[67]}} & {ecc_count_uncorrectable[15:0], ecc_count_corrected[15:0]})
+                 | ({32{read_select[68]}} & {ecc_count_uncorrectable[31:16], ecc_count_corrected[31:16]})
+                 | ({32{read_select[69]}} & {ecc_count_uncorrectable[47:32], ecc_count_corrected[47:32]})
+                 | ({32{read_select[70]}} & {ecc_count_uncorrectable[63:48], ecc_count_corrected[63:48]})
+                 | ({32{read_select[71]}} & {ecc_count_uncorrectable[79:64], ecc_count_corrected[79:64]})
+                 | ({32{read_select[72]}} & {ecc_count_uncorrectable[95:80], ecc_count_corrected[95:80]})
+                 | ({32{read_select[73]}} & {ecc_count_uncorrectable[111:96], ecc_count_corrected[111:96]})
+                 | ({32{read_select[74]}} & {ecc_count_uncorrectable[127:112], ecc_count_corrected[127:112]})
+                 | ({32{read_select[75]}} & {ecc_count_uncorrectable[143:128], ecc_count_corrected[143:128]})
+                 | ({32{read_select[76]}} & {ecc_count_uncorrectable[159:144], ecc_count_corrected[159:144]})
+                 | ({32{read_select[77]}} & {ecc_count_uncorrectable[175:160], ecc_count_corrected[175:160]})
+                 | ({32{read_select[78]}} & {ecc_count_uncorrectable[191:176], ecc_count_corrected[191:176]})
+                 | ({32{read_select[79]}} & {ecc_count_uncorrectable[207:192], ecc_count_corrected[207:192]})
+                 | ({32{read_select[80]}} & {ecc_count_uncorrectable[223:208], ecc_count_corrected[223:208]})
+                 | ({32{read_select[81]}} & {ecc_count_uncorrectable[239:224], ecc_count_corrected[239:224]})
+                 | ({32{read_select[82]}} & {ecc_count_uncorrectable[255:240], ecc_count_corrected[255:240]})
+                 | ({32{read_select[83]}} & {ecc_count_uncorrectable[271:256], ecc_count_corrected[271:256]})
+                 | ({32{read_select[84]}} & {ecc_count_uncorrectable[287:272], ecc_count_corrected[287:272]})
+                 | ({32{read_select[85]}} & {ecc_count_uncorrectable[303:288], ecc_count_corrected[303:288]})
+                 | ({32{read_select[86]}} & {ecc_count_uncorrectable[319:304], ecc_count_corrected[319:304]})
+                 | ({32{read_select[87]}} & {ecc_count_uncorrectable[335:320], ecc_count_corrected[335:320]})
+                 | ({32{read_select[88]}} & {ecc_count_uncorrectable[351:336], ecc_count_corrected[351:336]})
+                 | ({32{read_select[89]}} & {ecc_count_uncorrectable[367:352], ecc_count_corrected[367:352]})
+                 | ({32{read_select[90]}} & {ecc_count_uncorrectable[383:368], ecc_count_corrected[383:368]})
+                 | ({32{read_select[91]}} & {ecc_count_uncorrectable[399:384], ecc_count_corrected[399:384]})
+                 | ({32{read_select[92]}} & {ecc_count_uncorrectable[415:400], ecc_count_corrected[415:400]})
+                 | ({32{read_select[93]}} & {ecc_count_uncorrectable[431:416], ecc_count_corrected[431:416]})
+                 | ({32{read_select[94]}} & {ecc_count_uncorrectable[447:432], ecc_count_corrected[447:432]})
+                 | ({32{read_select[95]}} & {ecc_count_uncorrectable[463:448], ecc_count_corrected[463:448]})
+                 | ({32{read_select[96]}} & {ecc_count_uncorrectable[479:464], ecc_count_corrected[479:464]})
+                 | ({32{read_select[97]}} & {ecc_count_uncorrectable[495:480], ecc_count_corrected[495:480]})
+                 | ({32{read_select[98]}} & {ecc_count_uncorrectable[511:496], ecc_count_corrected[511:496]})
+                 | ({32{read_select[99]}} & {log_status_lost, 6'h0, log_status_count})
+                 | ({32{read_select[100]}} & {log_time_low_time})
+                 | ({32{read_select[101]}} & {16'h0, log_time_high_time})
+                 | ({32{read_select[102]}} & {16'h0, log_event_source, log_event_argument})
+                 | ({32{read_select[103]}} & {16'h0, spi_control_divider, 4'h0, spi_control_select})
+                 | ({32{read_select[104]}} & spi_data_rdata[31:0])
+                 | ({32{read_select[105]}} & {clock_status_pll_resets, clock_status_losses, 5'h0, clock_status_state, 3'h0, clock_status_active})
+                 | ({32{read_select[106]}} & {clock_relock_time_cycles})
+                 | ({32{read_select[107]}} & {sdram_blocks_read, sdram_blocks_write})
+                 | ({32{read_select[108]}} & {16'h0, sdram_gaps_count})
+                 | ({32{read_select[109]}} & {eth_frames_bad, eth_frames_good})
+                 | ({32{read_select[110]}} & {16'h0, eth_replays_count});
 
     // triplicated storage, a host write wins over a hardware load in the same cycle
     tmr_reg #(.WIDTH(32), .INIT(32'h0)) scratch_value_0 (
@@ -1169,38 +742,63 @@ module regfile_map (
                            1'b0,
                            1'b0};
 
-    always @(*) begin
-        case (shadow_sel)
-            8'd0: shadow_value = nco_word_shadow[47:0];
-            8'd1: shadow_value = nco_word_shadow[95:48];
-            8'd2: shadow_value = nco_word_shadow[143:96];
-            8'd3: shadow_value = nco_word_shadow[191:144];
-            8'd4: shadow_value = {{41{1'b0}}, ratio_n_shadow[6:0]};
-            8'd5: shadow_value = {{41{1'b0}}, ratio_n_shadow[13:7]};
-            8'd6: shadow_value = {16'h0, {26'h0, lane_edge_rotate[1:0], 2'h0, lane_edge_valid[0:0], lane_edge_edge[0:0]}};
-            8'd7: shadow_value = {16'h0, {26'h0, lane_edge_rotate[3:2], 2'h0, lane_edge_valid[1:1], lane_edge_edge[1:1]}};
-            8'd8: shadow_value = {16'h0, {26'h0, lane_edge_rotate[5:4], 2'h0, lane_edge_valid[2:2], lane_edge_edge[2:2]}};
-            8'd9: shadow_value = {16'h0, {26'h0, lane_edge_rotate[7:6], 2'h0, lane_edge_valid[3:3], lane_edge_edge[3:3]}};
-            8'd10: shadow_value = {16'h0, {28'h0, nco_dither_enable}};
-            8'd11: shadow_value = {16'h0, {22'h0, delay_samples[9:0]}};
-            8'd12: shadow_value = {16'h0, {22'h0, delay_samples[19:10]}};
-            8'd13: shadow_value = {16'h0, {27'h0, lms_step_shift[4:0]}};
-            8'd14: shadow_value = {16'h0, {27'h0, lms_step_shift[9:5]}};
-            8'd15: shadow_value = {16'h0, {8'h0, threshold_magnitude[23:0]}};
-            8'd16: shadow_value = {16'h0, {8'h0, threshold_magnitude[47:24]}};
-            8'd17: shadow_value = {16'h0, {16'h0, band_gain_band3[3:0], band_gain_band2[3:0], band_gain_band1[3:0], band_gain_band0[3:0]}};
-            8'd18: shadow_value = {16'h0, {16'h0, band_gain_band3[7:4], band_gain_band2[7:4], band_gain_band1[7:4], band_gain_band0[7:4]}};
-            8'd19: shadow_value = {16'h0, {20'h0, lms_shift_instrument[3:0], 4'h0, lms_shift_error[3:0]}};
-            8'd20: shadow_value = {16'h0, {20'h0, lms_shift_instrument[7:4], 4'h0, lms_shift_error[7:4]}};
-            8'd21: shadow_value = {16'h0, {14'h0, seed_delay[17:0]}};
-            8'd22: shadow_value = {16'h0, {14'h0, seed_delay[35:18]}};
-            8'd23: shadow_value = {16'h0, {10'h0, swap_count_frames}};
-            8'd24: shadow_value = {16'h0, {30'h0, swap_band_band}};
-            8'd25: shadow_value = {16'h0, {17'h0, accum_shift_band3, 1'h0, accum_shift_band2, 1'h0, accum_shift_band1, 1'h0, accum_shift_band0}};
-            8'd26: shadow_value = {16'h0, {31'h0, capture_enable}};
-            default: shadow_value = 48'h0;
-        endcase
-    end
+    wire [26:0] entry;
+
+    assign entry[0] = shadow_sel == 8'd0;
+    assign entry[1] = shadow_sel == 8'd1;
+    assign entry[2] = shadow_sel == 8'd2;
+    assign entry[3] = shadow_sel == 8'd3;
+    assign entry[4] = shadow_sel == 8'd4;
+    assign entry[5] = shadow_sel == 8'd5;
+    assign entry[6] = shadow_sel == 8'd6;
+    assign entry[7] = shadow_sel == 8'd7;
+    assign entry[8] = shadow_sel == 8'd8;
+    assign entry[9] = shadow_sel == 8'd9;
+    assign entry[10] = shadow_sel == 8'd10;
+    assign entry[11] = shadow_sel == 8'd11;
+    assign entry[12] = shadow_sel == 8'd12;
+    assign entry[13] = shadow_sel == 8'd13;
+    assign entry[14] = shadow_sel == 8'd14;
+    assign entry[15] = shadow_sel == 8'd15;
+    assign entry[16] = shadow_sel == 8'd16;
+    assign entry[17] = shadow_sel == 8'd17;
+    assign entry[18] = shadow_sel == 8'd18;
+    assign entry[19] = shadow_sel == 8'd19;
+    assign entry[20] = shadow_sel == 8'd20;
+    assign entry[21] = shadow_sel == 8'd21;
+    assign entry[22] = shadow_sel == 8'd22;
+    assign entry[23] = shadow_sel == 8'd23;
+    assign entry[24] = shadow_sel == 8'd24;
+    assign entry[25] = shadow_sel == 8'd25;
+    assign entry[26] = shadow_sel == 8'd26;
+
+    assign shadow_value = ({48{entry[0]}} & nco_word_shadow[47:0])
+                        | ({48{entry[1]}} & nco_word_shadow[95:48])
+                        | ({48{entry[2]}} & nco_word_shadow[143:96])
+                        | ({48{entry[3]}} & nco_word_shadow[191:144])
+                        | ({48{entry[4]}} & {41'h0, ratio_n_shadow[6:0]})
+                        | ({48{entry[5]}} & {41'h0, ratio_n_shadow[13:7]})
+                        | ({48{entry[6]}} & {16'h0, {26'h0, lane_edge_rotate[1:0], 2'h0, lane_edge_valid[0:0], lane_edge_edge[0:0]}})
+                        | ({48{entry[7]}} & {16'h0, {26'h0, lane_edge_rotate[3:2], 2'h0, lane_edge_valid[1:1], lane_edge_edge[1:1]}})
+                        | ({48{entry[8]}} & {16'h0, {26'h0, lane_edge_rotate[5:4], 2'h0, lane_edge_valid[2:2], lane_edge_edge[2:2]}})
+                        | ({48{entry[9]}} & {16'h0, {26'h0, lane_edge_rotate[7:6], 2'h0, lane_edge_valid[3:3], lane_edge_edge[3:3]}})
+                        | ({48{entry[10]}} & {16'h0, {28'h0, nco_dither_enable}})
+                        | ({48{entry[11]}} & {16'h0, {22'h0, delay_samples[9:0]}})
+                        | ({48{entry[12]}} & {16'h0, {22'h0, delay_samples[19:10]}})
+                        | ({48{entry[13]}} & {16'h0, {27'h0, lms_step_shift[4:0]}})
+                        | ({48{entry[14]}} & {16'h0, {27'h0, lms_step_shift[9:5]}})
+                        | ({48{entry[15]}} & {16'h0, {8'h0, threshold_magnitude[23:0]}})
+                        | ({48{entry[16]}} & {16'h0, {8'h0, threshold_magnitude[47:24]}})
+                        | ({48{entry[17]}} & {16'h0, {16'h0, band_gain_band3[3:0], band_gain_band2[3:0], band_gain_band1[3:0], band_gain_band0[3:0]}})
+                        | ({48{entry[18]}} & {16'h0, {16'h0, band_gain_band3[7:4], band_gain_band2[7:4], band_gain_band1[7:4], band_gain_band0[7:4]}})
+                        | ({48{entry[19]}} & {16'h0, {20'h0, lms_shift_instrument[3:0], 4'h0, lms_shift_error[3:0]}})
+                        | ({48{entry[20]}} & {16'h0, {20'h0, lms_shift_instrument[7:4], 4'h0, lms_shift_error[7:4]}})
+                        | ({48{entry[21]}} & {16'h0, {14'h0, seed_delay[17:0]}})
+                        | ({48{entry[22]}} & {16'h0, {14'h0, seed_delay[35:18]}})
+                        | ({48{entry[23]}} & {16'h0, {10'h0, swap_count_frames}})
+                        | ({48{entry[24]}} & {16'h0, {30'h0, swap_band_band}})
+                        | ({48{entry[25]}} & {16'h0, {17'h0, accum_shift_band3, 1'h0, accum_shift_band2, 1'h0, accum_shift_band1, 1'h0, accum_shift_band0}})
+                        | ({48{entry[26]}} & {16'h0, {31'h0, capture_enable}});
 
 endmodule
 
