@@ -94,17 +94,34 @@ module eth_tx_frame #(
     wire [16:0] checksum_fold = {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
     wire [15:0] ip_checksum = ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
 
-    // the 58 header bytes are loaded into a shift register as the preamble starts and shifted
-    // out one per body cycle, so no byte is decoded from the position
-    reg [463:0] header;
+    // header bytes are chosen by one-hot strobes that shift one place per body cycle, so no byte is
+    // decoded from the position. the twelve address bytes are common, then the strobe moves on
+    // into the chain of the frame's own header kind
+    reg [11:0]  address_strobe;
+    reg [45:0]  arp_strobe;
+    reg [45:0]  udp_strobe;
     reg         past_header;
-    wire [7:0]  frame_byte = past_header && kind == KIND_STREAM ? word[63:56] : header[463:456];
 
-    wire [463:0] arp_header = {peer_mac, local_mac, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-                               local_mac, local_ip, peer_mac, peer_ip, 128'd0};
-    wire [463:0] udp_header = {peer_mac, local_mac, 16'h0800, 16'h4500, ip_length, ip_identification,
-                               16'h4000, 16'h4011, ip_checksum, local_ip, peer_ip, source_port, peer_port,
-                               udp_length, 16'h0000, payload_head};
+    wire [95:0]  address_bytes = {peer_mac, local_mac};
+    wire [367:0] arp_bytes = {16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
+                              local_mac, local_ip, peer_mac, peer_ip, 128'd0};
+    wire [367:0] udp_bytes = {16'h0800, 16'h4500, ip_length, ip_identification, 16'h4000, 16'h4011,
+                              ip_checksum, local_ip, peer_ip, source_port, peer_port, udp_length, 16'h0000,
+                              payload_head};
+
+    reg [7:0] header_byte;
+    integer   byte_index;
+
+    always @(*) begin
+        header_byte = 8'h00;
+        for (byte_index = 0; byte_index < 12; byte_index = byte_index + 1)
+            header_byte = header_byte | ({8{address_strobe[byte_index]}} & address_bytes[95 - 8 * byte_index -: 8]);
+        for (byte_index = 0; byte_index < 46; byte_index = byte_index + 1)
+            header_byte = header_byte | ({8{arp_strobe[byte_index]}} & arp_bytes[367 - 8 * byte_index -: 8])
+                                      | ({8{udp_strobe[byte_index]}} & udp_bytes[367 - 8 * byte_index -: 8]);
+    end
+
+    wire [7:0] frame_byte = past_header && kind == KIND_STREAM ? word[63:56] : header_byte;
 
     // ip header checksum terms
     reg [15:0] checksum_term;
@@ -279,6 +296,21 @@ module eth_tx_frame #(
         tx_data     <= fcs_q ? ~crc[8 * fcs_index_q +: 8] : frame_q;
     end
 
+    // the strobes start in the last preamble cycle and shift in every other cycle, since after
+    // 58 places they are clear, and a hold term would cost a LUT per strobe
+    wire strobe_start = state == PREAMBLE && step == 4'd7;
+
+    always @(posedge clk)
+        if (rst || strobe_start) begin
+            address_strobe <= {11'd0, strobe_start};
+            arp_strobe     <= 46'd0;
+            udp_strobe     <= 46'd0;
+        end else begin
+            address_strobe <= {address_strobe[10:0], 1'b0};
+            arp_strobe     <= {arp_strobe[44:0], address_strobe[11] && kind == KIND_ARP};
+            udp_strobe     <= {udp_strobe[44:0], address_strobe[11] && kind != KIND_ARP};
+        end
+
     // frame contents
     always @(posedge clk) begin
         stream_read   <= 2'b00;
@@ -319,13 +351,7 @@ module eth_tx_frame #(
                 CHECKSUM:
                     checksum_sum <= checksum_sum + {4'd0, checksum_term};
 
-                PREAMBLE:
-                    if (step == 4'd0)
-                        header <= kind == KIND_ARP ? arp_header : udp_header;
-
                 BODY: begin
-                    header <= {header[455:0], 8'h00};
-
                     // stream words, most significant byte first
                     if (stream_word) begin
                         word                <= select ? stream_data_1 : stream_data_0;
