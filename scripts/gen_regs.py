@@ -205,6 +205,28 @@ def regfile_map(table):
         body.append(f"    assign element[{i}] = group_{offset >> 8:02x} & word_{(offset >> 2) & 0x3f:02x};")
     body.append("")
 
+    # the write strobe comes two cycles after the lookup, so the storage takes its selects from
+    # a protected copy of the decode lines and not from the address
+    lines = [f"group_{g:02x}" for g in groups] + [f"word_{w:02x}" for w in words]
+    body.append("    // write selects")
+    body.append("    // the decode lines are registered for the write strobe, which comes two cycles after the")
+    body.append("    // lookup, so that neither the voted address nor its decode sits in front of storage")
+    for line in lines:
+        body.append(f"    wire {line}_q;")
+    body.append(f"    wire [{count_all - 1}:0] target;")
+    body.append("")
+    body.append(f"    tmr_reg #(.WIDTH({len(lines)})) decode_reg (")
+    body.append("        .clk(clk), .rst_p(rst_p), .en(1'b1),")
+    body.append("        .d({" + ", ".join(lines) + "}),")
+    body.append("        .q({" + ", ".join(f"{line}_q" for line in lines) + "}));")
+    body.append("")
+    for i, (offset, register, e) in enumerate(listed):
+        if register["access"] in ("rw", "w1p"):
+            body.append(f"    assign target[{i}] = group_{offset >> 8:02x}_q & word_{(offset >> 2) & 0x3f:02x}_q;")
+        else:
+            body.append(f"    assign target[{i}] = 1'b0;")
+    body.append("")
+
     def mask(test):
         return sum(1 << i for i, item in enumerate(listed) if test(*item))
 
@@ -235,9 +257,10 @@ def regfile_map(table):
         picked = [i for i, (_, r, _) in enumerate(listed) if r is register]
         if register["access"] != "ext":
             body.append(f"    wire {width_decl(count)}hit_{register['name']};")
-        bits = ", ".join(f"element[{i}]" for i in reversed(picked))
+        source = "element" if register["access"] == "ext" else "target"
+        bits = ", ".join(f"{source}[{i}]" for i in reversed(picked))
         body.append(f"    assign {target}{register['name']} = {{{bits}}};" if count > 1 else
-                    f"    assign {target}{register['name']} = element[{picked[0]}];")
+                    f"    assign {target}{register['name']} = {source}[{picked[0]}];")
     body.append("")
 
     # read data: the selects are registered, and each word is an AND-OR over them
