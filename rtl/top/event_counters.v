@@ -24,7 +24,10 @@ module event_counters #(
 
     sync_level_tmr #(.WIDTH(COUNT)) crossing (.clk(clk), .d(toggle), .q(seen));
 
+    // the carry out of each incrementer marks a full count, so saturation needs no compare
+    reg [WIDTH:0] incremented;
     integer index;
+
     always @(posedge clk) begin
         seen_last <= seen;
         any       <= 1'b0;
@@ -34,8 +37,9 @@ module event_counters #(
             for (index = 0; index < COUNT; index = index + 1)
                 if (seen[index] != seen_last[index]) begin
                     any <= 1'b1;
-                    if (counts[index * WIDTH +: WIDTH] != {WIDTH{1'b1}})
-                        counts[index * WIDTH +: WIDTH] <= counts[index * WIDTH +: WIDTH] + 1'b1;
+                    incremented = {1'b0, counts[index * WIDTH +: WIDTH]} + 1'b1;
+                    if (!incremented[WIDTH])
+                        counts[index * WIDTH +: WIDTH] <= incremented[WIDTH-1:0];
                 end
         end
     end
