@@ -64,6 +64,47 @@ shadow block (``rtl/ctl/dsp_shadow.v``) and the register manual
 (``doc/registers.rst``) from it, and ``scripts/gen_regs.py --check`` fails when
 any of them is stale.
 
+Address decode and read data
+----------------------------
+
+The generated map decodes the address once. ``addr[15:8]`` selects a
+256-byte group and ``addr[7:2]`` a word in it, and each register element is
+the AND of its group and word lines. ``addr[1:0]`` takes no part, because a
+misaligned access is refused before it can read or write. The one-hot element
+lines feed the access rules (hit, writable, domain and training lock, each an
+OR over a constant mask), the write strobes of the stored fields and the
+read selects, so the map has a single decoder. The write strobe comes two
+cycles after the lookup, so the group and word lines are also registered in a
+``tmr_reg`` (43 bits), and the stored fields and write-one pulses take their
+selects from that copy. This keeps the voted address and its decode out of
+the path to storage.
+
+The read selects are registered, and the read word is the OR of every
+element's value ANDed with its select, one cycle after the address. The
+register file takes that word in its decide cycle, as it took the output of
+the earlier case multiplexer, so the bus timing above is unchanged. Only
+mapped addresses need a correct word, since any other access is refused and
+returns zero. The sender's shadow value is formed the same way, from a
+one-hot decode of the entry index.
+
+The table compares the register file before the shared decoder (8a3a8ca)
+and with it (59d514d). The resources are from ``synth_ecp5 -nowidelut`` of
+the module alone with every port free, and the clock from ``flow/ooc.sh
+regfile`` (seed 1, 160 MHz target), both on the same machine.
+
+================================== ========== ==========
+Figure                             8a3a8ca    59d514d
+================================== ========== ==========
+``regfile_map`` LUT4               3,849      3,640
+``regfile`` LUT4 + 2 x CCU2C       5,048      4,986
+``regfile`` flip-flops             3,420      3,319
+``regfile`` out of context         105.95 MHz 108.68 MHz
+================================== ========== ==========
+
+Most of the map's logic is the read word. A copy of the map at 11392d2 with
+the read word tied to zero needed 1,752 LUT4 less, for 2,149 readable bits,
+of which the 32 ECC count registers hold 1,024.
+
 Register bus
 ------------
 
@@ -228,10 +269,16 @@ Status of other domains
 
 Status words of other domains reach the register file through
 ``status_link``, a ``cdc_handshake`` that sends a new sample of the whole word
-as soon as the last one is acknowledged, with a ``tmr_reg`` copy on the
-control side. A word is never torn, and the copy is at most one handshake
-round trip old (about six control cycles). The copy keeps its last value
-while the source domain is held.
+as soon as the last one is acknowledged, with a copy on the control side. A
+word is never torn, and the copy is at most one handshake round trip old
+(about six control cycles). The copy keeps its last value while the source
+domain is held.
+
+The word is a status sample, so the handshake holds it in one copy
+(``PROTECT=0``) and the control-side copy is a plain register with the voted
+reset. The request and acknowledge toggles and the reset link stay
+triplicated, because an upset there could lose or repeat a transfer. An upset
+in the word is replaced by the next sample within one round trip.
 
 ===================== ========== ================================================
 Link                  Source     Word
@@ -311,6 +358,9 @@ clock time of the event (48 bits), the source number (8 bits) and an argument
 of the architecture gives the event log. Each of the eight sources has its own pending flag and argument, so
 events of different sources in one cycle are all logged, the lowest source
 first. An event that finds the log full is counted in ``log_status.lost``.
+The pending flags are ``tmr_reg`` instances. The arguments and the head entry
+are single registers, because the arguments are logged data and the head is a
+copy of a SECDED word that is fetched again after every pop.
 
 The oldest entry is shown in ``log_time_low``, ``log_time_high`` and
 ``log_event``, and writing ``control.log_pop`` removes it. The next entry is
@@ -375,7 +425,7 @@ under load. ``tests/unit/ctl/test_links.py`` runs ``lane_link`` and
 ``status_link`` with a reference copy of each. It checks every command and
 result, a command in the first cycle after the control reset, a capture reset
 alone in mid-training, a source reset alone under the status link, whole
-status words and their refresh, and an upset in each of the 201 copies and
+status words and their refresh, and an upset in each of the 195 copies and
 chains twice, and a copy without voting must fail it.
 ``tests/unit/ctl/test_gen_regs.py`` checks that the generated files are
 current, that the manual lists every register's kind and domain and that the

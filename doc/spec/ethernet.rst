@@ -111,18 +111,33 @@ Transmit path
 The frame sequencer serves an ARP reply first, then a register response, then
 the streams. When both streams are ready they take turns. Responses and
 streams need a known host, so nothing is sent on ports 7001 and 7002 until the
-first response after a transmit reset. The host MAC, IPv4 address and port and
-the host-known flag are one ``tmr_reg`` that is loaded from every response.
+first response after a transmit reset. The host MAC, IPv4 address and port
+are loaded from every response into a single register, and the host-known
+flag into a ``tmr_reg``.
 
-The 58 header bytes of a frame (42 for ARP, followed by zeros) are loaded into
-a shift register as the preamble starts and shifted out one per body cycle.
-Stream words are loaded into a second shift register every eighth byte, from
-byte counters of their own. A byte passes one more register before the FCS
+The 58 header bytes of a frame (42 for ARP, followed by zeros) are chosen by
+one-hot byte strobes. A strobe enters the twelve address bytes in the last
+preamble cycle, moves one place per cycle, and after them continues in the
+chain of the frame's header kind (ARP or UDP), whose 46 bytes are ANDed with
+their strobes and ORed into the header byte. The strobes are clear from byte
+58 on, which gives the zero padding. The header fields are held unchanged from
+the preamble to the end of the frame, so no byte is decoded from the position.
+Stream words are loaded into a shift register every eighth byte, from byte
+counters of their own. A byte passes one more register before the FCS
 generator and one in ``rgmii_tx``, so it reaches the pins three
 ``clk_eth_tx`` cycles after the sequencer's body cycle. The sequencer leaves at least 12 idle byte times between frames. The IPv4
 identification field counts UDP frames and is not protected. Frames are 60
 bytes for ARP replies and responses and 58 + 8n bytes for a stream datagram of
 n words, each without the FCS.
+
+Header strobes
+~~~~~~~~~~~~~~
+
+Before 1dba0e7 the header was a 464-bit shift register loaded from an ARP and
+a UDP header image, which took about two LUTs per bit. The strobes need 104
+flip-flops, and the header byte is an AND-OR over the held fields. The framer
+alone (``synth_ecp5 -nowidelut``) went from 1,280 to 1,131 LUT4 and from 1,041
+to 665 flip-flops, with the CCU2C count unchanged at 65.
 
 Stream sources
 --------------
@@ -199,7 +214,7 @@ parser state and byte index                      eth_rx   eth_rx_parse
 bridge sequencer, read counter, lookup result    ctl      eth_reg_bridge
 replay table valid bits and use order            ctl      eth_reg_bridge
 replay table entries (SECDED, scrubbed)          ctl      eth_reg_bridge
-ARP and response pending flags, host             eth_tx   eth_core
+ARP and response pending flags, host-known flag  eth_tx   eth_core
 frame sequencer (state, kind, stream choice,     eth_tx   eth_tx_frame
 position, length, word count, step)
 ring fill and drain pointers, block count,       eth_tx   eth_stream_source
@@ -210,7 +225,9 @@ write and read sequencers of the split crossing  all      mark_fifo
 Frame bytes, header fields, the held ARP target and response, the block side
 information, the running offset and datagram number, the IPv4 identification
 and the frame counters are datapath. An upset there spoils one frame or one
-datagram header.
+datagram header. The host MAC, IPv4 address and port are datagram contents
+as well, and an upset there sends responses and streams to the wrong host
+until the next request reloads them.
 
 Resources and timing
 --------------------

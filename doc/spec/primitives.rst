@@ -108,8 +108,9 @@ below two destination clock periods. This is the bound that the crossing
 report checks for every ``cdc_handshake``.
 
 The parameter ``PROTECT`` (default 1) may be set to 0 for a crossing that
-carries datagram contents, such as the ARP and register-response crossings of
-the Ethernet core. The held word is then one plain register and an upset in
+carries datagram contents or status samples, such as the ARP and
+register-response crossings of the Ethernet core and the status links into
+the control domain. The held word is then one plain register and an upset in
 it corrupts at most the one word in transfer. The toggles stay triplicated, so
 no word is created or lost.
 

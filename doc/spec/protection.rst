@@ -71,7 +71,7 @@ The table lists every module of the built design that instantiates
      - dsp
      - ``dsp_shadow``
    * - every register of the map, NCO words and ratios with their divider,
-       request, lookup and decision stages, training and reload commands, ECC
+       request, lookup, write decode and decision stages, training and reload commands, ECC
        alarm, shadow sender's dirty and pending flags
      - ctl
      - ``regfile``, ``regfile_map``
@@ -79,8 +79,8 @@ The table lists every module of the built design that instantiates
        record, loss and PLL reset counts, reset requests
      - ctl
      - ``clock_supervisor``
-   * - time stamp, pending events, lost count, write, read and fetch
-       pointers, head entry
+   * - time stamp, pending flags, lost count, write, read and fetch
+       pointers
      - ctl
      - ``event_log``
    * - serial port sequencer
@@ -89,16 +89,13 @@ The table lists every module of the built design that instantiates
    * - training command and result flags
      - ctl
      - ``lane_link``
-   * - received status words
-     - ctl
-     - ``status_link``
    * - parser state and byte index
      - eth_rx
      - ``eth_rx_parse``
    * - bridge sequencer, lookup result, replay valid bits and use order
      - ctl
      - ``eth_reg_bridge``
-   * - ARP and response pending flags, host address and port
+   * - ARP and response pending flags, host-known flag
      - eth_tx
      - ``eth_core``
    * - frame sequencer
@@ -150,22 +147,29 @@ voter):
 The synchronizer chains are constrained to the copy regions and checked there
 like the ``copyK`` cells.
 
-Handshake crossings hold their word in a ``tmr_reg``, except the two of the
-Ethernet core that carry datagram contents:
+Handshake crossings hold their word in a ``tmr_reg``, except those that
+carry datagram contents or status samples:
 
-===================== ===== ============== ======================================
-Crossing              Bits  Domains        Held word
-===================== ===== ============== ======================================
-``arp_crossing``      80    eth_rx, eth_tx ARP requester's addresses, one copy
-``response_crossing`` 192   ctl, eth_tx    register response, one copy
-===================== ===== ============== ======================================
+======================= ===== ============== ======================================
+Crossing                Bits  Domains        Held word
+======================= ===== ============== ======================================
+``arp_crossing``        80    eth_rx, eth_tx ARP requester's addresses, one copy
+``response_crossing``   192   ctl, eth_tx    register response, one copy
+``dsp_status_link``     72    dsp, ctl       status sample, one copy on each side
+``sdram_status_link``   48    sdram, ctl     status sample, one copy on each side
+``eth_status_link``     32    eth_rx, ctl    status sample, one copy on each side
+======================= ===== ============== ======================================
 
-Both are ``cdc_handshake`` instances with ``PROTECT`` 0. Their toggles and
-reset links stay triplicated, so no reply or response is created or lost. The
-held word is frame data like the header fields and frame bytes of the
-transmit side, and an upset in it spoils the one reply or response in
-transfer and nothing after it. Keeping it in one copy saves 272 bits in three
-copies.
+All are ``cdc_handshake`` instances with ``PROTECT`` 0. Their toggles and
+reset links stay triplicated, so no reply, response or status sample is
+created or lost. The held word of the two Ethernet crossings is frame data
+like the header fields and frame bytes of the transmit side, and an upset in
+it spoils the one reply or response in transfer and nothing after it. A
+status link takes a new sample as soon as the last one is acknowledged, so an
+upset in its word, on either side, lasts one round trip. Keeping these words
+in one copy saves 272 bits in three copies in the Ethernet core and 304 bits
+in three copies in the status links, where the control-side copy was a
+``tmr_reg`` as well.
 
 Checks
 ~~~~~~
@@ -609,4 +613,16 @@ FFT pipeline register or LUT RAM word         one frame of one band, at most the
                                               frames in flight
 capture buffer entry                          one sample of one ADC
 held ARP or response word                     one reply or response
+status word in a ``status_link``, either      one status sample, replaced by the next within
+side                                          one handshake round trip
+event argument before it is logged            the argument of one log entry
+event log head entry                          the shown entry until it is popped. The word in
+                                              the ``ecc_ram`` is unchanged.
+host MAC, IPv4 address or port                responses and stream datagrams go to the wrong
+                                              host until the next request reloads them
 ============================================= ==============================================
+
+The last four rows hold datagram contents or status samples, which are
+datapath even where an upset outlasts the average in progress, because none of
+them is a setting, a command or a sequencing state. The flags and toggles that
+go with them stay triplicated.
