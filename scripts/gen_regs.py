@@ -211,20 +211,20 @@ def regfile_map(table):
     body.append("    // write selects")
     body.append("    // the decode lines are registered for the write strobe, which comes two cycles after the")
     body.append("    // lookup, so that neither the voted address nor its decode sits in front of storage")
+    stored = [i for i, (_, register, _) in enumerate(listed) if register["access"] in ("rw", "w1p")]
+    slot = {i: k for k, i in enumerate(stored)}
     for line in lines:
         body.append(f"    wire {line}_q;")
-    body.append(f"    wire [{count_all - 1}:0] target;")
+    body.append(f"    wire [{len(stored) - 1}:0] target;")
     body.append("")
     body.append(f"    tmr_reg #(.WIDTH({len(lines)})) decode_reg (")
     body.append("        .clk(clk), .rst_p(rst_p), .en(1'b1),")
     body.append("        .d({" + ", ".join(lines) + "}),")
     body.append("        .q({" + ", ".join(f"{line}_q" for line in lines) + "}));")
     body.append("")
-    for i, (offset, register, e) in enumerate(listed):
-        if register["access"] in ("rw", "w1p"):
-            body.append(f"    assign target[{i}] = group_{offset >> 8:02x}_q & word_{(offset >> 2) & 0x3f:02x}_q;")
-        else:
-            body.append(f"    assign target[{i}] = 1'b0;")
+    for i in stored:
+        offset = listed[i][0]
+        body.append(f"    assign target[{slot[i]}] = group_{offset >> 8:02x}_q & word_{(offset >> 2) & 0x3f:02x}_q;")
     body.append("")
 
     def mask(test):
@@ -257,10 +257,13 @@ def regfile_map(table):
         picked = [i for i, (_, r, _) in enumerate(listed) if r is register]
         if register["access"] != "ext":
             body.append(f"    wire {width_decl(count)}hit_{register['name']};")
-        source = "element" if register["access"] == "ext" else "target"
-        bits = ", ".join(f"{source}[{i}]" for i in reversed(picked))
+        if register["access"] == "ext":
+            names = [f"element[{i}]" for i in picked]
+        else:
+            names = [f"target[{slot[i]}]" for i in picked]
+        bits = ", ".join(reversed(names))
         body.append(f"    assign {target}{register['name']} = {{{bits}}};" if count > 1 else
-                    f"    assign {target}{register['name']} = {source}[{picked[0]}];")
+                    f"    assign {target}{register['name']} = {names[0]};")
     body.append("")
 
     # read data: the selects are registered, and each word is an AND-OR over them
