@@ -296,8 +296,8 @@ module eth_tx_frame #(
         tx_data     <= fcs_q ? ~crc[8 * fcs_index_q +: 8] : frame_q;
     end
 
-    // the strobes start in the last preamble cycle and shift in every other cycle, since after
-    // 58 places they are clear, and a hold term would cost a LUT per strobe
+    // the strobes start in the last preamble cycle and shift in all other cycles. they are clear
+    // 58 cycles after the start, so nothing has to hold them between frames
     wire strobe_start = state == PREAMBLE && step == 4'd7;
 
     always @(posedge clk)
