@@ -225,9 +225,9 @@ write and read sequencers of the split crossing  all      mark_fifo
 Frame bytes, header fields, the held ARP target and response, the block side
 information, the running offset and datagram number, the IPv4 identification
 and the frame counters are datapath. An upset there spoils one frame or one
-datagram header. The host MAC, IPv4 address and port are datagram contents
-as well, and an upset there sends responses and streams to the wrong host
-until the next request reloads them.
+datagram header. The host MAC, IPv4 address and port stay triplicated,
+because an upset there would send every later response and stream to the
+wrong host until the next request, which is longer than one average.
 
 Resources and timing
 --------------------

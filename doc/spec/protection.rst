@@ -95,7 +95,8 @@ The table lists every module of the built design that instantiates
    * - bridge sequencer, lookup result, replay valid bits and use order
      - ctl
      - ``eth_reg_bridge``
-   * - ARP and response pending flags, host-known flag
+   * - ARP and response pending flags, host-known flag, host MAC, IPv4
+       address and port
      - eth_tx
      - ``eth_core``
    * - frame sequencer
@@ -618,11 +619,9 @@ side                                          one handshake round trip
 event argument before it is logged            the argument of one log entry
 event log head entry                          the shown entry until it is popped. The word in
                                               the ``ecc_ram`` is unchanged.
-host MAC, IPv4 address or port                responses and stream datagrams go to the wrong
-                                              host until the next request reloads them
 ============================================= ==============================================
 
-The last four rows hold datagram contents or status samples, which are
+The last three rows hold datagram contents or status samples, which are
 datapath even where an upset outlasts the average in progress, because none of
 them is a setting, a command or a sequencing state. The flags and toggles that
 go with them stay triplicated.

@@ -144,13 +144,12 @@ module eth_core #(
         .src_data(response), .src_busy(response_link_busy),
         .dst_clk(clk_tx), .dst_rst_p(rst_tx_p), .dst_valid(response_arrived), .dst_data(response_word));
 
-    // transmit side: the pending flags and host_known are protected. the host address and port
-    // are datagram contents, held in one copy like the frames, and the next request rewrites them
+    // transmit side: pending flags and the host are protected, the held frames are data
     wire        arp_pending;
     wire        response_pending;
-    reg  [47:0] host_mac;
-    reg  [31:0] host_ip;
-    reg  [15:0] host_port;
+    wire [47:0] host_mac;
+    wire [31:0] host_ip;
+    wire [15:0] host_port;
     wire        host_known;
     wire        arp_done;
     wire        response_done;
@@ -161,14 +160,9 @@ module eth_core #(
         .clk(clk_tx), .rst_p(rst_tx_p), .en(1'b1),
         .d({arp_pending_valid | (arp_pending & ~arp_done), response_arrived | (response_pending & ~response_done)}),
         .q({arp_pending, response_pending}));
-    tmr_reg #(.WIDTH(1)) host_reg (
-        .clk(clk_tx), .rst_p(rst_tx_p), .en(response_arrived), .d(1'b1), .q(host_known));
-
-    always @(posedge clk_tx)
-        if (rst_tx)
-            {host_mac, host_ip, host_port} <= 96'h0;
-        else if (response_arrived)
-            {host_mac, host_ip, host_port} <= response_word[191:96];
+    tmr_reg #(.WIDTH(97)) host_reg (
+        .clk(clk_tx), .rst_p(rst_tx_p), .en(response_arrived),
+        .d({1'b1, response_word[191:96]}), .q({host_known, host_mac, host_ip, host_port}));
 
     // each response sent is reported back, so the bridge releases the next one
     wire unused_sent_ready;

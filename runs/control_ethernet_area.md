@@ -6,17 +6,19 @@ At 8a3a8ca the whole design needs 97% of the logic cells after packing and
 does not place. The control domain and the Ethernet core were well above the
 estimate for them. Much of their logic held datapath contents in three
 copies: the status words of the three status links were held in a `tmr_reg`
-on both sides of each handshake, and the event arguments, the event log head
-and the host address were triplicated too. The register map decoded the full
+on both sides of each handshake, and the event arguments and the event log
+head were triplicated too. The register map decoded the full
 address in a case statement for the access rules and the write strobes, and
 again in two case multiplexers for the read word and the shadow value. The
 framer loaded a 464-bit header shift register from two header images.
 
 ## Fix
 
-Status words, event arguments, the log head entry and the host address are
-single registers now, and the toggles, reset links, pending flags and
-host-known flag stay triplicated. The map generator decodes the address once
+Status words, event arguments and the log head entry are single registers
+now, and the toggles, reset links, pending flags, host-known flag and host
+address stay triplicated. A single-copy host address (82d2365, about 250
+logic cells) was reverted, because an upset there would misdirect every
+later datagram until the next request. The map generator decodes the address once
 into group and word lines, registers one-hot read selects for an AND-OR read
 word, and gives the write strobes a protected registered copy of the decode
 lines. The framer picks its header bytes with one-hot strobes over the held
@@ -56,7 +58,7 @@ counted there, so the rows are approximate and only the total above is exact.
 | dsp_status_link | 473 | 60 |
 | sdram_status_link | 252 | 61 |
 | eth_status_link | 189 | 61 |
-| ethernet.host (address registers and host_known) | 285 | 35 |
+| ethernet.host (address registers and host_known), before the revert | 285 | 35 |
 | ethernet.framer | 930 | 829 |
 | ethernet.capture_source, spectrum_source | 2,652 | 2,624 |
 | ethernet.bridge, parser, request_crossing | 2,044 | 2,062 |
