@@ -1,6 +1,8 @@
 `default_nettype none
 
-module decim_fir (
+module decim_fir #(
+    parameter READ_LATENCY = 4
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        restart,
@@ -11,33 +13,22 @@ module decim_fir (
     output reg  [1:0]  out_band,
     output reg         out_first,
     output reg  [47:0] out_word,
-    output reg         out_saturated
+    output reg         out_saturated,
+    output wire        ecc_corrected,
+    output wire        ecc_uncorrectable
 );
 
     reg  [5:0]         tap;
     wire [5:0]         last_tap;
-    wire signed [17:0] tap_coef;
-
-    decim_coef coefs (.index(tap), .last_index(last_tap), .coef(tap_coef));
-
-    // history, 64 CIC outputs per stage
-    // distributed RAM, so that every block RAM stays behind ecc_ram
-    (* ram_style = "distributed" *)
-    reg [47:0] hist [0:191];
-    reg [17:0] write_ptr;
-    reg [17:0] filled;
-    reg [2:0]  parity;
-    reg [2:0]  request;
-    reg [17:0] base;
-    reg [17:0] taps_valid;
-    reg [2:0]  fresh;
+    reg  [17:0]        write_ptr;
+    reg  [17:0]        filled;
+    reg  [2:0]         parity;
+    reg  [2:0]         request;
+    reg  [17:0]        base;
+    reg  [17:0]        taps_valid;
+    reg  [2:0]         fresh;
 
     integer s;
-
-    always @(posedge clk) begin
-        if (hist_valid)
-            hist[{hist_stage, write_ptr[6*hist_stage +: 6]}] <= hist_word;
-    end
 
     // job sequencer
     reg       busy;
@@ -46,7 +37,7 @@ module decim_fir (
     reg [5:0] job_valid;
     reg [1:0] chunk;
     reg       issuing;
-    reg [8:0] drain;
+    reg [8+READ_LATENCY:0] drain;
 
     wire [1:0] pick = request[0] ? 2'd0 : request[1] ? 2'd1 : 2'd2;
     wire       start = !busy && (request != 3'b000);
@@ -80,7 +71,7 @@ module decim_fir (
                 end
                 if (issue_last)
                     issuing <= 1'b0;
-            end else if (busy && drain[8]) begin
+            end else if (busy && drain[8+READ_LATENCY]) begin
                 busy <= 1'b0;
             end
 
@@ -104,25 +95,76 @@ module decim_fir (
         end
     end
 
-    // address, then fetch
-    reg [7:0]         a_address;
-    reg signed [17:0] a_coef;
-    reg               a_tap_ok;
-    reg [1:0]         a_chunk;
+    // history, 64 CIC outputs per stage
+    // one read per tap serves its three chunks, so two cycles in three stay free for the scrubber.
+    // A job reads words base - 47 to base of its stage, and the stage's next write goes to base + 1,
+    // so no word is read in the cycle in which it is written.
+    reg  [7:0]  a_address;
+    reg         a_read;
+    wire        word_valid;
+    wire [47:0] word_data;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    ecc_ram #(.DATA_W(48), .ADDR_W(8), .READ_LATENCY(READ_LATENCY)) history (
+        .clk(clk), .rst(rst),
+        .wr_en(hist_valid), .wr_addr({hist_stage, write_ptr[6*hist_stage +: 6]}), .wr_data(hist_word),
+        .rd_en(a_read), .rd_addr(a_address),
+        .rd_valid(word_valid), .rd_data(word_data),
+        .rd_corrected(), .rd_uncorrectable(),
+        .scrub_hold(1'b0),
+        .err_corrected(ecc_corrected), .err_uncorrectable(ecc_uncorrectable),
+        .cnt_corrected(), .cnt_uncorrectable(), .scrub_sweeps());
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // address and read
+    reg [5:0] a_tap;
+    reg       a_tap_ok;
+    reg [1:0] a_chunk;
+
+    always @(posedge clk) begin
+        a_address <= {job_stage, job_base - tap};
+        a_read    <= issuing && chunk == 2'd0;
+        a_tap     <= tap;
+        a_tap_ok  <= issuing && tap < job_valid;
+        a_chunk   <= chunk;
+    end
+
+    // tap, flag and chunk wait for the word
+    localparam WAIT = READ_LATENCY;
+
+    reg [5:0] wait_tap [0:WAIT-1];
+    reg       wait_tap_ok [0:WAIT-1];
+    reg [1:0] wait_chunk [0:WAIT-1];
+
+    integer w;
+
+    always @(posedge clk) begin
+        wait_tap[0]    <= a_tap;
+        wait_tap_ok[0] <= a_tap_ok;
+        wait_chunk[0]  <= a_chunk;
+        for (w = 1; w < WAIT; w = w + 1) begin
+            wait_tap[w]    <= wait_tap[w-1];
+            wait_tap_ok[w] <= wait_tap_ok[w-1];
+            wait_chunk[w]  <= wait_chunk[w-1];
+        end
+    end
+
+    wire signed [17:0] tap_coef;
+
+    decim_coef coefs (.index(wait_tap[WAIT-1]), .last_index(last_tap), .coef(tap_coef));
+
+    // fetch
     reg [47:0]        f_word;
     reg signed [17:0] f_coef;
     reg               f_tap_ok;
     reg [1:0]         f_chunk;
 
     always @(posedge clk) begin
-        a_address <= {job_stage, job_base - tap};
-        a_coef    <= tap_coef;
-        a_tap_ok  <= issuing && tap < job_valid;
-        a_chunk   <= chunk;
-        f_word    <= hist[a_address];
-        f_coef    <= a_coef;
-        f_tap_ok  <= a_tap_ok;
-        f_chunk   <= a_chunk;
+        if (word_valid)
+            f_word <= word_data;
+        f_coef   <= tap_coef;
+        f_tap_ok <= wait_tap_ok[WAIT-1];
+        f_chunk  <= wait_chunk[WAIT-1];
     end
 
     // chunk select and multiply
@@ -170,12 +212,12 @@ module decim_fir (
             acc <= acc + addend;
     end
 
-    // pipeline tracking: issue, address, fetch, chunk, multiplier input, product, addend, sum
+    // pipeline tracking: issue, address, read, fetch, chunk, multiplier input, product, addend, sum
     always @(posedge clk) begin
         if (rst || restart || start)
-            drain <= 9'd0;
+            drain <= {(9+READ_LATENCY){1'b0}};
         else
-            drain <= {drain[7:0], issue_last};
+            drain <= {drain[7+READ_LATENCY:0], issue_last};
     end
 
     // round half up at 2**-17, saturate to 48 bits
@@ -189,7 +231,7 @@ module decim_fir (
             round_valid <= 1'b0;
             out_valid   <= 1'b0;
         end else begin
-            round_valid <= drain[6];
+            round_valid <= drain[6+READ_LATENCY];
             out_valid   <= round_valid;
         end
         out_band      <= job_stage + 2'd1;

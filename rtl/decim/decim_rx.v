@@ -59,11 +59,15 @@ module decim_rx #(
         .feed_valid(lower_valid), .feed_band(lower_band), .feed_word(lower_word),
         .out_valid(cic_valid), .out_stage(cic_stage), .out_word(cic_word));
 
-    decim_fir fir (
+    wire fir_corrected;
+    wire fir_uncorrectable;
+
+    decim_fir #(.READ_LATENCY(READ_LATENCY)) fir (
         .clk(clk), .rst(rst), .restart(zero_valid && zero_first),
         .hist_valid(cic_valid), .hist_stage(cic_stage), .hist_word(cic_word),
         .out_valid(lower_valid), .out_band(lower_band), .out_first(lower_first),
-        .out_word(lower_word), .out_saturated(lower_saturated));
+        .out_word(lower_word), .out_saturated(lower_saturated),
+        .ecc_corrected(fir_corrected), .ecc_uncorrectable(fir_uncorrectable));
 
     wire        ring_valid;
     wire [1:0]  ring_band;
@@ -78,14 +82,20 @@ module decim_rx #(
         .ring_valid(ring_valid), .ring_band(ring_band), .ring_first(ring_first),
         .ring_word(ring_word), .band_saturated(band_saturated));
 
+    wire ring_corrected;
+    wire ring_uncorrectable;
+
     decim_ring #(.READ_LATENCY(READ_LATENCY)) ring (
         .clk(clk), .rst(rst),
         .wr_valid(ring_valid), .wr_band(ring_band), .wr_word(ring_word), .ring_ptr(ring_ptr),
         .rd_req(rd_req), .rd_band(rd_band), .rd_word(rd_word),
         .frame_data(frame_data),
-        .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
+        .ecc_corrected(ring_corrected), .ecc_uncorrectable(ring_uncorrectable),
         .cnt_corrected(ecc_cnt_corrected), .cnt_uncorrectable(ecc_cnt_uncorrectable),
         .scrub_sweeps(ecc_scrub_sweeps));
+
+    assign ecc_corrected = ring_corrected || fir_corrected;
+    assign ecc_uncorrectable = ring_uncorrectable || fir_uncorrectable;
 
     // word written, for the scheduler's pointers and frame cadence
     always @(posedge clk) begin
