@@ -108,17 +108,22 @@ module decim_cic (
     reg [71:0] e_operand;
     reg [71:0] acc;
 
-    // the operand is inverted here, so the execute adder starts from registers
+    // the operand is inverted here, so the execute adder starts from registers. A masked op adds
+    // zero without the subtract, which leaves the sum equal to acc for a comb too, so the operand
+    // needs only the register's synchronous reset.
     wire        f_subtract = f_op == OP_COMB;
-    wire [71:0] f_value = f_input ? {{24{f_x[47]}}, f_x} : f_masked ? 72'd0 : state[{f_stage, f_index}];
+    wire [71:0] f_value = f_input ? {{24{f_x[47]}}, f_x} : state[{f_stage, f_index}];
 
     always @(posedge clk) begin
         e_op       <= f_op;
         e_stage    <= f_stage;
         e_index    <= f_index;
         e_last     <= f_last;
-        e_subtract <= f_subtract;
-        e_operand  <= f_value ^ {72{f_subtract}};
+        e_subtract <= f_subtract && !f_masked;
+        if (f_masked)
+            e_operand <= 72'd0;
+        else
+            e_operand <= f_value ^ {72{f_subtract}};
     end
 
     // execute
@@ -135,9 +140,12 @@ module decim_cic (
     reg [71:0] w_sum;
     reg [71:0] w_delay;
 
+    // acc is cleared ahead of a load, so the load is an add to zero and acc needs no multiplexer
     always @(posedge clk) begin
-        if (e_valid)
-            acc <= e_op == OP_LOAD ? e_operand : sum;
+        if (f_valid && f_op == OP_LOAD)
+            acc <= 72'd0;
+        else if (e_valid)
+            acc <= sum;
         w_address <= {e_stage, e_index};
         w_comb    <= e_subtract;
         w_sum     <= sum;
