@@ -128,8 +128,62 @@ module tb_decim_rx;
         end
     endtask
 
+    // history RAM: events at the ports and scrub sweeps
+    integer cycle = 0;
+    integer corrected_events = 0;
+    integer uncorrectable_events = 0;
+    integer sweep_count = 0;
+    integer sweep_last = -1;
+    integer sweep_longest = 0;
+    integer sweep_limit = 1536;
+    reg [15:0] sweeps_seen = 16'd0;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (!rst) begin
+            if (ecc_corrected)
+                corrected_events = corrected_events + 1;
+            if (ecc_uncorrectable)
+                uncorrectable_events = uncorrectable_events + 1;
+            if (dut.fir.history.scrub_sweeps != sweeps_seen) begin
+                sweeps_seen = dut.fir.history.scrub_sweeps;
+                if (sweep_last >= 0 && cycle - sweep_last > sweep_longest)
+                    sweep_longest = cycle - sweep_last;
+                sweep_last = cycle;
+                sweep_count = sweep_count + 1;
+            end
+        end
+    end
+
+    task check_history;
+        begin
+            $display("history corrected %0d uncorrectable %0d, port events %0d %0d, sweeps %0d, longest %0d cycles",
+                     dut.fir.history.cnt_corrected, dut.fir.history.cnt_uncorrectable, corrected_events,
+                     uncorrectable_events, sweep_count, sweep_longest);
+            if ($test$plusargs("history_upset")) begin
+                if (dut.fir.history.cnt_corrected == 16'd0 || dut.fir.history.cnt_uncorrectable != 16'd0) begin
+                    $display("FAIL history upset not corrected");
+                    errors = errors + 1;
+                end
+            end else if (dut.fir.history.cnt_corrected != 16'd0 || dut.fir.history.cnt_uncorrectable != 16'd0) begin
+                $display("FAIL history ecc counters without an upset");
+                errors = errors + 1;
+            end
+            if (corrected_events != dut.fir.history.cnt_corrected || uncorrectable_events != 0) begin
+                $display("FAIL ecc events at the ports differ from the history counters");
+                errors = errors + 1;
+            end
+            if (sweep_count < 3 || sweep_longest > sweep_limit) begin
+                $display("FAIL history scrub: %0d sweeps, longest %0d cycles, limit %0d", sweep_count,
+                         sweep_longest, sweep_limit);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     integer n, minimum, gap, spacing;
     initial begin
+        if ($value$plusargs("sweep_limit=%d", sweep_limit)) ;
         if (!$value$plusargs("vectors=%s", dir)) begin
             $display("FAIL no +vectors directory");
             $finish;
@@ -201,6 +255,8 @@ module tb_decim_rx;
             $display("FAIL ecc counters %h %h", ecc_cnt_corrected, ecc_cnt_uncorrectable);
             errors = errors + 1;
         end
+
+        check_history;
 
         for (b = 0; b < 4; b = b + 1)
             $display("band %0d: %0d words in the last average", b, index[b]);

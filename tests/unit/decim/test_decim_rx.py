@@ -1,6 +1,8 @@
+import re
+
 import pytest
 
-from conftest import BUILD, ROOT, rtl_files, run_tb, verilate
+from conftest import BUILD, ROOT, rtl_files, run, run_tb, verilate
 from decim_vectors import residual_stream, write_vectors
 
 HERE = ROOT / "tests" / "unit" / "decim"
@@ -56,6 +58,69 @@ def test_all_bands(binary):
     residual = residual_stream(1_150_000, offset=0.25, seed=6)
     out = run_case(binary, "all_bands", residual, [20000], (4, 6, 8, 10))
     assert "band 3:" in out
+
+
+# one history word flipped 2 ms into a 5.1 ms run, when every stage's history is in use
+UPSET_AT = 2_000_000_000
+HISTORY = re.compile(r"history corrected (\d+) uncorrectable (\d+), port events (\d+) (\d+), "
+                     r"sweeps (\d+), longest (\d+) cycles")
+
+
+@pytest.fixture(scope="module")
+def upset_binary():
+    return verilate("tb_decim_rx", sources(), AREA / "upset", defines=["UPSET_INJECTION"])
+
+
+def upset_run(binary, name, plusargs, flip=True):
+    directory = AREA / name
+    write_vectors(directory, residual_stream(40000, offset=0.25, seed=9), [], (15, 15, 15, 15))
+    upset = [f"+ram_upset_at={UPSET_AT}", "+ram_upset_name=fir.history"] if flip else []
+    result = run([str(binary), "+verilator+rand+reset+2", f"+vectors={directory}"] + upset + plusargs,
+                 timeout=600)
+    out = result.stdout + result.stderr
+    figures = HISTORY.search(out)
+    assert result.returncode == 0 and figures, out[-4000:]
+    return out, [int(v) for v in figures.groups()]
+
+
+def test_history_upset_in_an_unused_word(upset_binary):
+    # words 192 to 255 are never written or read, so only the scrubber sees the flip
+    out, (corrected, uncorrectable, events, _, _, _) = upset_run(
+        upset_binary, "upset_unused", ["+history_upset", "+ram_upset_addr=200", "+ram_upset_bit=17"])
+    assert "PASS" in out and "FAIL" not in out, out[-4000:]
+    assert (corrected, uncorrectable, events) == (1, 0, 1)
+    assert re.search(r"ram upset \S+fir.history word 200 corrected by the scrubber", out)
+    assert re.search(r"ram upset \S+fir.history word 200 rewritten by the scrubber", out)
+
+
+@pytest.mark.parametrize("bit", [0, 47, 50])
+def test_history_upset_in_the_newest_word(upset_binary, bit):
+    # the newest word is read by the next job of its stage, whose outputs must stay exact
+    out, (corrected, uncorrectable, events, _, _, _) = upset_run(
+        upset_binary, f"upset_newest{bit}", ["+history_upset", "+ram_upset_recent", f"+ram_upset_bit={bit}"])
+    assert "PASS" in out and "FAIL" not in out, out[-4000:]
+    assert corrected >= 1 and uncorrectable == 0 and events == corrected
+    assert re.search(r"ram upset \S+fir.history word \d+ corrected by", out)
+    assert re.search(r"ram upset \S+fir.history word \d+ rewritten by", out)
+
+
+def test_history_upset_is_noticed(upset_binary):
+    # without +history_upset the testbench requires clean counters, so the same flip must fail it
+    out, _ = upset_run(upset_binary, "upset_unexpected", ["+ram_upset_addr=200", "+ram_upset_bit=17"])
+    assert "FAIL history ecc counters without an upset" in out
+
+
+def test_history_scrub_sweep(upset_binary):
+    # 256 words at one step of READ_LATENCY + 1 cycles, or six while a job reads every third cycle
+    out, (_, _, _, _, sweeps, longest) = upset_run(upset_binary, "sweep", [], flip=False)
+    assert "PASS" in out and "FAIL" not in out, out[-4000:]
+    # 640,000 cycles of samples at 1,536 cycles a sweep
+    assert sweeps >= 416 and 256 * 5 <= longest <= 256 * 6
+
+
+def test_history_scrub_limit_is_checked(upset_binary):
+    out, _ = upset_run(upset_binary, "sweep_short", ["+sweep_limit=1200"], flip=False)
+    assert "FAIL history scrub" in out
 
 
 def test_every_ring_word():
