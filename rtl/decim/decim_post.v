@@ -87,11 +87,26 @@ module decim_post (
     end
 
     // gain shift by 8 + (15 - gain), in two steps
+    // only bits 16..0 of the shifted value reach the sample. The bits above only decide the
+    // saturation, so they are reduced to flags that say whether they all equal the sign, one flag
+    // per fine shift, and never shifted themselves.
+    wire [48:24] p1_equal = p1_y[48:24] ~^ {25{p1_y[48]}};
+    wire [39:24] p1_same_from;
+
+    genvar i;
+    generate
+        for (i = 24; i < 40; i = i + 1) begin : same
+            assign p1_same_from[i] = &p1_equal[48:i];
+        end
+    endgenerate
+
     reg               p2_valid;
     reg [1:0]         p2_band;
     reg               p2_first;
     reg               p2_saturated;
-    reg signed [40:0] p2_y;
+    reg               p2_sign;
+    reg [19:0]        p2_low;
+    reg [3:0]         p2_same;
     reg [1:0]         p2_shift;
 
     always @(posedge clk) begin
@@ -99,12 +114,25 @@ module decim_post (
         p2_band      <= p1_band;
         p2_first     <= p1_first;
         p2_saturated <= p1_saturated;
+        p2_sign      <= p1_y[48];
         p2_shift     <= p1_shift[1:0];
         case (p1_shift[3:2])
-            2'd0:    p2_y <= p1_y[48:8];
-            2'd1:    p2_y <= {{4{p1_y[48]}}, p1_y[48:12]};
-            2'd2:    p2_y <= {{8{p1_y[48]}}, p1_y[48:16]};
-            default: p2_y <= {{12{p1_y[48]}}, p1_y[48:20]};
+            2'd0: begin
+                p2_low  <= p1_y[27:8];
+                p2_same <= p1_same_from[27:24];
+            end
+            2'd1: begin
+                p2_low  <= p1_y[31:12];
+                p2_same <= p1_same_from[31:28];
+            end
+            2'd2: begin
+                p2_low  <= p1_y[35:16];
+                p2_same <= p1_same_from[35:32];
+            end
+            default: begin
+                p2_low  <= p1_y[39:20];
+                p2_same <= p1_same_from[39:36];
+            end
         endcase
     end
 
@@ -112,20 +140,23 @@ module decim_post (
     reg [1:0]         p3_band;
     reg               p3_first;
     reg               p3_saturated;
-    reg signed [40:0] p3_t;
+    reg               p3_sign;
+    reg [16:0]        p3_t;
+    reg               p3_same;
 
     always @(posedge clk) begin
         p3_valid     <= p2_valid && !rst;
         p3_band      <= p2_band;
         p3_first     <= p2_first;
         p3_saturated <= p2_saturated;
-        p3_t         <= p2_y >>> p2_shift;
+        p3_sign      <= p2_sign;
+        p3_t         <= p2_low[p2_shift +: 17];
+        p3_same      <= p2_same[p2_shift];
     end
 
     // round half up, saturate to 16 bits; the range test looks at the unrounded value, so only
     // the low 16 bits need the adder
-    wire        upper_same = &p3_t[40:16] || ~|p3_t[40:16];
-    wire        fits = upper_same && !(!p3_t[40] && &p3_t[15:0]);
+    wire        fits = p3_same && !(!p3_sign && &p3_t[15:0]);
     wire [15:0] rounded = p3_t[16:1] + {15'd0, p3_t[0]};
 
     reg [3:0]  p4_hit;
@@ -139,7 +170,7 @@ module decim_post (
         p4_band      <= p3_band;
         p4_first     <= p3_first;
         p4_saturated <= p3_saturated || !fits;
-        p4_sample    <= fits ? rounded : {p3_t[40], {15{~p3_t[40]}}};
+        p4_sample    <= fits ? rounded : {p3_sign, {15{~p3_sign}}};
     end
 
     // four samples per ring word, first sample lowest; samples shift in from the top
