@@ -234,6 +234,14 @@ cycles for ``async_fifo``.
      - 4
      - 4
      - 120 MHz
+   * - decimator FIR histories
+     - ``decim_fir``, ``ecc_ram``
+     - 2
+     - 256 x 48
+     - (55,48)
+     - 2
+     - 4
+     - 120 MHz
    * - window table
      - ``fft_window``, ``ecc_rom``
      - 2
@@ -363,8 +371,8 @@ cycles for ``async_fifo``.
      - 3
      - 125 to 40 MHz
 
-The instances take 170 EBR, which is the count of the whole-design synthesis
-given in "Budgets".
+The instances take 174 EBR, which is the count of the whole-design synthesis
+at 1e8e00f.
 
 Scrub interval
 ~~~~~~~~~~~~~~
@@ -429,6 +437,13 @@ counter, and the last column gives that against 100 ms.
      - 57 us
      - 57 us
      - 0.11%
+   * - decimator FIR histories
+     - stage 1 words every 137 us, stage 2 words every 4.4 ms, stage 3 words
+       every 140 ms, words 192 to 255 never
+     - 0.83
+     - 12.8 us
+     - 12.8 us
+     - 0.03%
    * - FFT stage 1 first delay
      - every 2,048 cycles during a burst, not between bursts
      - 0.62
@@ -488,6 +503,12 @@ The shares come from the access patterns of the units:
 * Delay ring. One read per 16-cycle slot.
 * Frame rings. A burst reads at most one word every fourth cycle, and writes
   never stop the scrubber except on the scrubbed address.
+* FIR histories. A job reads one word every third cycle, so a scrub step
+  takes five or six cycles while it runs (s = 5/6) and five between jobs. A
+  sweep of the 256 words therefore takes at most 1,536 cycles. Stage 3 words
+  stay in the history for 140 ms, so the scrubber, not the data flow, bounds
+  their exposure. The decimator testbench measures 1,392 cycles for the
+  longest sweep over 5.1 ms of samples and requires at most 1,536.
 * FFT. Every block RAM and ROM is used in every cycle of a burst until 16
   cycles after its last access, and two back-to-back bursts in a band 0
   period leave at least 20,400 idle cycles. The longest sweep needs
@@ -507,7 +528,7 @@ Every figure in the table is at most 1.6% of the limit. The ``ecc_ram``
 testbench measures an idle sweep at latencies 3 and 4 and requires at most
 (L + 1) N + 4 cycles, which passes with the ``ecc_ram`` of e00a668. The
 shares above are taken from the units' sections and were not measured in the
-units' testbenches, except for the NCO table.
+units' testbenches, except for the NCO table and the FIR histories.
 
 The FFT delay lines, the active accumulator buffer and the stream rings are
 rewritten faster than they are scrubbed while data flows. A word there is
@@ -557,7 +578,7 @@ replay table is.
    * - DDC HB1, HB2 and FIR3 delay lines
      - filter history
      - no
-   * - decimator CIC state (48 x 72), FIR histories (192 x 48), DC states
+   * - decimator CIC state (48 x 72), DC states
      - filter state, cleared at every average restart
      - no
    * - FFT delay lines of 4 to 128 samples

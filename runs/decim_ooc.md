@@ -87,3 +87,52 @@ seed 1 (1114b4d) with 872 COMB, 727 FF and no block RAM or multiplier.
 
 Figures left blank were not read from those runs. Both receivers with the
 scheduler, and placement in the receivers' halves of the die, were not run.
+
+## FIR histories in block RAM
+
+The whole design needed 97% of the logic cells after packing and could not be
+placed. The FIR histories of each decimator (192 by 48 bits) took 144 LUT RAM
+blocks and a 432-LUT read multiplexer, about 1,300 logic cells. They now sit
+in one `ecc_ram` of 256 by 48 bits (2 EBR) with its scrubber, read once per
+tap (2ccccab). Two smaller changes followed: the CIC accumulator is cleared
+ahead of a load and a masked operand uses the register's reset (1709caf), and
+the gain shifter carries only the 17 bits that reach the sample (1e8e00f). The
+ring words of every unit test are unchanged. A one-off random comparison of
+the old and new `decim_post` in Icarus, not kept as a test, found no
+difference in 273,247 ring words and their saturation flags.
+
+The CIC state stays in LUT RAM. Its 72-bit words are wider than the 64 data
+bits that the SECDED matrix covers, and a 64-word `ecc_ram` maps to LUT RAM.
+Two 36-bit wrappers of 512 words, which do map to block RAM, synthesize to
+about 260 cells each against about 660 for the CIC state today, so the saving
+of about 140 cells did not justify a CIC pipeline deeper by the read latency.
+
+Synthesis of `decim_rx` alone (`synth_ecp5 -nowidelut`), logic cells counted
+as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4:
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | Logic cells |
+|---|---|---|---|---|---|---|
+| 8a3a8ca | 3,253 | 317 | 213 | 3,117 | 20 | 5,165 |
+| 2ccccab (histories in block RAM) | 3,142 | 321 | 69 | 3,398 | 22 | 4,198 |
+| 1709caf (CIC load and mask) | 3,036 | 321 | 69 | 3,398 | 22 | 4,092 |
+| 1e8e00f (gain shifter) | 2,962 | 321 | 69 | 3,360 | 22 | 4,018 |
+
+`flow/ooc.sh decim 160` on seeds 1 to 3, side by side:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | COMB | FF | RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|
+| 8a3a8ca | 164.45 | 177.90 | 171.67 | 5,291 | 3,117 | 213 | 20 |
+| 1709caf | 171.23 | 163.85 | 176.09 | 4,222 | 3,398 | 69 | 22 |
+| 1e8e00f | 166.00 | 176.21 | 175.96 | 4,148 | 3,360 | 69 | 22 |
+
+On 8a3a8ca, with the `ecc_ram` of e00a668, every seed already met 160 MHz.
+Its critical paths ended in the history LUT RAM, from the CIC output stage
+(seed 1) and from the FIR's history address (seeds 2 and 3). On 1e8e00f they
+are the SECDED encoders in front of the block RAM data inputs and
+the FIR multiplier:
+
+    seed 1  ring.w_data -> SECDED encoder -> ring.ram[2].store.mem.0.3.DIA17   (6.02 ns)
+    seed 2  fir.a_data -> MULT18X18D -> fir.product                             (5.68 ns)
+    seed 3  cic.out_word -> SECDED encoder -> fir.history.mem.0.1.DIA14         (5.68 ns)
+
+These runs are out of context. The whole-design placement was not run.
