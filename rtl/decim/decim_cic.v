@@ -58,25 +58,25 @@ module decim_cic (
             d_valid = 1'b1;
             d_op    = OP_INT;
             d_index = slot[3:0] - 4'd1;
-        end else if (comb0_due && slot <= 5'd12) begin
+        end else if (comb0_due && slot >= 5'd8 && slot <= 5'd13) begin
             d_valid = 1'b1;
             d_op    = OP_COMB;
-            d_index = slot[3:0] - 4'd1;
-            d_last  = slot == 5'd12;
-        end else if (!comb0_due && job_active && slot <= 5'd13) begin
+            d_index = slot[3:0] - 4'd2;
+            d_last  = slot == 5'd13;
+        end else if (!comb0_due && job_active && slot >= 5'd8 && slot <= 5'd14) begin
             d_valid = 1'b1;
             d_stage = job_stage;
-            if (slot == 5'd7) begin
+            if (slot == 5'd8) begin
                 d_op    = OP_LOAD;
                 d_index = 4'd5;
                 d_input = !job_comb;
             end else if (job_comb) begin
                 d_op    = OP_COMB;
-                d_index = slot[3:0] - 4'd2;
-                d_last  = slot == 5'd13;
+                d_index = slot[3:0] - 4'd3;
+                d_last  = slot == 5'd14;
             end else begin
                 d_op    = OP_INT;
-                d_index = slot[3:0] - 4'd8;
+                d_index = slot[3:0] - 4'd9;
             end
         end
     end
@@ -133,12 +133,14 @@ module decim_cic (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [71:0] sum = extended[72:1];
 
-    // write back one cycle later; no op reads a word in the cycle after it is written
-    reg        w_valid;
-    reg [5:0]  w_address;
-    reg        w_comb;
-    reg [71:0] w_sum;
-    reg [71:0] w_delay;
+    // write back from acc: a comb stores its input, which is acc while it executes, and an
+    // integrator its sum, which is acc one cycle later. Slot 7 stays idle and a load never follows
+    // an integrator, so the two writes never meet and acc is never cleared under an integrator's
+    // write. No op reads a word within 16 cycles of its write.
+    reg       w_valid;
+    reg [5:0] w_address;
+
+    wire comb_write = e_valid && e_op == OP_COMB;
 
     // acc is cleared ahead of a load, so the load is an add to zero and acc needs no multiplexer
     always @(posedge clk) begin
@@ -147,11 +149,10 @@ module decim_cic (
         else if (e_valid)
             acc <= sum;
         w_address <= {e_stage, e_index};
-        w_comb    <= e_subtract;
-        w_sum     <= sum;
-        w_delay   <= acc;
-        if (w_valid)
-            state[w_address] <= w_comb ? w_delay : w_sum;
+        if (comb_write)
+            state[{e_stage, e_index}] <= acc;
+        else if (w_valid)
+            state[w_address] <= acc;
         out_stage <= e_stage;
         out_word  <= sum[71:24];
     end
@@ -178,7 +179,7 @@ module decim_cic (
         end else begin
             f_valid   <= d_valid;
             e_valid   <= f_valid;
-            w_valid   <= e_valid && e_op != OP_LOAD;
+            w_valid   <= e_valid && e_op == OP_INT;
             out_valid <= e_valid && e_last;
 
             if (in_valid)
@@ -191,7 +192,7 @@ module decim_cic (
             if (f_valid && f_last)
                 comb_clear[f_stage] <= 1'b0;
 
-            // lower-stage job for slots 7 to 13
+            // lower-stage job for slots 8 to 14
             if (slot == 5'd6) begin
                 job_active <= 1'b0;
                 if (!comb0_due) begin
