@@ -581,6 +581,9 @@ replay table is.
    * - decimator CIC state (48 x 72), DC states
      - filter state, cleared at every average restart
      - no
+   * - decimator partial ring words, 4 x 48 bits
+     - the first three samples of the ring word being packed
+     - no
    * - FFT delay lines of 4 to 128 samples
      - samples of the frame in flight
      - no

@@ -174,7 +174,9 @@ module decim_post (
     end
 
     // four samples per ring word, first sample lowest; samples shift in from the top
-    reg [191:0] gather;
+    // the partial words sit in LUT RAM, whose read port replaces a 48-bit band multiplexer
+    (* ram_style = "distributed" *)
+    reg [47:0]  gather [0:3];
     reg [7:0]   lane;
     reg [3:0]   first_word;
     wire [3:0] word_done;
@@ -185,8 +187,6 @@ module decim_post (
             assign word_done[g] = p4_hit[g] && !p4_first && lane[2*g +: 2] == 2'd3;
 
             always @(posedge clk) begin
-                if (p4_hit[g])
-                    gather[48*g +: 48] <= {p4_sample, gather[48*g+16 +: 32]};
                 if (rst) begin
                     lane[2*g +: 2]    <= 2'd0;
                     first_word[g]     <= 1'b0;
@@ -206,14 +206,18 @@ module decim_post (
         end
     endgenerate
 
+    wire [47:0] gathered = gather[p4_band];
+
     always @(posedge clk) begin
+        if (|p4_hit)
+            gather[p4_band] <= {p4_sample, gathered[47:16]};
         if (rst)
             ring_valid <= 1'b0;
         else
             ring_valid <= |word_done;
         ring_band  <= p4_band;
         ring_first <= first_word[p4_band];
-        ring_word  <= {p4_sample, gather[48*p4_band +: 48]};
+        ring_word  <= {p4_sample, gathered};
     end
 
 endmodule
