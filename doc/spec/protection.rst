@@ -372,7 +372,7 @@ cycles for ``async_fifo``.
      - 125 to 40 MHz
 
 The instances take 174 EBR, which is the count of the whole-design synthesis
-at 1e8e00f.
+at 6c3ddd1.
 
 Scrub interval
 ~~~~~~~~~~~~~~

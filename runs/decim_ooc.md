@@ -94,18 +94,23 @@ The whole design needed 97% of the logic cells after packing and could not be
 placed. The FIR histories of each decimator (192 by 48 bits) took 144 LUT RAM
 blocks and a 432-LUT read multiplexer, about 1,300 logic cells. They now sit
 in one `ecc_ram` of 256 by 48 bits (2 EBR) with its scrubber, read once per
-tap (2ccccab). Two smaller changes followed: the CIC accumulator is cleared
-ahead of a load and a masked operand uses the register's reset (1709caf), and
-the gain shifter carries only the 17 bits that reach the sample (1e8e00f). The
-ring words of every unit test are unchanged. A one-off random comparison of
-the old and new `decim_post` in Icarus, not kept as a test, found no
-difference in 273,247 ring words and their saturation flags.
+tap (2ccccab). Four smaller changes followed, each with every output bit
+unchanged: the CIC accumulator is cleared ahead of a load and a masked operand
+uses the register's reset (1709caf), the gain shifter carries only the 17 bits
+that reach the sample (1e8e00f), the CIC writes its state from the accumulator
+with slot 7 left idle (f5fec45), and the word packer keeps its partial words
+in a 4 x 48-bit LUT RAM instead of behind a band multiplexer (6c3ddd1). The
+ring words of every decimator unit test are unchanged. One-off random
+comparisons of the old and new `decim_post` in Icarus, not kept as tests,
+found no difference in 273,247 ring words and their saturation flags at
+1e8e00f and at 6c3ddd1.
 
 The CIC state stays in LUT RAM. Its 72-bit words are wider than the 64 data
 bits that the SECDED matrix covers, and a 64-word `ecc_ram` maps to LUT RAM.
 Two 36-bit wrappers of 512 words, which do map to block RAM, synthesize to
 about 260 cells each against about 660 for the CIC state today, so the saving
 of about 140 cells did not justify a CIC pipeline deeper by the read latency.
+The DC states (15 LUT RAM blocks) stay for the same reason.
 
 Synthesis of `decim_rx` alone (`synth_ecp5 -nowidelut`), logic cells counted
 as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4:
@@ -116,6 +121,8 @@ as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4:
 | 2ccccab (histories in block RAM) | 3,142 | 321 | 69 | 3,398 | 22 | 4,198 |
 | 1709caf (CIC load and mask) | 3,036 | 321 | 69 | 3,398 | 22 | 4,092 |
 | 1e8e00f (gain shifter) | 2,962 | 321 | 69 | 3,360 | 22 | 4,018 |
+| f5fec45 (CIC writes from acc) | 2,903 | 320 | 69 | 3,263 | 22 | 3,957 |
+| 6c3ddd1 (partial words in LUT RAM) | 2,763 | 320 | 81 | 3,071 | 22 | 3,889 |
 
 `flow/ooc.sh decim 160` on seeds 1 to 3, side by side:
 
@@ -124,15 +131,28 @@ as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4:
 | 8a3a8ca | 164.45 | 177.90 | 171.67 | 5,291 | 3,117 | 213 | 20 |
 | 1709caf | 171.23 | 163.85 | 176.09 | 4,222 | 3,398 | 69 | 22 |
 | 1e8e00f | 166.00 | 176.21 | 175.96 | 4,148 | 3,360 | 69 | 22 |
+| 6c3ddd1 | 170.71 | 165.56 | 173.97 | 4,019 | 3,071 | 81 | 22 |
 
 On 8a3a8ca, with the `ecc_ram` of e00a668, every seed already met 160 MHz.
 Its critical paths ended in the history LUT RAM, from the CIC output stage
-(seed 1) and from the FIR's history address (seeds 2 and 3). On 1e8e00f they
-are the SECDED encoders in front of the block RAM data inputs and
-the FIR multiplier:
+(seed 1) and from the FIR's history address (seeds 2 and 3). On 6c3ddd1 all
+three are the SECDED encoder in front of the ring RAMs' data inputs, whose
+code did not change:
 
-    seed 1  ring.w_data -> SECDED encoder -> ring.ram[2].store.mem.0.3.DIA17   (6.02 ns)
-    seed 2  fir.a_data -> MULT18X18D -> fir.product                             (5.68 ns)
-    seed 3  cic.out_word -> SECDED encoder -> fir.history.mem.0.1.DIA14         (5.68 ns)
+    seed 1  ring.w_data -> SECDED encoder -> ring.ram[1].store.mem.0.7.DIA5    (5.86 ns)
+    seed 2  ring.w_data -> SECDED encoder -> ring.ram[2].store.mem.0.3.DIA12   (6.04 ns)
+    seed 3  ring.w_data -> SECDED encoder -> ring.ram[1].store.mem.0.7.DIA5    (5.75 ns)
 
-These runs are out of context. The whole-design placement was not run.
+The lowest seed rose from 164.45 to 165.56 MHz, while seed 2 fell from 177.90
+to 165.56 MHz on a path outside the changed code.
+
+Whole-design synthesis (`flow/synth.sh`) and packing (`nextpnr-ecp5
+--pack-only`), before on a clean export of cba5a32, whose RTL equals 8a3a8ca:
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | TRELLIS_COMB after packing |
+|---|---|---|---|---|---|---|
+| cba5a32 | 51,305 | 9,166 | 1,247 | 69,732 | 170 | 81,402 of 83,640 (97%) |
+| 6c3ddd1 | 50,328 | 9,171 | 983 | 69,640 | 174 | 78,859 of 83,640 (94%) |
+
+The crossing check passes on 6c3ddd1 (5,044 endpoints). These runs are out of
+context or end after packing. The whole-design placement was not run.
