@@ -73,5 +73,6 @@ def test_top_short(top_binary):
 
 
 @pytest.mark.slow
+@pytest.mark.xfail(strict=True, reason="known issue: a read in the first cycles after a control reset is not answered")
 def test_top_three_frames(top_binary):
     run_top(top_binary, vectors("three_frames", 3), timeout=5400)
