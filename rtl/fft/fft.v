@@ -11,6 +11,7 @@ module fft #(
     input  wire               in_first,
     input  wire signed [15:0] in_data,
     input  wire [1:0]         in_band,
+    input  wire               in_receiver,
     input  wire               in_frame_ok,
 
     output reg                out_valid,
@@ -20,6 +21,7 @@ module fft #(
     output reg  signed [23:0] out_im,
     output reg  [11:0]        out_bin,
     output reg  [1:0]         out_band,
+    output reg                out_receiver,
     output reg                out_frame_ok,
 
     output wire               busy,
@@ -91,6 +93,7 @@ module fft #(
     reg               first_r;
     reg signed [15:0] data_r;
     reg [1:0]         band_r;
+    reg               receiver_r;
     reg               ok_r;
 
     always @(posedge clk) begin
@@ -103,6 +106,7 @@ module fft #(
         end
         data_r <= in_valid ? in_data : 16'sd0;
         band_r <= in_band;
+        receiver_r <= in_receiver;
         ok_r <= in_frame_ok;
     end
 
@@ -116,6 +120,7 @@ module fft #(
     wire             frame_valid, frame_first, frame_last, frame_ok;
     wire [11:0]      frame_bin;
     wire [1:0]       frame_band;
+    wire             frame_receiver;
 
     fft_control #(.AGE_W(AGE_W), .ELEMENTS(ELEMENTS), .STARTS(STARTS),
                   .ENABLES(ENABLES), .ENDS(ENDS), .OUT_AGE(LAT_ROUND - 14'd1)) control (
@@ -124,6 +129,7 @@ module fft #(
         .in_valid(valid_r),
         .in_first(first_r),
         .in_band(band_r),
+        .in_receiver(receiver_r),
         .in_frame_ok(ok_r),
         .read_error(read_error_any),
         .start(start),
@@ -135,6 +141,7 @@ module fft #(
         .out_last(frame_last),
         .out_bin(frame_bin),
         .out_band(frame_band),
+        .out_receiver(frame_receiver),
         .out_frame_ok(frame_ok)
     );
 
@@ -305,6 +312,7 @@ module fft #(
         out_last <= frame_last;
         out_bin <= frame_bin;
         out_band <= frame_band;
+        out_receiver <= frame_receiver;
         out_frame_ok <= frame_ok;
         out_re <= result_re;
         out_im <= result_im;

@@ -14,6 +14,7 @@ module fft_control #(
     input  wire             in_valid,
     input  wire             in_first,
     input  wire [1:0]       in_band,
+    input  wire             in_receiver,
     input  wire             in_frame_ok,
     input  wire             read_error,
 
@@ -27,6 +28,7 @@ module fft_control #(
     output reg              out_last,
     output reg  [11:0]      out_bin,
     output reg  [1:0]       out_band,
+    output reg              out_receiver,
     output reg              out_frame_ok
 );
 
@@ -39,7 +41,7 @@ module fft_control #(
     wire [AGE_W-1:0] age_prev;
 
     // protected frame state, one entry for the newest frame and one for the frame before it
-    wire [1:0] band_cur, band_prev;
+    wire [2:0] band_cur, band_prev;
     wire       ok_cur, ok_prev;
 
     wire [AGE_W-1:0] cur_next = (age_cur == AGE_MAX) ? AGE_MAX : age_cur + 1'b1;
@@ -57,9 +59,10 @@ module fft_control #(
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d(shift ? cur_next : prev_next), .q(age_prev));
 
-    tmr_reg #(.WIDTH(4), .INIT(4'd0)) band_reg (
+    // band with the receiver tag above it
+    tmr_reg #(.WIDTH(6), .INIT(6'd0)) band_reg (
         .clk(clk), .rst_p(rst_p), .en(begin_frame),
-        .d({shift ? band_cur : band_prev, in_band}), .q({band_prev, band_cur}));
+        .d({shift ? band_cur : band_prev, in_receiver, in_band}), .q({band_prev, band_cur}));
 
     // a missing sample or an uncorrectable read spoils the frames in flight
     wire ok_cur_keep = ok_cur && !read_error && !(loading && !in_valid);
@@ -89,7 +92,7 @@ module fft_control #(
 
     // output sequence, started when a frame reaches the output, which can outlive both slots
     wire [12:0] out_pos;
-    wire [1:0]  out_band_q;
+    wire [2:0]  out_band_q;
     wire        out_ok_q;
 
     reg from_cur, from_prev;
@@ -105,7 +108,7 @@ module fft_control #(
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d(launch ? 13'd0 : (out_pos[12] ? out_pos : out_pos + 1'b1)), .q(out_pos));
 
-    tmr_reg #(.WIDTH(3), .INIT(3'd0)) out_meta_reg (
+    tmr_reg #(.WIDTH(4), .INIT(4'd0)) out_meta_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d(launch ? (from_prev ? {band_prev, ok_prev_keep} : {band_cur, ok_cur_keep})
                   : {out_band_q, out_ok_q && !read_error}),
@@ -118,7 +121,8 @@ module fft_control #(
         out_last <= (out_pos == 13'd4095);
         for (b = 0; b < 12; b = b + 1)
             out_bin[b] <= out_pos[11 - b];
-        out_band <= out_band_q;
+        out_band <= out_band_q[1:0];
+        out_receiver <= out_band_q[2];
         out_frame_ok <= out_ok_q;
         busy <= begin_frame || (age_cur < BUSY_END);
     end

@@ -20,15 +20,16 @@ module fft_tb;
     wire [23:0] out_re, out_im;
     wire [11:0] out_bin;
     wire [1:0]  out_band;
+    wire        out_receiver;
     wire [8:0]  ecc_corrected, ecc_uncorrectable;
 
     fft dut (
         .clk(clk), .rst(rst), .rst_p({3{rst}}),
         .in_valid(in_valid), .in_first(in_first), .in_data(in_data),
-        .in_band(in_band), .in_frame_ok(in_frame_ok),
+        .in_band(in_band), .in_receiver(in_band[0]), .in_frame_ok(in_frame_ok),
         .out_valid(out_valid), .out_first(out_first), .out_last(out_last),
         .out_re(out_re), .out_im(out_im), .out_bin(out_bin), .out_band(out_band),
-        .out_frame_ok(out_frame_ok), .busy(busy),
+        .out_receiver(out_receiver), .out_frame_ok(out_frame_ok), .busy(busy),
         .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable)
     );
 
@@ -109,6 +110,7 @@ module fft_tb;
                     expected_bin[b] = position[11 - b];
                 if (out_bin !== expected_bin || out_first !== (position == 0)
                     || out_last !== (position == N - 1) || out_band !== band_of(info)
+                    || out_receiver !== out_band[0]
                     || out_frame_ok !== ok_out_of(info)) begin
                     if (errors < 20)
                         $display("FAIL frame %0d position %0d: bin %0d first %b last %b band %0d ok %b",

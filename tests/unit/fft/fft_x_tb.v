@@ -11,14 +11,16 @@ module fft_x_tb;
     wire [23:0] out_re, out_im;
     wire [11:0] out_bin;
     wire [1:0] out_band;
+    wire out_receiver;
     wire [8:0] ecc_corrected, ecc_uncorrectable;
 
     fft dut (
         .clk(clk), .rst(rst), .rst_p({3{rst}}),
-        .in_valid(1'b0), .in_first(1'b0), .in_data(16'd0), .in_band(2'd0), .in_frame_ok(1'b0),
+        .in_valid(1'b0), .in_first(1'b0), .in_data(16'd0), .in_band(2'd0), .in_receiver(1'b0),
+        .in_frame_ok(1'b0),
         .out_valid(out_valid), .out_first(out_first), .out_last(out_last),
         .out_re(out_re), .out_im(out_im), .out_bin(out_bin), .out_band(out_band),
-        .out_frame_ok(out_frame_ok), .busy(busy), .frame_dropped(frame_dropped),
+        .out_receiver(out_receiver), .out_frame_ok(out_frame_ok), .busy(busy), .frame_dropped(frame_dropped),
         .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable)
     );
 
@@ -34,7 +36,7 @@ module fft_x_tb;
         rst <= 1'b0;
         for (i = 0; i < 40; i = i + 1) begin
             @(posedge clk);
-            if ((^{out_valid, out_first, out_last, busy, frame_dropped, ecc_corrected,
+            if ((^{out_valid, out_first, out_last, out_receiver, busy, frame_dropped, ecc_corrected,
                    ecc_uncorrectable}) === 1'bx)
                 unknown = unknown + 1;
         end
