@@ -16,6 +16,8 @@ FRAME_WORDS = 1024
 HALF_WORDS = 512
 SLACK_WORDS = tuple(r - FRAME_WORDS for r in RING_WORDS)
 SAMPLES = 4096
+PASSES = 2
+BURST_SAMPLES = PASSES * SAMPLES
 CHECK_SAMPLE = 5
 LOWER_PRIORITY = (2, 1, 3)
 SINCE_MAX = 1023
@@ -43,19 +45,24 @@ class BandState:
 
 @dataclass
 class Burst:
+    """One burst: pass A streams receiver A's frame, pass B receiver B's from the same words."""
     take: int
     band: int
     start_word: int
     frame_words: int
     done_cycle: int
-    ok: bool = True
+    ok_a: bool = True
+    ok_b: bool = True
 
     @property
-    def first_sample(self):
-        return self.take + SAMPLE_DELAY
+    def ok(self):
+        return self.ok_a and self.ok_b
 
-    def read_cycle(self, word):
-        return self.take + RAM_READ_DELAY + 4 * word
+    def first_sample(self, pass_=0):
+        return self.take + SAMPLE_DELAY + SAMPLES * pass_
+
+    def read_cycle(self, word, pass_=PASSES - 1):
+        return self.take + RAM_READ_DELAY + SAMPLES * pass_ + 4 * word
 
 
 @dataclass
@@ -64,7 +71,7 @@ class Scheduler:
     busy: bool = False
     band: int = 0
     count_zero: int = 0
-    checked: bool = False
+    checked: int = 0
     lower_used: bool = False
     overrun: list = field(default_factory=lambda: [False] * BANDS)
     bursts: list = field(default_factory=list)
@@ -91,15 +98,20 @@ class Scheduler:
             self.busy = True
             self.band = pick
             self.count_zero = cycle + 1
-            self.checked = False
+            self.checked = 0
             self.lower_used = pick != 0
             self.bursts.append(Burst(cycle, pick, state.start, state.done_words, state.done_cycle))
         elif self.busy:
             count = cycle - self.count_zero
-            if count == CHECK_SAMPLE:
-                self.bursts[-1].ok = self.bands[self.band].since <= SLACK_WORDS[self.band]
-                self.checked = True
-            if count == SAMPLES - 1:
+            # each pass checks its own first read
+            if count % SAMPLES == CHECK_SAMPLE:
+                ok = self.bands[self.band].since <= SLACK_WORDS[self.band]
+                if count < SAMPLES:
+                    self.bursts[-1].ok_a = ok
+                else:
+                    self.bursts[-1].ok_b = ok
+                self.checked += 1
+            if count == BURST_SAMPLES - 1:
                 self.busy = False
 
         # band states
@@ -152,7 +164,8 @@ class Scheduler:
             if queue:
                 candidates.append(queue[0])
             if self.busy:
-                candidates.append(self.count_zero + (SAMPLES - 1 if self.checked else CHECK_SAMPLE))
+                step = (CHECK_SAMPLE, SAMPLES + CHECK_SAMPLE, BURST_SAMPLES - 1)[self.checked]
+                candidates.append(self.count_zero + step)
             elif self._pick() is not None:
                 candidates.append(now)
             if not candidates:
@@ -166,11 +179,11 @@ class Scheduler:
         return self.bursts
 
 
-def ring_check(words, bursts):
-    """Contiguity of every burst from the write times alone.
+def ring_check_passes(words, bursts):
+    """Contiguity of both passes of every burst from the write times alone.
 
     A word of a frame is lost when the ring word that held it is written again in
-    or before the cycle of its read. Returns one flag per burst.
+    or before the cycle of its read. Returns one (pass A, pass B) pair of flags per burst.
     """
     times = [[] for _ in range(BANDS)]
     for cycle, band, _ in sorted(words):
@@ -179,14 +192,22 @@ def ring_check(words, bursts):
     for burst in bursts:
         written = times[burst.band]
         first = burst.frame_words - FRAME_WORDS
-        clean = True
-        for word in range(FRAME_WORDS):
-            overwrite = first + word + RING_WORDS[burst.band]
-            if overwrite < len(written) and written[overwrite] <= burst.read_cycle(word):
-                clean = False
-                break
-        result.append(clean)
+        flags = []
+        for pass_ in range(PASSES):
+            clean = True
+            for word in range(FRAME_WORDS):
+                overwrite = first + word + RING_WORDS[burst.band]
+                if overwrite < len(written) and written[overwrite] <= burst.read_cycle(word, pass_):
+                    clean = False
+                    break
+            flags.append(clean)
+        result.append(tuple(flags))
     return result
+
+
+def ring_check(words, bursts):
+    """One flag per burst: both passes contiguous."""
+    return [all(flags) for flags in ring_check_passes(words, bursts)]
 
 
 def band_words(band, count, interval, offset, first=True):
@@ -275,7 +296,7 @@ def sweep(step=512, jitter=JITTER):
             worst_wait[burst.band] = max(worst_wait[burst.band], wait)
             replace = burst.frame_words - FRAME_WORDS + RING_WORDS[burst.band]
             if replace < len(times[burst.band]):
-                margin = times[burst.band][replace] - burst.read_cycle(0)
+                margin = times[burst.band][replace] - burst.read_cycle(0, PASSES - 1)
                 if least_margin[burst.band] is None or margin < least_margin[burst.band]:
                     least_margin[burst.band] = margin
     return {"wait": worst_wait, "margin": least_margin, "failures": failures, "bursts": bursts_seen}

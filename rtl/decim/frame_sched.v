@@ -19,6 +19,7 @@ module frame_sched #(
     output reg         out_first,
     output reg  [1:0]  out_band,
     output reg         out_frame_ok,
+    output wire        out_select,
     output wire [3:0]  overrun,
     output wire        lockstep_error
 );
@@ -30,7 +31,8 @@ module frame_sched #(
     localparam [43:0] RING_WORDS = {11'd1024, 11'd1024, 11'd1536, 11'd1536};
     localparam [39:0] SLACK_WORDS = {10'd0, 10'd0, 10'd512, 10'd512};
     localparam [10:0] FRAME_WORDS = 11'd1024;
-    localparam [11:0] LAST_SAMPLE = 12'd4095;
+    localparam [12:0] LAST_SAMPLE = 13'd8191;
+    localparam [11:0] PASS_END = 12'd4095;
     localparam [11:0] CHECK_SAMPLE = 12'd5;
 
     // inputs
@@ -56,8 +58,9 @@ module frame_sched #(
     // burst state
     wire        busy;
     wire [1:0]  burst_band;
-    wire [11:0] count;
+    wire [12:0] count;
     wire [10:0] read_ptr;
+    wire [10:0] burst_start;
     wire        burst_ok;
     wire        lower_used;
     wire [4:0]  sticky;
@@ -171,15 +174,17 @@ module frame_sched #(
         end
     endgenerate
 
-    // burst: 4096 samples, one word read every fourth cycle
+    // burst: two passes of 4096 samples over the same words, receiver A then receiver B,
+    // one word read every fourth cycle
     wire [1:0]  band_sel = take ? pick : burst_band;
     wire [10:0] ring_last = RING_WORDS[burst_band*11 +: 11] - 11'd1;
     wire [9:0]  since_sel = since[burst_band*10 +: 10];
     wire [9:0]  slack_sel = SLACK_WORDS[burst_band*10 +: 10];
 
     reg         busy_d;
-    reg [11:0]  count_d;
+    reg [12:0]  count_d;
     reg [10:0]  read_ptr_d;
+    reg [10:0]  burst_start_d;
     reg         burst_ok_d;
     reg         lower_used_d;
     reg [4:0]   sticky_d;
@@ -188,21 +193,25 @@ module frame_sched #(
         busy_d       = busy;
         count_d      = count;
         read_ptr_d   = read_ptr;
+        burst_start_d = burst_start;
         burst_ok_d   = burst_ok;
         lower_used_d = lower_used;
         sticky_d     = sticky | {mismatch, complete};
         if (take) begin
             busy_d       = 1'b1;
-            count_d      = 12'd0;
+            count_d      = 13'd0;
             read_ptr_d   = start_word[pick*11 +: 11];
+            burst_start_d = start_word[pick*11 +: 11];
             burst_ok_d   = 1'b1;
             lower_used_d = pick != 2'd0;
         end else if (busy) begin
-            count_d = count + 12'd1;
-            if (count[1:0] == 2'd3)
+            count_d = count + 13'd1;
+            if (count[11:0] == PASS_END)
+                read_ptr_d = burst_start;
+            else if (count[1:0] == 2'd3)
                 read_ptr_d = read_ptr == ring_last ? 11'd0 : read_ptr + 11'd1;
-            // first word read by now; a later overwrite cannot overtake the reads
-            if (count == CHECK_SAMPLE)
+            // first word of the pass read by now; a later overwrite cannot overtake the reads
+            if (count[11:0] == CHECK_SAMPLE)
                 burst_ok_d = since_sel <= slack_sel;
             if (count == LAST_SAMPLE)
                 busy_d = 1'b0;
@@ -211,10 +220,10 @@ module frame_sched #(
             sticky_d = 5'd0;
     end
 
-    tmr_reg #(.WIDTH(33)) burst_state (
+    tmr_reg #(.WIDTH(45)) burst_state (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({busy_d, band_sel, count_d, read_ptr_d, burst_ok_d, lower_used_d, sticky_d}),
-        .q({busy, burst_band, count, read_ptr, burst_ok, lower_used, sticky}));
+        .d({busy_d, band_sel, count_d, read_ptr_d, burst_start_d, burst_ok_d, lower_used_d, sticky_d}),
+        .q({busy, burst_band, count, read_ptr, burst_start, burst_ok, lower_used, sticky}));
 
     assign overrun = sticky[3:0];
     assign lockstep_error = sticky[4];
@@ -225,6 +234,14 @@ module frame_sched #(
     reg [LINE-1:0]   valid_line;
     reg [LINE-1:0]   first_line;
     reg [2*LINE-1:0] band_line;
+    wire [LINE:0]    select_line;
+
+    // the receiver select sequences the datapath, so its line to the ring data is protected
+    tmr_reg #(.WIDTH(LINE + 1)) select_state (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({select_line[LINE-1:0], count[12]}), .q(select_line));
+
+    assign out_select = select_line[LINE];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -238,7 +255,7 @@ module frame_sched #(
         end
         rd_band      <= burst_band;
         rd_word      <= read_ptr;
-        first_line   <= {first_line[LINE-2:0], busy && count == 12'd0};
+        first_line   <= {first_line[LINE-2:0], busy && count[11:0] == 12'd0};
         band_line    <= {band_line[2*LINE-3:0], burst_band};
         out_first    <= first_line[LINE-1];
         out_band     <= band_line[2*LINE-1:2*LINE-2];

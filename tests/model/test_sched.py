@@ -11,9 +11,10 @@ def worst():
 
 
 def slack_cycles(band):
-    # the word that replaces a frame's first word is written SLACK + 1 words after completion
+    # the word that replaces a frame's first word is written SLACK + 1 words after completion,
+    # and pass B reads that word one frame after pass A
     interval = sched.WORD_INTERVAL[band]
-    return (sched.SLACK_WORDS[band] + 1) * interval - 2 * sched.JITTER - sched.RAM_READ_DELAY
+    return (sched.SLACK_WORDS[band] + 1) * interval - 2 * sched.JITTER - sched.RAM_READ_DELAY - sched.SAMPLES
 
 
 def test_every_frame_contiguous_under_worst_schedule(worst):
@@ -27,7 +28,8 @@ def test_waits_within_slack(worst):
         if worst["margin"][band] is not None:
             assert worst["margin"][band] > 0
     # one lower slot per band 0 period, at most bands 2 and 1 ahead of band 3
-    bounds = (sched.SAMPLES + 2, 2 * sched.PERIOD + 1, sched.PERIOD + 1, 2 * sched.PERIOD + sched.SAMPLES + 3)
+    burst = sched.BURST_SAMPLES
+    bounds = (burst + 2, 2 * sched.PERIOD + 1, sched.PERIOD + 1, 2 * sched.PERIOD + burst + 3)
     for band in range(sched.BANDS):
         assert worst["wait"][band] <= bounds[band], (band, worst["wait"][band])
 
@@ -40,6 +42,24 @@ def test_one_frame_ring_splices_band1(monkeypatch):
     bursts = sched.Scheduler().run(words)
     band1 = [(b, clean) for b, clean in zip(bursts, sched.ring_check(words, bursts)) if b.band == 1]
     assert band1 and not band1[0][1] and not band1[0][0].ok
+
+
+def pass_b_splice_words():
+    """Band 2 written at the band 0 rate until its frame completes, then one more word
+    2,000 cycles later: after pass A has read the first word and before pass B reads it."""
+    start = 100
+    words = sched.band_words(2, sched.REFILL_WORDS[2] + sched.FRAME_WORDS, 64, start)
+    done = words[-1][0]
+    return words + [(done + 2000, 2, False)]
+
+
+def test_pass_b_overwritten_between_the_passes():
+    words = pass_b_splice_words()
+    bursts = sched.Scheduler().run(words)
+    assert len(bursts) == 1
+    (clean_a, clean_b), = sched.ring_check_passes(words, bursts)
+    assert clean_a and not clean_b
+    assert bursts[0].ok_a and not bursts[0].ok_b and not bursts[0].ok
 
 
 def test_ok_flag_never_covers_a_spliced_frame():
@@ -62,9 +82,10 @@ def test_ok_flag_never_covers_a_spliced_frame():
                 extra.append((cycle, band, False))
         words = sorted(words + extra)
         bursts = sched.Scheduler().run(words)
-        for burst, clean in zip(bursts, sched.ring_check(words, bursts)):
-            assert clean or not burst.ok
-            seen_bad += not clean
+        for burst, (clean_a, clean_b) in zip(bursts, sched.ring_check_passes(words, bursts)):
+            assert clean_a or not burst.ok_a
+            assert clean_b or not burst.ok_b
+            seen_bad += not clean_b
     assert seen_bad > 0
 
 

@@ -4,7 +4,7 @@
 module tb_frame_sched;
 
     localparam MAX_EVENTS = 200000;
-    localparam MAX_BURSTS = 4096;
+    localparam MAX_BURSTS = 8192;
 
     reg clk = 1'b0;
     always #4 clk = ~clk;
@@ -21,7 +21,7 @@ module tb_frame_sched;
     wire        rd_req;
     wire [1:0]  rd_band;
     wire [10:0] rd_word;
-    wire        out_valid, out_first, out_frame_ok;
+    wire        out_valid, out_first, out_frame_ok, out_select;
     wire [1:0]  out_band;
     wire [3:0]  overrun;
     wire        lockstep_error;
@@ -32,7 +32,8 @@ module tb_frame_sched;
         .word_wr_b(word_wr_b), .word_first_b(word_first_b),
         .ring_ptr(ring_ptr), .rd_req(rd_req), .rd_band(rd_band), .rd_word(rd_word),
         .out_valid(out_valid), .out_first(out_first), .out_band(out_band),
-        .out_frame_ok(out_frame_ok), .overrun(overrun), .lockstep_error(lockstep_error));
+        .out_frame_ok(out_frame_ok), .out_select(out_select), .overrun(overrun),
+        .lockstep_error(lockstep_error));
 
     reg [63:0] events [0:MAX_EVENTS-1];
     reg [63:0] bursts [0:MAX_BURSTS-1];
@@ -45,7 +46,7 @@ module tb_frame_sched;
     integer cycle, next_event, seen, errors, run_length, reads, expect_word, gap, last_end;
     reg [63:0] e, want;
     reg        in_burst;
-    integer last_req, start_in, start_out, first_word;
+    integer last_req, start_in, start_out, first_word, run_start;
     integer starts [0:7];
 
     initial begin
@@ -98,16 +99,26 @@ module tb_frame_sched;
             end
 
             // outputs during this cycle
+            // two passes of 1024 reads over the same words
             if (rd_req) begin
                 if (cycle - last_req != 4) begin
-                    if (reads != 0 && reads != 1024) begin
+                    if (reads != 0 && reads != 2048) begin
                         $display("FAIL cycle %0d: %0d reads in the previous burst", cycle, reads);
                         errors = errors + 1;
                     end
                     expect_word = rd_word;
+                    run_start = rd_word;
                     starts[start_in % 8] = rd_word;
                     start_in = start_in + 1;
                     reads = 0;
+                end else if (reads == 1024) begin
+                    if (rd_word != run_start) begin
+                        $display("FAIL cycle %0d: pass B starts at word %0d, pass A at %0d", cycle, rd_word, run_start);
+                        errors = errors + 1;
+                    end
+                    expect_word = run_start;
+                    starts[start_in % 8] = rd_word;
+                    start_in = start_in + 1;
                 end else if (rd_word != expect_word) begin
                     $display("FAIL cycle %0d: read word %0d, expected %0d", cycle, rd_word, expect_word);
                     errors = errors + 1;
@@ -118,8 +129,8 @@ module tb_frame_sched;
             end
             if (out_valid) begin
                 if (out_first) begin
-                    if (in_burst) begin
-                        $display("FAIL cycle %0d: first inside a burst", cycle);
+                    if (in_burst && run_length != 4096) begin
+                        $display("FAIL cycle %0d: first inside a pass", cycle);
                         errors = errors + 1;
                     end
                     in_burst = 1'b1;
@@ -127,15 +138,15 @@ module tb_frame_sched;
                     first_word = starts[start_out % 8];
                     start_out = start_out + 1;
                     if (seen >= burst_count) begin
-                        $display("FAIL cycle %0d: burst beyond the model's %0d", cycle, burst_count);
+                        $display("FAIL cycle %0d: pass beyond the model's %0d", cycle, burst_count);
                         errors = errors + 1;
                     end else begin
                         want = bursts[seen];
                         if (want[63:32] != cycle || want[3:2] != out_band || want[0] != out_frame_ok
-                            || want[30:20] != first_word) begin
-                            $display("FAIL burst %0d: cycle %0d band %0d word %0d ok %b, model cycle %0d band %0d word %0d ok %b",
-                                     seen, cycle, out_band, first_word, out_frame_ok,
-                                     want[63:32], want[3:2], want[30:20], want[0]);
+                            || want[30:20] != first_word || want[1] != out_select) begin
+                            $display("FAIL pass %0d: cycle %0d band %0d word %0d ok %b select %b, model cycle %0d band %0d word %0d ok %b select %b",
+                                     seen, cycle, out_band, first_word, out_frame_ok, out_select,
+                                     want[63:32], want[3:2], want[30:20], want[0], want[1]);
                             errors = errors + 1;
                         end
                     end
@@ -150,7 +161,7 @@ module tb_frame_sched;
                 in_burst = 1'b0;
                 last_end = cycle;
                 if (run_length != 4096) begin
-                    $display("FAIL burst of %0d samples", run_length);
+                    $display("FAIL pass of %0d samples", run_length);
                     errors = errors + 1;
                 end
             end
@@ -158,7 +169,7 @@ module tb_frame_sched;
         end
 
         if (seen != burst_count) begin
-            $display("FAIL %0d bursts, model %0d", seen, burst_count);
+            $display("FAIL %0d passes, model %0d", seen, burst_count);
             errors = errors + 1;
         end
         if (ring_ptr !== flags[3][43:0]) begin
@@ -169,7 +180,7 @@ module tb_frame_sched;
             $display("FAIL sticky flags %b %b, model %b %b", overrun, lockstep_error, flags[4][3:0], flags[4][4]);
             errors = errors + 1;
         end
-        $display("%0d bursts", seen);
+        $display("%0d passes", seen);
         if (errors == 0)
             $display("PASS");
         else

@@ -31,12 +31,14 @@ def run_case(binary, name, words, restarts=(), mismatches=(), tail=40000):
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "events.hex").write_text(
         "".join(f"{c:08x}{(k << 4) | f:08x}\n" for c, k, f in events))
+    passes = [(b.first_sample(p), b.start_word, b.band, p, (b.ok_a, b.ok_b)[p])
+              for b in bursts for p in range(sched.PASSES)]
     (directory / "bursts.hex").write_text(
-        "".join(f"{b.first_sample:08x}{(b.start_word << 20) | (b.band << 2) | int(b.ok):08x}\n"
-                for b in bursts) or "0\n")
+        "".join(f"{cycle:08x}{(word << 20) | (band << 2) | (p << 1) | int(ok):08x}\n"
+                for cycle, word, band, p, ok in passes) or "0\n")
     pointers = sum(state.ptr << (11 * i) for i, state in enumerate(model.bands))
     sticky = sum(int(o) << i for i, o in enumerate(model.overrun)) | (int(bool(mismatches)) << 4)
-    flags = [len(events), len(bursts), last, pointers, sticky, 0, 0, 0]
+    flags = [len(events), len(passes), last, pointers, sticky, 0, 0, 0]
     (directory / "flags.hex").write_text("".join(f"{v:016x}\n" for v in flags))
     out = run_tb(binary, [f"+vectors={directory}"], timeout=900)
     return model, bursts, out
@@ -83,6 +85,17 @@ def test_spoiled_frame_and_overrun(binary):
     assert model.overrun[3]
     checks = sched.ring_check(words, bursts)
     assert all(clean for b, clean in zip(bursts, checks) if b.ok)
+
+
+def test_pass_b_overwritten_between_the_passes(binary):
+    # band 2 completes with the scheduler idle, and its next word replaces the frame's first
+    # word after pass A has read it and before pass B does
+    start = 100
+    words = sched.band_words(2, sched.REFILL_WORDS[2] + 1024, BAND0_INTERVAL, start)
+    words.append((words[-1][0] + 2000, 2, False))
+    _, bursts, _ = run_case(binary, "pass_b", words)
+    assert len(bursts) == 1 and bursts[0].ok_a and not bursts[0].ok_b
+    assert sched.ring_check_passes(words, bursts) == [(True, False)]
 
 
 def test_restart_and_lockstep(binary):
