@@ -200,6 +200,7 @@ module dsp_core #(
     wire       frame_first;
     wire [1:0] frame_band;
     wire       frame_ok;
+    wire       frame_select;
     wire [3:0] overrun;
     wire       lockstep_error;
 
@@ -209,39 +210,33 @@ module dsp_core #(
         .word_wr_b(word_written[1]), .word_first_b(word_first[1]),
         .ring_ptr(ring_pointer), .rd_req(ring_request), .rd_band(ring_band), .rd_word(ring_word),
         .out_valid(frame_valid), .out_first(frame_first), .out_band(frame_band), .out_frame_ok(frame_ok),
-        .overrun(overrun), .lockstep_error(lockstep_error));
+        .out_select(frame_select), .overrun(overrun), .lockstep_error(lockstep_error));
 
-    // two transforms in lockstep
-    wire        bin_valid [0:1];
-    wire        bin_first [0:1];
-    wire        bin_last [0:1];
-    wire [23:0] bin_re [0:1];
-    wire [23:0] bin_im [0:1];
-    wire [11:0] bin_index [0:1];
-    wire [1:0]  bin_band [0:1];
-    wire        bin_frame_ok [0:1];
-    wire [1:0]  fft_corrected;
-    wire [1:0]  fft_uncorrectable;
+    // one transform for both receivers, A's frame then B's in every burst
+    wire        bin_valid;
+    wire        bin_first;
+    wire        bin_last;
+    wire [23:0] bin_re_a, bin_im_a, bin_re_b, bin_im_b;
+    wire [11:0] bin_index;
+    wire [1:0]  bin_band;
+    wire        bin_frame_ok;
+    wire        unused_busy, unused_dropped;
+    wire [15:0] unused_delay_sweeps;
+    wire [9:0]  transform_corrected, transform_uncorrectable;
+    wire [1:0]  fft_corrected = {transform_corrected[9], |transform_corrected[8:0]};
+    wire [1:0]  fft_uncorrectable = {transform_uncorrectable[9], |transform_uncorrectable[8:0]};
 
-    generate
-        for (receiver = 0; receiver < 2; receiver = receiver + 1) begin : transform
-            wire       unused_busy, unused_dropped;
-            wire [8:0] corrected, uncorrectable;
-
-            fft unit (
-                .clk(clk), .rst(rst), .rst_p(rst_p),
-                .in_valid(frame_valid), .in_first(frame_first), .in_data(frame_data[receiver]),
-                .in_band(frame_band), .in_frame_ok(frame_ok),
-                .out_valid(bin_valid[receiver]), .out_first(bin_first[receiver]), .out_last(bin_last[receiver]),
-                .out_re(bin_re[receiver]), .out_im(bin_im[receiver]), .out_bin(bin_index[receiver]),
-                .out_band(bin_band[receiver]), .out_frame_ok(bin_frame_ok[receiver]),
-                .busy(unused_busy), .frame_dropped(unused_dropped),
-                .ecc_corrected(corrected), .ecc_uncorrectable(uncorrectable));
-
-            assign fft_corrected[receiver] = |corrected;
-            assign fft_uncorrectable[receiver] = |uncorrectable;
-        end
-    endgenerate
+    fft_shared transform (
+        .clk(clk), .rst(rst), .rst_p(rst_p),
+        .in_valid(frame_valid), .in_first(frame_first), .in_select(frame_select),
+        .in_data_a(frame_data[0]), .in_data_b(frame_data[1]),
+        .in_band(frame_band), .in_frame_ok(frame_ok),
+        .out_valid(bin_valid), .out_first(bin_first), .out_last(bin_last),
+        .out_re_a(bin_re_a), .out_im_a(bin_im_a), .out_re_b(bin_re_b), .out_im_b(bin_im_b),
+        .out_bin(bin_index), .out_band(bin_band), .out_frame_ok(bin_frame_ok),
+        .busy(unused_busy), .frame_dropped(unused_dropped),
+        .ecc_corrected(transform_corrected), .ecc_uncorrectable(transform_uncorrectable),
+        .delay_sweeps(unused_delay_sweeps));
 
     // auto- and cross-spectrum accumulators
     wire        unused_standby, unused_active, unused_sweeping;
@@ -253,10 +248,10 @@ module dsp_core #(
 
     accum accumulator (
         .clk(clk), .rst(rst), .rst_p(rst_p),
-        .fft_valid(bin_valid[0]), .fft_first(bin_first[0]), .fft_last(bin_last[0]),
-        .fft_frame_ok(bin_frame_ok[0] & bin_frame_ok[1]), .fft_frame_invalid(invalid_seen),
-        .fft_band(bin_band[0]), .fft_bin(bin_index[0]),
-        .fft_re_a(bin_re[0]), .fft_im_a(bin_im[0]), .fft_re_b(bin_re[1]), .fft_im_b(bin_im[1]),
+        .fft_valid(bin_valid), .fft_first(bin_first), .fft_last(bin_last),
+        .fft_frame_ok(bin_frame_ok), .fft_frame_invalid(invalid_seen),
+        .fft_band(bin_band), .fft_bin(bin_index),
+        .fft_re_a(bin_re_a), .fft_im_a(bin_im_a), .fft_re_b(bin_re_b), .fft_im_b(bin_im_b),
         .swap_cmd(cmd_swap), .clear_cmd(cmd_clear),
         .shift(accum_shift), .swap_band(swap_band), .swap_count(swap_count),
         .out_data(spectrum_data), .out_valid(spectrum_valid), .out_first(spectrum_first),
@@ -271,7 +266,7 @@ module dsp_core #(
     // not counted. band saturation stays set from a restart until each band's first sample, so it
     // cannot flag frames here and is left unused
     always @(posedge clk)
-        if (rst || decim_restart || (bin_valid[0] && bin_first[0]))
+        if (rst || decim_restart || (bin_valid && bin_first))
             invalid_seen <= 1'b0;
         else if ((|residual_invalid && !decim_armed) || |unwrap_saturated || |ecc_uncorrectable)
             invalid_seen <= 1'b1;
