@@ -126,7 +126,10 @@ def run_case(binary, name, stimulus, spoiled=(), extra=(), **counts):
     pairs = stimulus.write(directory, spoiled)
     args = [f"+vectors={directory}", f"+cycles={len(stimulus.lines)}", f"+pairs={len(pairs)}"]
     args += [f"+{key}={value}" for key, value in counts.items()] + list(extra)
-    return pairs, run_tb(binary, args, cwd=ROOT, timeout=900)
+    out = run_tb(binary, args, cwd=ROOT, timeout=900)
+    # ecc_ram warns on a read of the address written in the same cycle
+    assert "WARNING" not in out, out[-2000:]
+    return pairs, out
 
 
 def test_pairs_against_model(binary):
@@ -234,8 +237,10 @@ def test_sweep_interval_at_full_load(binary):
 
 
 # planted faults: the receiver select inverted, the delay line read three positions ahead
-# instead of four, and a B frame one cycle late paired with its A frame
+# instead of four or at the address being written, and a B frame one cycle late paired
+# with its A frame
 MUTANTS = {
+    "collision": (".rd_addr(position + READ_AHEAD[11:0])", ".rd_addr(position)"),
     "select": ("in_select ? in_data_b : in_data_a", "in_select ? in_data_a : in_data_b"),
     "read_ahead": (".rd_addr(position + READ_AHEAD[11:0])", ".rd_addr(position + 12'd3)"),
     "pairing": ("held_ok <= (held_ok || bin_first) && held_good;", "held_ok <= held_good;"),
@@ -271,3 +276,5 @@ def test_testbench_catches_planted_fault(name):
     result = subprocess.run([str(binary), f"+vectors={directory}", f"+cycles={len(s.lines)}",
                              f"+pairs={len(pairs)}"], cwd=ROOT, capture_output=True, text=True, timeout=600)
     assert "FAIL" in result.stdout and "PASS" not in result.stdout, result.stdout[-2000:]
+    if name == "collision":
+        assert "WARNING" in result.stdout, result.stdout[-2000:]
