@@ -409,3 +409,79 @@ held against every case tried has one row with severity none.
      - ``tests/unit/eth/test_eth_core.py::test_capture_rate_during_readout``
        and ``tests/top/test_readout.py::test_count_of_one_frame`` with the
        capture stream running, not written yet
+
+Review of the shared transform
+------------------------------
+
+One FFT now serves both receivers. The frame scheduler streams each burst as
+two passes over the same ring words, and ``fft_shared`` delays receiver A's
+bins by one frame in a block RAM. The change was reviewed like the others,
+with ``pna.sched``, the scheduler and shared-transform testbenches and the
+whole-design synthesis. The rows below are the faults found in that work,
+fixed before the change landed, and the cases tried that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Pass B reads a frame's first word 4,096 cycles after pass A. With the
+       splice check made once, at pass A, a band 2 frame (ring of exactly one
+       frame) whose next word is written 2,000 cycles after the burst is
+       taken passed the check, and receiver B's frame was accumulated with
+       its first word replaced.
+     - high
+     - Each pass checks its own first read, and the pair is valid only when
+       both passes are. The ring model checks both passes.
+     - ``tests/unit/decim/test_frame_sched.py::test_pass_b_overwritten_between_the_passes``
+       and ``tests/model/test_sched.py::test_pass_b_overwritten_between_the_passes``,
+       passing. The RTL check made once fails the first of them.
+   * - R4-2
+     - No failing case. Tried: the worst waits with 8,192-cycle bursts. Band
+       0 waits at most one lower-band burst (8,194 cycles) and pass B's read
+       comes 4,100 cycles after the take, which leaves 20,538 cycles of band
+       0's 32,832 (28,730 with one pass). Band 2 keeps 28,585 cycles. Two
+       bursts take at most 16,385 cycles of a band 0 period, so band 0
+       frames never queue.
+     - none
+     - None needed.
+     - ``tests/model/test_sched.py::test_waits_within_slack``, passing
+   * - R4-3
+     - A B frame that does not start in the cycle after its A frame ended (a
+       one-cycle gap, a B frame alone, a pass A cut short) meets whatever an
+       older A frame left in the delay line, and the pair was summed as
+       valid.
+     - high
+     - Every bin of a B frame must meet a clean read issued for it. The
+       reads for its first four bins are issued during A's last four, so any
+       gap or missing A frame leaves a bin without one and the pair flag
+       low.
+     - ``tests/unit/fft/test_fft_shared.py::test_pairs_against_model`` and
+       the planted fault ``pairing`` in the same file, passing
+   * - R4-4
+     - A delay line of 4,096 cycles on a free-running pointer, read at the
+       address that it writes, reads each word in the cycle in which it is
+       overwritten, which the EBR leaves undefined.
+     - medium
+     - The line is addressed by output position and read four positions
+       ahead, so the read and write addresses differ in every cycle with
+       both.
+     - ``tests/unit/fft/test_fft_shared.py`` (no read-while-write warning
+       from ``ecc_ram`` in any case) and the planted fault ``read_ahead``,
+       passing
+   * - R4-5
+     - A burst of two frames keeps the largest FFT memory busy for 10,265
+       cycles instead of 6,169, so two bursts leave 12,238 idle cycles of a
+       band 0 period instead of 20,400. A sweep of 2,048 words needs 10,240,
+       so the bound of two periods still holds, with less margin.
+     - low
+     - None needed. The scrub table of the protection section uses the new
+       share.
+     - Arithmetic in the protection section only. The FFT memories' sweep
+       under two-frame bursts was not measured; the delay line's was
+       (``test_sweep_interval_at_full_load``, passing).

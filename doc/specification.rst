@@ -7,8 +7,9 @@ Receiver A uses ADC0 (DUT input) and ADC2 (DUT output), receiver B uses ADC1
 and ADC3. Each receiver turns its two ADCs into phase, aligns the input phase
 to the output phase with an adaptive fractional delay, scales it by the
 programmed ratio 1/N and subtracts. The two residual phases are decimated into
-four analysis bands, transformed in lockstep and averaged as auto- and
-cross-spectra, so that noise which the receivers do not share averages away.
+four analysis bands, transformed by one FFT that takes receiver A's frame and
+then receiver B's, and averaged as auto- and cross-spectra, so that noise
+which the receivers do not share averages away.
 
 Conventions
 -----------
@@ -67,11 +68,11 @@ DDC to CORDIC                    ``i[23:0]``, ``q[23:0]``, valid              si
 CORDIC to alignment              ``phase[31:0]``, ``mag[23:0]``, valid        unsigned phase (cycle fraction),
                                                                               unsigned magnitude
 alignment to band decimation     ``residual[31:0]``, valid                    signed, LSB ``2**-32`` cycle
-frame scheduler to FFT           ``data[15:0]``, valid, first, ``band[1:0]``  signed 16-bit frame sample, one per
-                                                                              cycle during a burst
-FFT to accumulator               ``re[23:0]``, ``im[23:0]``, ``bin[11:0]``,   signed, bins in bit-reversed order,
-                                 ``band[1:0]``, valid, first, last,           ``bin`` is the natural bin index
-                                 ``frame_ok``, ``frame_invalid``
+frame scheduler to FFT           ``data[15:0]``, valid, first, select,        signed 16-bit frame sample, one per
+                                 ``band[1:0]``                                cycle during a burst, A's frame then B's
+FFT to accumulator               ``re[23:0]``, ``im[23:0]`` per receiver,     signed, bins in bit-reversed order,
+                                 ``bin[11:0]``, ``band[1:0]``, valid, first,  ``bin`` is the natural bin index
+                                 last, ``frame_ok``, ``frame_invalid``
 accumulator to readout FIFO      ``data[63:0]``, valid, ready, first          one 64-bit word, ``first`` marks a
                                                                               snapshot's first header word
 register bus (ctl domain)        ``req``, ``we``, ``addr[15:0]``,             one request outstanding; ``ack`` or

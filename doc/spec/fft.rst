@@ -1,13 +1,15 @@
 4,096-point FFT
 ===============
 
-Each receiver has one FFT unit (``fft``, rtl/fft). It multiplies a real
+One FFT unit (``fft``, rtl/fft) serves both receivers. It multiplies a real
 frame of 4,096 samples by a periodic Hann window and transforms it in a
 radix-2\ :sup:`2` single-path delay-feedback (R2\ :sup:`2`\ SDF) pipeline of
 six stages. It takes one sample per DSP cycle and emits one complex bin per
-cycle, in bit-reversed order, with the natural bin index beside it. Both
-instances are identical and see the same frame starts, so X_A[k] and X_B[k]
-leave them in the same cycle.
+cycle, in bit-reversed order, with the natural bin index beside it. The
+wrapper ``fft_shared`` feeds it receiver A's frame and then receiver B's frame
+of each burst, and delays A's bins by one frame in a block RAM, so that
+X_A[k] and X_B[k] reach the accumulator in the same cycle (see "Shared
+transform").
 
 The bit-exact model is ``pna.fft``. ``pna.fft.transform`` returns the bins in
 the order in which the unit emits them and ``pna.fft.spectrum`` returns them
@@ -30,6 +32,8 @@ Port                  Dir Width Use
 ``in_first``          in  1     first sample of a frame, with ``in_valid``
 ``in_data``           in  16    frame sample, signed
 ``in_band``           in  2     band of the frame, taken with ``in_first``
+``in_receiver``       in  1     receiver tag of the frame (0 for A, 1 for B),
+                                taken with ``in_first``
 ``in_frame_ok``       in  1     frame flag, taken with ``in_first``
 ``out_valid``         out 1     bin present
 ``out_first``         out 1     first bin of a frame (bin 0)
@@ -38,6 +42,7 @@ Port                  Dir Width Use
 ``out_im``            out 24    imaginary part, signed
 ``out_bin``           out 12    natural index of the bin
 ``out_band``          out 2     band of the frame
+``out_receiver``      out 1     receiver tag of the frame
 ``out_frame_ok``      out 1     frame flag, final with ``out_last``
 ``busy``              out 1     a frame is in flight, memories in use
 ``frame_dropped``     out 1     one-cycle pulse when a frame is cut short
@@ -64,7 +69,7 @@ cycles, ``out_last`` marks the last one, and ``out_valid`` stays high between
 them. Output position j (0 to 4,095) carries bin ``bitrev12(j)``, which is the
 value of ``out_bin``. The latency is the same for every frame and every gap.
 
-Each frame keeps its own band and flag. ``out_frame_ok`` is low when
+Each frame keeps its own band, receiver tag and flag. ``out_frame_ok`` is low when
 ``in_frame_ok`` was low at the start, when a sample of the frame came without
 ``in_valid`` (that sample is taken as zero), or when any memory of the unit
 gave an uncorrectable read while the frame was in flight. Because an error
@@ -230,10 +235,13 @@ encoded with ``pna.secded``, and ``INIT_FILE`` paths are relative to the
 repository root, where synthesis and the testbenches run.
 
 ``busy`` rises with a frame start and falls 8,244 cycles after the last one,
-and every memory's enable falls earlier. Two back-to-back bursts in a band 0
-period of 32,768 cycles leave at least 20,400 idle cycles, so the largest
-memory (2,048 words at 4 cycles per scrub step) is swept within two band 0
-periods, 546 us.
+and every memory's enable falls earlier. A burst carries two frames, and the
+enable of the largest memory (stage 1, first delay) falls 6,168 cycles after
+the second frame starts, so one burst keeps it busy for 10,265 cycles. Two
+bursts in a band 0 period of 32,768 cycles therefore leave at least 12,238
+idle cycles, more than the 10,240 that a sweep of its 2,048 words takes at 5
+cycles per scrub step, and every memory of the unit is swept within two band
+0 periods, 546 us.
 
 Pipeline and latency
 --------------------
@@ -267,13 +275,87 @@ Sequencing
 The protected state is in ``fft_control``. Two frame slots hold the age of
 the newest frame and of the one before it (cycles since ``in_first``, 14
 bits, saturating), each with its band and flag, and an output sequencer holds
-the output position with the band and flag of the frame that is leaving. All
-of them are ``tmr_reg``. Every element restarts its own position count from a
+the output position with the band, receiver tag and flag of the frame that is
+leaving. All of them are ``tmr_reg``. Every element restarts its own position count from a
 registered one-cycle token that ``fft_control`` derives from the voted ages,
 so a count or a token hit by an upset is put right by the next frame. A delay
 RAM's read and write addresses both follow one free-running pointer, so an
 upset in it only misplaces the words already stored. An upset in the
 datapath therefore disturbs at most the two frames in flight.
+
+Shared transform
+----------------
+
+``fft_shared`` (rtl/fft) holds the receiver select, the one ``fft`` instance
+and the delay line of receiver A's bins. The frame scheduler streams each
+burst as two frames back to back on the same band, receiver A's (pass A) and
+then receiver B's (pass B), and its protected select chooses between the two
+decimators' ``frame_data``. The select is also the frame's receiver tag.
+
+Every bin of an A frame is written to a 4,096-word ``ecc_ram`` at its output
+position j, with the frame flag beside it. Because the FFT's latency is the
+same for every frame and pass B starts in the cycle after pass A ends, bin j
+of the B frame leaves the FFT exactly 4,096 cycles after bin j of the A frame.
+The RAM is read four positions ahead, from A's last four bins on through B's
+frame, so the word for position j arrives with B's bin j and the read address
+never equals the address written in the same cycle. The pair leaves through
+one register, with B's band, index, first and last flags.
+
+``out_frame_ok`` is high when both frame flags are high and every bin of the
+B frame met a clean read of the delay line. A B frame that did not start in
+the cycle after its A frame ended misses the reads of its first bins, so it
+leaves with the flag low. So does a pair in which a delay-line read was
+uncorrectable. An A frame without a B frame leaves nothing.
+
+``out_first`` of a pair is high 4,149 cycles after ``in_first`` of its B frame,
+which is 8,245 cycles after the A frame started.
+
+===================== === ===== ==================================================
+Port                  Dir Width Use
+===================== === ===== ==================================================
+``clk``, ``rst``,     in        as for ``fft``
+``rst_p``
+``in_valid``,         in  1     as for ``fft``, from the frame scheduler
+``in_first``
+``in_select``         in  1     receiver of the sample (0 for A, 1 for B),
+                                protected in the scheduler
+``in_data_a``,        in  16    frame samples of receivers A and B
+``in_data_b``
+``in_band``,          in        as for ``fft``
+``in_frame_ok``
+``out_valid``         out 1     bin pair present
+``out_first``,        out 1     first and last bin pair of a frame
+``out_last``
+``out_re_a``,         out 24    receiver A bin, signed
+``out_im_a``
+``out_re_b``,         out 24    receiver B bin, signed
+``out_im_b``
+``out_bin``           out 12    natural index of the bin
+``out_band``          out 2     band of the frame
+``out_frame_ok``      out 1     both frames valid and paired, final with
+                                ``out_last``
+``busy``,             out 1     as for ``fft``
+``frame_dropped``
+``ecc_corrected``     out 10    bits 8 to 0 as for ``fft``, bit 9 the delay line
+``ecc_uncorrectable`` out 10    same layout
+``delay_sweeps``      out 16    completed scrub sweeps of the delay line
+===================== === ===== ==================================================
+
+In the DSP core's error vectors (``ecc_corrected`` and ``ecc_uncorrectable`` of
+``dsp_core``), bit 16 is the OR of the FFT's nine flags and bit 17 is the
+delay line. The vector keeps its width of 22 bits.
+
+The delay line holds 4,096 words of 49 bits (48 data bits and the frame flag),
+56 with the Hsiao code, in 14 EBR. Its scrubber reads in every cycle without a
+user read, which leaves 4,096 busy cycles per burst. With two bursts in a
+band 0 period, 24,576 cycles of every period are free, more than the 20,480
+that a sweep of 4,096 words takes at 5 cycles per step, so the delay line is
+swept within two band 0 periods (546 us). The testbench measured at most
+28,667 cycles (239 us) between two sweeps under that load. The pointer of
+the delay line is the FFT's output position, which comes from the protected
+output sequencer, so the delay line has no state of its own to protect. An
+upset in a stored word is corrected on the read, and an upset in the output
+registers or in the flag that tracks the reads disturbs one pair.
 
 Verification
 ------------
@@ -301,13 +383,32 @@ tests plant a fault in a copy of the RTL (the RAM read four addresses ahead
 becomes three, the quarter order of the twiddle exponent loses its bit
 reversal) and expect the testbench to fail.
 
+``tests/unit/fft/test_fft_shared.py`` runs ``fft_shared_tb`` (Verilator) on
+bursts of two frames and compares every pair bit for bit with the model's
+transform of each receiver's frame (``pna.fft.transform``), with the index,
+band, framing, flag and the cycle in which each pair leaves. The frames are
+band 0 frames of both receivers from the model's band decimation, full-scale
+noise, noise at the floor, a tone, constant -32,768 and alternating full
+scale, with the other receiver's input driven with noise. The cases are
+back-to-back bursts, gaps of 1, 57 and 5,000 cycles, an A frame with
+``in_frame_ok`` low, a B frame with a missing sample, a B frame alone, an A
+frame alone, a B frame one cycle after its A frame (flag low), a pass A cut
+short by the next burst, a reset while a pair leaves and the next burst
+enters, a reset in a pass B with nothing leaving, one flipped bit in a stored
+A word (corrected, pair exact) and two flipped bits (flag low). A run at two
+bursts per band 0 period measures the delay line's sweep interval, and no
+case may read a delay-line word in the cycle in which it is written. Four
+further tests plant a fault in a copy of ``fft_shared`` (select inverted, the
+delay line read three positions ahead, the delay line read at the write
+address, the read check reset on every bin) and expect the testbench to fail.
+
 ``tests/unit/fft/test_fft_fourstate.py`` runs the unit in Icarus after six
 reset cycles and checks that no control output is unknown in the 40 cycles
 that follow. Its companion run without a reset must fail.
 
 Not run yet are a simulation of the synthesized netlist, a scrub write-back
 meeting a frame start, upsets in the twiddle and window ROMs and in the
-protected registers, and overlapping frames in both instances together.
+protected registers, and a four-state run of ``fft_shared``.
 
 Resources and timing
 --------------------

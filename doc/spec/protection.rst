@@ -44,11 +44,11 @@ The table lists every module of the built design that instantiates
    * - delay register
      - dsp
      - ``align_taps``
-   * - cadence state of each band, burst state
+   * - cadence state of each band, burst state, receiver select and its line
      - dsp
      - ``frame_sched``
-   * - ages, bands and flags of the two frame slots, output position and its
-       band and flag
+   * - ages, bands, receiver tags and flags of the two frame slots, output
+       position and its band, receiver tag and flag
      - dsp
      - ``fft_control``
    * - frame state, frame counts of each band, frame flags
@@ -236,7 +236,7 @@ cycles for ``async_fifo``.
      - 120 MHz
    * - window table
      - ``fft_window``, ``ecc_rom``
-     - 2
+     - 1
      - 1,024 x 15
      - (21,15)
      - 2
@@ -244,7 +244,7 @@ cycles for ``async_fifo``.
      - 120 MHz
    * - stage 1 first delay
      - ``fft_butterfly``, ``ecc_ram``
-     - 2
+     - 1
      - 2,048 x 21
      - (27,21)
      - 3
@@ -252,7 +252,7 @@ cycles for ``async_fifo``.
      - 120 MHz
    * - stage 1 second delay
      - ``fft_butterfly``, ``ecc_ram``
-     - 2
+     - 1
      - 1,024 x 44
      - (51,44)
      - 3
@@ -260,7 +260,7 @@ cycles for ``async_fifo``.
      - 120 MHz
    * - stage 1 twiddles
      - ``fft_rotator``, ``ecc_rom``
-     - 2
+     - 1
      - 1,024 x 34
      - (41,34)
      - 3
@@ -268,7 +268,7 @@ cycles for ``async_fifo``.
      - 120 MHz
    * - stage 2 first delay
      - ``fft_butterfly``, ``ecc_ram``
-     - 2
+     - 1
      - 512 x 44
      - (51,44)
      - 2
@@ -276,7 +276,7 @@ cycles for ``async_fifo``.
      - 120 MHz
    * - stage 2 second delay
      - ``fft_butterfly``, ``ecc_ram``
-     - 2
+     - 1
      - 256 x 46
      - (53,46)
      - 2
@@ -284,10 +284,18 @@ cycles for ``async_fifo``.
      - 120 MHz
    * - stage 2 twiddles
      - ``fft_rotator``, ``ecc_rom``
-     - 2
+     - 1
      - 256 x 34
      - (41,34)
      - 2
+     - 4
+     - 120 MHz
+   * - receiver A bin delay
+     - ``fft_shared``, ``ecc_ram``
+     - 1
+     - 4,096 x 49
+     - (56,49)
+     - 14
      - 4
      - 120 MHz
    * - sum memories, both buffers
@@ -363,7 +371,7 @@ cycles for ``async_fifo``.
      - 3
      - 125 to 40 MHz
 
-The instances take 170 EBR, which is the count of the whole-design synthesis
+The instances take 167 EBR, which is the count of the whole-design synthesis
 given in "Budgets".
 
 Scrub interval
@@ -431,20 +439,26 @@ counter, and the last column gives that against 100 ms.
      - 0.11%
    * - FFT stage 1 first delay
      - every 2,048 cycles during a burst, not between bursts
-     - 0.62
-     - 137 us
+     - 0.37
+     - 231 us
      - 546 us
      - 1.1%
    * - other FFT delays
      - every D cycles during a burst (D = 1,024, 512, 256)
-     - 0.62
-     - 69 us or less
+     - 0.37
+     - 115 us or less
      - 546 us
      - 1.1%
    * - FFT window and twiddle tables
      - never (ROM)
-     - 0.62
-     - 69 us or less
+     - 0.37
+     - 115 us or less
+     - 546 us
+     - 1.1%
+   * - receiver A bin delay
+     - every word once per burst, during pass A's output
+     - 0.75
+     - 228 us
      - 546 us
      - 1.1%
    * - sum memories
@@ -489,9 +503,15 @@ The shares come from the access patterns of the units:
 * Frame rings. A burst reads at most one word every fourth cycle, and writes
   never stop the scrubber except on the scrubbed address.
 * FFT. Every block RAM and ROM is used in every cycle of a burst until 16
-  cycles after its last access, and two back-to-back bursts in a band 0
-  period leave at least 20,400 idle cycles. The longest sweep needs
+  cycles after its last access. A burst carries two frames and keeps the
+  largest memory busy for 10,265 cycles, so two bursts in a band 0 period
+  leave at least 12,238 idle cycles. The longest sweep needs
   2,048 x 5 = 10,240.
+* Receiver A bin delay. It is read from the last four bins of pass A's output
+  to the end of pass B's, 4,096 cycles per burst, and writes stop the
+  scrubber only on the scrubbed address. Two bursts leave 24,576 idle cycles
+  of a period against the 20,480 of a sweep. The shared transform's
+  testbench measured at most 28,667 cycles between sweeps at that load.
 * Sum memories. Bins hold the scrubber for the whole of a burst, at most two
   bursts per period (25%), and readout fetches read all four memories once
   per four words sent, at most 3.3% of the cycles at the line rate. Each
@@ -507,10 +527,11 @@ Every figure in the table is at most 1.6% of the limit. The ``ecc_ram``
 testbench measures an idle sweep at latencies 3 and 4 and requires at most
 (L + 1) N + 4 cycles, which passes with the ``ecc_ram`` of e00a668. The
 shares above are taken from the units' sections and were not measured in the
-units' testbenches, except for the NCO table.
+units' testbenches, except for the NCO table and the receiver A bin delay.
 
-The FFT delay lines, the active accumulator buffer and the stream rings are
-rewritten faster than they are scrubbed while data flows. A word there is
+The FFT delay lines, the receiver A bin delay, the active accumulator buffer
+and the stream rings are rewritten faster than they are scrubbed while data
+flows. A word there is
 read soon after it is written and checked on that read, and the scrubber
 covers it between bursts. These are also the memories where a scrub
 write-back can meet a newer write, which ``ecc_ram`` cancels, and the
