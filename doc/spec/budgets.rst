@@ -5,11 +5,13 @@ Device resources
 ----------------
 
 The LFE5U-85F has 83,640 LUTs, 208 block RAMs (EBR, 18 kbit each), 156
-18 x 18 multipliers, 4 PLLs and 16 primary clocks. The figures below come
-from the whole-design synthesis at commit b4fcc7d and from the synthesis of
-each unit alone at the same commit (run record "Whole design: synthesis and
-first place-and-route attempts"). The requirements' table gives estimates,
-which are kept as the reference and are not a target.
+18 x 18 multipliers, 4 PLLs and 16 primary clocks. The block RAM and
+multiplier figures come from the whole-design synthesis at commit de58eaa, in
+which one FFT serves both receivers. The logic figures come from the
+whole-design synthesis at commit b4fcc7d and from the synthesis of each unit
+alone at the same commit (run record "Whole design: synthesis and first
+place-and-route attempts"). The requirements' table gives estimates, which
+are kept as the reference and are not a target.
 
 Block RAMs and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -21,20 +23,21 @@ Unit                         Count EBR      EBR  EBR      MULT18X18D MULT18X18D
 down-converter               4     8        8    8        36         32
 alignment                    2     6        4    4        12         24
 band decimation              2     40       40   12       2          16
-FFT                          2     34       44   44       62         32
+FFT, shared                  1     31       44   44       31         32
 accumulators and table       1     72       72   64       8          8
 Ethernet and SDRAM capture   1     8        8    8        0          0
 event log                    1     2        1    0        0          0
-total                              170      177  140      120        112
+total                              167      177  140      89         112
 ============================ ===== ======== ==== ======== ========== ===========
 
 Per instance, a down-converter takes 2 EBR and 9 multipliers, an alignment
-unit 3 and 6, a band decimator 20 and 1, and an FFT 17 and 31. The Ethernet
+unit 3 and 6, a band decimator 20 and 1, and the shared FFT 31 and 31 (17
+EBR in the transform and 14 in the delay line of receiver A's bins). The Ethernet
 core takes 6 EBR and the SDRAM capture 2. The plan's multiplier count equals
 the estimate. Every block RAM is listed with its geometry in "Upset
 protection".
 
-The design uses 170 of the 208 blocks (82%), 30 more than the estimate and 7
+The design uses 167 of the 208 blocks (80%), 27 more than the estimate and 10
 fewer than the plan. The figures disagree in these units:
 
 * Alignment. The ring holds 1,024 words of 47 data bits, 54 bits with the
@@ -47,9 +50,12 @@ fewer than the plan. The figures disagree in these units:
   receiver. Without the code, one 4,096-sample frame per band already needs
   4 x 4,096 x 16 bits, about 14.2 blocks per receiver, so the estimate of 12
   cannot hold the rings.
-* FFT. The seven block memories of one FFT take 2 + 3 + 3 + 3 + 2 + 2 + 2 = 17
-  blocks. The delay lines of 128 samples and shorter are in LUT RAM, so an FFT
-  takes five blocks fewer than the 22 of the plan.
+* FFT. The seven block memories of the FFT take 2 + 3 + 3 + 3 + 2 + 2 + 2 = 17
+  blocks. The delay lines of 128 samples and shorter are in LUT RAM, so the
+  FFT takes five blocks fewer than the 22 of the plan. The shared FFT adds a
+  delay line of 4,096 words of 56 bits (receiver A's bin, its frame flag and
+  the code), which takes 14 blocks at 4,096 x 4, so the unit takes 31 where
+  the plan had 44 for two FFTs.
 * Accumulators. The four sum memories take 16 blocks each (4,096 words of 72
   bits at 2,048 x 9). The bin-to-point table of 8,192 words of 18 bits
   (147,456 bits) adds 8 blocks, which the estimate does not have.
@@ -61,16 +67,16 @@ and the two capture crossings (512 x 41, the 64-bit word and its mark carried
 as two 34-bit halves) take two blocks each. The spectrum crossing, the
 request queue and the replay table are in LUT RAM.
 
-The design uses 120 of the 156 multipliers (77%) against an estimate of 112
+The design uses 89 of the 156 multipliers (57%) against an estimate of 112
 (72%). A down-converter uses two for the mixer, two for the first-order
 oscillator correction, one each for HB1 and HB2 and three for FIR3. An
 alignment unit uses two for the FIR, one per low-pass, one for the
 correlation and one for the tap engine. One multiplier runs every FIR job of
-a band decimator. Each of the five rotations of an FFT has three products on
+a band decimator. Each of the five rotations of the FFT has three products on
 22- to 26-bit data, each taking two multipliers, and the window takes one
 more. The accumulators round to 18 bits, so each of their eight products
 takes one. Against the estimate this is 4 more in the down-converters, 12
-fewer in alignment, 14 fewer in decimation and 30 more in the FFTs, 8 more
+fewer in alignment, 14 fewer in decimation and 1 fewer in the FFT, 23 fewer
 in all.
 
 Logic
@@ -162,7 +168,7 @@ residual streams               2 x 7.5 MS/s x 32 bits                           
 SDRAM, written and read        2 x 60 MB/s                                           120 MB/s
 SDRAM, usable                  100 MHz x 2 bytes x 70% efficiency                    140 MB/s
 SDRAM history                  64 MiB / 60 MB/s                                      1.12 s
-FFT load                       4,096 cycles per 32,768 (band 0), lower bands 0.4%    12.9%
+FFT load                       8,192 cycles per 32,768 (band 0), lower bands 0.8%    25.8%
 ============================== ===================================================== ===========
 
 The SDRAM controller must sustain 120 MB/s with refresh and turnarounds

@@ -63,3 +63,29 @@ not legalize the placement, so no run has reached routing and no Fmax, hold or
 placement figure exists for the whole design. The first run also showed that the static placer does not converge on
 designs with many block RAMs (the accumulators alone, 72 EBR, behave the same
 out of context), so the whole-design runs use the heap placer.
+
+## One FFT for both receivers
+
+The two FFTs were the largest units, and the scheduler kept them busy about
+13% of the time. At de58eaa one FFT transforms receiver A's frame and then
+receiver B's, and a 4,096-word SECDED block RAM delays A's bins to meet B's.
+Both runs below are `flow/synth.sh` followed by the packing of
+`tests/test_synthesis.py` (`nextpnr-ecp5 --pack-only`), on 8a3a8ca and on
+de58eaa.
+
+    before  Info:         TRELLIS_COMB:   81402/  83640    97%
+    after   Info:         TRELLIS_COMB:   73167/  83640    87%
+
+| Cell | 8a3a8ca | de58eaa | Change |
+|---|---|---|---|
+| LUT4 | 51,305 | 47,866 | -3,439 |
+| CCU2C | 9,166 | 7,677 | -1,489 |
+| TRELLIS_DPR16X4 | 1,247 | 1,040 | -207 |
+| TRELLIS_FF | 69,732 | 62,719 | -7,013 |
+| DP16KD | 170 | 167 | -3 |
+| MULT18X18D | 120 | 89 | -31 |
+| logic cells after packing | 81,402 (97%) | 73,167 (87%) | -8,235 |
+
+LUT4 plus two per CCU2C plus six per LUT RAM block falls by 7,659, close to
+one FFT. The delay line takes 14 EBR against the FFT's 17, so the block RAMs
+fall by three only. Placement of the whole design was not tried in this run.
