@@ -34,7 +34,7 @@ module fft_shared #(
 );
 
     localparam READ_AHEAD = 4;
-    localparam [11:0] LAST_READ_A = 12'd4096 - READ_AHEAD;
+    localparam [11:0] LAST_READ_A = 13'd4096 - READ_AHEAD;
 
     // receiver select
     wire signed [15:0] sample = in_select ? in_data_b : in_data_a;
