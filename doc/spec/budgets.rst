@@ -6,7 +6,7 @@ Device resources
 
 The LFE5U-85F has 83,640 LUTs, 208 block RAMs (EBR, 18 kbit each), 156
 18 x 18 multipliers, 4 PLLs and 16 primary clocks. The block RAM and
-multiplier figures come from the whole-design synthesis at commit de58eaa, in
+multiplier figures come from the whole-design synthesis at commit 5ebdd6a, in
 which one FFT serves both receivers. The logic figures come from the
 whole-design synthesis at commit b4fcc7d and from the synthesis of each unit
 alone at the same commit (run record "Whole design: synthesis and first

@@ -433,6 +433,29 @@ The before column is 106fd91, whose FFT sources are those of 9c42cf3. The
 figures of 3a880ee include the ``ecc_ram`` of e00a668. Other seeds and both
 instances placed together were not run.
 
+``fft_shared`` was run with ``flow/ooc.sh fft_shared 160`` on seeds 1 to 3,
+seed 1 at commit 5ebdd6a and seeds 2 and 3 at de58eaa, whose only difference
+is the width of one constant of the same value. The unit contains the FFT,
+the receiver select and the delay line.
+
+==================== ========== ========== ========== ========
+Resource             Seed 1     Seed 2     Seed 3     Commit
+==================== ========== ========== ========== ========
+logic cells          7,342                            5ebdd6a
+LUT RAM cells        207                              5ebdd6a
+flip-flops           7,941                            5ebdd6a
+EBR (DP16KD)         31                               5ebdd6a
+MULT18X18D           31                               5ebdd6a
+Fmax, 160 MHz target 156.79 MHz 168.58 MHz 158.93 MHz 5ebdd6a
+==================== ========== ========== ========== ========
+
+Seeds 1 and 3 miss 160 MHz. Their worst paths start in the FFT, at the
+position counts of ``bf2_3`` (seed 1) and ``bf2_5`` (seed 3), which select
+the butterfly operands, as in the FFT's own run at 3a880ee. No worst path
+runs through the select or the delay line. The unit is 406 logic cells and
+402 flip-flops larger than the FFT alone, for the delay line's SECDED
+wrapper, its read address and the output registers of receiver A.
+
 The -j butterflies add an operand that is zero in the first half of each
 block, so their sums need no output multiplexer, and the sign of the rotated
 operand and the carry-in are taken into the same LUT and an extra low bit.

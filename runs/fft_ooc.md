@@ -151,3 +151,23 @@ MULT18X18D input and output registers could hold if the multipliers were
 instantiated, and the memories' SECDED logic was not changed. Seeds other
 than 1, both instances together and the whole design were not run with the
 smaller unit.
+
+## Shared transform
+
+`flow/ooc.sh fft_shared 160` times the FFT with the receiver select and the
+4,096-word delay line of receiver A's bins (seed 1 at 5ebdd6a, seeds 2 and 3
+at de58eaa, the same logic). Two of three seeds miss 160 MHz:
+
+    seed 1  ERROR: Max frequency for clock 'clk': 156.79 MHz (FAIL at 160.00 MHz)
+    seed 2  Info: Max frequency for clock 'clk': 168.58 MHz (PASS at 160.00 MHz)
+    seed 3  ERROR: Max frequency for clock 'clk': 158.93 MHz (FAIL at 160.00 MHz)
+
+The worst paths of seeds 1 and 3 start at the position counts of `bf2_3` and
+`bf2_5`, the path that limited the FFT alone at 3a880ee, and that of seed 2
+at a sum register of `rot_3`. None runs through the select or the delay line.
+No change was made for these misses, and the FFT alone was not rerun.
+
+| Unit | Logic cells | LUT RAM | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| `fft` alone (3a880ee) | 6,936 | 207 | 7,539 | 17 | 31 |
+| `fft_shared` (5ebdd6a) | 7,342 | 207 | 7,941 | 31 | 31 |

@@ -67,16 +67,16 @@ out of context), so the whole-design runs use the heap placer.
 ## One FFT for both receivers
 
 The two FFTs were the largest units, and the scheduler kept them busy about
-13% of the time. At de58eaa one FFT transforms receiver A's frame and then
+13% of the time. At 5ebdd6a one FFT transforms receiver A's frame and then
 receiver B's, and a 4,096-word SECDED block RAM delays A's bins to meet B's.
 Both runs below are `flow/synth.sh` followed by the packing of
 `tests/test_synthesis.py` (`nextpnr-ecp5 --pack-only`), on 8a3a8ca and on
-de58eaa.
+5ebdd6a.
 
     before  Info:         TRELLIS_COMB:   81402/  83640    97%
     after   Info:         TRELLIS_COMB:   73167/  83640    87%
 
-| Cell | 8a3a8ca | de58eaa | Change |
+| Cell | 8a3a8ca | 5ebdd6a | Change |
 |---|---|---|---|
 | LUT4 | 51,305 | 47,866 | -3,439 |
 | CCU2C | 9,166 | 7,677 | -1,489 |
