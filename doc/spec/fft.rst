@@ -402,13 +402,14 @@ further tests plant a fault in a copy of ``fft_shared`` (select inverted, the
 delay line read three positions ahead, the delay line read at the write
 address, the read check reset on every bin) and expect the testbench to fail.
 
-``tests/unit/fft/test_fft_fourstate.py`` runs the unit in Icarus after six
-reset cycles and checks that no control output is unknown in the 40 cycles
-that follow. Its companion run without a reset must fail.
+``tests/unit/fft/test_fft_fourstate.py`` runs ``fft`` and ``fft_shared`` in
+Icarus after six reset cycles and checks that no control output is unknown in
+the 40 cycles that follow. Its companion runs without a reset must fail.
 
 Not run yet are a simulation of the synthesized netlist, a scrub write-back
 meeting a frame start, upsets in the twiddle and window ROMs and in the
-protected registers, and a four-state run of ``fft_shared``.
+protected registers, and upsets in the delay line of ``fft_shared`` at the
+top level.
 
 Resources and timing
 --------------------

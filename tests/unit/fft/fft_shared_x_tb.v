@@ -1,0 +1,53 @@
+`default_nettype none
+`timescale 1ns / 1ps
+
+module fft_shared_x_tb;
+
+    reg clk = 1'b0;
+    always #4 clk = !clk;
+
+    reg rst = 1'b0;
+    wire out_valid, out_first, out_last, out_frame_ok, busy, frame_dropped;
+    wire [23:0] out_re_a, out_im_a, out_re_b, out_im_b;
+    wire [11:0] out_bin;
+    wire [1:0] out_band;
+    wire [9:0] ecc_corrected, ecc_uncorrectable;
+    wire [15:0] delay_sweeps;
+
+    fft_shared dut (
+        .clk(clk), .rst(rst), .rst_p({3{rst}}),
+        .in_valid(1'b0), .in_first(1'b0), .in_select(1'b0), .in_data_a(16'd0), .in_data_b(16'd0),
+        .in_band(2'd0), .in_frame_ok(1'b0),
+        .out_valid(out_valid), .out_first(out_first), .out_last(out_last),
+        .out_re_a(out_re_a), .out_im_a(out_im_a), .out_re_b(out_re_b), .out_im_b(out_im_b),
+        .out_bin(out_bin), .out_band(out_band), .out_frame_ok(out_frame_ok),
+        .busy(busy), .frame_dropped(frame_dropped),
+        .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable), .delay_sweeps(delay_sweeps)
+    );
+
+    integer reset_cycles;
+    integer i;
+    integer unknown = 0;
+
+    initial begin
+        if (!$value$plusargs("reset_cycles=%d", reset_cycles))
+            reset_cycles = 6;
+        rst = (reset_cycles > 0);
+        repeat (reset_cycles) @(posedge clk);
+        rst <= 1'b0;
+        for (i = 0; i < 40; i = i + 1) begin
+            @(posedge clk);
+            if ((^{out_valid, out_first, out_last, busy, frame_dropped, ecc_corrected,
+                   ecc_uncorrectable, delay_sweeps}) === 1'bx)
+                unknown = unknown + 1;
+        end
+        if (unknown != 0)
+            $display("FAIL %0d cycles with an unknown control output", unknown);
+        else
+            $display("PASS");
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire
