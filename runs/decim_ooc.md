@@ -87,3 +87,18 @@ seed 1 (1114b4d) with 872 COMB, 727 FF and no block RAM or multiplier.
 
 Figures left blank were not read from those runs. Both receivers with the
 scheduler, and placement in the receivers' halves of the die, were not run.
+
+## Frame scheduler with two passes per burst
+
+`flow/ooc.sh sched 160` at 57d327a, seed 1, after the scheduler began to read
+every frame twice (receiver A's pass, then receiver B's) with a protected
+receiver select:
+
+    Info: Max frequency for clock 'clk': 164.64 MHz (PASS at 160.00 MHz)
+
+| Version | Fmax, MHz | COMB | FF |
+|---|---|---|---|
+| one pass (1114b4d) | 161.7 | 872 | 727 |
+| two passes (57d327a) | 164.64 | 916 | 787 |
+
+Seeds 2 and 3 were not run.
