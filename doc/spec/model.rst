@@ -6,8 +6,8 @@ of the top level and produces the expected values for the top-level
 testbench. It contains no arithmetic of its own. Four ADC streams at
 120 MS/s pass through four DDCs (``pna.ddc``) and four CORDICs
 (``pna.cordic``), then through the two alignment units (``pna.align``), the
-band decimators (``pna.decim``), the frame scheduler (``pna.sched``), the two
-FFTs (``pna.fft``) and the accumulators (``pna.accum`` with the table of
+band decimators (``pna.decim``), the frame scheduler (``pna.sched``), the FFT
+of each receiver's frames (``pna.fft``) and the accumulators (``pna.accum`` with the table of
 ``pna.points``). The synthetic inputs come from ``pna.generator`` and are
 described by case files in ``tests/cases``. ``pna.stats`` runs the model
 statistics.

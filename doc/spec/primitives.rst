@@ -287,7 +287,7 @@ Words       Clock     T, idle ports     Idle fraction for 100 ms
 =========== ========= ================= ==========================
 
 The units at 7.5 MS/s leave at least 15 of every 16 cycles idle, and the FFT
-and accumulator RAMs are idle outside their bursts for about 87 % of the time,
+and accumulator RAMs are idle outside their bursts for about 74 % of the time,
 so every RAM of the design sweeps in well under 1 ms. The tests measure 256
 cycles for a 64-word sweep at latency 3 with idle ports, which is the
 ``4 N`` of the formula. An upset in the scrub address counter, which is not
