@@ -25,12 +25,12 @@ module tb_faults;
                 $fwrite(record, "restart %0d %0t\n", cycle, $time);
             if (bench.dut.chain.frame_valid && bench.dut.chain.frame_first)
                 $fwrite(record, "frame_start %0d %0t %0d\n", cycle, $time, bench.dut.chain.frame_band);
-            if (bench.dut.chain.bin_valid[0])
-                $fwrite(record, "bin 0 %0d %b %h %h %h\n", cycle, bench.dut.chain.bin_first[0],
-                        bench.dut.chain.bin_index[0], bench.dut.chain.bin_re[0], bench.dut.chain.bin_im[0]);
-            if (bench.dut.chain.bin_valid[1])
-                $fwrite(record, "bin 1 %0d %b %h %h %h\n", cycle, bench.dut.chain.bin_first[1],
-                        bench.dut.chain.bin_index[1], bench.dut.chain.bin_re[1], bench.dut.chain.bin_im[1]);
+            if (bench.dut.chain.bin_valid) begin
+                $fwrite(record, "bin 0 %0d %b %h %h %h\n", cycle, bench.dut.chain.bin_first,
+                        bench.dut.chain.bin_index, bench.dut.chain.bin_re_a, bench.dut.chain.bin_im_a);
+                $fwrite(record, "bin 1 %0d %b %h %h %h\n", cycle, bench.dut.chain.bin_first,
+                        bench.dut.chain.bin_index, bench.dut.chain.bin_re_b, bench.dut.chain.bin_im_b);
+            end
             if (bench.dut.chain.aligner[0].unit.out_valid)
                 $fwrite(record, "residual 0 %0d %b %h\n", cycle, bench.dut.chain.aligner[0].unit.out_invalid,
                         bench.dut.chain.aligner[0].unit.residual);
