@@ -402,14 +402,22 @@ further tests plant a fault in a copy of ``fft_shared`` (select inverted, the
 delay line read three positions ahead, the delay line read at the write
 address, the read check reset on every bin) and expect the testbench to fail.
 
+At the top level, the upset campaign's testbench (``tests/faults/tb_faults.v``
+at 07c1b75) was run with one flipped bit in the delay line at 1,180 us, while
+receiver A's bins of the first band 0 pair are held, once in a drawn word and
+once in the last word written. Both words were corrected by a read, and every
+recorded bin, residual, spectrum word and Ethernet byte equalled the run
+without an upset. The row ``fft_bin_delay`` of ``tests/faults/test_upsets_top.py``
+repeats the first of these runs. The rest of that campaign (slow) was not
+rerun with the shared transform.
+
 ``tests/unit/fft/test_fft_fourstate.py`` runs ``fft`` and ``fft_shared`` in
 Icarus after six reset cycles and checks that no control output is unknown in
 the 40 cycles that follow. Its companion runs without a reset must fail.
 
 Not run yet are a simulation of the synthesized netlist, a scrub write-back
 meeting a frame start, upsets in the twiddle and window ROMs and in the
-protected registers, and upsets in the delay line of ``fft_shared`` at the
-top level.
+protected registers, and the whole upset campaign with the shared transform.
 
 Resources and timing
 --------------------

@@ -30,6 +30,8 @@ RAM_KINDS = {
     "fft_lines_random": (".ram.line", 600, False),
     "fft_twiddles": ("block.table_rom", 600, False),
     "fft_window": ("window.table_rom", 600, False),
+    # receiver A's bins of the first band 0 pair are held from 1,141 to 1,210 us
+    "fft_bin_delay": ("transform.delay_line", 1180, False),
     "accum_sums": ("accumulator.sum[", 600, False),
     "accum_sums_readout": ("accumulator.sum[", 1060, False),
     "bin_table": ("accumulator.table_rom", 600, False),
