@@ -405,9 +405,8 @@ address, the read check reset on every bin) and expect the testbench to fail.
 At the top level, the upset campaign's testbench (``tests/faults/tb_faults.v``
 at 07c1b75) was run with one flipped bit in the delay line at 1,180 us, while
 receiver A's bins of the first band 0 pair are held, once in a drawn word and
-once in the last word written. Both words were corrected by a read, and every
-recorded bin, residual, spectrum word and Ethernet byte equalled the run
-without an upset. The row ``fft_bin_delay`` of ``tests/faults/test_upsets_top.py``
+once in the last word written. Both words were corrected by a read, and the
+record and log of each run equalled those of the run without an upset. The row ``fft_bin_delay`` of ``tests/faults/test_upsets_top.py``
 repeats the first of these runs. The rest of that campaign (slow) was not
 rerun with the shared transform.
 
