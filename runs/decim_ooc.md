@@ -156,3 +156,18 @@ Whole-design synthesis (`flow/synth.sh`) and packing (`nextpnr-ecp5
 
 The crossing check passes on 6c3ddd1 (5,044 endpoints). These runs are out of
 context or end after packing. The whole-design placement was not run.
+
+## Frame scheduler with two passes per burst
+
+`flow/ooc.sh sched 160` at 57d327a, seed 1, after the scheduler began to read
+every frame twice (receiver A's pass, then receiver B's) with a protected
+receiver select:
+
+    Info: Max frequency for clock 'clk': 164.64 MHz (PASS at 160.00 MHz)
+
+| Version | Fmax, MHz | COMB | FF |
+|---|---|---|---|
+| one pass (1114b4d) | 161.7 | 872 | 727 |
+| two passes (57d327a) | 164.64 | 916 | 787 |
+
+Seeds 2 and 3 were not run.
