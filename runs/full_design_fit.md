@@ -88,4 +88,13 @@ Both runs below are `flow/synth.sh` followed by the packing of
 
 LUT4 plus two per CCU2C plus six per LUT RAM block falls by 7,659, close to
 one FFT. The delay line takes 14 EBR against the FFT's 17, so the block RAMs
-fall by three only. Placement of the whole design was not tried in this run.
+fall by three only. nextpnr counts before packing:
+
+    Info:     Total LUT4s:     69460/83640    83%
+    Info:      Total DFFs:     62719/83640    74%
+
+`flow/pnr.sh 1` (heap placer, seed 1, region script, without
+`--timing-allow-fail`) on the 5ebdd6a netlist was still in the analytical
+placer after 80 minutes, with no line written after "Running main analytical
+placer", and was stopped. Whether the design places at 87% is therefore not
+known. Other seeds and the static placer were not run.
