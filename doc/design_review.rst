@@ -415,10 +415,13 @@ Review of the shared transform
 
 One FFT now serves both receivers. The frame scheduler streams each burst as
 two passes over the same ring words, and ``fft_shared`` delays receiver A's
-bins by one frame in a block RAM. The change was reviewed like the others,
-with ``pna.sched``, the scheduler and shared-transform testbenches and the
-whole-design synthesis. The rows below are the faults found in that work,
-fixed before the change landed, and the cases tried that held.
+bins by one frame in a block RAM. Rows R4-1 to R4-5 are the faults found
+while the change was built with ``pna.sched``, the scheduler and
+shared-transform testbenches and the whole-design synthesis, fixed before the
+change landed, and the cases tried that held. Rows R4-6 to R4-10 come from a
+separate review of the change that worked only from the requirements, the
+plan and the scheduler, FFT, accumulator and protection sections, without the
+RTL or the model.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +488,58 @@ fixed before the change landed, and the cases tried that held.
      - Arithmetic in the protection section only. The FFT memories' sweep
        under two-frame bursts was not measured; the delay line's was
        (``test_sweep_interval_at_full_load``, passing).
+   * - R4-6
+     - The FFT output carries no mark of the receiver. An upset in the
+       unprotected register that aligns ``out_first`` with the ring data
+       starts a frame at sample 1,000 of pass A, both fragments are dropped,
+       and counting frames by alternation from then on pairs B(n) with
+       A(n+1) until a DSP reset.
+     - medium
+     - Already built: the FFT carries a receiver tag with band and flag, and
+       a pair is valid only when every B bin meets a clean read of an A bin
+       (R4-3).
+     - ``tests/unit/fft/test_fft_shared.py::test_pairs_against_model`` (a
+       lone B frame, a lone A frame, a pass A cut short), passing
+   * - R4-7
+     - A two-bit upset in a delay-line word, or in its stored frame flag,
+       reaches the accumulator with the pair flag high, and the frame is
+       summed and counted.
+     - medium
+     - Already built: an uncorrectable read lowers the pair flag, and the
+       delay line has its own bit in the ECC event vector.
+     - ``tests/unit/fft/test_fft_shared.py::test_double_upset_in_the_delay_line_spoils_the_pair``,
+       passing
+   * - R4-8
+     - Three bursts can fall into one band 0 period (a lower-band burst taken
+       d cycles before band 0 completes, band 0, the next lower band), which
+       leaves the stage 2 FFT memories about 4,043 + d idle cycles, fewer
+       than the 10,240 a sweep needs, so the bound of two periods (546 us)
+       does not hold.
+     - low
+     - The FFT memories and the bin delay are bounded by three periods
+       (819 us), because any two consecutive periods leave enough idle
+       cycles. 1.6% of the 100 ms limit for two bounds.
+     - Arithmetic in the protection and FFT sections; the three-burst
+       pattern is not simulated
+   * - R4-9
+     - The busy share, band 0's margin and several statements of the plan
+       and of the sections change with one FFT: the FFT input is busy 25.8%
+       of the time on average, 50% in a two-burst period and 75% in a
+       three-burst one, and band 0's least margin falls from 28,730 to
+       20,538 cycles.
+     - low
+     - The scheduler, FFT and accumulator sections give the new figures and
+       the shared transform.
+     - ``tests/model/test_sched.py::test_waits_within_slack``, passing
+   * - R4-10
+     - No failing case. Tried: pass B's first read against slack for every
+       band with the waits recomputed for 8,192-cycle bursts (band 0 20,538,
+       band 1 980,987, band 2 28,667 less word jitter, band 3 2,019,321
+       cycles of margin), the delay line's length for bursts back to back,
+       with gaps and with a restart in either pass, the 14 EBR of the delay
+       line, the accumulator's 64-cycle rule and swap boundaries, and the
+       latency from the ADC pins to the residuals.
+     - none
+     - None needed.
+     - ``tests/unit/decim/test_frame_sched.py`` and
+       ``tests/unit/fft/test_fft_shared.py``, passing

@@ -238,10 +238,13 @@ repository root, where synthesis and the testbenches run.
 and every memory's enable falls earlier. A burst carries two frames, and the
 enable of the largest memory (stage 1, first delay) falls 6,168 cycles after
 the second frame starts, so one burst keeps it busy for 10,265 cycles. Two
-bursts in a band 0 period of 32,768 cycles therefore leave at least 12,238
-idle cycles, more than the 10,240 that a sweep of its 2,048 words takes at 5
-cycles per scrub step, and every memory of the unit is swept within two band
-0 periods, 546 us.
+bursts in a band 0 period of 32,768 cycles leave at least 12,238 idle cycles,
+more than the 10,240 that a sweep of its 2,048 words takes at 5 cycles per
+scrub step. The scheduler can put three bursts into one period (a lower-band
+burst taken just before a band 0 frame completes, the band 0 burst and the
+next lower-band burst), which can leave the stage 2 memories about 4,000 idle
+cycles. Any two consecutive periods leave more than a sweep needs, so every
+memory of the unit is swept within three band 0 periods, 819 us.
 
 Pipeline and latency
 --------------------
@@ -349,8 +352,9 @@ The delay line holds 4,096 words of 49 bits (48 data bits and the frame flag),
 56 with the Hsiao code, in 14 EBR. Its scrubber reads in every cycle without a
 user read, which leaves 4,096 busy cycles per burst. With two bursts in a
 band 0 period, 24,576 cycles of every period are free, more than the 20,480
-that a sweep of 4,096 words takes at 5 cycles per step, so the delay line is
-swept within two band 0 periods (546 us). The testbench measured at most
+that a sweep of 4,096 words takes at 5 cycles per step. A period with three
+bursts leaves exactly 20,480, and any two consecutive periods leave at least
+24,500, so the delay line is swept within three band 0 periods (819 us). The testbench measured at most
 28,667 cycles (239 us) between two sweeps under that load. The pointer of
 the delay line is the FFT's output position, which comes from the protected
 output sequencer, so the delay line has no state of its own to protect. An

@@ -406,8 +406,14 @@ is an average over a band 0 frame period (32,768 cycles, 273 us). Their bound
 is therefore taken in whole periods. When every period leaves at least as many
 idle cycles as a sweep needs, any two consecutive periods contain one whole
 period, so the sweep ends within two periods (546 us). A sweep that needs the
-idle cycles of k periods ends within k + 1 periods. The column "Bound" gives
-the figure used. A word can wait two bounds after an upset in a scrub address
+idle cycles of k periods ends within k + 1 periods. With two-pass bursts one
+period can hold three bursts (a lower-band burst taken just before a band 0
+frame completes, the band 0 burst and the next lower-band burst), which
+leaves the stage 2 memories about 4,000 idle cycles, less than a sweep needs.
+Any two consecutive periods leave at least 24,500 idle cycles, more than the
+20,480 that the largest sweep needs (the receiver A bin delay), so the FFT
+memories and the bin delay are bounded by three periods (819 us). The column
+"Bound" gives the figure used. A word can wait two bounds after an upset in a scrub address
 counter, and the last column gives that against 100 ms.
 
 .. list-table::
@@ -461,26 +467,26 @@ counter, and the last column gives that against 100 ms.
      - every 2,048 cycles during a burst, not between bursts
      - 0.37
      - 231 us
-     - 546 us
-     - 1.1%
+     - 819 us
+     - 1.6%
    * - other FFT delays
      - every D cycles during a burst (D = 1,024, 512, 256)
      - 0.37
      - 115 us or less
-     - 546 us
-     - 1.1%
+     - 819 us
+     - 1.6%
    * - FFT window and twiddle tables
      - never (ROM)
      - 0.37
      - 115 us or less
-     - 546 us
-     - 1.1%
+     - 819 us
+     - 1.6%
    * - receiver A bin delay
      - every word once per burst, during pass A's output
      - 0.75
      - 228 us
-     - 546 us
-     - 1.1%
+     - 819 us
+     - 1.6%
    * - sum memories
      - band 0 points of the active buffer every 273 us, band 3 points every
        8.9 s, the frozen buffer not until it is active again
