@@ -6,7 +6,7 @@ Device resources
 
 The LFE5U-85F has 83,640 LUTs, 208 block RAMs (EBR, 18 kbit each), 156
 18 x 18 multipliers, 4 PLLs and 16 primary clocks. The block RAM and
-multiplier figures come from the whole-design synthesis at commit 5ebdd6a, in
+multiplier figures come from the whole-design synthesis at commit dd32bb8, in
 which one FFT serves both receivers. The logic figures come from the
 whole-design synthesis at commit b4fcc7d and from the synthesis of each unit
 alone at the same commit (run record "Whole design: synthesis and first
@@ -22,22 +22,22 @@ Unit                         Count EBR      EBR  EBR      MULT18X18D MULT18X18D
 ============================ ===== ======== ==== ======== ========== ===========
 down-converter               4     8        8    8        36         32
 alignment                    2     6        4    4        12         24
-band decimation              2     40       40   12       2          16
+band decimation              2     44       40   12       2          16
 FFT, shared                  1     31       44   44       31         32
 accumulators and table       1     72       72   64       8          8
 Ethernet and SDRAM capture   1     8        8    8        0          0
 event log                    1     2        1    0        0          0
-total                              167      177  140      89         112
+total                              171      177  140      89         112
 ============================ ===== ======== ==== ======== ========== ===========
 
 Per instance, a down-converter takes 2 EBR and 9 multipliers, an alignment
-unit 3 and 6, a band decimator 20 and 1, and the shared FFT 31 and 31 (17
+unit 3 and 6, a band decimator 22 and 1, and the shared FFT 31 and 31 (17
 EBR in the transform and 14 in the delay line of receiver A's bins). The Ethernet
 core takes 6 EBR and the SDRAM capture 2. The plan's multiplier count equals
 the estimate. Every block RAM is listed with its geometry in "Upset
 protection".
 
-The design uses 167 of the 208 blocks (80%), 27 more than the estimate and 10
+The design uses 171 of the 208 blocks (82%), 31 more than the estimate and 6
 fewer than the plan. The figures disagree in these units:
 
 * Alignment. The ring holds 1,024 words of 47 data bits, 54 bits with the
@@ -49,7 +49,8 @@ fewer than the plan. The figures disagree in these units:
   2,048 x 9) and one of 1,024 words (4 blocks at 1,024 x 18), 20 blocks per
   receiver. Without the code, one 4,096-sample frame per band already needs
   4 x 4,096 x 16 bits, about 14.2 blocks per receiver, so the estimate of 12
-  cannot hold the rings.
+  cannot hold the rings. The FIR histories (256 words of 48 bits, 55 with the
+  code) add two blocks per receiver at 512 x 36.
 * FFT. The seven block memories of the FFT take 2 + 3 + 3 + 3 + 2 + 2 + 2 = 17
   blocks. The delay lines of 128 samples and shorter are in LUT RAM, so the
   FFT takes five blocks fewer than the 22 of the plan. The shared FFT adds a
@@ -107,25 +108,21 @@ The voters and SECDED wrappers that the estimate puts in a row of their own
 are counted inside each unit here. The protected state holds 5,209 bits per
 copy at b4fcc7d, and each SECDED wrapper takes about 400 logic cells.
 
-The whole design synthesizes to 57,829 LUT4, 10,245 CCU2C and 1,247 LUT RAM
-blocks (DPR16X4), with 72,202 flip-flops (86% of 83,640). LUT4 plus two per
-CCU2C gives 78,319. The 4,337 above the unit total are mostly the logic
-outside the listed units (supervisor, event log, shadows, serial port, lane
-and status links, top-level crossings), which the run record does not break
-down further. Each LUT RAM block takes six cells, so nextpnr counts 85,801 LUT4 before
-packing, and after packing it needs 90,500 logic cells of 83,640 (108%). The
-design therefore does not fit, and no whole-design placement exists.
+At b4fcc7d the whole design synthesized to 57,829 LUT4, 10,245 CCU2C and
+1,247 LUT RAM blocks (DPR16X4), with 72,202 flip-flops, and needed 90,500 logic
+cells of 83,640 (108%) after packing. Each LUT RAM block takes six cells (four
+RAM LUTs and two write-port LUTs).
 
-Two reductions have been made in the units since b4fcc7d, and neither is in
-a whole-design run yet. The FFT of d668ef9 takes 6,842 logic cells instead of
-8,374 by the unit synthesis, 3,064 fewer for the two. ``cordic_quad``
-(a88a3ff) serves the four channels with 1,936 logic cells against 7,172 for
-four ``cordic`` instances in the same out-of-context flow (run record "Shared
-CORDIC for four channels, out of context at 160 MHz"), about 5,200 fewer, but
-the DSP core at 3a880ee still instantiates ``cordic``. Together this is about
-8,300 against the 6,860 cells by which the design exceeds the device. The
-figures come from different counts, so only a whole-design run can show
-whether the design then fits.
+Six reductions followed, none of which changes a result bit: one CORDIC
+pipeline for the four channels (a88a3ff), trimmed FFT butterflies and delay
+lines (3a880ee), DDC delay lines in LUT RAM and multiplier registers in the
+MULT18X18D blocks (3c51803), one FFT for both receivers (5ebdd6a), the
+decimator FIR histories in block RAM (6c3ddd1), and datapath contents of the
+status links and event log in one copy with a shared address decode in the
+register map (85d7157). At dd32bb8 the whole design synthesizes to 45,452
+LUT4, 7,736 CCU2C, 776 LUT RAM blocks and 61,216 flip-flops (73%). After
+packing it needs 69,291 logic cells (82%). Whether it places is given in the
+run record "Whole design: synthesis and first place-and-route attempts".
 
 I/O
 ---

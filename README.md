@@ -7,8 +7,9 @@ ecppack, Verilator, Icarus Verilog).
 Two receivers each digitize the input and the output of a device under test
 with two 14-bit ADCs at 120 MS/s, form a residual phase after an adaptive
 fractional-delay alignment and a 1/N ratio, and decimate it into four analysis
-bands from 1 Hz to 1 MHz offset. The two residuals are transformed in lockstep
-and averaged as auto- and cross-spectra, which are read out over gigabit
+bands from 1 Hz to 1 MHz offset. One FFT transforms both residuals' frames,
+receiver A's and then receiver B's, and the pairs are averaged as auto- and
+cross-spectra, which are read out over gigabit
 Ethernet. Raw residual captures go to an SDR SDRAM. The design is described in
 `doc/specification.rst` and its reference sections in `doc/spec/`, the
 host-visible behaviour in `doc/interface.rst`, the pins in `doc/pins.rst`, and
@@ -47,30 +48,40 @@ Figures name the commit or run record they come from.
 | Bit-exact model of every unit and the whole chain | written; every unit's RTL matches it bit for bit in its own testbench |
 | Model statistics (`runs/model_statistics.md`, `runs/model_statistics.txt`, 1c1adfa) | 69 of 74 rows met: source rejection 73.2 dB worst (target 60 dB), DUT recovery within 0.20 dB in bands 0 to 2, carriers without phase jumps, half-cycle offsets unchanged, frames contiguous, processing noise 37.1 dB or more under the floor in every band, DDC and CORDIC noise 24.2 and 22.6 dB under it (target 20 dB); band 3 recovery and band 3 noise at 20 and 40 dB not shown |
 | Delay-loop study (`runs/align_study.md`) | 60 dB met at fractions 0, 1/4, 1/2 and ratios 1, 1/5, 1/64 from 114 Hz to 1 MHz (worst 70.1 dB); DUT within 0.51 dB from 1 kHz to 1 MHz |
-| Units out of context at 160 MHz | met: DDC 181.0 (seeds 1 to 6, 3c51803), four-channel CORDIC 178.1 (a88a3ff), alignment 167.2 (seeds 1 to 3), FFT 162.9 (seed 1, 3a880ee), capture 165.5, frame scheduler 161.7 MHz; missed: accumulators 116.3, band decimation 147.6 on seed 1 (162.6 and 160.1 on seeds 2 and 3), SECDED RAM at latency 3 130.7 (latency 4 190.6), register file 107.6 (its clock is 40 MHz), Ethernet transmit 126.9 against 166 (its clock is 125 MHz) |
-| Whole-design synthesis (`runs/full_design_fit.md`, 9a61652) | 51,351 LUT4, 9,176 CCU2C, 1,247 LUT RAM, 69,754 FF, 170 EBR, 120 MULT18X18D; every one of 5,044 crossing endpoints synchronized (`scripts/cdc_check.py`) |
-| Whole-design place and route | not reached: 81,423 of 83,640 logic cells (97%) and 69,698 flip-flops (83%) after packing (253621c), and the heap placer found no legal placement |
+| Units out of context at 160 MHz | met: DDC 181.0 (seeds 1 to 6, 3c51803), four-channel CORDIC 178.1 (a88a3ff), alignment 167.2 (seeds 1 to 3), band decimation 170.7, 165.6 and 174.0 (seeds 1 to 3, 6c3ddd1), capture 165.5, frame scheduler with two passes 164.6 (seed 1, 57d327a); missed: shared FFT 156.8 and 158.9 on seeds 1 and 3 (168.6 on seed 2, ad0dad0), accumulators 116.3, SECDED RAM at latency 3 130.7 (latency 4 190.6), register file 108.7 (59d514d; its clock is 40 MHz), Ethernet transmit 126.9 against 166 (its clock is 125 MHz) |
+| Whole-design synthesis (`runs/full_design_fit.md`, dd32bb8) | 45,452 LUT4, 7,736 CCU2C, 776 LUT RAM, 61,216 FF, 171 EBR, 89 MULT18X18D; 69,291 of 83,640 logic cells (82%) and 61,216 flip-flops (73%) after packing; every one of 4,740 crossing endpoints synchronized (`scripts/cdc_check.py`) |
+| Whole-design place and route | not reached: at 82% the heap placer's first legalization had not finished after PNR_MINUTES minutes on any of seeds 1 to 3 (`runs/full_design_fit.md`), so no Fmax, hold figure, placement picture or bitstream exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
-| Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; the netlist check finds all three copies of 627 protected registers (5,210 bits per copy, ff2e1e5) |
-| CI (`.ci/run` on a clean export of cba5a32) | 541 passed, 0 failed, 5 known misses (strict expected failures, listed below) in 17 minutes, whole-design synthesis, packing and the three-copy netlist check included |
-| Top-level testbench (`tests/top/test_top_short.py`, 246de3b) | 103 of 104 checks pass: ADC lanes bit by bit with skew and drift, registers over Ethernet, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model |
+| Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at dd32bb8 the netlist check finds all three copies of 618 protected registers (4,675 bits per copy) and 123 triplicated synchronizer groups; the campaign was not rerun after the shared FFT |
+| CI (`.ci/run` on a clean export of dd32bb8) | 561 passed, 0 failed, 5 known misses (strict expected failures, listed below) in 18 minutes, whole-design synthesis, packing and the three-copy netlist check included |
+| Top-level testbench (`tests/top/test_top_short.py`, dd32bb8) | 103 of 104 checks pass: ADC lanes bit by bit with skew and drift, registers over Ethernet, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers |
 
 ## Known issues
 
 Each stays until it is fixed; no target has been eased.
 
-1. The whole design does not fit the device well enough to place: after
-   three reductions it needs 81,423 of 83,640 logic cells (97%, 253621c), and
-   the heap placer found no legal placement. No whole-design Fmax, hold
-   figure, placement picture or bitstream exists. What limits it is the
-   protection (5,209 protected bits in three copies with their voters, 43
-   SECDED RAMs at about 400 logic cells each) on top of datapath widths that
-   the noise budget needs.
-2. Out-of-context misses at 160 MHz: accumulators 116.3 MHz (two block-RAM
-   cascades and the scrub write enables inside the SECDED wrapper; the static
-   placer does not converge on its 72 block RAMs), band decimation 147.6 MHz
-   on seed 1 (inside the SECDED wrapper), register file 107.6 MHz (address
-   decode; the register file runs at 40 MHz).
+1. The whole design has not been placed. Six reductions without a change of
+   result took it from 108% to 82% of the logic cells after packing
+   (dd32bb8): 69,291 of 83,640, with 61,216 flip-flops (73%). At 82% the
+   heap placer's strict legalization did not finish its first pass within
+   PNR_MINUTES minutes on seeds 1 to 3: flip-flops with rare control sets
+   (clock, LSR and clock enable must match within a slice group) are ripped
+   up and placed again thousands of times, first the protected copies of the
+   capture domains inside their regions, and without the region script the
+   single scrub and pending flags of the SECDED wrappers and filters. With
+   every sync reset tied off in a copy of the netlist, for diagnosis only,
+   the first pass finished at 87% but not at 82%; building the resets into
+   LUTs costs 2,474 LUT4 for the groups under 64 flip-flops and 10,680 for
+   all of them. No whole-design Fmax, hold figure, placement
+   picture or bitstream exists. The next steps are fewer flip-flops (the
+   MULT18X18D input and output registers in the FFT rotations, accumulators
+   and alignment) and fewer distinct clock enables and resets.
+2. Out-of-context misses at 160 MHz: the shared FFT 156.8 and 158.9 MHz on
+   seeds 1 and 3 (position counters of two butterfly stages), accumulators
+   116.3 MHz (two block-RAM cascades and the scrub write enables inside the
+   SECDED wrapper; the static placer does not converge on its 72 block RAMs),
+   register file 108.7 MHz (address decode; the register file runs at
+   40 MHz), Ethernet transmit 126.9 MHz against 166.
 3. Relock time: with the ECP5 PLL lock time of 15 ms, assumed and not
    confirmed from the data sheet, the relock takes about 15.1 ms against the
    10 ms requirement.

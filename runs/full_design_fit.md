@@ -98,3 +98,99 @@ fall by three only. nextpnr counts before packing:
 placer after 80 minutes, with no line written after "Running main analytical
 placer", and was stopped. Whether the design places at 87% is therefore not
 known. Other seeds and the static placer were not run.
+
+## Decimator histories and control-domain contents
+
+Two further reductions keep every result bit. The decimator FIR histories
+moved from LUT RAM into one SECDED block RAM per receiver, with smaller CIC
+and gain-shift logic (6c3ddd1, 1,276 logic cells fewer per decimator, see the
+band decimation run record). Status samples, event arguments and the event
+log head are held in one copy, and the register map decodes the address once
+(85d7157, 1,428 logic cells fewer, run record "Control domain and Ethernet:
+area reduction"). A single-copy host address from the same work was
+reverted, because an upset there would misdirect every later datagram.
+
+Whole-design synthesis of dd32bb8 (`.ci/run` on a clean export), and its
+packing:
+
+    45452 LUT4   7736 CCU2C   776 TRELLIS_DPR16X4   61216 TRELLIS_FF   171 DP16KD   89 MULT18X18D
+    Info:         TRELLIS_COMB:   69291/  83640    82%
+    Info:           TRELLIS_FF:   61216/  83640    73%
+
+| Commit | Logic cells after packing | Flip-flops | EBR | MULT18X18D |
+|---|---|---|---|---|
+| b4fcc7d | 90,500 (108%) | 72,202 | 170 | 120 |
+| 8a3a8ca | 81,402 (97%) | 69,732 | 170 | 120 |
+| 5ebdd6a (one FFT) | 73,167 (87%) | 62,719 | 167 | 89 |
+| dd32bb8 (all of the above) | 69,291 (82%) | 61,216 | 171 | 89 |
+
+## Placement attempts at 87% and 82%
+
+Every run is nextpnr-ecp5 0.11 with the heap placer, router2 and
+`--timing-allow-fail` so that a report would be written, on netlists of
+5ebdd6a (87%) and of dd32bb8 or its RTL twin 1c64661 (82%). None reached
+routing. The heap placer writes no line between "Running main analytical
+placer" and the end of its first iteration, so the first strict legalization
+was watched with `--debug-placer`, counting the cells it legalizes each
+minute.
+
+| Netlist | Runs | Outcome |
+|---|---|---|
+| 87%, regions | heap seeds 1 and 2 | no first iteration after 70 and 32 minutes, stopped |
+| 87%, regions | static placer | "Strict legalising 85157 cells" after 12 minutes, still there after 40, stopped |
+| 87%, regions | simulated annealing | initial placement stalled at 122,500 of 137,182 cells from minute 12 to minute 24, stopped |
+| 87%, regions, cell timeout 2,000 | heap seed 1 | no first iteration and no time-out after 37 minutes, stopped |
+| 87%, no regions | heap seed 1 | no first iteration after 45 minutes, stopped |
+| 82%, regions | heap seeds 1, 2, 3 | no first iteration after PNR_MINUTES minutes |
+| 82%, regions, beta 0.8 | heap seed 1 | no first iteration after 9 minutes, stopped; the same cells churn as on seed 1 |
+| 82%, regions, stripes of 4 rows in 18 | heap seed 1 | "Unable to find legal placement for cell capture[0].commands.result_crossing.protected_data.data_reg.next_LUT4_Z_34" after 20,759,305 attempts |
+
+With `--debug-placer` the legalizer handles about 340,000 cells in the first
+minute and then slows to under 10,000 a minute, while the number of distinct
+cells it has placed stops growing. The same few hundred flip-flops are placed
+again and again, each up to 300 times a minute. With the region script these
+are the protected copies of one capture domain at a time (copy 0 and chain 0
+of `tap_sync`, `commands.result_crossing` and `trainer`), which can only go to
+their own stripe near the ADC bank of that domain:
+
+    [18:21:07] calls 382676, distinct 76493
+      this minute: 9363 [('capture[3].commands.result_crossing.protected_data.data_reg.copy0.q_TRELLIS_FF_Q_62', 308),
+                         ('capture[3].tap_sync.chain0.stages.stable_TRELLIS_FF_Q_49', 271), ...]
+      by unit: [('capture[3].tap_sync', 6574), ('capture[3].commands', 1602), ('capture[3].reload_crossing', 1187)]
+
+Without the region script the churn moves to single flip-flops with control
+sets of their own (the scrub flags of the SECDED wrappers, the pending flags
+of the DDC filters, the first stage of a reset chain):
+
+    [18:30:56] calls 382962, distinct 66878
+      this minute: 9902 [('chain.decimator[1].unit.ring.ram[0].store.scrub_dirty_TRELLIS_FF_Q', 878),
+                         ('dsp_reset.chain2.stages_TRELLIS_FF_Q_1', 848), ('chain.aligner[0].unit.ring.scrub_dirty_TRELLIS_FF_Q', 844), ...]
+
+A slice group of nextpnr's ECP5 model takes flip-flops of one control set
+(clock, LSR, clock enable and their modes). The 82% netlist has 44,182
+flip-flops outside the protected copies in 1,083 control sets, of which 685
+hold fewer than 16 flip-flops (2,776 in all), and 343 LSR nets. To test the
+cause, copies of the netlist were edited for diagnosis only (the edited
+netlists are not the design):
+
+| Edit | Outcome |
+|---|---|
+| 87%, every LSR outside the copies tied off | first iteration in 78 s, seven iterations, then no eighth after 38 minutes |
+| 87%, LSR nets of fewer than 64 flip-flops tied off (3,343) | no first iteration after 30 minutes |
+| 82%, every LSR outside the copies tied off | no first iteration after 34 minutes |
+| 82%, control sets of fewer than 16 flip-flops tied off (2,776) | the churn of single flip-flops is gone within three minutes; the block RAMs (decimator rings and histories, alignment rings) are placed again up to 800 times a minute for a few minutes, and then the capture-domain copies churn as before |
+| 82%, the same without the region script | CS16NOREG |
+
+Building the sync resets into the LUTs in synthesis instead of tying them off
+(`dffunmap -srst-only` between the flip-flop and LUT mapping) costs 2,474
+LUT4 for the LSR nets of fewer than 64 flip-flops (71,767 logic cells, 85%)
+and 10,680 LUT4 for all of them (79,949, 95%), so it was not adopted.
+
+What limits the placement is therefore not the logic count alone but the
+flip-flops: 73% of the device, in many small control sets, with the copies of
+the four capture domains confined to stripes beside their ADC banks. The next
+steps are fewer flip-flops (the MULT18X18D input and output registers in the
+FFT rotations, accumulators and alignment units hold about 4,000 of them),
+control sets merged where the RTL makes them differ for no reason (the scrub
+and pending flags), and capture-domain copies allowed a stripe pattern of
+their own near the left and right banks.
