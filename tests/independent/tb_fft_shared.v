@@ -46,6 +46,7 @@ module tb_fft_shared;
     integer check_count;
 
     integer file, status, line, cycle, id, passed, failed, shown;
+    integer dropped, dropped_expected;
     reg [8*256-1:0] path;
     reg [8*64-1:0]  name;
 
@@ -87,6 +88,9 @@ module tb_fft_shared;
             check_name[id] = "";
         end
         shown = 0;
+        dropped = 0;
+        if (!$value$plusargs("dropped=%d", dropped_expected))
+            dropped_expected = 0;
 
         // check names
         if (!$value$plusargs("checks=%s", path)) begin
@@ -158,7 +162,9 @@ module tb_fft_shared;
 
             // error outputs on a clean run
             mark(1, ecc_uncorrectable !== 10'd0 || ecc_corrected !== 10'd0
-                    || frame_dropped !== 1'b0);
+                    || (frame_dropped !== 1'b0 && frame_dropped !== 1'b1));
+            if (frame_dropped === 1'b1)
+                dropped = dropped + 1;
 
             rst = v_rst;
             in_valid = v_valid;
@@ -176,6 +182,13 @@ module tb_fft_shared;
         begin
             passed = 0;
             failed = 0;
+            if (dropped == dropped_expected) begin
+                passed = passed + 1;
+                $display("pass frame_dropped: %0d pulses", dropped);
+            end else begin
+                failed = failed + 1;
+                $display("FAIL frame_dropped: %0d pulses, expected %0d", dropped, dropped_expected);
+            end
             for (id = 0; id < check_count; id = id + 1) begin
                 if (compared[id] == 0) begin
                     failed = failed + 1;

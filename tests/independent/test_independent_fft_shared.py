@@ -161,7 +161,7 @@ def test_model_output_order():
 
 def test_back_to_back_bursts(binary):
     out = run(binary, back_to_back().write("back_to_back"))
-    assert "7 passed, 0 failed" in out
+    assert "8 passed, 0 failed" in out
 
 
 def test_gaps_between_bursts(binary):
@@ -174,7 +174,7 @@ def test_gaps_between_bursts(binary):
         bench.idle(gap)
     bench.burst("last_burst", "noise", "floor", 2)
     out = run(binary, bench.write("gaps"))
-    assert "7 passed, 0 failed" in out
+    assert "8 passed, 0 failed" in out
 
 
 def test_pair_flag(binary):
@@ -204,7 +204,27 @@ def test_pair_flag(binary):
     bench.burst("b_missing_sample", "noise", "tone", 0, missing_b=(1000,))
     bench.burst("closing_burst", "floor", "noise", 2)
     out = run(binary, bench.write("pair_flag"))
-    assert "11 passed, 0 failed" in out
+    assert "12 passed, 0 failed" in out
+
+
+def cut_short_bench():
+    bench = Bench(5)
+    bench.reset()
+    bench.idle(1)
+    bench.burst("burst_before", "noise", "tone", 0)
+    bench.frame(0, frame(bench.random, "noise")[:2000], 0, 1)
+    bench.burst("burst_after", "tone", "noise", 0)
+    return bench
+
+
+def test_pass_a_cut_short(binary):
+    out = run(binary, cut_short_bench().write("cut_short") + ["+dropped=1"])
+    assert "5 passed, 0 failed" in out
+
+
+def test_fails_on_missing_drop(binary):
+    with pytest.raises(pytest.fail.Exception, match="frame_dropped: 1 pulses, expected 0"):
+        run(binary, cut_short_bench().write("missing_drop"))
 
 
 def latency_bench(latency=PAIR_LATENCY):
@@ -223,7 +243,7 @@ def latency_bench(latency=PAIR_LATENCY):
 
 def test_latency(binary):
     out = run(binary, latency_bench().write("latency"))
-    assert "3 passed, 0 failed" in out
+    assert "4 passed, 0 failed" in out
 
 
 @pytest.mark.parametrize("latency", [PAIR_LATENCY - 1, PAIR_LATENCY + 1])
