@@ -50,7 +50,7 @@ Figures name the commit or run record they come from.
 | Delay-loop study (`runs/align_study.md`) | 60 dB met at fractions 0, 1/4, 1/2 and ratios 1, 1/5, 1/64 from 114 Hz to 1 MHz (worst 70.1 dB); DUT within 0.51 dB from 1 kHz to 1 MHz |
 | Units out of context at 160 MHz | met: DDC 181.0 (seeds 1 to 6, 3c51803), four-channel CORDIC 178.1 (a88a3ff), alignment 167.2 (seeds 1 to 3), band decimation 170.7, 165.6 and 174.0 (seeds 1 to 3, 6c3ddd1), capture 165.5, frame scheduler with two passes 164.6 (seed 1, 57d327a); missed: shared FFT 156.8 and 158.9 on seeds 1 and 3 (168.6 on seed 2, ad0dad0), accumulators 116.3, SECDED RAM at latency 3 130.7 (latency 4 190.6), register file 108.7 (59d514d; its clock is 40 MHz), Ethernet transmit 126.9 against 166 (its clock is 125 MHz) |
 | Whole-design synthesis (`runs/full_design_fit.md`, dd32bb8) | 45,452 LUT4, 7,736 CCU2C, 776 LUT RAM, 61,216 FF, 171 EBR, 89 MULT18X18D; 69,291 of 83,640 logic cells (82%) and 61,216 flip-flops (73%) after packing; every one of 4,740 crossing endpoints synchronized (`scripts/cdc_check.py`) |
-| Whole-design place and route | not reached: at 82% the heap placer's first legalization had not finished after PNR_MINUTES minutes on any of seeds 1 to 3 (`runs/full_design_fit.md`), so no Fmax, hold figure, placement picture or bitstream exists |
+| Whole-design place and route | not reached: at 82% the heap placer's first legalization had not finished after 86 minutes on seed 1 and 58 minutes on seeds 2 and 3 (`runs/full_design_fit.md`), so no Fmax, hold figure, placement picture or bitstream exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
 | Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at dd32bb8 the netlist check finds all three copies of 618 protected registers (4,675 bits per copy) and 123 triplicated synchronizer groups; the campaign was not rerun after the shared FFT |
 | CI (`.ci/run` on a clean export of dd32bb8) | 561 passed, 0 failed, 5 known misses (strict expected failures, listed below) in 18 minutes, whole-design synthesis, packing and the three-copy netlist check included |
@@ -64,18 +64,19 @@ Each stays until it is fixed; no target has been eased.
    result took it from 108% to 82% of the logic cells after packing
    (dd32bb8): 69,291 of 83,640, with 61,216 flip-flops (73%). At 82% the
    heap placer's strict legalization did not finish its first pass within
-   PNR_MINUTES minutes on seeds 1 to 3: flip-flops with rare control sets
-   (clock, LSR and clock enable must match within a slice group) are ripped
-   up and placed again thousands of times, first the protected copies of the
-   capture domains inside their regions, and without the region script the
-   single scrub and pending flags of the SECDED wrappers and filters. With
-   every sync reset tied off in a copy of the netlist, for diagnosis only,
-   the first pass finished at 87% but not at 82%; building the resets into
-   LUTs costs 2,474 LUT4 for the groups under 64 flip-flops and 10,680 for
-   all of them. No whole-design Fmax, hold figure, placement
-   picture or bitstream exists. The next steps are fewer flip-flops (the
-   MULT18X18D input and output registers in the FFT rotations, accumulators
-   and alignment) and fewer distinct clock enables and resets.
+   86 minutes on seed 1 and 58 minutes on seeds 2 and 3. The same flip-flops
+   are ripped up and placed again thousands of times: those of the four capture domains
+   (copies included), which must share the slice groups beside their ADC
+   banks with the DSP logic, and single flip-flops with control sets of their
+   own (scrub and pending flags). Building the sync resets into LUTs costs
+   2,474 LUT4 for the reset nets under 64 flip-flops and 10,680 for all of
+   them, and neither diagnostic edits of the netlist that tie off small
+   control sets nor runs without the region script let the first pass
+   finish. No
+   whole-design Fmax, hold figure, placement picture or bitstream exists.
+   The next steps are fewer flip-flops (about 4,000 sit beside MULT18X18D
+   blocks that have registers of their own), fewer distinct clock enables and
+   resets, and room kept for the capture domains beside their banks.
 2. Out-of-context misses at 160 MHz: the shared FFT 156.8 and 158.9 MHz on
    seeds 1 and 3 (position counters of two butterfly stages), accumulators
    116.3 MHz (two block-RAM cascades and the scrub write enables inside the
@@ -122,5 +123,10 @@ Each stays until it is fixed; no target has been eased.
 11. The ECC event counters in the control domain count two events closer than
     the synchronizer latency as one.
 12. The PHY management port (MDC, MDIO) is not built; `eth_mdc` is held low.
-13. Resources exceed the requirements' estimates in most units (see the run
+13. One FFT for both receivers: the scrub bound of three band 0 periods for
+    the FFT memories and the bin delay (review row R4-8) is arithmetic only,
+    because no test drives three bursts into one period, and the slow upset
+    campaign was not rerun after the change; a flipped delay-line bit was
+    injected in two manual top-level runs only.
+14. Resources exceed the requirements' estimates in most units (see the run
     record); the estimates are not a target.

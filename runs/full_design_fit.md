@@ -12,7 +12,7 @@ region script for the protected copies.
 | 6bbe632 (first top level) | 50,279 | 10,829 | 446 | 72,653 | 189 | 120 | 79,734 of 83,640 (95%) | heap: no placement after 60 min in the analytic placer; static: legalising 93,000 cells after 60 min; both stopped |
 | b4fcc7d | 57,829 | 10,245 | 1,247 | 72,202 | 170 | 120 | 90,500 of 83,640 (108%) | cannot be placed; stopped during the initial placement |
 | 253621c | 51,362 | 9,152 | 1,247 | 69,698 | 170 | 120 | 81,423 of 83,640 (97%) | heap, seed 1: "Unable to find legal placement for cell capture[0].unit.trainer.result_reg.next_LUT4_Z_1" after 35 minutes in the analytical placer; seed 2 stopped |
-| 9a61652 | 51,351 | 9,176 | 1,247 | 69,754 | 170 | 120 | about 97% | crossing check passes (5,044 endpoints); heap: still in the analytical placer after 100 minutes; static: still legalising 92,950 cells after 100 minutes; both ended with the session |
+| 9a61652 | 51,351 | 9,176 | 1,247 | 69,754 | 170 | 120 | about 97% | crossing check passes (5,044 endpoints); heap: still in the analytical placer after 100 minutes; static: still legalising 92,950 cells after 100 minutes; both stopped there |
 
 nextpnr's count before packing at b4fcc7d:
 
@@ -141,9 +141,10 @@ minute.
 | 87%, regions | simulated annealing | initial placement stalled at 122,500 of 137,182 cells from minute 12 to minute 24, stopped |
 | 87%, regions, cell timeout 2,000 | heap seed 1 | no first iteration and no time-out after 37 minutes, stopped |
 | 87%, no regions | heap seed 1 | no first iteration after 45 minutes, stopped |
-| 82%, regions | heap seeds 1, 2, 3 | no first iteration after PNR_MINUTES minutes |
+| 82%, regions | heap seeds 1, 2, 3 | no first iteration after 86, 58 and 58 minutes; still running when this record was written |
 | 82%, regions, beta 0.8 | heap seed 1 | no first iteration after 9 minutes, stopped; the same cells churn as on seed 1 |
 | 82%, regions, stripes of 4 rows in 18 | heap seed 1 | "Unable to find legal placement for cell capture[0].commands.result_crossing.protected_data.data_reg.next_LUT4_Z_34" after 20,759,305 attempts |
+| 82%, regions as three bands of 28 rows | heap seed 1 | no first iteration after 20 minutes; the copy 0 flip-flops of capture domain 3 churn as with the stripes |
 
 With `--debug-placer` the legalizer handles about 340,000 cells in the first
 minute and then slows to under 10,000 a minute, while the number of distinct
@@ -179,7 +180,7 @@ netlists are not the design):
 | 87%, LSR nets of fewer than 64 flip-flops tied off (3,343) | no first iteration after 30 minutes |
 | 82%, every LSR outside the copies tied off | no first iteration after 34 minutes |
 | 82%, control sets of fewer than 16 flip-flops tied off (2,776) | the churn of single flip-flops is gone within three minutes; the block RAMs (decimator rings and histories, alignment rings) are placed again up to 800 times a minute for a few minutes, and then the capture-domain copies churn as before |
-| 82%, the same without the region script | CS16NOREG |
+| 82%, the same without the region script | after 20 minutes the churn is in the capture domain 3 unit itself (its buffer's negative-edge detectors, trainer and reload crossing) and in the reset chains of the DSP domain, so the capture domains are crowded even without the regions |
 
 Building the sync resets into the LUTs in synthesis instead of tying them off
 (`dffunmap -srst-only` between the flip-flop and LUT mapping) costs 2,474
@@ -187,10 +188,11 @@ LUT4 for the LSR nets of fewer than 64 flip-flops (71,767 logic cells, 85%)
 and 10,680 LUT4 for all of them (79,949, 95%), so it was not adopted.
 
 What limits the placement is therefore not the logic count alone but the
-flip-flops: 73% of the device, in many small control sets, with the copies of
-the four capture domains confined to stripes beside their ADC banks. The next
+flip-flops: 73% of the device, in many small control sets, and the four
+capture domains, whose flip-flops of their own clocks (copies included) must
+share the slice groups beside their ADC banks with the DSP logic. The next
 steps are fewer flip-flops (the MULT18X18D input and output registers in the
 FFT rotations, accumulators and alignment units hold about 4,000 of them),
 control sets merged where the RTL makes them differ for no reason (the scrub
-and pending flags), and capture-domain copies allowed a stripe pattern of
-their own near the left and right banks.
+and pending flags), and room kept for the capture domains beside their banks,
+for example by confining the DSP logic to the columns between them.
