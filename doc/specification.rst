@@ -133,7 +133,8 @@ Port                                Dir   Standard  Use
 ``sdram_cke``, ``sdram_cs_n``       out   LVCMOS33  SDRAM control
 ``sdram_ras_n``, ``sdram_cas_n``,   out   LVCMOS33  SDRAM command
 ``sdram_we_n``
-``sdram_ba[1:0]``, ``sdram_a[12:0]`` out  LVCMOS33  SDRAM bank and address
+``sdram_ba[1:0]``,                  out   LVCMOS33  SDRAM bank and address
+``sdram_a[12:0]``
 ``sdram_dq[15:0]``                  inout LVCMOS33  SDRAM data
 ``sdram_dqm[1:0]``                  out   LVCMOS33  SDRAM byte masks
 ``eth_txc``, ``eth_tx_ctl``,        out   LVCMOS33  RGMII transmit
