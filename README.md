@@ -53,7 +53,7 @@ Figures name the commit or run record they come from.
 | Whole-design place and route | not reached: at 82% the heap placer's first legalization had not finished after 86 minutes on seed 1 and 58 minutes on seeds 2 and 3 (`runs/full_design_fit.md`), so no Fmax, hold figure, placement picture or bitstream exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
 | Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at dd32bb8 the netlist check finds all three copies of 618 protected registers (4,675 bits per copy) and 123 triplicated synchronizer groups; the campaign was not rerun after the shared FFT |
-| CI (`.ci/run` on a clean export of dd32bb8) | 561 passed, 0 failed, 5 known misses (strict expected failures, listed below) in 18 minutes, whole-design synthesis, packing and the three-copy netlist check included |
+| CI (`.ci/run` on a clean export of 3d427f1) | 573 passed, 0 failed, 5 known misses (strict expected failures, listed below) in 17 minutes, whole-design synthesis, packing and the three-copy netlist check included |
 | Top-level testbench (`tests/top/test_top_short.py`, dd32bb8) | 103 of 104 checks pass: ADC lanes bit by bit with skew and drift, registers over Ethernet, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers |
 
 ## Known issues
