@@ -187,6 +187,15 @@ Building the sync resets into the LUTs in synthesis instead of tying them off
 LUT4 for the LSR nets of fewer than 64 flip-flops (71,767 logic cells, 85%)
 and 10,680 LUT4 for all of them (79,949, 95%), so it was not adopted.
 
+One capture domain (ADC 3 at 1c64661) holds 1,527 flip-flops in 88 control
+sets. Besides its protected copies (about 780 flip-flops on the capture clock
+with three reset nets, and 72 and 60 copies of DSP- and control-domain
+registers), the lane trainer keeps one 7-bit register per lane and value
+(`data_start`, `data_low`, `data_high`, `found`, `remaining`), each with a
+clock enable of its own, and the capture buffer samples on both edges of two
+clocks. Each of these small groups needs slice groups of its own beside the
+ADC bank, where the DSP logic also wants to be.
+
 What limits the placement is therefore not the logic count alone but the
 flip-flops: 73% of the device, in many small control sets, and the four
 capture domains, whose flip-flops of their own clocks (copies included) must
@@ -194,5 +203,7 @@ share the slice groups beside their ADC banks with the DSP logic. The next
 steps are fewer flip-flops (the MULT18X18D input and output registers in the
 FFT rotations, accumulators and alignment units hold about 4,000 of them),
 control sets merged where the RTL makes them differ for no reason (the scrub
-and pending flags), and room kept for the capture domains beside their banks,
+and pending flags, the trainer's per-lane clock enables, which can become one
+enable and a data multiplexer), and room kept for the capture domains beside
+their banks,
 for example by confining the DSP logic to the columns between them.
