@@ -11,18 +11,14 @@ exec 9> "$out/lock"
 flock 9
 
 sources=$(for pattern in $(grep -v -e '^#' -e '^$' flow/top.f); do ls $pattern; done | tr '\n' ' ')
-stamp=$(flow/stamp.sh flow/top.f flow/synth.sh $(find rtl -type f | sort))
+stamp=$(flow/stamp.sh flow/top.f flow/synth.sh flow/synth.py $(find rtl -type f | sort))
 if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp" ] && [ -f "$out/pna_top.json" ]; then
   echo "synthesis up to date ($stamp)"
   exit 0
 fi
 rm -f "$out/stamp"
 
-yosys -l "$out/synth.log" -q -p "
-  read_verilog -DSYNTHESIS -Irtl/ddc -Irtl/decim -Irtl/fft -Irtl/accum $sources
-  synth_ecp5 -top pna_top -nowidelut -json $out/pna_top.json
-  tee -q -o $out/utilization.txt stat
-"
+SYNTH_SOURCES="$sources" SYNTH_OUT="$out" yosys -l "$out/synth.log" -q -y flow/synth.py
 python3 scripts/cdc_check.py "$out/pna_top.json" --json "$out/crossings.json" --rst "$out/crossings.rst" > "$out/crossings.txt" || {
   tail -30 "$out/crossings.txt"
   echo "unsynchronized clock-domain crossings"

@@ -25,10 +25,12 @@ def test_pnr_has_no_allowance_options():
 
 
 def test_synthesis_settings():
-    text, _ = options("flow/synth.sh")
-    assert "synth_ecp5 -top pna_top" in text
-    assert "-nowidelut" in text
-    assert "flow/top.f" in text
+    script, _ = options("flow/synth.sh")
+    assert "flow/top.f" in script
+    assert "-y flow/synth.py" in script
+    text, _ = options("flow/synth.py")
+    assert "synth_ecp5 -top pna_top -nowidelut -run :map_ffs" in text
+    assert "synth_ecp5 -top pna_top -nowidelut -run map_ffs:" in text
 
 
 def test_lpf_clock_frequencies_match_the_specification():
