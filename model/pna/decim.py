@@ -30,10 +30,15 @@ def _wrap(x, bits):
     return ((x + half) & ((np.int64(1) << bits) - 1)) - half
 
 
-def _clip(x, bits):
+def _clip_each(x, bits):
     top = (1 << (bits - 1)) - 1
     clipped = np.clip(x, -top - 1, top)
-    return clipped, bool(np.any(clipped != x))
+    return clipped, clipped != x
+
+
+def _clip(x, bits):
+    clipped, marks = _clip_each(x, bits)
+    return clipped, bool(np.any(marks))
 
 
 def unwrap(residual):
@@ -90,6 +95,10 @@ def fir(cic_out):
 
     Rounds half up at 2**-17 and saturates to 48 bits; returns (words, saturated).
     """
+    return _clip(_fir_rounded(cic_out), WORD_BITS)
+
+
+def _fir_rounded(cic_out):
     c = np.asarray(cic_out, dtype=np.int64)
     count = c.size // 2
     padded = np.concatenate([np.zeros(TAPS, dtype=np.int64), c])
@@ -101,8 +110,7 @@ def fir(cic_out):
     for k, coef in enumerate(COEFS):
         acc_high += coef * high[newest - k]
         acc_low += coef * low[newest - k]
-    rounded = acc_high + ((acc_low + (1 << (COEF_FRAC - 1))) >> COEF_FRAC)
-    return _clip(rounded, WORD_BITS)
+    return acc_high + ((acc_low + (1 << (COEF_FRAC - 1))) >> COEF_FRAC)
 
 
 def stage(words):
@@ -144,9 +152,14 @@ def frame_samples(dc_free, gain):
     """Gain shift, round half up and saturate: sample LSB is 2**-(16+gain) cycle."""
     if not 0 <= gain <= GAIN_MAX:
         raise ValueError(f"gain shift {gain} outside 0..{GAIN_MAX}")
+    samples, marks = _samples_each(dc_free, gain)
+    return samples, bool(np.any(marks))
+
+
+def _samples_each(dc_free, gain):
     y = np.asarray(dc_free, dtype=np.int64)
     t = y >> (CIC_SHIFT - 1 - gain)
-    return _clip((t + 1) >> 1, SAMPLE_BITS)
+    return _clip_each((t + 1) >> 1, SAMPLE_BITS)
 
 
 def decimate(residual, gains=(0, 0, 0, 0)):
@@ -162,6 +175,27 @@ def decimate(residual, gains=(0, 0, 0, 0)):
         samples.append(s)
         band_sat.append(sat or flags["stage"][band])
     return samples, {"unwrap": flags["unwrap"], "band": band_sat}
+
+
+def band_saturation(residual, gains=(0, 0, 0, 0)):
+    """The sticky band_saturated flag of each band after each of its frame samples.
+
+    A sample marks its band when its band word saturated in the FIR or the sample
+    saturated at the 16-bit rounding. The flags start clear at the restart, so the
+    last entry of band b equals decimate()'s flags["band"][b].
+    """
+    unwrapped, _ = unwrap(residual)
+    words = [unwrapped << WORD_FRAC]
+    marks = [np.zeros(words[0].size, dtype=bool)]
+    for _ in range(BANDS - 1):
+        out, stage_marks = _clip_each(_fir_rounded(cic(words[-1])), WORD_BITS)
+        words.append(out)
+        marks.append(stage_marks)
+    flags = []
+    for band in range(BANDS):
+        _, sample_marks = _samples_each(remove_dc(words[band]), gains[band])
+        flags.append(np.logical_or.accumulate(sample_marks | marks[band]))
+    return flags
 
 
 def ring_words(samples):

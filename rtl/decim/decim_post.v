@@ -3,6 +3,7 @@
 module decim_post (
     input  wire        clk,
     input  wire        rst,
+    input  wire        restart,
     input  wire [15:0] gain,
     input  wire        zero_valid,
     input  wire        zero_first,
@@ -179,6 +180,7 @@ module decim_post (
     reg [47:0]  gather [0:3];
     reg [7:0]   lane;
     reg [3:0]   first_word;
+    reg [3:0]   waiting;
     wire [3:0] word_done;
 
     genvar g;
@@ -186,13 +188,21 @@ module decim_post (
         for (g = 0; g < 4; g = g + 1) begin : pack
             assign word_done[g] = p4_hit[g] && !p4_first && lane[2*g +: 2] == 2'd3;
 
+            always @(posedge clk)
+                if (rst || restart) begin
+                    waiting[g]        <= 1'b1;
+                    band_saturated[g] <= 1'b0;
+                end else if (p4_hit[g]) begin
+                    waiting[g]        <= waiting[g] && !p4_first;
+                    band_saturated[g] <= p4_saturated && (p4_first || !waiting[g]) ||
+                                         band_saturated[g] && !p4_first;
+                end
+
             always @(posedge clk) begin
                 if (rst) begin
                     lane[2*g +: 2]    <= 2'd0;
                     first_word[g]     <= 1'b0;
-                    band_saturated[g] <= 1'b0;
                 end else if (p4_hit[g]) begin
-                    band_saturated[g] <= p4_saturated || (band_saturated[g] && !p4_first);
                     if (p4_first) begin
                         lane[2*g +: 2] <= 2'd1;
                         first_word[g] <= 1'b1;

@@ -75,7 +75,7 @@ module decim_rx #(
     wire [63:0] ring_word;
 
     decim_post post (
-        .clk(clk), .rst(rst), .gain(gain_held),
+        .clk(clk), .rst(rst), .restart(restart), .gain(gain_held),
         .zero_valid(zero_valid), .zero_first(zero_first), .zero_word(zero_word),
         .lower_valid(lower_valid), .lower_band(lower_band), .lower_first(lower_first),
         .lower_word(lower_word), .lower_saturated(lower_saturated),

@@ -84,6 +84,22 @@ def test_offset_at_half_cycle_leaves_frames_unchanged():
         assert offset == 0.499 or wrapped > 1000
 
 
+def test_band_saturation_marks_each_sample():
+    residual = residual_stream(8000, seed=5)
+    residual[1500:] = (residual[1500:] + (1 << 26) + 2 ** 31) % 2 ** 32 - 2 ** 31
+    gains = (10, 10, 10, 10)
+    samples, flags = decim.decimate(residual, gains)
+    marks = decim.band_saturation(residual, gains)
+    for band in range(decim.BANDS):
+        assert marks[band].size == samples[band].size
+        assert not marks[band].size or marks[band][-1] == flags["band"][band]
+    # band 0 has no FIR stage, so its flag rises with the first sample at a 16-bit limit
+    limit = (np.abs(samples[0] + 0.5) >= (1 << 15) - 0.5)
+    assert np.argmax(limit) == 1500 and np.argmax(marks[0]) == 1500
+    assert marks[0][1500:].all() and not marks[0][:1500].any()
+    assert flags["band"][1] and not marks[1][0]
+
+
 def test_processing_noise_below_frame_rounding():
     residual = residual_stream(1_100_000, offset=0.3, seed=2)
     figures = decim.processing_noise(residual, decim.GAIN_MAX)

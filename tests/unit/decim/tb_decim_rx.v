@@ -40,6 +40,7 @@ module tb_decim_rx;
     reg [31:0] samples [0:MAX_SAMPLES-1];
     reg [0:0]  restarts [0:MAX_SAMPLES-1];
     reg [63:0] expected [0:MAX_WORDS-1];
+    reg [0:0]  word_saturated [0:MAX_WORDS-1];
     reg [31:0] layout [0:63];
     reg [31:0] flags [0:15];
     integer sample_count;
@@ -79,10 +80,24 @@ module tb_decim_rx;
                     $display("FAIL band %0d segment %0d: word %0d beyond the model's %0d",
                              b, segment[b], index[b], count);
                     errors = errors + 1;
-                end else if (dut.ring_word !== expected[start + index[b]]) begin
-                    if (errors < 20)
-                        $display("FAIL band %0d segment %0d word %0d: rtl %h model %h", b, segment[b],
-                                 index[b], dut.ring_word, expected[start + index[b]]);
+                end else begin
+                    if (dut.ring_word !== expected[start + index[b]]) begin
+                        if (errors < 20)
+                            $display("FAIL band %0d segment %0d word %0d: rtl %h model %h", b, segment[b],
+                                     index[b], dut.ring_word, expected[start + index[b]]);
+                        errors = errors + 1;
+                    end
+                    if (band_saturated[b] !== word_saturated[start + index[b]][0]) begin
+                        if (errors < 20)
+                            $display("FAIL band %0d segment %0d word %0d: saturation flag %b, model %b", b,
+                                     segment[b], index[b], band_saturated[b], word_saturated[start + index[b]]);
+                        errors = errors + 1;
+                    end
+                end
+                // no lower band has a sample of the new average by band 0's first word
+                if (b == 0 && dut.ring_first && band_saturated[3:1] !== 3'b000) begin
+                    $display("FAIL segment %0d: band saturation flags %b at band 0's first word", segment[b],
+                             band_saturated);
                     errors = errors + 1;
                 end
                 index[b] = index[b] + 1;
@@ -191,6 +206,7 @@ module tb_decim_rx;
         $readmemh({dir[1023:0], "/residual.hex"}, samples);
         $readmemb({dir[1023:0], "/restart.bin"}, restarts);
         $readmemh({dir[1023:0], "/expected.hex"}, expected);
+        $readmemb({dir[1023:0], "/saturated.bin"}, word_saturated);
         $readmemh({dir[1023:0], "/layout.hex"}, layout);
         $readmemh({dir[1023:0], "/flags.hex"}, flags);
         sample_count = flags[0];

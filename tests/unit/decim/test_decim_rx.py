@@ -1,8 +1,10 @@
 import re
 
+import numpy as np
 import pytest
 
 from conftest import BUILD, ROOT, rtl_files, run, run_tb, verilate
+from pna import decim
 from decim_vectors import residual_stream, write_vectors
 
 HERE = ROOT / "tests" / "unit" / "decim"
@@ -51,6 +53,38 @@ def test_saturation_flags(binary):
     residual[3000:] = (residual[3000:] + ((1 << 30) * (1 + (residual[3000:] * 0))).cumsum()
                        + 2 ** 31) % 2 ** 32 - 2 ** 31
     run_case(binary, "saturation", residual, [], (15, 15, 15, 15))
+
+
+def saturating_averages():
+    residual = residual_stream(12000, seed=5)
+    # the first average saturates bands 0 and 1 from a quarter-cycle drift
+    residual[2000:4000] = (residual[2000:4000] + (np.arange(1, 2001) << 30) + 2 ** 31) % 2 ** 32 - 2 ** 31
+    # the second starts clean, and a step 1,500 samples in saturates both bands inside their first frames
+    residual[5500:] = (residual[5500:] + (1 << 26) + 2 ** 31) % 2 ** 32 - 2 ** 31
+    return residual
+
+
+def test_saturation_after_a_restart(binary):
+    residual = saturating_averages()
+    first = decim.band_saturation(residual[4000:], (10, 10, 10, 10))
+    assert not first[0][1499] and first[0][1500:].all() and first[1].any() and not first[1][0]
+    run_case(binary, "saturation_restart", residual, [4000], (10, 10, 10, 10))
+
+
+def test_stale_band_flag_is_caught(tmp_path):
+    # without the clear at the restart, band 1 keeps the first average's flag into the second
+    source = (ROOT / "rtl" / "decim" / "decim_post.v").read_text()
+    broken = source.replace("                if (rst || restart) begin\n                    waiting[g]",
+                            "                if (rst) begin\n                    waiting[g]")
+    assert broken != source
+    mutant = tmp_path / "decim_post.v"
+    mutant.write_text(broken)
+    others = [path for path in sources() if not path.endswith("decim_post.v")]
+    binary = verilate("tb_decim_rx", others + [str(mutant)], AREA / "stale_flag")
+    directory = AREA / "stale_flag" / "vectors"
+    write_vectors(directory, saturating_averages(), [4000], (10, 10, 10, 10))
+    result = run([str(binary), "+verilator+rand+reset+2", f"+vectors={directory}"], timeout=600)
+    assert "FAIL segment 1: band saturation flags 0010 at band 0's first word" in result.stdout
 
 
 @pytest.mark.slow
