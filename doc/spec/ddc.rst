@@ -273,7 +273,10 @@ outputs that are dropped can see. The first outputs after a restart are thus
 exactly those of a chain that was silent before sample 0, which is what the
 model computes. A second restart before the first has reached the output cancels
 the first. ``rst`` cancels a restart in progress and stops the outputs. It
-does not clear the datapath, whose state a restart replaces.
+does not clear the datapath, whose state a restart replaces. The write
+pointers of the HB1, HB2 and FIR3 lines have no reset either. Any start value
+works for them, and they start at zero from the configuration, so that a
+four-state simulation reads known words once the fill counts allow it.
 
 The four down-converters restart on the same sample, so their phases, and the
 decimation phase set by ``stb``, stay in a fixed relation across resets.

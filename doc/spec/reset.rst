@@ -218,3 +218,10 @@ that, 701 cycles (5.8 us) in all. The sequence starts:
 
 A snapshot swap never starts the sequence. The counters of the sequence, the
 interval and the pending request are protected registers.
+
+The chain itself does not restart when the DSP reset ends. The
+down-converters give no output until the sequence restarts them, after the
+capture buffers are aligned, so no sample of an unaligned buffer reaches the
+CORDIC, the alignment units or the carrier check. ``carrier_ok`` and the
+status bits and LED that show it therefore stay low from the reset until the
+first samples of the aligned buffers have passed the down-converters.

@@ -72,16 +72,17 @@ accumulator operand shifts  fixed in ``pna_top``                     0
                             slot 7, latency 82
 =========================== ======================================== ===========
 
-The alignment units have already run some slots when the chain restarts, and
-their block counter runs from reset, so the LMS blocks fall at a phase that
-depends on that count. The reseed also reaches them while three samples of
-the previous run are still in the DDC and CORDIC pipelines. The generator
-therefore writes the expected residuals and snapshot for each of the 16 block
-phases, with a zero-phase preroll and the reseed three slots before the first
-new sample. The testbench counts the DDC outputs since the DSP reset and
-loads the matching set. The number of samples in flight is a check of its
-own, so that a change of those pipelines asks for new vectors instead of
-giving a wrong comparison.
+The chain does not restart at reset, so the alignment units have run no slot
+when the sequence restarts it, and no sample of an earlier run is in the DDC
+and CORDIC pipelines. The block counter of the alignment units runs from
+reset, and the LMS blocks fall at a phase that depends on the slots run
+before the restart. The generator writes the expected residuals and snapshot
+for each of the 16 block phases, with a zero-phase preroll of that many slots
+and the reseed with the first new sample. The testbench counts the DDC
+outputs since the DSP reset and loads the matching set, which is block phase
+0. The number of samples in flight (none) is a check of its own, so that a
+change of those pipelines asks for new vectors instead of giving a wrong
+comparison.
 
 Checks
 ------
@@ -134,7 +135,9 @@ cycles after the control reset ends, and for 2,000 more (50 us to 100 us after
 it), every LED, ``adc_spi_cs_n``, ``adc_spi_sck``, ``eth_rst_n``, ``eth_mdc``,
 ``eth_tx_ctl``, ``eth_txd``, ``eth_txc`` and every SDRAM output except the
 data bus must be 0 or 1 in every control cycle. The run fails on the first
-unknown bit of each output, and when the control reset never ends.
+unknown bit of each output, and when the control reset never ends. It also
+fails when receiver A's carrier check takes no phase sample inside the window,
+because ``led[2]`` would then show only its reset value.
 
 Coverage of the short case
 --------------------------

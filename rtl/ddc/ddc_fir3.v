@@ -20,7 +20,8 @@ module ddc_fir3 (
     // in the next, each segment taking the oldest word of the one before it.
     reg signed [17:0] held_q;
     reg               push_q;
-    reg [2:0]         pointer;
+    // any start below 6 works for the ring pointer, but a four-state run needs a known one
+    reg [2:0]         pointer = 3'd0;
     reg [5:0]         fill;
     reg               line_fresh;
 

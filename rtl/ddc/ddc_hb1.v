@@ -23,7 +23,8 @@ module ddc_hb1 (
 
     reg signed [16:0] line_i [0:15];
     reg signed [16:0] line_q [0:15];
-    reg [2:0]         even_pointer, odd_pointer;
+    // any start works for the ring pointers, but a four-state run needs a known one
+    reg [2:0]         even_pointer = 3'd0, odd_pointer = 3'd0;
     reg [2:0]         even_fill, odd_fill;
 
     wire [2:0] even_fill_next = push_even && in_fresh ? 3'd1

@@ -24,7 +24,8 @@ module ddc_hb2 (
     reg signed [16:0] even_q [0:15];
     reg signed [16:0] odd_i [0:15];
     reg signed [16:0] odd_q [0:15];
-    reg [3:0]         even_pointer, odd_pointer;
+    // any start works for the ring pointers, but a four-state run needs a known one
+    reg [3:0]         even_pointer = 4'd0, odd_pointer = 4'd0;
     reg [3:0]         even_fill, odd_fill;
 
     wire [3:0] fill_next = push_even && in_fresh ? 4'd1

@@ -48,11 +48,14 @@ module dsp_core #(
 );
 
     // sample strobe and a restart aligned to it
+    // The chain does not restart at reset. The down-converters stay quiet until the sequencer's
+    // restart, which comes after the capture buffers are aligned, so samples from an unaligned
+    // buffer never reach the carrier check.
     wire stb;
     wire restart_pending;
     wire restart = restart_pending & stb;
 
-    tmr_reg #(.WIDTH(1), .INIT(1'b1)) restart_pending_reg (
+    tmr_reg #(.WIDTH(1), .INIT(1'b0)) restart_pending_reg (
         .clk(clk), .rst_p(rst_p), .en(cmd_restart | stb), .d(cmd_restart), .q(restart_pending));
 
     strobe_gen strobe_source (.clk_dsp(clk), .rst_dsp_p(rst_p), .restart(1'b0), .stb(stb));

@@ -106,6 +106,14 @@ module tb_four_state;
     reg ctl_released = 1'b0;
     integer k_bit;
 
+    // phase samples that receiver A's carrier check took inside the window, so that a pass
+    // cannot come from a chain that never ran
+    integer carrier_samples = 0;
+
+    always @(posedge dut.clk_dsp)
+        if (watching && dut.chain.aligner[0].unit.in_valid === 1'b1)
+            carrier_samples = carrier_samples + 1;
+
     always @(posedge dut.clk_ctl) begin
         if (dut.rst_ctl === 1'b0)
             ctl_released = 1'b1;
@@ -140,8 +148,11 @@ module tb_four_state;
                 unknown_count = unknown_count + 1;
         $display("%0d of 40 control outputs unknown in control cycles %0d to %0d after the control reset",
                  unknown_count, SETTLE_CYCLES + 1, SETTLE_CYCLES + WATCH_CYCLES);
+        $display("receiver A's carrier check took %0d phase samples in the window", carrier_samples);
+        if (carrier_samples == 0)
+            $display("FAIL the carrier check took no sample in the window");
         $display("%0d passed, %0d failed", 40 - unknown_count, unknown_count);
-        if (unknown_count == 0 && cycles > SETTLE_CYCLES + WATCH_CYCLES)
+        if (unknown_count == 0 && carrier_samples > 0 && cycles > SETTLE_CYCLES + WATCH_CYCLES)
             $display("PASS");
         $finish;
     end

@@ -17,7 +17,6 @@ def sources():
     return [needed[0]] + models + needed[2:]
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: led[2], the receiver A carrier light, is unknown from control cycle 3118, because unknown capture samples reach the carrier check before the first restart")
 def test_no_unknown_control_output():
     need_tool("iverilog")
     need_tool("vvp")

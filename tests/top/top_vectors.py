@@ -21,13 +21,13 @@ OPERAND_SHIFTS = (0, 0, 0, 0)
 # slot 7, so the newest input of output m is sample 16 m + 5
 STROBE_FIRST = (ddc.OUT_SLOT - ddc.LATENCY) % ddc.DECIMATION
 
-# the alignment units have run some slots since their reset when the chain
-# restarts, so each block phase gets its own expected stream. the reseed
-# reaches them while STALE samples of the run before are still in the
-# down-converter and CORDIC pipelines.
+# the chain does not restart at reset, so the alignment units see no slot before
+# the sequencer's restart and no sample is left in the down-converter and CORDIC
+# pipelines when it comes. a block phase other than 0, or samples in flight, would
+# mean an earlier run, and each block phase keeps its own expected stream for that.
 BLOCK_PHASES = align.BLOCK
-PREROLL = 32
-STALE = 3
+PREROLL = 0
+STALE = 0
 
 
 def settings_for(case):
