@@ -21,7 +21,8 @@ module frame_sched #(
     output reg         out_frame_ok,
     output wire        out_select,
     output wire [3:0]  overrun,
-    output wire        lockstep_error
+    output wire        lockstep_error,
+    output reg  [3:0]  frame_done
 );
 
     wire [11:0] refill_words;
@@ -94,6 +95,7 @@ module frame_sched #(
 
     // per band: ring pointer, refill, frame cadence, pending frame
     wire [3:0] complete;
+    wire [3:0] finished;
 
     genvar b;
     generate
@@ -167,6 +169,7 @@ module frame_sched #(
             end
 
             assign complete[b] = done && pending_q && !(take && pick == b) && !restart_q;
+            assign finished[b] = done && !restart_q;
             assign pending[b] = pending_q;
             assign start_word[b*11 +: 11] = start_q;
             assign since[b*10 +: 10] = since_q;
@@ -248,10 +251,12 @@ module frame_sched #(
             rd_req     <= 1'b0;
             valid_line <= {LINE{1'b0}};
             out_valid  <= 1'b0;
+            frame_done <= 4'b0000;
         end else begin
             rd_req     <= busy && count[1:0] == 2'd0;
             valid_line <= {valid_line[LINE-2:0], busy};
             out_valid  <= valid_line[LINE-1];
+            frame_done <= finished;
         end
         rd_band      <= burst_band;
         rd_word      <= read_ptr;

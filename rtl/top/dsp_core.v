@@ -167,9 +167,7 @@ module dsp_core #(
     wire        decim_armed;
     wire        decim_restart = decim_armed & residual_ok[0] & ~residual_invalid[0] & ~residual_invalid[1] &
                                 ~restart;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  band_saturated;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     tmr_reg #(.WIDTH(1)) decim_armed_reg (
         .clk(clk), .rst_p(rst_p), .en(restart | decim_restart), .d(restart), .q(decim_armed));
@@ -206,6 +204,7 @@ module dsp_core #(
     wire       frame_select;
     wire [3:0] overrun;
     wire       lockstep_error;
+    wire [3:0] frame_done;
 
     frame_sched scheduler (
         .clk(clk), .rst(rst), .rst_p(rst_p), .restart(decim_restart),
@@ -213,7 +212,8 @@ module dsp_core #(
         .word_wr_b(word_written[1]), .word_first_b(word_first[1]),
         .ring_ptr(ring_pointer), .rd_req(ring_request), .rd_band(ring_band), .rd_word(ring_word),
         .out_valid(frame_valid), .out_first(frame_first), .out_band(frame_band), .out_frame_ok(frame_ok),
-        .out_select(frame_select), .overrun(overrun), .lockstep_error(lockstep_error));
+        .out_select(frame_select), .overrun(overrun), .lockstep_error(lockstep_error),
+        .frame_done(frame_done));
 
     // one transform for both receivers, A's frame then B's in every burst
     wire        bin_valid;
@@ -223,7 +223,7 @@ module dsp_core #(
     wire [11:0] bin_index;
     wire [1:0]  bin_band;
     wire        bin_frame_ok;
-    wire        unused_busy, unused_dropped;
+    wire        transform_busy, unused_dropped;
     wire [15:0] unused_delay_sweeps;
     wire [9:0]  transform_corrected, transform_uncorrectable;
     wire [1:0]  fft_corrected = {transform_corrected[9], |transform_corrected[8:0]};
@@ -237,7 +237,7 @@ module dsp_core #(
         .out_valid(bin_valid), .out_first(bin_first), .out_last(bin_last),
         .out_re_a(bin_re_a), .out_im_a(bin_im_a), .out_re_b(bin_re_b), .out_im_b(bin_im_b),
         .out_bin(bin_index), .out_band(bin_band), .out_frame_ok(bin_frame_ok),
-        .busy(unused_busy), .frame_dropped(unused_dropped),
+        .busy(transform_busy), .frame_dropped(unused_dropped),
         .ecc_corrected(transform_corrected), .ecc_uncorrectable(transform_uncorrectable),
         .delay_sweeps(unused_delay_sweeps));
 
@@ -248,11 +248,12 @@ module dsp_core #(
     wire [79:0] unused_accum_cnt_corrected, unused_accum_cnt_uncorrectable;
     wire [31:0] unused_accum_sweeps;
     reg         invalid_seen;
+    wire        frame_saturated;
 
     accum accumulator (
         .clk(clk), .rst(rst), .rst_p(rst_p),
         .fft_valid(bin_valid), .fft_first(bin_first), .fft_last(bin_last),
-        .fft_frame_ok(bin_frame_ok), .fft_frame_invalid(invalid_seen),
+        .fft_frame_ok(bin_frame_ok), .fft_frame_invalid(invalid_seen | frame_saturated),
         .fft_band(bin_band), .fft_bin(bin_index),
         .fft_re_a(bin_re_a), .fft_im_a(bin_im_a), .fft_re_b(bin_re_b), .fft_im_b(bin_im_b),
         .swap_cmd(cmd_swap), .clear_cmd(cmd_clear),
@@ -266,13 +267,19 @@ module dsp_core #(
 
     // a low carrier, a saturated unwrap or a lost ram word since the last frame start flags the
     // next frame. the refill residuals before the decimators start never reach a frame, so they are
-    // not counted. band saturation stays set from a restart until each band's first sample, so it
-    // cannot flag frames here and is left unused
+    // not counted
     always @(posedge clk)
         if (rst || decim_restart || (bin_valid && bin_first))
             invalid_seen <= 1'b0;
         else if ((|residual_invalid && !decim_armed) || |unwrap_saturated || |ecc_uncorrectable)
             invalid_seen <= 1'b1;
+
+    // a frame whose band saturated in either receiver before the frame completed
+    frame_flags saturation (
+        .clk(clk), .rst(rst), .band_saturated(band_saturated), .frame_done(frame_done),
+        .burst_start(frame_valid & frame_first & ~frame_select), .burst_band(frame_band),
+        .bin_start(bin_valid & bin_first), .transform_busy(transform_busy),
+        .saturated(frame_saturated));
 
     assign status = {lockstep_error, |overrun, unwrap_saturated, residual_invalid, carrier_ok};
 
