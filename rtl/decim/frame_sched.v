@@ -169,7 +169,8 @@ module frame_sched #(
             end
 
             assign complete[b] = done && pending_q && !(take && pick == b) && !restart_q;
-            assign finished[b] = done && !restart_q;
+            // a frame done in a restart cycle is dropped, and its band's next frame replaces the flag
+            assign finished[b] = done;
             assign pending[b] = pending_q;
             assign start_word[b*11 +: 11] = start_q;
             assign since[b*10 +: 10] = since_q;
