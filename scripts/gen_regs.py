@@ -9,14 +9,14 @@ import yaml
 
 ROOT = Path(__file__).resolve().parents[1]
 SOURCE = ROOT / "doc" / "registers.yaml"
-ACCESS = {"const", "ro", "rw", "w1p", "ext"}
+ACCESS = {"const", "ro", "rw", "w1p", "ext", "clr"}
 DOMAINS = {"ctl", "dsp", "cap", "sdram", "eth"}
 KINDS = {
     "setting": {"rw", "ext"},
     "computed": {"ro", "ext"},
     "command": {"w1p", "ext"},
     "status": {"ro", "const"},
-    "counter": {"ro"},
+    "counter": {"clr"},
     "sticky": {"ro"},
 }
 DOMAIN_NAMES = {"ctl": "control", "dsp": "DSP", "cap": "capture k", "sdram": "SDRAM", "eth": "Ethernet"}
@@ -177,7 +177,7 @@ def regfile_map(table):
             continue
         for field in register["fields"]:
             total = field["width"] * count
-            if access == "ro":
+            if access in ("ro", "clr"):
                 ports.append(f"    input  wire {width_decl(total)}{port_name(register, field)},")
             elif access in ("rw", "w1p"):
                 ports.append(f"    output wire {width_decl(total)}{port_name(register, field)},")
@@ -185,6 +185,8 @@ def regfile_map(table):
                     ports.append(f"    input  wire {width_decl(total)}{port_name(register, field)}_load,")
         if register.get("load"):
             ports.append(f"    input  wire {width_decl(count)}load_{register['name']},")
+        if access == "clr":
+            ports.append(f"    output wire {width_decl(count)}clear_{register['name']},")
     ports[-1] = ports[-1].rstrip(",")
 
     # one-hot element selects from a group decode of addr[15:8] and a word decode of addr[7:2]
@@ -211,7 +213,7 @@ def regfile_map(table):
     body.append("    // write selects")
     body.append("    // the decode lines are registered for the write strobe, which comes two cycles after the")
     body.append("    // lookup, so that neither the voted address nor its decode sits in front of storage")
-    stored = [i for i, (_, register, _) in enumerate(listed) if register["access"] in ("rw", "w1p")]
+    stored = [i for i, (_, register, _) in enumerate(listed) if register["access"] in ("rw", "w1p", "clr")]
     slot = {i: k for k, i in enumerate(stored)}
     for line in lines:
         body.append(f"    wire {line}_q;")
@@ -231,7 +233,7 @@ def regfile_map(table):
         return sum(1 << i for i, item in enumerate(listed) if test(*item))
 
     domain = lambda register: register.get("domain", "ctl")
-    writes = ("rw", "w1p", "ext")
+    writes = ("rw", "w1p", "ext", "clr")
     body.append("    // access rules")
     body.append("    assign hit = |element;")
     rules = [("writable", lambda o, r, e: r["access"] in writes),
@@ -299,6 +301,12 @@ def regfile_map(table):
                 else:
                     body.append(f"        .clk(clk), .rst_p(rst_p), .en({write}),")
                     body.append(f"        .d({data}), .q({target}));")
+    body.append("")
+    body.append("    // counter clears, any write")
+    for register in regs:
+        if register["access"] != "clr":
+            continue
+        body.append(f"    assign clear_{register['name']} = {{{register.get('count', 1)}{{wr_stb}}}} & hit_{register['name']};")
     body.append("")
     body.append("    // write-one pulses")
     for register in regs:

@@ -59,6 +59,16 @@ module ctl_domain (
     // events, control clock
     input  wire [7:0]   event_pulse,
     input  wire [63:0]  event_arg,
+    input  wire [3:0]   mismatch_event,
+    input  wire [3:0]   frame_error_event,
+    input  wire [3:0]   slip_event,
+
+    // counter clears, control clock
+    output wire [3:0]   lane_frame_errors_clear,
+    output wire [30:0]  ecc_clear,
+    output wire         sdram_gaps_clear,
+    output wire         eth_frames_clear,
+    output wire         eth_replays_clear,
 
     // ADC serial port
     output wire         adc_spi_sck,
@@ -66,6 +76,12 @@ module ctl_domain (
     output wire         adc_spi_sdio_oe,
     input  wire         adc_spi_sdio_in,
     output wire [3:0]   adc_spi_cs_n,
+
+    // PHY management port
+    output wire         eth_mdc,
+    output wire         eth_mdio_out,
+    output wire         eth_mdio_oe,
+    input  wire         eth_mdio_in,
 
     // settings and commands, DSP clock
     output wire         cmd_swap,
@@ -110,6 +126,12 @@ module ctl_domain (
     wire [23:0] spi_word;
     wire [7:0]  spi_received;
 
+    wire        mdio_start, mdio_busy, mdio_no_answer;
+    wire [26:0] mdio_word;
+    wire [15:0] mdio_data;
+    wire [3:0]  train_failed;
+    wire        log_ecc_clear;
+
     wire        shadow_valid, shadow_ready, shadow_link_busy;
     wire [55:0] shadow_data;
     wire        update_valid;
@@ -135,12 +157,25 @@ module ctl_domain (
         .log_pop(log_pop), .log_clear(log_clear),
         .spi_select(spi_select), .spi_divider(spi_divider), .spi_start(spi_start), .spi_word(spi_word),
         .spi_busy(spi_busy), .spi_received(spi_received),
+        .mdio_start(mdio_start), .mdio_word(mdio_word), .mdio_busy(mdio_busy), .mdio_data(mdio_data),
+        .mdio_no_answer(mdio_no_answer),
+        .lane_frame_errors_clear(lane_frame_errors_clear), .ecc_clear({log_ecc_clear, ecc_clear}),
+        .sdram_gaps_clear(sdram_gaps_clear), .eth_frames_clear(eth_frames_clear),
+        .eth_replays_clear(eth_replays_clear), .train_failed(train_failed),
         .shadow_valid(shadow_valid), .shadow_ready(shadow_ready), .shadow_data(shadow_data),
         .shadow_link_busy(shadow_link_busy), .shadow_idle(shadow_idle));
 
-    event_log events (
+    // log slots: the eight inputs, then edge mismatch, frame lane error, capture slip and failed
+    // training of ADC 0 to 3, each slot with its event code
+    localparam [191:0] EVENT_CODES = {{4{8'd14}}, {4{8'd6}}, {4{8'd5}}, {4{8'd4}},
+                                      8'd11, 8'd10, 8'd9, 8'd8, 8'd7, 8'd2, 8'd3, 8'd1};
+    localparam [31:0]  ADC_NUMBERS = {8'd3, 8'd2, 8'd1, 8'd0};
+
+    event_log #(.SOURCES(24), .CODES(EVENT_CODES)) events (
         .clk(clk_ctl), .rst_p(rst_ctl_p), .rst(rst_ctl),
-        .event_pulse(event_pulse), .event_arg(event_arg), .pop(log_pop), .clear(log_clear),
+        .event_pulse({train_failed, slip_event, frame_error_event, mismatch_event, event_pulse}),
+        .event_arg({{4{ADC_NUMBERS}}, event_arg}),
+        .pop(log_pop), .clear(log_clear), .ecc_clear(log_ecc_clear),
         .count(log_count), .lost(log_lost), .head_time(log_time), .head_event(log_event),
         .ecc_corrected(log_corrected), .ecc_uncorrectable(log_uncorrectable), .ecc_alarm(log_alarm));
 
@@ -150,6 +185,11 @@ module ctl_domain (
         .busy(spi_busy), .received(spi_received),
         .sck(adc_spi_sck), .sdio_out(adc_spi_sdio_out), .sdio_oe(adc_spi_sdio_oe),
         .sdio_in(adc_spi_sdio_in), .cs_n(adc_spi_cs_n));
+
+    mdio_master mdio (
+        .clk(clk_ctl), .rst_p(rst_ctl_p),
+        .start(mdio_start), .word(mdio_word), .busy(mdio_busy), .data(mdio_data), .no_answer(mdio_no_answer),
+        .mdc(eth_mdc), .mdio_out(eth_mdio_out), .mdio_oe(eth_mdio_oe), .mdio_in(eth_mdio_in));
 
     // settings into the DSP domain
     cdc_handshake #(.WIDTH(56)) shadow_link (

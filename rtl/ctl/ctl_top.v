@@ -56,6 +56,16 @@ module ctl_top #(
     // events of sources 3 to 7, control clock
     input  wire [4:0]   event_pulse,
     input  wire [39:0]  event_arg,
+    input  wire [3:0]   mismatch_event,
+    input  wire [3:0]   frame_error_event,
+    input  wire [3:0]   slip_event,
+
+    // counter clears, control clock
+    output wire [3:0]   lane_frame_errors_clear,
+    output wire [30:0]  ecc_clear,
+    output wire         sdram_gaps_clear,
+    output wire         eth_frames_clear,
+    output wire         eth_replays_clear,
 
     // ADC serial port
     output wire         adc_spi_sck,
@@ -63,6 +73,12 @@ module ctl_top #(
     output wire         adc_spi_sdio_oe,
     input  wire         adc_spi_sdio_in,
     output wire [3:0]   adc_spi_cs_n,
+
+    // PHY management port
+    output wire         eth_mdc,
+    output wire         eth_mdio_out,
+    output wire         eth_mdio_oe,
+    input  wire         eth_mdio_in,
 
     // settings and commands, DSP clock
     output wire         cmd_swap,
@@ -149,6 +165,18 @@ module ctl_top #(
         .adc_spi_sdio_oe(adc_spi_sdio_oe),
         .adc_spi_sdio_in(adc_spi_sdio_in),
         .adc_spi_cs_n(adc_spi_cs_n),
+        .eth_mdc(eth_mdc),
+        .eth_mdio_out(eth_mdio_out),
+        .eth_mdio_oe(eth_mdio_oe),
+        .eth_mdio_in(eth_mdio_in),
+        .mismatch_event(mismatch_event),
+        .frame_error_event(frame_error_event),
+        .slip_event(slip_event),
+        .lane_frame_errors_clear(lane_frame_errors_clear),
+        .ecc_clear(ecc_clear),
+        .sdram_gaps_clear(sdram_gaps_clear),
+        .eth_frames_clear(eth_frames_clear),
+        .eth_replays_clear(eth_replays_clear),
         .cmd_swap(cmd_swap),
         .cmd_clear(cmd_clear),
         .cmd_restart(cmd_restart),

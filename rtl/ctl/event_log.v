@@ -2,6 +2,7 @@
 
 module event_log #(
     parameter SOURCES = 8,
+    parameter [8*SOURCES-1:0] CODES = 64'h0706050403020100,
     parameter ADDR_W = 9
 ) (
     input  wire                 clk,
@@ -12,14 +13,15 @@ module event_log #(
     input  wire [8*SOURCES-1:0] event_arg,
     input  wire                 pop,
     input  wire                 clear,
+    input  wire                 ecc_clear,
 
     output wire [ADDR_W:0]      count,
     output wire [15:0]          lost,
     output wire [47:0]          head_time,
     output wire [15:0]          head_event,
 
-    output wire [15:0]          ecc_corrected,
-    output wire [15:0]          ecc_uncorrectable,
+    output reg  [15:0]          ecc_corrected,
+    output reg  [15:0]          ecc_uncorrectable,
     output wire                 ecc_alarm
 );
 
@@ -34,15 +36,18 @@ module event_log #(
     wire [SOURCES-1:0]   pending;
     wire [8*SOURCES-1:0] argument;
     reg  [7:0]           source;
+    reg  [7:0]           code;
     reg                  any;
     integer i;
 
     always @(*) begin
         source = 8'd0;
+        code = 8'd0;
         any = 1'b0;
         for (i = SOURCES - 1; i >= 0; i = i - 1)
             if (pending[i]) begin
                 source = i[7:0];
+                code = CODES[8*i +: 8];
                 any = 1'b1;
             end
     end
@@ -91,19 +96,35 @@ module event_log #(
     wire        fetch;
     wire        head_valid, fetching;
     wire [ADDR_W:0] fetch_ptr;
-    wire        unused_corrected, unused_uncorrectable, unused_err_corrected;
-    wire [15:0] unused_sweeps;
+    wire        unused_corrected, unused_uncorrectable, ram_corrected;
+    wire [15:0] unused_sweeps, unused_count_corrected, unused_count_uncorrectable;
 
     ecc_ram #(.DATA_W(64), .ADDR_W(ADDR_W)) ram (
         .clk(clk), .rst(rst),
-        .wr_en(write), .wr_addr(wr_ptr[ADDR_W-1:0]), .wr_data({now, source, argument[8*source +: 8]}),
+        .wr_en(write), .wr_addr(wr_ptr[ADDR_W-1:0]), .wr_data({now, code, argument[8*source +: 8]}),
         .rd_en(fetch), .rd_addr(rd_ptr[ADDR_W-1:0]),
         .rd_valid(rd_valid), .rd_data(rd_data),
         .rd_corrected(unused_corrected), .rd_uncorrectable(unused_uncorrectable),
         .scrub_hold(1'b0),
-        .err_corrected(unused_err_corrected), .err_uncorrectable(ecc_alarm),
-        .cnt_corrected(ecc_corrected), .cnt_uncorrectable(ecc_uncorrectable),
+        .err_corrected(ram_corrected), .err_uncorrectable(ecc_alarm),
+        .cnt_corrected(unused_count_corrected), .cnt_uncorrectable(unused_count_uncorrectable),
         .scrub_sweeps(unused_sweeps));
+
+    // own SECDED counts, a clear in the cycle of an error leaves 1
+    always @(posedge clk)
+        if (rst) begin
+            ecc_corrected <= 16'd0;
+            ecc_uncorrectable <= 16'd0;
+        end else begin
+            if (ecc_clear)
+                ecc_corrected <= {15'd0, ram_corrected};
+            else if (ram_corrected && ecc_corrected != 16'hffff)
+                ecc_corrected <= ecc_corrected + 16'd1;
+            if (ecc_clear)
+                ecc_uncorrectable <= {15'd0, ecc_alarm};
+            else if (ecc_alarm && ecc_uncorrectable != 16'hffff)
+                ecc_uncorrectable <= ecc_uncorrectable + 16'd1;
+        end
 
     // head entry, fetched again after every pop, and dropped if the pointer moved meanwhile
     assign fetch = !head_valid && !fetching && count != 0 && !write;

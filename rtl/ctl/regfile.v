@@ -68,6 +68,21 @@ module regfile (
     input  wire         spi_busy,
     input  wire [7:0]   spi_received,
 
+    // PHY management port
+    output wire         mdio_start,
+    output wire [26:0]  mdio_word,
+    input  wire         mdio_busy,
+    input  wire [15:0]  mdio_data,
+    input  wire         mdio_no_answer,
+
+    // counter clears and events
+    output wire [3:0]   lane_frame_errors_clear,
+    output wire [31:0]  ecc_clear,
+    output wire         sdram_gaps_clear,
+    output wire         eth_frames_clear,
+    output wire         eth_replays_clear,
+    output wire [3:0]   train_failed,
+
     // shadow updates towards the DSP domain
     output wire         shadow_valid,
     input  wire         shadow_ready,
@@ -104,7 +119,7 @@ module regfile (
     wire [47:0] shadow_value;
     wire [3:0]  sel_nco_low, sel_nco_high;
     wire [1:0]  sel_ratio;
-    wire        sel_spi_data;
+    wire        sel_spi_data, sel_mdio;
     wire        wr_stb;
     wire        command_swap, command_clear, command_restart, control_push_all;
     wire        control_ecc_alarm_clear;
@@ -180,6 +195,9 @@ module regfile (
         .lane_align_slip({lane_align[30], lane_align[22], lane_align[14], lane_align[6]}),
         .lane_align_error({lane_align[31], lane_align[23], lane_align[15], lane_align[7]}),
         .lane_frame_errors_count(lane_frame_errors),
+        .clear_lane_frame_errors(lane_frame_errors_clear), .clear_ecc_count(ecc_clear),
+        .clear_sdram_gaps(sdram_gaps_clear), .clear_eth_frames(eth_frames_clear),
+        .clear_eth_replays(eth_replays_clear),
         .sel_nco_low(sel_nco_low),
         .nco_low_rdata({nco_out1[31:0], nco_out0[31:0], nco_in1[31:0], nco_in0[31:0]}),
         .sel_nco_high(sel_nco_high),
@@ -203,9 +221,11 @@ module regfile (
         .ecc_count_corrected(ecc_corrected), .ecc_count_uncorrectable(ecc_uncorrectable),
         .log_status_count(log_count), .log_status_lost(log_lost),
         .log_time_low_time(log_time[31:0]), .log_time_high_time(log_time[47:32]),
-        .log_event_argument(log_event[7:0]), .log_event_source(log_event[15:8]),
+        .log_event_argument(log_event[7:0]), .log_event_code(log_event[15:8]),
         .spi_control_select(spi_select), .spi_control_divider(spi_divider),
         .sel_spi_data(sel_spi_data), .spi_data_rdata({spi_busy, 23'h0, spi_received}),
+        .sel_mdio_command(sel_mdio), .mdio_command_rdata(32'h0),
+        .mdio_status_data(mdio_data), .mdio_status_no_answer(mdio_no_answer), .mdio_status_busy(mdio_busy),
         .clock_status_active(clock_active), .clock_status_state(clock_state),
         .clock_status_losses(clock_losses), .clock_status_pll_resets(clock_pll_resets),
         .clock_relock_time_cycles(clock_relock_cycles),
@@ -215,44 +235,47 @@ module regfile (
 
     // the address decode is registered in the lookup cycle and the access decided in the next one,
     // so neither the decode nor the rules sit in front of storage
-    wire        hit_q, writable_q, domain_dsp_q, domain_sdram_q, domain_eth_q, training_lock_q, spi_q;
+    wire        hit_q, writable_q, domain_dsp_q, domain_sdram_q, domain_eth_q, training_lock_q, spi_q, mdio_q;
     wire [3:0]  domain_cap_q, low_q, high_q;
     wire [1:0]  ratio_q;
     wire lookup = state == LOOKUP;
 
-    tmr_reg #(.WIDTH(21)) lookup_reg (
+    tmr_reg #(.WIDTH(22)) lookup_reg (
         .clk(clk), .rst_p(rst_p), .en(lookup),
-        .d({hit, writable, domain_dsp, domain_sdram, domain_eth, training_lock, sel_spi_data, domain_cap,
+        .d({hit, writable, domain_dsp, domain_sdram, domain_eth, training_lock, sel_spi_data, sel_mdio, domain_cap,
             sel_nco_low, sel_nco_high, sel_ratio}),
-        .q({hit_q, writable_q, domain_dsp_q, domain_sdram_q, domain_eth_q, training_lock_q, spi_q, domain_cap_q,
-            low_q, high_q, ratio_q}));
+        .q({hit_q, writable_q, domain_dsp_q, domain_sdram_q, domain_eth_q, training_lock_q, spi_q, mdio_q,
+            domain_cap_q, low_q, high_q, ratio_q}));
 
     wire held = (domain_dsp_q && dsp_held) || |(domain_cap_q & cap_held) || (domain_sdram_q && sdram_held)
                 || (domain_eth_q && eth_held);
     wire locked_by_training = training_lock_q && |(domain_cap_q & training);
-    wire ext = |low_q || |high_q || |ratio_q || spi_q;
+    wire ext = |low_q || |high_q || |ratio_q || spi_q || mdio_q;
     wire output_side = low_q[2] || low_q[3] || high_q[2] || high_q[3];
     wire [6:0] new_ratio = req_wdata[6:0];
     wire ratio_legal = new_ratio != 7'd0 && new_ratio <= 7'd64 && req_wdata[31:7] == 25'h0;
     wire refuse_now = !hit_q || held || (req_addr[1:0] != 2'b00) || (req_we && !writable_q)
                       || (req_we && locked_by_training)
-                      || (req_we && (output_side || (|ratio_q && !ratio_legal) || (spi_q && spi_busy)));
+                      || (req_we && (output_side || (|ratio_q && !ratio_legal) || (spi_q && spi_busy) || (mdio_q && mdio_busy)));
     wire divide_now = req_we && (|high_q[1:0] || |ratio_q);
 
-    wire refused, plain_write, divide_write, spi_write, stage_write0, stage_write1;
+    wire refused, plain_write, divide_write, spi_write, mdio_write, stage_write0, stage_write1;
     wire decide = state == DECIDE;
     wire decode = state == DECODE;
 
-    tmr_reg #(.WIDTH(6)) decision_reg (
+    tmr_reg #(.WIDTH(7)) decision_reg (
         .clk(clk), .rst_p(rst_p), .en(decide),
-        .d({refuse_now, req_we && !ext, divide_now, req_we && spi_q, req_we && low_q[0], req_we && low_q[1]}),
-        .q({refused, plain_write, divide_write, spi_write, stage_write0, stage_write1}));
+        .d({refuse_now, req_we && !ext, divide_now, req_we && spi_q, req_we && mdio_q, req_we && low_q[0],
+            req_we && low_q[1]}),
+        .q({refused, plain_write, divide_write, spi_write, mdio_write, stage_write0, stage_write1}));
 
     wire start_divide = decode && !refused && divide_write;
 
     assign wr_stb = decode && !refused && plain_write;
     assign spi_start = decode && !refused && spi_write;
     assign spi_word = req_wdata[23:0];
+    assign mdio_start = decode && !refused && mdio_write;
+    assign mdio_word = req_wdata[26:0];
 
     // exact division of the input NCO word by N, one quotient bit per cycle
     wire        receiver = high_q[1] || ratio_q[1];
@@ -350,6 +373,7 @@ module regfile (
                 .q({train_done[adc], train_error[adc], train_failing[9*adc +: 9]}));
 
             assign load_taps[adc] = finished && result[67];
+            assign train_failed[adc] = finished && result[66];
             assign slip_load[adc] = result[56];
             for (lane = 0; lane < 8; lane = lane + 1) begin : taps
                 assign tap_load[lane][7*adc +: 7] = result[7*lane +: 7];

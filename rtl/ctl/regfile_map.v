@@ -77,6 +77,7 @@ module regfile_map (
     input  wire [3:0] lane_align_slip,
     input  wire [3:0] lane_align_error,
     input  wire [31:0] lane_frame_errors_count,
+    output wire [3:0] clear_lane_frame_errors,
     output wire [3:0] sel_nco_low,
     input  wire [127:0] nco_low_rdata,
     output wire [3:0] sel_nco_high,
@@ -109,16 +110,22 @@ module regfile_map (
     output wire capture_enable,
     input  wire [511:0] ecc_count_corrected,
     input  wire [511:0] ecc_count_uncorrectable,
+    output wire [31:0] clear_ecc_count,
     input  wire [9:0] log_status_count,
     input  wire [15:0] log_status_lost,
     input  wire [31:0] log_time_low_time,
     input  wire [15:0] log_time_high_time,
     input  wire [7:0] log_event_argument,
-    input  wire [7:0] log_event_source,
+    input  wire [7:0] log_event_code,
     output wire [3:0] spi_control_select,
     output wire [7:0] spi_control_divider,
     output wire sel_spi_data,
     input  wire [31:0] spi_data_rdata,
+    output wire sel_mdio_command,
+    input  wire [31:0] mdio_command_rdata,
+    input  wire [15:0] mdio_status_data,
+    input  wire mdio_status_no_answer,
+    input  wire mdio_status_busy,
     input  wire [4:0] clock_status_active,
     input  wire [2:0] clock_status_state,
     input  wire [7:0] clock_status_losses,
@@ -127,9 +134,12 @@ module regfile_map (
     input  wire [15:0] sdram_blocks_write,
     input  wire [15:0] sdram_blocks_read,
     input  wire [15:0] sdram_gaps_count,
+    output wire clear_sdram_gaps,
     input  wire [15:0] eth_frames_good,
     input  wire [15:0] eth_frames_bad,
-    input  wire [15:0] eth_replays_count
+    output wire clear_eth_frames,
+    input  wire [15:0] eth_replays_count,
+    output wire clear_eth_replays
 );
 
     // address decode
@@ -177,7 +187,7 @@ module regfile_map (
     wire word_1d = addr[7:2] == 6'h1d;
     wire word_1e = addr[7:2] == 6'h1e;
     wire word_1f = addr[7:2] == 6'h1f;
-    wire [110:0] element;
+    wire [112:0] element;
 
     assign element[0] = group_00 & word_00;
     assign element[1] = group_00 & word_01;
@@ -284,12 +294,14 @@ module regfile_map (
     assign element[102] = group_06 & word_03;
     assign element[103] = group_07 & word_00;
     assign element[104] = group_07 & word_01;
-    assign element[105] = group_08 & word_00;
-    assign element[106] = group_08 & word_01;
-    assign element[107] = group_09 & word_00;
-    assign element[108] = group_09 & word_01;
-    assign element[109] = group_0a & word_00;
-    assign element[110] = group_0a & word_01;
+    assign element[105] = group_07 & word_02;
+    assign element[106] = group_07 & word_03;
+    assign element[107] = group_08 & word_00;
+    assign element[108] = group_08 & word_01;
+    assign element[109] = group_09 & word_00;
+    assign element[110] = group_09 & word_01;
+    assign element[111] = group_0a & word_00;
+    assign element[112] = group_0a & word_01;
 
     // write selects
     // the decode lines are registered for the write strobe, which comes two cycles after the
@@ -337,7 +349,7 @@ module regfile_map (
     wire word_1d_q;
     wire word_1e_q;
     wire word_1f_q;
-    wire [40:0] target;
+    wire [79:0] target;
 
     tmr_reg #(.WIDTH(43)) decode_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
@@ -352,51 +364,90 @@ module regfile_map (
     assign target[5] = group_01_q & word_02_q;
     assign target[6] = group_01_q & word_04_q;
     assign target[7] = group_01_q & word_05_q;
-    assign target[8] = group_01_q & word_08_q;
-    assign target[9] = group_01_q & word_09_q;
-    assign target[10] = group_01_q & word_0a_q;
-    assign target[11] = group_01_q & word_0c_q;
-    assign target[12] = group_01_q & word_0d_q;
-    assign target[13] = group_01_q & word_10_q;
-    assign target[14] = group_01_q & word_11_q;
-    assign target[15] = group_01_q & word_12_q;
-    assign target[16] = group_01_q & word_14_q;
-    assign target[17] = group_01_q & word_15_q;
-    assign target[18] = group_01_q & word_18_q;
-    assign target[19] = group_01_q & word_19_q;
-    assign target[20] = group_01_q & word_1a_q;
-    assign target[21] = group_01_q & word_1c_q;
-    assign target[22] = group_01_q & word_1d_q;
-    assign target[23] = group_02_q & word_08_q;
-    assign target[24] = group_03_q & word_01_q;
-    assign target[25] = group_03_q & word_02_q;
-    assign target[26] = group_03_q & word_03_q;
-    assign target[27] = group_03_q & word_04_q;
-    assign target[28] = group_03_q & word_05_q;
-    assign target[29] = group_03_q & word_08_q;
-    assign target[30] = group_03_q & word_11_q;
-    assign target[31] = group_03_q & word_12_q;
-    assign target[32] = group_03_q & word_13_q;
-    assign target[33] = group_03_q & word_14_q;
-    assign target[34] = group_03_q & word_15_q;
-    assign target[35] = group_03_q & word_18_q;
-    assign target[36] = group_04_q & word_00_q;
-    assign target[37] = group_04_q & word_01_q;
-    assign target[38] = group_04_q & word_02_q;
-    assign target[39] = group_04_q & word_08_q;
-    assign target[40] = group_07_q & word_00_q;
+    assign target[8] = group_01_q & word_07_q;
+    assign target[9] = group_01_q & word_08_q;
+    assign target[10] = group_01_q & word_09_q;
+    assign target[11] = group_01_q & word_0a_q;
+    assign target[12] = group_01_q & word_0c_q;
+    assign target[13] = group_01_q & word_0d_q;
+    assign target[14] = group_01_q & word_0f_q;
+    assign target[15] = group_01_q & word_10_q;
+    assign target[16] = group_01_q & word_11_q;
+    assign target[17] = group_01_q & word_12_q;
+    assign target[18] = group_01_q & word_14_q;
+    assign target[19] = group_01_q & word_15_q;
+    assign target[20] = group_01_q & word_17_q;
+    assign target[21] = group_01_q & word_18_q;
+    assign target[22] = group_01_q & word_19_q;
+    assign target[23] = group_01_q & word_1a_q;
+    assign target[24] = group_01_q & word_1c_q;
+    assign target[25] = group_01_q & word_1d_q;
+    assign target[26] = group_01_q & word_1f_q;
+    assign target[27] = group_02_q & word_08_q;
+    assign target[28] = group_03_q & word_01_q;
+    assign target[29] = group_03_q & word_02_q;
+    assign target[30] = group_03_q & word_03_q;
+    assign target[31] = group_03_q & word_04_q;
+    assign target[32] = group_03_q & word_05_q;
+    assign target[33] = group_03_q & word_08_q;
+    assign target[34] = group_03_q & word_11_q;
+    assign target[35] = group_03_q & word_12_q;
+    assign target[36] = group_03_q & word_13_q;
+    assign target[37] = group_03_q & word_14_q;
+    assign target[38] = group_03_q & word_15_q;
+    assign target[39] = group_03_q & word_18_q;
+    assign target[40] = group_04_q & word_00_q;
+    assign target[41] = group_04_q & word_01_q;
+    assign target[42] = group_04_q & word_02_q;
+    assign target[43] = group_04_q & word_08_q;
+    assign target[44] = group_05_q & word_00_q;
+    assign target[45] = group_05_q & word_01_q;
+    assign target[46] = group_05_q & word_02_q;
+    assign target[47] = group_05_q & word_03_q;
+    assign target[48] = group_05_q & word_04_q;
+    assign target[49] = group_05_q & word_05_q;
+    assign target[50] = group_05_q & word_06_q;
+    assign target[51] = group_05_q & word_07_q;
+    assign target[52] = group_05_q & word_08_q;
+    assign target[53] = group_05_q & word_09_q;
+    assign target[54] = group_05_q & word_0a_q;
+    assign target[55] = group_05_q & word_0b_q;
+    assign target[56] = group_05_q & word_0c_q;
+    assign target[57] = group_05_q & word_0d_q;
+    assign target[58] = group_05_q & word_0e_q;
+    assign target[59] = group_05_q & word_0f_q;
+    assign target[60] = group_05_q & word_10_q;
+    assign target[61] = group_05_q & word_11_q;
+    assign target[62] = group_05_q & word_12_q;
+    assign target[63] = group_05_q & word_13_q;
+    assign target[64] = group_05_q & word_14_q;
+    assign target[65] = group_05_q & word_15_q;
+    assign target[66] = group_05_q & word_16_q;
+    assign target[67] = group_05_q & word_17_q;
+    assign target[68] = group_05_q & word_18_q;
+    assign target[69] = group_05_q & word_19_q;
+    assign target[70] = group_05_q & word_1a_q;
+    assign target[71] = group_05_q & word_1b_q;
+    assign target[72] = group_05_q & word_1c_q;
+    assign target[73] = group_05_q & word_1d_q;
+    assign target[74] = group_05_q & word_1e_q;
+    assign target[75] = group_05_q & word_1f_q;
+    assign target[76] = group_07_q & word_00_q;
+    assign target[77] = group_09_q & word_01_q;
+    assign target[78] = group_0a_q & word_00_q;
+    assign target[79] = group_0a_q & word_01_q;
 
     // access rules
     assign hit = |element;
-    assign writable = |(element & 111'h18000000004ffffffcdcdcdcdf8);
-    assign domain_dsp = |(element & 111'h7ffffffd414141408);
-    assign domain_sdram = |(element & 111'h1800000000000000000000000000);
-    assign domain_eth = |(element & 111'h2000000000000000000000000000);
-    assign training_lock = |(element & 111'h9c9c9c9c0);
-    assign domain_cap[0] = |(element & 111'h2bc0);
-    assign domain_cap[1] = |(element & 111'h2bc000);
-    assign domain_cap[2] = |(element & 111'h2bc00000);
-    assign domain_cap[3] = |(element & 111'h2bc0000000);
+    assign writable = |(element & 113'h1c387fffffffcffffffededededf8);
+    assign domain_dsp = |(element & 113'h7ffffffd414141408);
+    assign domain_sdram = |(element & 113'h6000000000000000000000000000);
+    assign domain_eth = |(element & 113'h8000000000000000000000000000);
+    assign training_lock = |(element & 113'h9c9c9c9c0);
+    assign domain_cap[0] = |(element & 113'h2bc0);
+    assign domain_cap[1] = |(element & 113'h2bc000);
+    assign domain_cap[2] = |(element & 113'h2bc00000);
+    assign domain_cap[3] = |(element & 113'h2bc0000000);
 
     // element selects
     wire hit_command;
@@ -406,46 +457,57 @@ module regfile_map (
     wire hit_scratch;
     assign hit_scratch = target[2];
     wire [3:0] hit_lane_taps_low;
-    assign hit_lane_taps_low = {target[18], target[13], target[8], target[3]};
+    assign hit_lane_taps_low = {target[21], target[15], target[9], target[3]};
     wire [3:0] hit_lane_taps_high;
-    assign hit_lane_taps_high = {target[19], target[14], target[9], target[4]};
+    assign hit_lane_taps_high = {target[22], target[16], target[10], target[4]};
     wire [3:0] hit_lane_control;
-    assign hit_lane_control = {target[20], target[15], target[10], target[5]};
+    assign hit_lane_control = {target[23], target[17], target[11], target[5]};
     wire [3:0] hit_lane_edge;
-    assign hit_lane_edge = {target[21], target[16], target[11], target[6]};
+    assign hit_lane_edge = {target[24], target[18], target[12], target[6]};
     wire [3:0] hit_lane_command;
-    assign hit_lane_command = {target[22], target[17], target[12], target[7]};
+    assign hit_lane_command = {target[25], target[19], target[13], target[7]};
+    wire [3:0] hit_lane_frame_errors;
+    assign hit_lane_frame_errors = {target[26], target[20], target[14], target[8]};
     assign sel_nco_low = {element[44], element[42], element[40], element[38]};
     assign sel_nco_high = {element[45], element[43], element[41], element[39]};
     wire hit_nco_dither;
-    assign hit_nco_dither = target[23];
+    assign hit_nco_dither = target[27];
     assign sel_ratio = {element[54], element[47]};
     wire [1:0] hit_delay;
-    assign hit_delay = {target[30], target[24]};
+    assign hit_delay = {target[34], target[28]};
     wire [1:0] hit_lms;
-    assign hit_lms = {target[31], target[25]};
+    assign hit_lms = {target[35], target[29]};
     wire [1:0] hit_threshold;
-    assign hit_threshold = {target[32], target[26]};
+    assign hit_threshold = {target[36], target[30]};
     wire [1:0] hit_band_gain;
-    assign hit_band_gain = {target[33], target[27]};
+    assign hit_band_gain = {target[37], target[31]};
     wire [1:0] hit_lms_shift;
-    assign hit_lms_shift = {target[34], target[28]};
+    assign hit_lms_shift = {target[38], target[32]};
     wire [1:0] hit_seed;
-    assign hit_seed = {target[35], target[29]};
+    assign hit_seed = {target[39], target[33]};
     wire hit_swap_count;
-    assign hit_swap_count = target[36];
+    assign hit_swap_count = target[40];
     wire hit_swap_band;
-    assign hit_swap_band = target[37];
+    assign hit_swap_band = target[41];
     wire hit_accum_shift;
-    assign hit_accum_shift = target[38];
+    assign hit_accum_shift = target[42];
     wire hit_capture;
-    assign hit_capture = target[39];
+    assign hit_capture = target[43];
+    wire [31:0] hit_ecc_count;
+    assign hit_ecc_count = {target[75], target[74], target[73], target[72], target[71], target[70], target[69], target[68], target[67], target[66], target[65], target[64], target[63], target[62], target[61], target[60], target[59], target[58], target[57], target[56], target[55], target[54], target[53], target[52], target[51], target[50], target[49], target[48], target[47], target[46], target[45], target[44]};
     wire hit_spi_control;
-    assign hit_spi_control = target[40];
+    assign hit_spi_control = target[76];
     assign sel_spi_data = element[104];
+    assign sel_mdio_command = element[105];
+    wire hit_sdram_gaps;
+    assign hit_sdram_gaps = target[77];
+    wire hit_eth_frames;
+    assign hit_eth_frames = target[78];
+    wire hit_eth_replays;
+    assign hit_eth_replays = target[79];
 
     // read data, one cycle behind the address
-    reg [110:0] read_select;
+    reg [112:0] read_select;
 
     always @(posedge clk)
         read_select <= element;
@@ -546,15 +608,17 @@ module regfile_map (
                  | ({32{read_select[99]}} & {log_status_lost, 6'h0, log_status_count})
                  | ({32{read_select[100]}} & {log_time_low_time})
                  | ({32{read_select[101]}} & {16'h0, log_time_high_time})
-                 | ({32{read_select[102]}} & {16'h0, log_event_source, log_event_argument})
+                 | ({32{read_select[102]}} & {16'h0, log_event_code, log_event_argument})
                  | ({32{read_select[103]}} & {16'h0, spi_control_divider, 4'h0, spi_control_select})
                  | ({32{read_select[104]}} & spi_data_rdata[31:0])
-                 | ({32{read_select[105]}} & {clock_status_pll_resets, clock_status_losses, 5'h0, clock_status_state, 3'h0, clock_status_active})
-                 | ({32{read_select[106]}} & {clock_relock_time_cycles})
-                 | ({32{read_select[107]}} & {sdram_blocks_read, sdram_blocks_write})
-                 | ({32{read_select[108]}} & {16'h0, sdram_gaps_count})
-                 | ({32{read_select[109]}} & {eth_frames_bad, eth_frames_good})
-                 | ({32{read_select[110]}} & {16'h0, eth_replays_count});
+                 | ({32{read_select[105]}} & mdio_command_rdata[31:0])
+                 | ({32{read_select[106]}} & {mdio_status_busy, 14'h0, mdio_status_no_answer, mdio_status_data})
+                 | ({32{read_select[107]}} & {clock_status_pll_resets, clock_status_losses, 5'h0, clock_status_state, 3'h0, clock_status_active})
+                 | ({32{read_select[108]}} & {clock_relock_time_cycles})
+                 | ({32{read_select[109]}} & {sdram_blocks_read, sdram_blocks_write})
+                 | ({32{read_select[110]}} & {16'h0, sdram_gaps_count})
+                 | ({32{read_select[111]}} & {eth_frames_bad, eth_frames_good})
+                 | ({32{read_select[112]}} & {16'h0, eth_replays_count});
 
     // triplicated storage, a host write wins over a hardware load in the same cycle
     tmr_reg #(.WIDTH(32), .INIT(32'h0)) scratch_value_0 (
@@ -794,6 +858,13 @@ module regfile_map (
     tmr_reg #(.WIDTH(8), .INIT(8'h13)) spi_control_divider_0 (
         .clk(clk), .rst_p(rst_p), .en(wr_stb & hit_spi_control),
         .d(wdata[15:8]), .q(spi_control_divider));
+
+    // counter clears, any write
+    assign clear_lane_frame_errors = {4{wr_stb}} & hit_lane_frame_errors;
+    assign clear_ecc_count = {32{wr_stb}} & hit_ecc_count;
+    assign clear_sdram_gaps = {1{wr_stb}} & hit_sdram_gaps;
+    assign clear_eth_frames = {1{wr_stb}} & hit_eth_frames;
+    assign clear_eth_replays = {1{wr_stb}} & hit_eth_replays;
 
     // write-one pulses
     assign command_swap = {1{wr_stb & hit_command}} & wdata[0:0];

@@ -50,6 +50,8 @@ module eth_core #(
     output wire        capture_ready,
     output wire [9:0]  capture_level,
 
+    input  wire        frames_clear,
+    input  wire        replays_clear,
     output wire [15:0] frames_good,
     output wire [15:0] frames_bad,
     output wire [15:0] replays,
@@ -79,7 +81,7 @@ module eth_core #(
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
         .arp_valid(arp_seen), .peer_mac(peer_mac), .peer_ip(peer_ip),
         .request_write(request_write), .request_word(request_word), .request_room(request_room),
-        .frames_good(frames_good), .frames_bad(frames_bad));
+        .counts_clear(frames_clear), .frames_good(frames_good), .frames_bad(frames_bad));
 
     // arp requests to the transmit side; one that finds the crossing busy is dropped
     wire        unused_arp_ready;
@@ -133,7 +135,7 @@ module eth_core #(
         .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
         .response_valid(response_valid), .response(response), .response_ready(response_ready),
         .response_sent(response_sent), .response_link_busy(response_link_busy),
-        .replays(replays), .ecc_events(table_ecc));
+        .replays_clear(replays_clear), .replays(replays), .ecc_events(table_ecc));
 
     // the response carries its client, which becomes the host that the streams follow
     wire         response_arrived;

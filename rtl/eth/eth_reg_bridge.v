@@ -27,6 +27,7 @@ module eth_reg_bridge (
     input  wire         response_sent,
     input  wire         response_link_busy,
 
+    input  wire         replays_clear,
     output reg  [15:0]  replays,
     output wire [1:0]   ecc_events
 );
@@ -285,6 +286,8 @@ module eth_reg_bridge (
                 if (replays != 16'hFFFF)
                     replays <= replays + 16'd1;
             end
+            if (replays_clear)
+                replays <= {15'd0, state == REPLAY && table_valid};
         end
     end
 

@@ -21,6 +21,7 @@ module eth_rx_parse (
     output reg  [63:0] request_word,
     input  wire        request_room,
 
+    input  wire        counts_clear,
     output reg  [15:0] frames_good,
     output reg  [15:0] frames_bad
 );
@@ -154,6 +155,12 @@ module eth_rx_parse (
                 end
             end else if (frames_bad != 16'hFFFF)
                 frames_bad <= frames_bad + 16'd1;
+        end
+
+        // a clear overrides the increment above, and a frame that ends with it is counted after it
+        if (!rst && counts_clear) begin
+            frames_good <= {15'd0, frame_end && frame_good};
+            frames_bad  <= {15'd0, frame_end && !frame_good};
         end
     end
 

@@ -26,6 +26,7 @@ module capture_store #(
     output wire [15:0] write_block,
     output wire [15:0] read_block,
     output reg  [15:0] gaps,
+    input  wire        gaps_clear,
 
     output wire        sdram_cs_n,
     output wire        sdram_ras_n,
@@ -264,6 +265,8 @@ module capture_store #(
         out_data  <= read_word;
         if (rst)
             gaps <= 16'd0;
+        else if (gaps_clear)
+            gaps <= {15'd0, word_out && gap_out};
         else if (word_out && gap_out && gaps != 16'hFFFF)
             gaps <= gaps + 16'd1;
     end

@@ -9,6 +9,7 @@ module event_counters #(
 
     input  wire                   clk,
     input  wire [2:0]             rst_p,
+    input  wire [COUNT-1:0]       clear,
     output reg  [COUNT*WIDTH-1:0] counts,
     output reg                    any
 );
@@ -34,13 +35,17 @@ module event_counters #(
         if (rst) begin
             counts <= {(COUNT * WIDTH){1'b0}};
         end else begin
-            for (index = 0; index < COUNT; index = index + 1)
+            for (index = 0; index < COUNT; index = index + 1) begin
                 if (seen[index] != seen_last[index]) begin
                     any <= 1'b1;
                     incremented = {1'b0, counts[index * WIDTH +: WIDTH]} + 1'b1;
                     if (!incremented[WIDTH])
                         counts[index * WIDTH +: WIDTH] <= incremented[WIDTH-1:0];
                 end
+                // a clear comes first, so an event in its cycle leaves a count of 1
+                if (clear[index])
+                    counts[index * WIDTH +: WIDTH] <= {{(WIDTH-1){1'b0}}, seen[index] != seen_last[index]};
+            end
         end
     end
 

@@ -185,6 +185,11 @@ module pna_top (
     wire         capture_enable;
     wire         ecc_alarm;
     wire [15:0]  replays;
+    wire [3:0]   mismatch_event, slip_event, frame_error_event;
+    wire [3:0]   lane_frame_errors_clear;
+    wire [30:0]  ecc_clear;
+    wire         sdram_gaps_clear, eth_frames_clear, eth_replays_clear;
+    wire         mdio_out, mdio_oe;
 
     ctl_domain control (
         .clk_ctl(clk_ctl), .rst_ctl_p(rst_ctl_p), .rst_ctl(rst_ctl),
@@ -204,7 +209,13 @@ module pna_top (
         .eth_frames_good(frames_good_seen), .eth_frames_bad(frames_bad_seen), .eth_replays(replays),
         .ecc_corrected(ecc_counts_corrected), .ecc_uncorrectable(ecc_counts_uncorrectable),
         .ecc_alarm_set(ecc_alarm), .restart_request(1'b0),
-        .event_pulse({5'd0, event_restarted, event_pll_reset, event_lost}), .event_arg(64'd0),
+        .event_pulse({5'd0, event_restarted, event_pll_reset, event_lost}),
+        .event_arg({40'd0, 8'h00, clock_pll_resets, 3'b000, clock_active}),
+        .mismatch_event(mismatch_event), .frame_error_event(frame_error_event), .slip_event(slip_event),
+        .lane_frame_errors_clear(lane_frame_errors_clear), .ecc_clear(ecc_clear),
+        .sdram_gaps_clear(sdram_gaps_clear), .eth_frames_clear(eth_frames_clear),
+        .eth_replays_clear(eth_replays_clear),
+        .eth_mdc(eth_mdc), .eth_mdio_out(mdio_out), .eth_mdio_oe(mdio_oe), .eth_mdio_in(eth_mdio),
         .adc_spi_sck(adc_spi_sck), .adc_spi_sdio_out(spi_sdio_out), .adc_spi_sdio_oe(spi_sdio_oe),
         .adc_spi_sdio_in(adc_spi_sdio), .adc_spi_cs_n(adc_spi_cs_n),
         .cmd_swap(cmd_swap), .cmd_clear(cmd_clear), .cmd_restart(cmd_restart),
@@ -222,6 +233,7 @@ module pna_top (
         .capture_enable(capture_enable));
 
     assign adc_spi_sdio = spi_sdio_oe ? spi_sdio_out : 1'bz;
+    assign eth_mdio = mdio_oe ? mdio_out : 1'bz;
 
     // adc capture
     wire [6:0]  adc_data [0:3];
@@ -284,7 +296,8 @@ module pna_top (
 
             event_counters #(.COUNT(1), .WIDTH(8)) frame_error_count (
                 .src_clk(clk_cap[adc]), .events(frame_error),
-                .clk(clk_ctl), .rst_p(rst_ctl_p), .counts(lane_frame_errors[8*adc +: 8]), .any());
+                .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(lane_frame_errors_clear[adc]),
+                .counts(lane_frame_errors[8*adc +: 8]), .any(frame_error_event[adc]));
         end
     endgenerate
 
@@ -320,6 +333,10 @@ module pna_top (
         .src_clk(clk_dsp), .src_rst_p(rst_dsp_p), .src_data({snapshot, dsp_status, lane_align}),
         .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_data({snapshot_seen, dsp_status_seen, lane_align_seen}));
 
+    align_event_link align_events (
+        .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p), .lane_align(lane_align),
+        .clk_ctl(clk_ctl), .mismatch_event(mismatch_event), .slip_event(slip_event));
+
     // ecc events counted in the control domain
     wire [3:0] eth_ecc;
 
@@ -330,22 +347,28 @@ module pna_top (
     // 22 and 23, the ethernet request queue and replay table in 24
     event_counters #(.COUNT(22)) dsp_corrected_counts (
         .src_clk(clk_dsp), .events(dsp_corrected),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .counts(ecc_counts_corrected[351:0]), .any(dsp_alarm));
+        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[21:0]), .counts(ecc_counts_corrected[351:0]),
+        .any(dsp_alarm));
     event_counters #(.COUNT(22)) dsp_uncorrectable_counts (
         .src_clk(clk_dsp), .events(dsp_uncorrectable),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .counts(ecc_counts_uncorrectable[351:0]), .any());
+        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[21:0]), .counts(ecc_counts_uncorrectable[351:0]),
+        .any());
     event_counters #(.COUNT(2)) eth_corrected_counts (
         .src_clk(clk_eth_tx), .events({eth_ecc[2], eth_ecc[0]}),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .counts(ecc_counts_corrected[383:352]), .any(eth_alarm));
+        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[23:22]), .counts(ecc_counts_corrected[383:352]),
+        .any(eth_alarm));
     event_counters #(.COUNT(2)) eth_uncorrectable_counts (
         .src_clk(clk_eth_tx), .events({eth_ecc[3], eth_ecc[1]}),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .counts(ecc_counts_uncorrectable[383:352]), .any());
+        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[23:22]), .counts(ecc_counts_uncorrectable[383:352]),
+        .any());
     event_counters #(.COUNT(1)) ctl_corrected_counts (
         .src_clk(clk_ctl), .events(eth_ctl_ecc[0]),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .counts(ecc_counts_corrected[399:384]), .any(ctl_alarm));
+        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[24]), .counts(ecc_counts_corrected[399:384]),
+        .any(ctl_alarm));
     event_counters #(.COUNT(1)) ctl_uncorrectable_counts (
         .src_clk(clk_ctl), .events(eth_ctl_ecc[1]),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .counts(ecc_counts_uncorrectable[399:384]), .any());
+        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[24]), .counts(ecc_counts_uncorrectable[399:384]),
+        .any());
 
     assign ecc_alarm = dsp_alarm | eth_alarm | ctl_alarm;
     assign ecc_counts_corrected[495:400] = 96'd0;
@@ -357,6 +380,7 @@ module pna_top (
     wire [63:0] capture_data;
     wire        capture_ready;
     wire [15:0] frames_good, frames_bad;
+    wire        frames_clear;
 
     eth_core ethernet (
         .clk_rx(clk_eth_rx), .rst_rx_p(rst_eth_rx_p), .rst_rx(rst_eth_rx),
@@ -372,20 +396,27 @@ module pna_top (
         .clk_sdram(clk_sdram), .rst_sdram_p(rst_sdram_p),
         .capture_valid(capture_valid), .capture_gap(capture_gap), .capture_data(capture_data),
         .capture_ready(capture_ready), .capture_level(capture_level),
+        .frames_clear(frames_clear), .replays_clear(eth_replays_clear),
         .frames_good(frames_good), .frames_bad(frames_bad), .replays(replays), .ecc_events(eth_ecc), .ecc_events_ctl(eth_ctl_ecc));
 
     status_link #(.WIDTH(32)) eth_status_link (
         .src_clk(clk_eth_rx), .src_rst_p(rst_eth_rx_p), .src_data({frames_bad, frames_good}),
         .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_data({frames_bad_seen, frames_good_seen}));
 
-    assign eth_mdc = 1'b0;
-    assign eth_mdio = 1'bz;
+    clear_link frames_clear_link (
+        .src_clk(clk_ctl), .src_rst_p(rst_ctl_p), .clear(eth_frames_clear),
+        .dst_clk(clk_eth_rx), .dst_rst_p(rst_eth_rx_p), .dst_clear(frames_clear));
     assign eth_rst_n = eth_locked;
 
     // sdram capture
     wire [15:0] sdram_dq_out;
     wire        sdram_dq_oe;
     wire [15:0] write_block, read_block, gaps;
+    wire        gaps_clear;
+
+    clear_link gaps_clear_link (
+        .src_clk(clk_ctl), .src_rst_p(rst_ctl_p), .clear(sdram_gaps_clear),
+        .dst_clk(clk_sdram), .dst_rst_p(rst_sdram_p), .dst_clear(gaps_clear));
 
     capture_store store (
         .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p), .rst_dsp(rst_dsp),
@@ -393,7 +424,7 @@ module pna_top (
         .residual_a(residual_a), .residual_b(residual_b),
         .clk(clk_sdram), .rst_p(rst_sdram_p), .rst(rst_sdram),
         .out_valid(capture_valid), .out_gap(capture_gap), .out_data(capture_data), .out_level(capture_level),
-        .write_block(write_block), .read_block(read_block), .gaps(gaps),
+        .write_block(write_block), .read_block(read_block), .gaps(gaps), .gaps_clear(gaps_clear),
         .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n),
         .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
         .dq_out(sdram_dq_out), .dq_oe(sdram_dq_oe), .dq_in(sdram_dq));

@@ -32,6 +32,13 @@ module tb_ctl_domain;
     reg  [7:0]  event_pulse = 8'h0;
     reg  [63:0] event_arg = 64'h0;
     reg         sdio_from_adc = 1'b0;
+    reg  [3:0]  mismatch_event = 4'h0;
+    reg  [3:0]  frame_error_event = 4'h0;
+    reg  [3:0]  slip_event = 4'h0;
+    wire [3:0]  frame_errors_clear;
+    wire [30:0] ecc_clear;
+    wire        gaps_clear, frames_clear, replays_clear;
+    wire        mdc, mdio_out, mdio_oe;
 
     wire        shadow_idle;
     wire [223:0] lane_taps;
@@ -70,6 +77,10 @@ module tb_ctl_domain;
         .eth_frames_good(16'h0200), .eth_frames_bad(16'h0004), .eth_replays(16'h0005),
         .ecc_corrected({31{16'h0011}}), .ecc_uncorrectable({31{16'h0002}}), .ecc_alarm_set(1'b0), .restart_request(1'b0),
         .event_pulse(event_pulse), .event_arg(event_arg),
+        .mismatch_event(mismatch_event), .frame_error_event(frame_error_event), .slip_event(slip_event),
+        .lane_frame_errors_clear(frame_errors_clear), .ecc_clear(ecc_clear), .sdram_gaps_clear(gaps_clear),
+        .eth_frames_clear(frames_clear), .eth_replays_clear(replays_clear),
+        .eth_mdc(mdc), .eth_mdio_out(mdio_out), .eth_mdio_oe(mdio_oe), .eth_mdio_in(mdio_oe ? mdio_out : 1'b1),
         .adc_spi_sck(sck), .adc_spi_sdio_out(sdio_out), .adc_spi_sdio_oe(sdio_oe),
         .adc_spi_sdio_in(sdio_from_adc), .adc_spi_cs_n(cs_n),
         .cmd_swap(cmd_swap), .cmd_clear(cmd_clear), .cmd_restart(cmd_restart),
@@ -168,6 +179,24 @@ module tb_ctl_domain;
         end
     endtask
 
+    // counter clears, one pulse per accepted write
+    integer frame_error_clears = 0, ecc_clears = 0, gaps_clears = 0, frames_clears = 0, replays_clears = 0;
+    reg [30:0] ecc_cleared = 31'h0;
+
+    always @(posedge clk_ctl) begin
+        if (frame_errors_clear != 4'h0) begin
+            frame_error_clears = frame_error_clears + 1;
+            if (frame_errors_clear != 4'b0100) fail("frame error clear of the wrong ADC");
+        end
+        if (ecc_clear != 31'h0) begin
+            ecc_clears = ecc_clears + 1;
+            ecc_cleared = ecc_cleared | ecc_clear;
+        end
+        if (gaps_clear) gaps_clears = gaps_clears + 1;
+        if (frames_clear) frames_clears = frames_clears + 1;
+        if (replays_clear) replays_clears = replays_clears + 1;
+    end
+
     always @(posedge clk_dsp) begin
         if (cmd_swap) swaps = swaps + 1;
         if (cmd_clear) clears = clears + 1;
@@ -178,6 +207,25 @@ module tb_ctl_domain;
         if (lane_reload[3]) reloads = reloads + 1;
         if (lane_train[2:0] != 3'b000 || lane_reload[2:0] != 3'b000) fail("pulse for the wrong ADC");
     end
+
+    reg [31:0] expected_entry;
+    integer    mdc_rises = 0;
+
+    always @(posedge mdc)
+        mdc_rises = mdc_rises + 1;
+
+    task wait_mdio;
+        begin
+            value = 32'h8000_0000;
+            cycles = 0;
+            while (value[31] && cycles < 100) begin
+                repeat (20) @(negedge clk_ctl);
+                access(1'b0, 16'h070c, 32'h0);
+                cycles = cycles + 1;
+            end
+            if (value[31]) fail("mdio never done");
+        end
+    endtask
 
     task deliver;
         input [1:0]  adc;
@@ -337,7 +385,6 @@ module tb_ctl_domain;
         expect_read(16'h0904, 32'h0000_0003);
         expect_read(16'h0a00, 32'h0004_0200);
         expect_read(16'h0a04, 32'h0000_0005);
-        expect_write(16'h0904, 32'h0, 1'b1);
         sdram_held = 1'b1;
         eth_held = 1'b1;
         access(1'b0, 16'h0900, 32'h0);
@@ -345,7 +392,7 @@ module tb_ctl_domain;
         access(1'b0, 16'h0a00, 32'h0);
         if (!got_err) fail("read of a held Ethernet register accepted");
         expect_read(16'h0a04, 32'h0000_0005);
-        expect_read(16'h0008, 32'h0000_0106);
+        expect_read(16'h0008, 32'h0000_1106);
         sdram_held = 1'b0;
         eth_held = 1'b0;
         expect_read(16'h0900, 32'h0100_0102);
@@ -446,7 +493,12 @@ module tb_ctl_domain;
         wait_shadows;
         if (delay_samples[9:0] !== 10'd1023) fail("push all");
 
-        // event log
+        // event log: the failed training of ADC3 above was logged, code 14
+        expect_read(16'h0600, 32'h0000_0001);
+        expect_read(16'h060c, 32'h0000_0e03);
+        expect_write(16'h0010, 32'h4, 1'b0);
+        expect_read(16'h0600, 32'h0000_0000);
+
         event_arg = 64'h0000_0000_00ab_0000;
         event_pulse = 8'b0000_0100;
         @(negedge clk_ctl);
@@ -463,9 +515,80 @@ module tb_ctl_domain;
         if (value == 32'h0) fail("event time");
         expect_write(16'h0010, 32'h2, 1'b0);
         repeat (6) @(negedge clk_ctl);
-        expect_read(16'h060c, 32'h0000_0077);
+        expect_read(16'h060c, 32'h0000_0177);
         expect_write(16'h0010, 32'h4, 1'b0);
         expect_read(16'h0600, 32'h0000_0000);
+
+        // capture events: codes 4, 5 and 6 with the ADC number. every pending event is logged,
+        // the lowest slot first, so the slip of ADC3 comes after those of ADC1 and ADC2
+        @(negedge clk_ctl);
+        mismatch_event = 4'b0100;
+        frame_error_event = 4'b0010;
+        slip_event = 4'b1001;
+        @(negedge clk_ctl);
+        mismatch_event = 4'h0;
+        frame_error_event = 4'h0;
+        slip_event = 4'h0;
+        @(negedge clk_ctl);
+        slip_event = 4'b0110;
+        @(negedge clk_ctl);
+        slip_event = 4'h0;
+        repeat (10) @(negedge clk_ctl);
+        expect_read(16'h0600, 32'h0000_0006);
+        for (i = 0; i < 6; i = i + 1) begin
+            access(1'b0, 16'h060c, 32'h0);
+            case (i)
+                0: expected_entry = 32'h0000_0402;
+                1: expected_entry = 32'h0000_0501;
+                2: expected_entry = 32'h0000_0600;
+                3: expected_entry = 32'h0000_0601;
+                4: expected_entry = 32'h0000_0602;
+                default: expected_entry = 32'h0000_0603;
+            endcase
+            if (value !== expected_entry) begin
+                fail("capture event entry");
+                $display("  entry %0d got %h expected %h", i, value, expected_entry);
+            end
+            expect_write(16'h0010, 32'h2, 1'b0);
+            repeat (6) @(negedge clk_ctl);
+        end
+        expect_read(16'h0600, 32'h0000_0000);
+
+        // counters: any write clears, a refused write does not
+        expect_write(16'h015c, 32'h0, 1'b0);
+        expect_write(16'h0508, 32'hffff_ffff, 1'b0);
+        expect_write(16'h0578, 32'h1, 1'b0);
+        expect_write(16'h057c, 32'h0, 1'b0);
+        expect_read(16'h057c, 32'h0);
+        expect_write(16'h0904, 32'h0, 1'b0);
+        expect_write(16'h0a00, 32'h0, 1'b0);
+        expect_write(16'h0a04, 32'h0, 1'b0);
+        sdram_held = 1'b1;
+        expect_write(16'h0904, 32'h0, 1'b1);
+        sdram_held = 1'b0;
+        cap_held = 4'b0100;
+        expect_write(16'h015c, 32'h0, 1'b1);
+        cap_held = 4'b0000;
+        if (frame_error_clears != 1 || ecc_clears != 2 || ecc_cleared != 31'h4000_0004 || gaps_clears != 1
+            || frames_clears != 1 || replays_clears != 1)
+            fail("counter clear pulses");
+
+        // phy management port: a frame with no phy on the line, refused commands while it runs
+        expect_read(16'h070c, 32'h0000_0000);
+        expect_write(16'h0708, {5'd0, 1'b0, 5'd1, 5'd4, 16'h1234}, 1'b0);
+        access(1'b0, 16'h070c, 32'h0);
+        if (value[31] !== 1'b1) fail("mdio busy");
+        expect_write(16'h0708, 32'h0, 1'b1);
+        expect_read(16'h0708, 32'h0);
+        wait_mdio;
+        expect_read(16'h070c, 32'h0000_1234);
+        expect_write(16'h0708, {5'd0, 1'b1, 5'd1, 5'd4, 16'h0}, 1'b0);
+        wait_mdio;
+        expect_read(16'h070c, 32'h0001_ffff);
+        if (mdc_rises != 192) begin
+            fail("mdc edges");
+            $display("  %0d rising edges", mdc_rises);
+        end
 
         // ADC serial port read of one register
         expect_write(16'h0700, 32'h0000_0104, 1'b0);

@@ -83,6 +83,7 @@ module tb_ctl_top;
         .eth_frames_good(16'h0), .eth_frames_bad(16'h0), .eth_replays(16'h0),
         .ecc_corrected(496'h0), .ecc_uncorrectable(496'h0), .ecc_alarm_set(1'b0),
         .event_pulse(5'h0), .event_arg(40'h0),
+        .mismatch_event(4'h0), .frame_error_event(4'h0), .slip_event(4'h0), .eth_mdio_in(1'b1),
         .adc_spi_sck(sck), .adc_spi_sdio_out(sdio_out), .adc_spi_sdio_oe(sdio_oe), .adc_spi_sdio_in(1'b0),
         .adc_spi_cs_n(cs_n),
         .cmd_swap(cmd_swap), .cmd_clear(cmd_clear), .cmd_restart(cmd_restart),

@@ -43,6 +43,9 @@ module tb_ctl_top_four_state;
     wire [1:0]  swap_band;
     wire [2:0]  accum0, accum1, accum2, accum3;
     wire        capture_enable;
+    wire [3:0]  frame_errors_clear;
+    wire [30:0] ecc_clear;
+    wire        gaps_clear, frames_clear, replays_clear, mdc, mdio_out, mdio_oe;
 
     ctl_top #(.LOCK_TIMEOUT(20000)) dut (
         .clk_ctl(clk_ctl), .rst_ctl_p(rst_ctl_p), .rst_ctl(rst_ctl), .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p),
@@ -56,6 +59,10 @@ module tb_ctl_top_four_state;
         .eth_frames_good(16'h0), .eth_frames_bad(16'h0), .eth_replays(16'h0),
         .ecc_corrected(496'h0), .ecc_uncorrectable(496'h0), .ecc_alarm_set(1'b0),
         .event_pulse(5'h0), .event_arg(40'h0),
+        .mismatch_event(4'h0), .frame_error_event(4'h0), .slip_event(4'h0),
+        .lane_frame_errors_clear(frame_errors_clear), .ecc_clear(ecc_clear), .sdram_gaps_clear(gaps_clear),
+        .eth_frames_clear(frames_clear), .eth_replays_clear(replays_clear),
+        .eth_mdc(mdc), .eth_mdio_out(mdio_out), .eth_mdio_oe(mdio_oe), .eth_mdio_in(1'b1),
         .adc_spi_sck(sck), .adc_spi_sdio_out(sdio_out), .adc_spi_sdio_oe(sdio_oe), .adc_spi_sdio_in(1'b0),
         .adc_spi_cs_n(cs_n),
         .cmd_swap(cmd_swap), .cmd_clear(cmd_clear), .cmd_restart(cmd_restart),
@@ -69,7 +76,8 @@ module tb_ctl_top_four_state;
         .accum_shift_band3(accum3), .capture_enable(capture_enable));
 
     wire [31:0] control_out = {ack, err, dsp_reset, cap_reset, pll_reset, sck, sdio_oe, cs_n,
-                               cmd_swap, cmd_clear, cmd_restart, lane_edge, dither, 8'h0};
+                               cmd_swap, cmd_clear, cmd_restart, lane_edge, dither, mdc, mdio_out, mdio_oe,
+                               gaps_clear, frames_clear, replays_clear, 2'h0};
     integer errors = 0;
     integer sample;
 
@@ -83,6 +91,7 @@ module tb_ctl_top_four_state;
         for (sample = 0; sample < 400; sample = sample + 1) begin
             #(997);
             if (^control_out === 1'bx || ^rdata === 1'bx || ^lane_taps === 1'bx
+                || ^{frame_errors_clear, ecc_clear} === 1'bx
                 || ^{frame_slip, lane_train, lane_reload} === 1'bx) begin
                 errors = errors + 1;
                 if (errors < 5)

@@ -42,6 +42,7 @@ module tb_ctl_top_upsets;
     reg  [15:0] addr = 16'h0;
     reg  [31:0] wdata = 32'h0;
     reg  [4:0]  event_pulse = 5'h0;
+    reg  [11:0] capture_events = 12'h0;
     reg  [3:0]  result_valid = 4'h0;
     reg  [271:0] result = 272'h0;
     reg  [31:0] lane_align = 32'h0;
@@ -49,7 +50,7 @@ module tb_ctl_top_upsets;
     // the reference and the instance under upsets see the same inputs, so their outputs must agree
     // the reference and the instance under upsets see the same inputs, so their outputs must agree
     `define CTL_TOP_INSTANCE(name, outputs) \
-    wire [710:0] outputs; \
+    wire [751:0] outputs; \
     ctl_top #(.LOCK_TIMEOUT(20000)) name ( \
         .clk_ctl(clk_ctl), .rst_ctl_p(rst_ctl_p), .rst_ctl(rst_ctl), .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p), \
         .req(req), .we(we), .addr(addr), .wdata(wdata), \
@@ -64,6 +65,12 @@ module tb_ctl_top_upsets;
         .eth_frames_good(16'h0100), .eth_frames_bad(16'h0003), .eth_replays(16'h0001), \
         .ecc_corrected(496'h0), .ecc_uncorrectable(496'h0), .ecc_alarm_set(1'b0), \
         .event_pulse(event_pulse), .event_arg(40'h12_3456_789a), \
+        .mismatch_event(capture_events[3:0]), .frame_error_event(capture_events[7:4]), \
+        .slip_event(capture_events[11:8]), \
+        .lane_frame_errors_clear(outputs[714:711]), .ecc_clear(outputs[745:715]), \
+        .sdram_gaps_clear(outputs[746]), .eth_frames_clear(outputs[747]), .eth_replays_clear(outputs[748]), \
+        .eth_mdc(outputs[749]), .eth_mdio_out(outputs[750]), .eth_mdio_oe(outputs[751]), \
+        .eth_mdio_in(outputs[751] ? outputs[750] : 1'b1), \
         .adc_spi_sck(outputs[264]), .adc_spi_sdio_out(outputs[265]), .adc_spi_sdio_oe(outputs[266]), \
         .adc_spi_sdio_in(outputs[264]), .adc_spi_cs_n(outputs[270:267]), \
         .cmd_swap(outputs[283]), .cmd_clear(outputs[284]), .cmd_restart(outputs[285]), \
@@ -137,6 +144,7 @@ module tb_ctl_top_upsets;
         #1;
         if (checking && ref_out[33:0] !== dut_out[33:0]) fail("bus response differs");
         if (checking && ref_out[282:34] !== dut_out[282:34]) fail("control output differs");
+        if (checking && ref_out[751:711] !== dut_out[751:711]) fail("clear or management output differs");
     end
 
     always @(posedge clk_dsp) begin
@@ -198,8 +206,15 @@ module tb_ctl_top_upsets;
                 access(1'b0, 16'h0600, 32'h0);
                 access(1'b1, 16'h0010, 32'h2);
                 event_pulse = 5'b00001 << (round % 5);
+                capture_events = 12'h001 << (round % 12);
                 @(negedge clk_ctl);
                 event_pulse = 5'h0;
+                capture_events = 12'h0;
+                access(1'b1, 16'h0500 + 16'h4 * (round % 32), 32'h0);
+                access(1'b1, 16'h0904 + 16'h0fc * (round % 2), 32'h0);
+                if (round % 8 == 4)
+                    access(1'b1, 16'h0708, {5'd0, round[0], 5'd1, round[4:0], round[15:0]});
+                access(1'b0, 16'h070c, 32'h0);
                 if (round % 8 == 0) begin
                     access(1'b1, 16'h0700, 32'h0000_0001);
                     access(1'b1, 16'h0704, 32'h0080_0123);

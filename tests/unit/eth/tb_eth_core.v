@@ -60,6 +60,8 @@ module tb_eth_core;
     wire        capture_ready;
     wire [9:0]  capture_level;
     wire [15:0] frames_good, frames_bad, replays;
+    reg         frames_clear = 1'b0;
+    reg         replays_clear = 1'b0;
     wire [3:0]  ecc_events;
 
     eth_core dut (
@@ -75,6 +77,7 @@ module tb_eth_core;
         .clk_sdram(clk_sdram), .rst_sdram_p(rst_sdram_p),
         .capture_valid(capture_valid), .capture_gap(capture_gap), .capture_data(capture_data),
         .capture_ready(capture_ready), .capture_level(capture_level),
+        .frames_clear(frames_clear), .replays_clear(replays_clear),
         .frames_good(frames_good), .frames_bad(frames_bad), .replays(replays), .ecc_events(ecc_events));
 
     integer errors = 0;
@@ -975,6 +978,20 @@ module tb_eth_core;
 
         $display("frames %0d good %0d bad, %0d responses, %0d snapshots, %0d capture datagrams, %0d cut frames",
                  frames_good, frames_bad, responses, snapshots_received, capture_datagrams, phy.bad_frames);
+
+        // counter clears, with the link idle
+        if (frames_good == 16'd0)
+            fail("nothing counted before the clear");
+        @(negedge clk_rx);
+        frames_clear = 1'b1;
+        @(negedge clk_rx);
+        frames_clear = 1'b0;
+        @(negedge clk_ctl);
+        replays_clear = 1'b1;
+        @(negedge clk_ctl);
+        replays_clear = 1'b0;
+        if (frames_good != 16'd0 || frames_bad != 16'd0 || replays != 16'd0)
+            fail("counters not cleared");
         if (errors == 0)
             $display("PASS");
         else

@@ -41,6 +41,7 @@ module tb_capture_store;
     wire [63:0] out_data;
     reg  [9:0]  out_level = 10'd0;
     wire [15:0] write_block, read_block, gaps;
+    reg         gaps_clear = 1'b0;
     wire        cs_n, ras_n, cas_n, we_n, dq_oe;
     wire [1:0]  ba, dqm;
     wire [12:0] a;
@@ -53,7 +54,7 @@ module tb_capture_store;
         .residual_a(residual_a), .residual_b(residual_b),
         .clk(clk), .rst_p(rst_p), .rst(rst),
         .out_valid(out_valid), .out_gap(out_gap), .out_data(out_data), .out_level(out_level),
-        .write_block(write_block), .read_block(read_block), .gaps(gaps),
+        .write_block(write_block), .read_block(read_block), .gaps(gaps), .gaps_clear(gaps_clear),
         .sdram_cs_n(cs_n), .sdram_ras_n(ras_n), .sdram_cas_n(cas_n), .sdram_we_n(we_n),
         .sdram_ba(ba), .sdram_a(a), .sdram_dqm(dqm), .dq_out(dq_out), .dq_oe(dq_oe), .dq_in(dq));
 
@@ -251,6 +252,14 @@ module tb_capture_store;
             fail("unwritten sdram words read");
         if (gaps != gap_marks - marks_at_reset)
             fail("gap counter");
+        if (gaps == 16'd0)
+            fail("no gap counted before the clear");
+        @(negedge clk);
+        gaps_clear = 1'b1;
+        @(negedge clk);
+        gaps_clear = 1'b0;
+        if (gaps > 16'd1)
+            fail("gap counter not cleared");
         $display("received %0d words, %0d gap marks, %0d refreshes, busy %0d of %0d cycles",
                  received, gap_marks, memory.refreshes, busy_cycles, cycles);
         if (errors == 0)
