@@ -1,25 +1,27 @@
 `default_nettype none
 
 module clear_link (
-    input  wire       src_clk,
-    input  wire [2:0] src_rst_p,
-    input  wire       clear,
+    input  wire src_clk,
+    input  wire clear,
 
-    input  wire       dst_clk,
-    input  wire [2:0] dst_rst_p,
-    output wire       dst_clear
+    input  wire dst_clk,
+    output wire dst_clear
 );
 
-    // a clear that finds the handshake busy waits, and clears that wait together are sent once
-    wire pending, ready;
+    // each clear flips a toggle. the counting domains run faster than the control clock, so every
+    // level is seen there. the toggles are never reset, so a reset on either side raises no clear,
+    // and a clear that reaches a domain in reset is lost with the count it would have cleared
+    wire toggle, seen, seen_last;
 
-    tmr_reg #(.WIDTH(1)) pending_reg (
-        .clk(src_clk), .rst_p(src_rst_p), .en(clear | ready), .d(clear), .q(pending));
+    tmr_reg #(.WIDTH(1)) toggle_reg (
+        .clk(src_clk), .rst_p(3'b000), .en(clear), .d(~toggle), .q(toggle));
 
-    cdc_handshake #(.WIDTH(1), .PROTECT(0)) crossing (
-        .src_clk(src_clk), .src_rst_p(src_rst_p), .src_valid(pending), .src_ready(ready), .src_data(1'b1),
-        .src_busy(),
-        .dst_clk(dst_clk), .dst_rst_p(dst_rst_p), .dst_valid(dst_clear), .dst_data());
+    sync_level_tmr #(.WIDTH(1)) crossing (.clk(dst_clk), .d(toggle), .q(seen));
+
+    tmr_reg #(.WIDTH(1)) seen_reg (
+        .clk(dst_clk), .rst_p(3'b000), .en(1'b1), .d(seen), .q(seen_last));
+
+    assign dst_clear = seen ^ seen_last;
 
 endmodule
 

@@ -207,7 +207,7 @@ module ctl_top #(
         .clock_active(active), .clock_state(state), .clock_losses(losses), .clock_pll_resets(pll_resets),
         .clock_relock_cycles(relock_cycles), .shadow_idle(shadow_idle), .restart_request(restart),
         .event_pulse({event_pulse, event_restarted, event_pll_reset, event_lost}),
-        .event_arg({event_arg, 8'h00, pll_resets, 3'b000, active}));
+        .event_arg({event_arg, 8'h00, pll_resets, 3'b000, ~locked_seen | ~active[4], ~active[3:0]}));
 
 endmodule
 

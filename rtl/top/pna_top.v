@@ -210,7 +210,7 @@ module pna_top (
         .ecc_corrected(ecc_counts_corrected), .ecc_uncorrectable(ecc_counts_uncorrectable),
         .ecc_alarm_set(ecc_alarm), .restart_request(1'b0),
         .event_pulse({5'd0, event_restarted, event_pll_reset, event_lost}),
-        .event_arg({40'd0, 8'h00, clock_pll_resets, 3'b000, clock_active}),
+        .event_arg({40'd0, 8'h00, clock_pll_resets, 3'b000, ~locked_seen | ~clock_active[4], ~clock_active[3:0]}),
         .mismatch_event(mismatch_event), .frame_error_event(frame_error_event), .slip_event(slip_event),
         .lane_frame_errors_clear(lane_frame_errors_clear), .ecc_clear(ecc_clear),
         .sdram_gaps_clear(sdram_gaps_clear), .eth_frames_clear(eth_frames_clear),
@@ -404,8 +404,7 @@ module pna_top (
         .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_data({frames_bad_seen, frames_good_seen}));
 
     clear_link frames_clear_link (
-        .src_clk(clk_ctl), .src_rst_p(rst_ctl_p), .clear(eth_frames_clear),
-        .dst_clk(clk_eth_rx), .dst_rst_p(rst_eth_rx_p), .dst_clear(frames_clear));
+        .src_clk(clk_ctl), .clear(eth_frames_clear), .dst_clk(clk_eth_rx), .dst_clear(frames_clear));
     assign eth_rst_n = eth_locked;
 
     // sdram capture
@@ -415,8 +414,7 @@ module pna_top (
     wire        gaps_clear;
 
     clear_link gaps_clear_link (
-        .src_clk(clk_ctl), .src_rst_p(rst_ctl_p), .clear(sdram_gaps_clear),
-        .dst_clk(clk_sdram), .dst_rst_p(rst_sdram_p), .dst_clear(gaps_clear));
+        .src_clk(clk_ctl), .clear(sdram_gaps_clear), .dst_clk(clk_sdram), .dst_clear(gaps_clear));
 
     capture_store store (
         .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p), .rst_dsp(rst_dsp),

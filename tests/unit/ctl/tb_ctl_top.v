@@ -189,6 +189,20 @@ module tb_ctl_top;
         // the log holds the loss and the restarts
         access(1'b0, 16'h0600, 32'h0);
         if (value[9:0] < 10'd3) fail("events not logged");
+        access(1'b0, 16'h060c, 32'h0);
+        if (value !== 32'h0000_0200) fail("first entry, code 2 for the restart");
+        access(1'b1, 16'h0010, 32'h2);
+        repeat (6) @(negedge clk_ctl);
+        access(1'b0, 16'h060c, 32'h0);
+        // the pll model drops its lock at once, before the activity windows miss the clocks
+        if (value !== 32'h0000_0110) begin
+            fail("loss entry, code 1 with the lock missing");
+            $display("  entry %h", value);
+        end
+        access(1'b1, 16'h0010, 32'h2);
+        repeat (6) @(negedge clk_ctl);
+        access(1'b0, 16'h060c, 32'h0);
+        if (value !== 32'h0000_0200) fail("third entry, code 2 for the restart");
         access(1'b0, 16'h0800, 32'h0);
         if (value[23:16] !== 8'd1 || value[4:0] !== 5'h1f) fail("clock status");
 
