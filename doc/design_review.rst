@@ -211,7 +211,9 @@ fixed in the plan. Their state is that of the repository.
      - ``tests/unit/lane/test_capture.py::test_dropout_flagged`` with 3 and 4
        lost edges and ``::test_no_flag_without_dropout``, passing. The
        restart on a slip: ``tests/unit/top/test_restart_control.py``,
-       passing. The slip is counted but not yet written to the event log
+       passing. The slip is logged with code 6:
+       ``tests/unit/ctl/test_event_links.py`` and
+       ``tests/unit/ctl/test_ctl_domain.py``, passing.
    * - R2-4
      - When the carrier disappears while the sample clock continues, the delay
        filter adapts on random phase.

@@ -71,6 +71,11 @@ sticky flag   value                  a 1 bit clears that flag                   
 * Lane taps and calibration values are written by the training and
   calibration state machines while these run, and a host write to them is
   refused until they finish.
+* A write of any value to a counter register clears every field of it. The
+  counters of the SDRAM and Ethernet domains (``sdram_gaps``, ``eth_frames``)
+  are cleared in their own domain, and a read may return the count from
+  before the clear for up to 1 us after the write's ``ack``. Events that
+  reach such a counter between the ``ack`` and the clear are lost.
 
 Held domains
 ~~~~~~~~~~~~
@@ -296,7 +301,13 @@ Code Event                                            Argument
 11   domain reset                                     bit mask of the domains reset
 12   Ethernet receive clock lost or back              1 lost, 0 back
 13   capture FIFO overflow                            records lost, saturating
+14   lane training failed, taps kept                  ADC number
 ==== ================================================ ============================================
+
+Events of codes 4, 5, 6 and 14 are logged per ADC, so events of several ADCs
+in one cycle give one entry each. Frame lane errors are logged from the same
+crossing that counts them, so the log and ``lane_frame_errors`` agree. The
+register map gives the code in ``log_event.code``.
 
 Serial ports
 ------------
@@ -307,6 +318,27 @@ refused. The ADC port shifts a 16-bit instruction and 8 data bits with
 ``adc_spi_sck`` at ``clk_ctl`` / 8 and one chip select active (``adc_spi_cs_n[k]``
 for ADC k). The management port runs clause 22 frames with ``eth_mdc`` at
 ``clk_ctl`` / 16.
+
+A write of ``mdio_command`` starts one frame to the PHY address and register
+address in the word, a write frame when ``read`` is 0 and a read frame when it
+is 1. The write is refused with ``err`` while ``mdio_status.busy`` is set.
+Each frame is 64 ones of preamble followed by the 32 bits of a clause 22
+frame, so it takes 96 periods of ``eth_mdc`` (38.4 us). ``eth_mdc`` idles low
+and runs only during a frame, high for 8 and low for 8 control cycles.
+``eth_mdio`` changes with the falling edge of ``eth_mdc`` and is released
+(high impedance, held high by the pin's pull-up) between frames, during the
+first preamble bit and from the turnaround of a read frame on. The PHY's read
+data is taken 50 ns before each rising edge of ``eth_mdc``, which accepts a
+PHY clock-to-output delay of 0 to 300 ns.
+
+When the frame ends, ``busy`` falls, ``mdio_status.data`` holds the 16 data
+bits of the frame as seen on the pin (the register value of a read, the
+written value of a write) and ``no_answer`` is set when the PHY left the
+second turnaround bit of a read high, as an absent PHY does. A control reset
+in mid-frame releases the pin and stops ``eth_mdc``. The PHY then completes
+the cut frame with ones from the next preamble, so a cut write can leave ones
+in the low data bits of its register, and the rest of the 64 ones still form
+a whole preamble for the next frame.
 
 Collisions
 ----------
@@ -326,7 +358,12 @@ follows.
    * - Host write to a status or computed register that hardware updates
      - Refused with ``err``. The hardware value is not disturbed.
    * - Host clear of a counter in the cycle of a hardware increment
-     - The clear is applied first, so the counter reads 1 afterwards.
+     - The clear is applied first, so the counter reads 1 afterwards. For
+       ``sdram_gaps`` and ``eth_frames`` the cycle is the one in which the
+       clear reaches their domain.
+   * - Host clear of a counter whose domain is held
+     - Refused with ``err``. A clear that reaches its domain as that domain's
+       reset begins is lost, and the reset clears the counter anyway.
    * - Host clear of a sticky flag in the cycle in which hardware sets it
      - The flag stays set.
    * - Host write of a lane tap or calibration value during training or

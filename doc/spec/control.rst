@@ -3,14 +3,15 @@ Control domain
 
 The control domain runs at 40 MHz on ``clk_ctl``. It holds the register file,
 the sender that copies settings into the DSP domain, the event log, the ADC
-serial port and the clock supervisor. ``pna_top`` instantiates
+serial port, the PHY management port and the clock supervisor. ``pna_top`` instantiates
 ``clock_supervisor`` and ``ctl_domain``, and ``ctl_top`` in ``rtl/ctl`` joins
 the same two for the unit tests. ``ctl_domain`` contains the other parts
 together with the handshake crossing and the DSP-side ``dsp_shadow`` block.
 Every state machine, counter and setting in it is a ``tmr_reg``. The
-crossings of the lane commands and of the status of other domains are
-separate modules (``lane_link``, ``status_link``) that ``pna_top`` places
-between the domains.
+crossings of the lane commands, of the status and events of other domains and
+of counter clears are separate modules (``lane_link``, ``status_link``,
+``align_event_link``, ``clear_link``) that ``pna_top`` places between the
+domains.
 
 Ports
 -----
@@ -45,8 +46,17 @@ Port                            Dir   Clock   Function
 ``ecc_corrected[495:0]``,       in    ctl     16-bit counters of RAM 0 to 30
 ``ecc_uncorrectable[495:0]``
 ``ecc_alarm_set``               in    ctl     pulse on any uncorrectable error
-``event_pulse[4:0]``,           in    ctl     events of log sources 3 to 7, 8-bit argument
-``event_arg[39:0]``                           each
+``event_pulse[4:0]``,           in    ctl     events of log slots 3 to 7 (codes 7 to 11),
+``event_arg[39:0]``                           8-bit argument each
+``mismatch_event[3:0]``,        in    ctl     one-cycle pulse per edge mismatch, frame lane
+``frame_error_event[3:0]``,                   error and capture slip of ADC k (bit k)
+``slip_event[3:0]``
+``*_clear``                     out   ctl     one-cycle clears of ``lane_frame_errors`` (bit
+                                              k), ``ecc_count`` 0 to 30 (bit i),
+                                              ``sdram_gaps``, ``eth_frames`` and
+                                              ``eth_replays``
+``eth_mdc``, ``eth_mdio_*``     both  ctl     PHY management port, ``eth_mdio`` split into
+                                              out, oe, in
 ``adc_spi_*``                   both  ctl     ADC serial port, ``sdio`` split into out, oe, in
 ``cmd_swap``, ``cmd_clear``,    out   dsp     one-cycle command pulses
 ``cmd_restart``
@@ -139,6 +149,7 @@ write to the NCO word of ADC2 or ADC3               ``err``
 ``ratio`` outside 1 to 64, or bits above 6 set      ``err``
 NCO word or ratio whose division is not exact       ``err``
 ``spi_data`` write while a transfer runs            ``err``
+``mdio_command`` write while a frame runs           ``err``
 write to a lane tap, frame slip or train command    ``err``
 of an ADC that is training
 anything else                                       ``ack``
@@ -155,8 +166,23 @@ decode gives the domain, and the access is refused in the cycle after the
 lookup, before any write strobe or pulse. Bits that no field names read as
 zero and are ignored on write.
 
-Writes to counters are refused. The host interface lets a write clear a
-counter, and that is not built yet (see Changes).
+A write of any value to a counter register (access ``clr`` in the register
+map) is acknowledged like a stored field and gives a one-cycle clear in the
+decode cycle, one line per register element. The counters of ``ecc_count``,
+``lane_frame_errors`` and ``eth_replays`` are kept in the control domain and
+clear in the next cycle. An event counted in that cycle leaves a count of 1,
+because the clear is applied first. ``sdram_gaps`` and ``eth_frames`` are
+counted in the SDRAM and Ethernet receive domains, so their clears cross
+through ``clear_link``. It flips a ``tmr_reg`` toggle, which a
+``sync_level_tmr`` carries into the counting domain. Both of those domains run
+faster than the control clock, so every flip is seen there. The toggle is
+never reset, so a reset of either side raises no clear. A clear that arrives
+during the counting domain's reset is lost, and that reset clears the count.
+The clear reaches the counter about two control cycles after the decode cycle,
+and the status link brings the new count back within two of its round trips,
+about 14 control cycles (0.35 us) in all. The host interface allows 1 us. The
+log's own SECDED counters (``ecc_count`` 31) are kept in ``event_log``, which
+counts the error pulses of its RAM and takes the clear.
 
 NCO pair rule
 -------------
@@ -322,10 +348,10 @@ A loss in ``RUN`` or ``PUSH`` goes to ``HOLD`` on the next clock edge. The
 reset requests are voted flip-flop outputs, because they drive the
 asynchronous inputs of the domains' reset synchronizers, and they reach the
 domains one control cycle after the loss is seen. The DSP PLL is not reset on a
-loss, so that it locks again as soon as its input returns. The log receives a
-source 0 event on each loss (argument: the active clocks), a source 1 event on
-each PLL reset and a source 2 event on each restart, and ``clock_relock_time``
-holds the cycles from the return of the clocks to the last restart.
+loss, so that it locks again as soon as its input returns. The log receives
+an event of code 1 on each loss, code 3 on each PLL reset and code 2 on each
+restart (see Event log), and ``clock_relock_time`` holds the cycles from the
+return of the clocks to the last restart.
 
 The requirement of 10 ms from the return of the sample clock to the restart is
 met only if the PLL locks in time. The table gives each step's worst case.
@@ -353,14 +379,51 @@ Event log
 ---------
 
 The event log holds 512 entries of 64 bits in an ``ecc_ram``: the control
-clock time of the event (48 bits), the source number (8 bits) and an argument
-(8 bits). The 72-bit codewords take two EBRs, one more than the memory budget
-of the architecture gives the event log. Each of the eight sources has its own pending flag and argument, so
-events of different sources in one cycle are all logged, the lowest source
-first. An event that finds the log full is counted in ``log_status.lost``.
-The pending flags are ``tmr_reg`` instances. The arguments and the head entry
-are single registers, because the arguments are logged data and the head is a
+clock time at which the entry is written (48 bits), the event code of the host
+interface (8 bits) and an argument (8 bits). The 72-bit codewords take two
+EBRs, one more than the memory budget of the architecture gives the event log.
+The log has 24 slots, each with its own pending flag, event code and argument.
+Events of different slots in one cycle are all logged, one entry per cycle and
+the lowest slot first, so an entry's time can be up to 23 cycles after its
+event and entries of different slots can be out of order. A second event in a
+slot before the first is written replaces its argument and gives one entry.
+An event that finds the log full is counted in ``log_status.lost``. The
+pending flags are ``tmr_reg`` instances. The arguments and the head entry are
+single registers, because the arguments are logged data and the head is a
 copy of a SECDED word that is fetched again after every pop.
+
+=========== ===== ================================== ============================== =========================
+Slot        Code  Event                              Argument                       Raised by
+=========== ===== ================================== ============================== =========================
+0           1     sample clock lost                  bit k: ADC k clock missing,    ``clock_supervisor``
+                                                     bit 4: DSP clock or PLL lock
+1           3     PLL reset after the lock time-out  PLL resets so far, saturating  ``clock_supervisor``
+2           2     restart after the clocks returned  0                              ``clock_supervisor``
+3 to 7      7     ``event_pulse[4:0]`` of            ``event_arg``                  nothing in ``pna_top``
+            to 11 ``ctl_top``
+8 + k       4     capture edge mismatch of ADC k     k                              ``align_event_link``
+12 + k      5     frame lane error of ADC k          k                              frame error counter
+16 + k      6     capture slip of ADC k              k                              ``align_event_link``
+20 + k      14    failed training of ADC k           k                              register file
+=========== ===== ================================== ============================== =========================
+
+``align_event_link`` takes the capture buffer state of the four ADCs in the
+DSP domain. It raises a mismatch event when ``aligned`` rises with
+``mismatch`` set, so each alignment that measures the other edge is logged
+once, and a slip event when ``slip`` rises. Each event flips a ``tmr_reg``
+toggle that is never reset, a ``sync_level_tmr`` carries the eight toggles
+into the control clock, and a change of a toggle is a one-cycle event there.
+Slips of one ADC are at least one realignment apart, and alignments many DSP
+cycles apart, so no two events of one ADC fall into one control cycle. The
+frame error event is the ``any`` output of that ADC's ``event_counters``
+instance, so it is logged exactly when the error is counted. A failed training
+is logged when its result arrives while the ADC is training.
+
+The entry format differs from the host interface, which gives a 32-bit time
+in microseconds, a 24-bit argument and 256 entries. The log keeps the control
+clock time in 48 bits, 8-bit arguments and 512 entries, so code 2 carries 0
+instead of the time since the clock returned, which is read from
+``clock_relock_time``.
 
 The oldest entry is shown in ``log_time_low``, ``log_time_high`` and
 ``log_event``, and writing ``control.log_pop`` removes it. The next entry is
@@ -381,6 +444,78 @@ back from ``spi_data``. ``adc_spi_sdio_in`` is synchronized by a
 ``sync_level_tmr`` and sampled at the end of each high phase. The top level
 drives the ``adc_spi_sdio`` pin from ``adc_spi_sdio_out`` and
 ``adc_spi_sdio_oe``.
+
+PHY management port
+-------------------
+
+``mdio_master`` runs the clause 22 frames of the host interface from
+``mdio_command``. The register file refuses the write while ``busy`` is set
+and otherwise hands the low 27 bits of the word over with a one-cycle
+``start``. A frame has 96 bits of 16 control cycles each.
+
+========== ============================================================
+Bits       Content
+========== ============================================================
+0 to 63    preamble, all ones, the first one left to the pull-up
+64, 65     start, 01
+66, 67     opcode, 10 for a read and 01 for a write
+68 to 72   PHY address, MSB first
+73 to 77   register address, MSB first
+78, 79     turnaround, 10 from the master in a write, released in a read
+80 to 95   data, MSB first, released in a read
+========== ============================================================
+
+In each bit, ``eth_mdc`` is low for phases 0 to 7 and high for phases 8 to 15,
+and ``eth_mdio`` changes at phase 0. The PHY samples at the rising edge, 200 ns
+after the change. Frame bits 64 to 95 are shifted back in from the pin through
+a ``sync_level_tmr`` in phase 7. With the two synchronizer stages that value
+left the pin 50 ns before the rising edge. A PHY that drives each read bit 0 to
+300 ns after the previous rising edge holds it from 100 ns before that point
+to 50 ns after it. The shift register then holds the 32 frame bits as they
+were on the line. Its low 16 bits are ``mdio_status.data``, and bit 16, the
+second turnaround bit, sets ``no_answer`` at the end of a read.
+
+Clause 22 asks for 32 preamble ones. A frame cut by a control reset is
+completed by the PHY with ones of the next preamble, which can take up to 31
+of them, so 64 ones leave a whole preamble for the next frame. A cut write can
+still store ones in the low data bits of its register.
+
+The whole state (busy, phase, bit count, the 32-bit shift register, the read
+and answer flags and the three pin levels) is one 48-bit ``tmr_reg``, so each
+copy's next state comes from the voted state. ``eth_mdc``, ``eth_mdio_out`` and
+``eth_mdio_oe`` are voter outputs. All three copies of a bit switch the same
+way in one cycle, and the majority of three such inputs cannot glitch, so
+``eth_mdc`` reaches the PHY clean. ``pna_top`` drives the ``eth_mdio`` pin from
+``eth_mdio_out`` and ``eth_mdio_oe``, and the pin keeps the pull-up of the
+constraints.
+
+Logic of the event, clear and management additions
+----------------------------------------------------
+
+The figures are from ``synth_ecp5 -nowidelut`` of each module alone with every
+port free, at 43667a4 (before) and d37ba67 (after). ``event_counters`` is the
+22-counter bank of the DSP RAMs. ``flow/ooc.sh mdio 40`` (seed 1) placed and
+routed ``mdio_master`` at 172.9 MHz against its 40 MHz clock.
+
+============================ ===================== =====================
+Module                       Before (LUT4, CCU2C,  After (LUT4, CCU2C,
+                             FF)                   FF)
+============================ ===================== =====================
+``ctl_domain``               6,850, 89, 5,738      7,238, 96, 5,959
+of which ``mdio_master``     none                  173, 7, 153
+of which ``regfile``         4,970, 8, 3,319       5,032, 8, 3,326
+``align_event_link``         none                  44, 0, 120
+``clear_link`` (two)         none                  4, 0, 12 each
+``event_counters`` (22)      114, 198, 529         162, 198, 529
+``eth_rx_parse``             539, 95, 722          546, 95, 722
+``eth_reg_bridge``           924, 10, 699          917, 10, 699
+============================ ===================== =====================
+
+In ``pna_top`` the additions come to about 570 LUT4, 7 CCU2C and 365
+flip-flops, with the clears of the 54 counters in ``event_counters`` scaled
+from the 22-counter bank. ``capture_store`` gained the clear of one 16-bit
+counter and was not measured alone. The whole design was not synthesized for
+these figures.
 
 Verification
 ------------
@@ -433,6 +568,33 @@ generator refuses a broken table, including a missing or unknown kind, a kind
 that does not fit the access, a load or training lock on the wrong register
 and a sender size in ``regfile.v`` that differs from the map.
 
+``tests/unit/ctl/test_ctl_domain.py`` also checks the log entry of a failed
+training (code 14), the codes and ADC numbers of mismatch, frame error and
+slip events, among them four in one cycle, logged in slot order, a clear pulse
+for one write to each kind of counter, none for a write refused by a held
+domain, and two management frames through the registers with a write refused
+while one runs. ``tests/unit/ctl/test_ctl_top.py`` reads the three entries of
+a clock loss and relock (codes 2, 1 and 2, the loss with the lock missing),
+and ``test_ctl_top_upsets.py`` adds capture events, counter clears and
+management frames to its traffic and compares the clear and management outputs
+in every cycle. ``tests/unit/ctl/test_mdio_master.py`` runs ``mdio_master``
+against a PHY model that decodes every frame from the line, answers reads at
+PHY address 5 with a clock-to-output delay of 0, 100, 200 and 300 ns and
+stores writes. The testbench compares every master bit on the line with the
+frame of the command, and checks the clock's period and high and low times,
+10 ns of setup and hold around each rising edge, that the master never drives
+during the PHY's bits, an absent PHY, a start while busy and a control reset in
+mid-frame. Copies with the read and write opcodes swapped and with the read
+sample taken in phase 12 must fail it. ``tests/unit/ctl/test_event_links.py``
+runs ``align_event_link``, ``clear_link`` and one ``event_counters`` counter. It
+checks one event per mismatched alignment and per slip, slips of four ADCs in
+one cycle, no event from a DSP or control reset or from an upset toggle, a
+clear in the cycle of an increment, clears two cycles apart and a clear lost in
+a reset of the counting domain, and a copy without the alignment edge
+detection must fail it. The Ethernet and capture store testbenches clear their
+frame and gap counters once at the end. The replay counter's clear and the
+clears through ``pna_top`` are not exercised by a testbench.
+
 Changes
 -------
 
@@ -468,10 +630,10 @@ no DSP, SDRAM or Ethernet status          ``dsp_status``, ``sdram_blocks``, ``sd
 access column only                        a kind and a target domain per register, SDRAM and
                                           Ethernet domains with held inputs
 32 shadow entries                         27 shadow entries
+counter registers refuse writes           any write clears them (access ``clr``)
+``log_event.source``, the log slot        ``log_event.code``, the event code of the host interface
+no PHY management registers               ``mdio_command`` and ``mdio_status``
 ========================================= ===========================================================
 
-Two rules of the host interface are not built. A write to a counter is
-refused instead of clearing it, and the capture edge mismatch, slips and
-failed trainings are shown in the registers but not yet logged as events.
 The register map version was left at 1.0 because the top-level testbench
 reads it.
