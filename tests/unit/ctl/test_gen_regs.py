@@ -72,6 +72,14 @@ def kind_against_access(table):
     register(table, "snapshot")["kind"] = "setting"
 
 
+def counter_not_clearable(table):
+    register(table, "sdram_gaps")["access"] = "ro"
+
+
+def clear_on_a_status(table):
+    register(table, "snapshot")["access"] = "clr"
+
+
 def kind_per_element(table):
     register(table, "nco_low")["kind"] = ["setting", "computed"]
 
@@ -97,7 +105,8 @@ def sender_size(table):
 
 @pytest.mark.parametrize("breakage", [overlap, repeated_offset, unknown_access, reset_too_wide,
                                       shadowed_status, misaligned, missing_kind, unknown_kind,
-                                      kind_against_access, kind_per_element, unknown_domain, loaded_status,
+                                      kind_against_access, counter_not_clearable, clear_on_a_status,
+                                      kind_per_element, unknown_domain, loaded_status,
                                       training_outside_capture, sender_size])
 def test_broken_table_is_refused(breakage):
     table = copy.deepcopy(TABLE)
