@@ -757,6 +757,15 @@ module tb_eth_core;
         check_executions(16'h0005, 2);
         if (replays != 16'd1)
             fail("replay counter");
+        @(negedge clk_ctl);
+        replays_clear = 1'b1;
+        @(negedge clk_ctl);
+        replays_clear = 1'b0;
+        if (replays != 16'd0)
+            fail("replay counter not cleared");
+        request(0, 32'd101, 8'd1, 16'h0005, 32'd0, 8'd0, 32'h11223344);
+        if (replays != 16'd1)
+            fail("replay counted after the clear");
 
         // a repeated write must not write again
         request(0, 32'd102, 8'd2, 16'h0006, 32'hA0A0A0A0, 8'd0, 32'd0);
@@ -979,19 +988,15 @@ module tb_eth_core;
         $display("frames %0d good %0d bad, %0d responses, %0d snapshots, %0d capture datagrams, %0d cut frames",
                  frames_good, frames_bad, responses, snapshots_received, capture_datagrams, phy.bad_frames);
 
-        // counter clears, with the link idle
+        // frame counter clear, with the link idle
         if (frames_good == 16'd0)
             fail("nothing counted before the clear");
         @(negedge clk_rx);
         frames_clear = 1'b1;
         @(negedge clk_rx);
         frames_clear = 1'b0;
-        @(negedge clk_ctl);
-        replays_clear = 1'b1;
-        @(negedge clk_ctl);
-        replays_clear = 1'b0;
-        if (frames_good != 16'd0 || frames_bad != 16'd0 || replays != 16'd0)
-            fail("counters not cleared");
+        if (frames_good != 16'd0 || frames_bad != 16'd0)
+            fail("frame counters not cleared");
         if (errors == 0)
             $display("PASS");
         else
