@@ -591,9 +591,11 @@ checks one event per mismatched alignment and per slip, slips of four ADCs in
 one cycle, no event from a DSP or control reset or from an upset toggle, a
 clear in the cycle of an increment, clears two cycles apart and a clear lost in
 a reset of the counting domain, and a copy without the alignment edge
-detection must fail it. The Ethernet and capture store testbenches clear their
-frame and gap counters once at the end. The replay counter's clear and the
-clears through ``pna_top`` are not exercised by a testbench.
+detection must fail it. The Ethernet testbench clears the replay counter
+after its first replay and counts the next replay from 1, and it clears the
+frame counters at the end. The capture store testbench clears its gap counter
+at the end. The clears through ``pna_top`` and their 1 us bound are not
+exercised by a testbench.
 
 Changes
 -------
