@@ -471,7 +471,10 @@ after the change. Frame bits 64 to 95 are shifted back in from the pin through
 a ``sync_level_tmr`` in phase 7. With the two synchronizer stages that value
 left the pin 50 ns before the rising edge. A PHY that drives each read bit 0 to
 300 ns after the previous rising edge holds it from 100 ns before that point
-to 50 ns after it. The shift register then holds the 32 frame bits as they
+to 50 ns after it. The 50 ns before the sample point must also cover the round
+trip through the ``eth_mdc`` output pad, the board and the ``eth_mdio`` input
+pad, which lengthens the margin after it by the same amount. These delays were
+not analysed. The shift register then holds the 32 frame bits as they
 were on the line. Its low 16 bits are ``mdio_status.data``, and bit 16, the
 second turnaround bit, sets ``no_answer`` at the end of a read.
 
@@ -484,8 +487,10 @@ The whole state (busy, phase, bit count, the 32-bit shift register, the read
 and answer flags and the three pin levels) is one 48-bit ``tmr_reg``, so each
 copy's next state comes from the voted state. ``eth_mdc``, ``eth_mdio_out`` and
 ``eth_mdio_oe`` are voter outputs. All three copies of a bit switch the same
-way in one cycle, and the majority of three such inputs cannot glitch, so
-``eth_mdc`` reaches the PHY clean. ``pna_top`` drives the ``eth_mdio`` pin from
+way in one cycle, and a majority of three inputs that all change the same way
+changes once, so the vote adds no hazard to ``eth_mdc``. Whether a LUT stays
+clean when two of its inputs change within a few hundred picoseconds was not
+analysed. ``pna_top`` drives the ``eth_mdio`` pin from
 ``eth_mdio_out`` and ``eth_mdio_oe``, and the pin keeps the pull-up of the
 constraints.
 
