@@ -83,6 +83,7 @@ module tb_ctl_top;
         .eth_frames_good(16'h0), .eth_frames_bad(16'h0), .eth_replays(16'h0),
         .ecc_corrected(496'h0), .ecc_uncorrectable(496'h0), .ecc_alarm_set(1'b0),
         .event_pulse(5'h0), .event_arg(40'h0),
+        .mismatch_event(4'h0), .frame_error_event(4'h0), .slip_event(4'h0), .eth_mdio_in(1'b1),
         .adc_spi_sck(sck), .adc_spi_sdio_out(sdio_out), .adc_spi_sdio_oe(sdio_oe), .adc_spi_sdio_in(1'b0),
         .adc_spi_cs_n(cs_n),
         .cmd_swap(cmd_swap), .cmd_clear(cmd_clear), .cmd_restart(cmd_restart),
@@ -188,6 +189,20 @@ module tb_ctl_top;
         // the log holds the loss and the restarts
         access(1'b0, 16'h0600, 32'h0);
         if (value[9:0] < 10'd3) fail("events not logged");
+        access(1'b0, 16'h060c, 32'h0);
+        if (value !== 32'h0000_0200) fail("first entry, code 2 for the restart");
+        access(1'b1, 16'h0010, 32'h2);
+        repeat (6) @(negedge clk_ctl);
+        access(1'b0, 16'h060c, 32'h0);
+        // the pll model drops its lock at once, before the activity windows miss the clocks
+        if (value !== 32'h0000_0110) begin
+            fail("loss entry, code 1 with the lock missing");
+            $display("  entry %h", value);
+        end
+        access(1'b1, 16'h0010, 32'h2);
+        repeat (6) @(negedge clk_ctl);
+        access(1'b0, 16'h060c, 32'h0);
+        if (value !== 32'h0000_0200) fail("third entry, code 2 for the restart");
         access(1'b0, 16'h0800, 32'h0);
         if (value[23:16] !== 8'd1 || value[4:0] !== 5'h1f) fail("clock status");
 
