@@ -52,19 +52,27 @@ the same selection and must read 1, 0 in every sample. Any other value asserts
 ``frame_error`` for one cycle and starts a reload.
 
 The tap loader sets every DELAYF from the tap settings. It pulls LOADN low for
-two cycles, which returns each tap to zero, and then gives each lane one MOVE
-pulse (one cycle high, one low) per tap, with DIRECTION low. All lanes move in
-parallel, so a load takes 2 + 2 x (largest tap) + 8 cycles, at most 264 cycles
-(2.2 us). A load runs after every release of the capture reset, on a
-``reload`` pulse, and after every frame error. A request that comes while a
-load runs is kept and served when it ends. ``sample_valid`` is low while a
-load runs and for three cycles after it, so the datapath is held. The loader's
-state is a ``tmr_reg``. The moves still owed to each lane are plain registers,
-like the tap counter inside each DELAYF. An upset in either can move a lane's
-sampling point, and the next load repairs it. The control domain sends
-``reload`` at the start of every average, so an upset tap can disturb only the
-average in progress. On the frame lane the frame check usually catches it
-first.
+two cycles, which returns each tap to zero, then gives each lane one MOVE
+pulse (one cycle high, one low) per tap, with DIRECTION low, and then waits
+eight cycles for the delay lines to settle. All lanes move in parallel, so a
+load takes 2 + 2 x (largest tap) + 8 cycles, at most 264 cycles (2.2 us).
+``loading`` is high in exactly these cycles. It rises with LOADN in the cycle
+after the request and falls after the last settling cycle.
+
+A load runs after every release of the capture reset, on a ``reload`` pulse,
+and after every frame error. During the capture reset LOADN is held low and
+``loading`` high, and the load's two LOADN cycles are the first two cycles
+after the release. The moves owed to each lane are taken from the settings
+until the end of the first LOADN cycle. A request that comes by then, such as
+a ``reload`` in the first cycle after the release, is served by the running
+load. A request that comes later while a load runs is kept and served when it
+ends. ``sample_valid`` is low while a load runs and for three cycles after it,
+so the datapath is held. The loader's state is a ``tmr_reg``. The moves still
+owed to each lane are plain registers, like the tap counter inside each
+DELAYF. An upset in either can move a lane's sampling point, and the next load
+repairs it. The control domain sends ``reload`` at the start of every average,
+so an upset tap can disturb only the average in progress. On the frame lane
+the frame check usually catches it first.
 
 The DELAYF figures used are 128 taps of 25 ps, a range of 3.2 ns, which is
 less than one bit (4.17 ns). They are assumed. The ECP5 and ECP5-5G Family

@@ -147,8 +147,7 @@ Unit                                Result  Failing tests
 =================================== ======= ===================================
 ``cordic``                          pass
 ``accum``                           miss    ``test_accum_rtl_swap_meets_clear``
-``adc_capture``                     miss    ``test_capture_loads``,
-                                            ``test_capture_loads_zero_taps``
+``adc_capture``                     pass
 =================================== ======= ===================================
 
 Flag 5 after a swap that meets a clear
@@ -165,20 +164,24 @@ Flag 5 after a swap that meets a clear
    result, so ``test_accum_rtl_resets`` sends them in separate resets.
 
 Length of a requested load
-   A load started by ``frame_error`` or by a ``reload`` pulse keeps
+   A load started by ``frame_error`` or by a ``reload`` pulse kept
    ``loading`` high for 253 cycles with a largest tap of 121 (11 with every
-   tap at 0), one cycle more than 2 + 2 x (largest tap) + 8. The load after a
-   release of the capture reset takes 252, and every DELAYF sees exactly the
-   stated LOADN and MOVE sequence in both cases. The extra cycle is most
-   likely the registration of the request, and the section should either
-   count it or the unit should start the load in the cycle of the request.
+   tap at 0), one cycle more than 2 + 2 x (largest tap) + 8. The unit was
+   wrong. Its DELAYF controls were registered from the loader's state, so
+   LOADN fell one cycle after ``loading`` rose, and a last cycle with no move
+   was spent before settling. The controls are now registered from the next
+   state, the last MOVE pulse is followed directly by the eight settling
+   cycles, and the loader's reset state gives the load after a release the
+   same LOADN pulse. Every load now takes 2 + 2 x (largest tap) + 8 cycles
+   (252 with a largest tap of 121, 10 with every tap at 0), and both tests
+   pass.
 
 Reload in the first cycle after a capture reset
    The section says that such a ``reload`` is served by the load that follows
-   the release. The unit runs that load (ending at capture edge 2,203) and
-   then a second full one (ending at 2,457), so the datapath is held for two
-   loads. The unit is taken to be wrong here, because the section states the
-   case explicitly.
+   the release, and the unit ran that load and then a second full one. The
+   unit was wrong. It now takes the moves from the settings until the end of
+   the first LOADN cycle and keeps only the requests that come later, which
+   the section now states. ``test_capture_loads`` sees four loads in all.
 
 Note that in Verilator 5.046 two intra-assignment delayed non-blocking
 assignments pending on one variable gave wrong lane data, so each lane of

@@ -43,36 +43,38 @@ module lane_rx #(
     wire [7*LANES+6:0] target = train_active ? train_tap : tap_setting;
     wire               frame_slip = train_active ? train_frame_slip : frame_slip_setting;
 
-    // moves still owed to each lane, repaired by the next load after an upset
+    // moves still owed to each lane, repaired by the next load after an upset.
+    // the counts load or count down in every cycle and never hold, so that all
+    // lanes share one control set.
     reg [6:0]     remaining [0:LANES];
-    reg [LANES:0] below;
-    integer compare_lane;
+    reg [LANES:0] move;
+    reg [LANES:0] owed;
+    integer count_lane;
+    integer owed_lane;
     integer word_lane;
-    always @(posedge clk_cap)
-        for (compare_lane = 0; compare_lane <= LANES; compare_lane = compare_lane + 1) begin
-            if (state == CLEAR)
-                remaining[compare_lane] <= target[7*compare_lane +: 7];
-            else if (state == MOVE && settle[0] && below[compare_lane])
-                remaining[compare_lane] <= remaining[compare_lane] - 7'd1;
-        end
 
-    integer below_lane;
+    wire filling = state == CLEAR && settle != 4'd1;
+
+    always @(posedge clk_cap)
+        for (count_lane = 0; count_lane <= LANES; count_lane = count_lane + 1)
+            remaining[count_lane] <= filling ? target[7*count_lane +: 7] :
+                                     remaining[count_lane] - {6'd0, move[count_lane]};
+
     always @(*)
-        for (below_lane = 0; below_lane <= LANES; below_lane = below_lane + 1)
-            below[below_lane] = remaining[below_lane] != 7'd0;
+        for (owed_lane = 0; owed_lane <= LANES; owed_lane = owed_lane + 1)
+            owed[owed_lane] = remaining[owed_lane] != 7'd0;
 
     // a load starts from the loader's own reset state, so every DELAYF is
     // loaded after each capture reset without a request. a request that comes
-    // during a load is kept and served after it, so that a training step never
-    // looks at taps that an earlier load set.
+    // while the counts are being filled is served by the running load. a later
+    // one is kept and served after it, so that a training step never looks at
+    // taps that an earlier load set.
     reg  load_pending;
     wire start_load = reload | train_load | frame_error_seen | load_pending;
 
     always @(posedge clk_cap)
-        if (rst_cap || state == IDLE)
-            load_pending <= 1'b0;
-        else if (reload || train_load)
-            load_pending <= 1'b1;
+        load_pending <= !rst_cap && state != IDLE && !filling &&
+                        (load_pending || reload || train_load);
 
     always @(*) begin
         state_next = state;
@@ -85,19 +87,18 @@ module lane_rx #(
                 end
             CLEAR: begin
                 settle_next = settle + 4'd1;
-                if (settle[0]) begin
-                    state_next = MOVE;
+                if (settle == 4'd1) begin
+                    state_next = owed != {(LANES+1){1'b0}} ? MOVE : SETTLE_WAIT;
                     settle_next = 4'd0;
                 end
             end
             MOVE:
-                if (settle[0])
-                    settle_next = 4'd0;
-                else if (below == {(LANES+1){1'b0}}) begin
-                    state_next = SETTLE_WAIT;
-                    settle_next = 4'd0;
-                end else
+                if (!settle[0])
                     settle_next = 4'd1;
+                else begin
+                    state_next = owed != {(LANES+1){1'b0}} ? MOVE : SETTLE_WAIT;
+                    settle_next = 4'd0;
+                end
             default: begin
                 settle_next = settle + 4'd1;
                 if (settle == SETTLE - 1)
@@ -106,18 +107,20 @@ module lane_rx #(
         endcase
     end
 
-    tmr_reg #(.WIDTH(6), .INIT({2'd1, 4'd0})) loader_reg (
+    // the reset value 15 keeps CLEAR for two cycles after the release, so the
+    // load after a reset has the same LOADN pulse as a requested one
+    tmr_reg #(.WIDTH(6), .INIT({2'd1, 4'd15})) loader_reg (
         .clk(clk_cap), .rst_p(rst_cap_p), .en(1'b1),
         .d({state_next, settle_next}), .q({state, settle}));
 
     assign loading = state != IDLE;
 
-    // delay control, registered so MOVE never glitches
-    reg           loadn;
-    reg [LANES:0] move;
+    // delay control, registered from the next state so that LOADN and MOVE
+    // line up with the loader's state and never glitch
+    reg loadn;
     always @(posedge clk_cap) begin
-        loadn <= state != CLEAR;
-        move <= (state == MOVE && !settle[0]) ? below : {(LANES+1){1'b0}};
+        loadn <= state_next != CLEAR;
+        move <= {(LANES+1){state_next == MOVE && !settle_next[0]}} & owed;
     end
 
     // delay and DDR capture, frame lane last
@@ -190,10 +193,7 @@ module lane_rx #(
         end
         frame_ok <= word_first[LANES] & ~word_second[LANES];
 
-        if (rst_cap || loading)
-            hold_count <= 2'd0;
-        else if (hold_count != 2'd3)
-            hold_count <= hold_count + 2'd1;
+        hold_count <= {2{!rst_cap && !loading}} & (hold_count + {1'b0, hold_count != 2'd3});
 
         sample_valid <= hold_count == 2'd3 && !loading && !start_load;
         frame_error <= hold_count == 2'd3 && !loading && !train_active && !frame_ok;

@@ -55,12 +55,10 @@ def test_capture_frame_slip(binary, theta):
     run_tb(binary, plusargs(theta, 0, slip=1))
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: a requested DELAYF load takes one cycle more than specified")
 def test_capture_loads(binary):
     run_tb(binary, plusargs(1560, 0, extra=["+check_loads"]))
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: a requested DELAYF load takes one cycle more than specified")
 def test_capture_loads_zero_taps(binary):
     run_tb(binary, plusargs(5720, 0, extra=["+check_loads", "+taps_zero"]))
 
