@@ -84,10 +84,11 @@ Training
 
 Training starts on a ``train_start`` pulse while the ADC sends the test
 pattern. The sequencer sweeps all eight taps together from 0 to 127 twice. At
-each tap it loads the DELAYFs and watches the IDDRX1F pairs for 32 cycles. A
-data lane is stable at a tap if every pair is the complement of the one
-before. The frame lane is stable if its pair stays the same and its two bits
-differ.
+each tap it loads the DELAYFs, watches the IDDRX1F pairs for 32 cycles and
+then spends a step of seven cycles, one per data lane, updating the run
+trackers. A data lane is stable at a tap if every pair is the complement of
+the one before. The frame lane is stable if its pair stays the same and its
+two bits differ.
 
 The first sweep finds the frame lane's longest stable run of taps. The second
 finds, for each data lane, the stable run that holds the frame lane's chosen
@@ -104,15 +105,23 @@ frame slip (0 if it reads 1, 0 and 1 if it reads 0, 1), and checks that 64
 assembled samples alternate between 0x2AAA and 0x1555. It ends in ``done``
 with the taps on ``result_tap`` and the slip on ``result_frame_slip``, or in
 ``error`` with the failing lanes in ``train_error_lane`` (bit 7 the frame lane,
-bit 8 the sample check). A training run takes about 45,000 capture cycles
-(0.37 ms). The control domain stores the results in the register file and then
+bit 8 the sample check). A training run takes about 46,000 capture cycles
+(0.38 ms). The control domain stores the results in the register file and then
 sends ``reload``. Until then the frame check runs with the old settings and
 may report frame errors. After a relock the stored taps are loaded again and
 no training is needed.
 
-The sequencer state and the results are ``tmr_reg``. The per-lane run
-trackers are plain registers, and the final sample check catches an upset in
-them during a training run.
+The sequencer state and the results are ``tmr_reg``. The per-lane run trackers
+are plain registers, and the final sample check catches an upset in them
+during a training run. The trackers of the data lanes are records in a ring
+that turns once per step cycle and once per cycle of the first seven cycles at
+the end of a sweep. One update circuit therefore serves every lane, and the
+eye centres are read from the head of the ring in lane order. The ring, the
+eye centres and the frame lane's tracker have one clock enable each. Apart
+from the ``tmr_reg`` copies, which share the three protected reset nets, no
+register of the trainer has a set or reset. Holds and clears go through the
+data inputs instead, because each distinct clock enable takes a slice and each
+distinct set/reset net a logic tile of its own beside the ADC bank.
 
 Capture buffer
 --------------
@@ -122,7 +131,11 @@ its valid bit and a two-bit marker, which is bits 4:3 of the write count. The
 capture side writes one entry per capture cycle once it has seen the start
 level. The DSP side reads one entry per DSP cycle. The write count and its
 start logic are ``tmr_reg`` in the capture domain, and the read count and the
-start sequencer are ``tmr_reg`` in the DSP domain.
+start sequencer are ``tmr_reg`` in the DSP domain. The status flags on the DSP
+side and the detector's toggle are cleared through their data inputs, so the
+buffer adds no set/reset net beside those of its ``tmr_reg`` copies. Its only
+other control sets are the flops on the falling edges of ``clk_cap`` and
+``clk_dsp`` and on both edges of ``clk_dsp90``, which the alignment needs.
 
 Alignment
 ~~~~~~~~~

@@ -46,7 +46,7 @@ module capture_buffer #(
     // detector toggle and start flops
     reg toggle;
     always @(posedge clk_cap)
-        toggle <= rst_cap ? 1'b0 : ~toggle;
+        toggle <= !rst_cap && !toggle;
 
     wire start_rise;
     wire start_fall;
@@ -208,31 +208,16 @@ module capture_buffer #(
         read_live <= state == RUN && !align;
         adc_sample <= read_entry[WIDTH-1:0];
 
-        if (rst_dsp) begin
-            adc_valid <= 1'b0;
-            slip <= 1'b0;
-            align_error <= 1'b0;
-            edge_mismatch <= 1'b0;
-            quadrant <= 2'd0;
-            edge_measured <= 1'b0;
-        end else begin
-            adc_valid <= read_live && marker_ok && read_entry[WIDTH] && !slip;
-            if (align)
-                slip <= 1'b0;
-            else if (read_live && !marker_ok)
-                slip <= 1'b1;
-
-            if (align)
-                align_error <= 1'b0;
-            else if (state == MEASURE && count == 4'd15 && !reading_valid)
-                align_error <= 1'b1;
-
-            if (measure_take) begin
-                quadrant <= reading;
-                edge_measured <= reading_falling;
-                edge_mismatch <= edge_setting_valid && edge_setting != reading_falling;
-            end
-        end
+        // the reset and the holds go through the data inputs, so these flops
+        // add no set/reset net or clock enable beside the buffer
+        adc_valid <= !rst_dsp && read_live && marker_ok && read_entry[WIDTH] && !slip;
+        slip <= !rst_dsp && !align && (slip || (read_live && !marker_ok));
+        align_error <= !rst_dsp && !align &&
+                       (align_error || (state == MEASURE && count == 4'd15 && !reading_valid));
+        {quadrant, edge_measured, edge_mismatch} <=
+            ({4{!rst_dsp && measure_take}} &
+             {reading, reading_falling, edge_setting_valid && edge_setting != reading_falling}) |
+            ({4{!rst_dsp && !measure_take}} & {quadrant, edge_measured, edge_mismatch});
     end
 
 endmodule
