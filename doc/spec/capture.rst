@@ -174,9 +174,9 @@ correctly.
 
 In a place and route of one ADC's capture with the PLLs on the project's pins
 (two seeds, see Verification), a is at most 1.11 ns and b at most 1.41 ns.
-Over the out-of-context runs a was 0.77 to 0.96 ns and b 0.76 to 1.12 ns. D
-therefore lies between 1.53 and 2.52 ns, so r = 1 and the margin is at least
-1.53 ns less the flop window. With r = 0 the margin would be negative. The
+Over the out-of-context runs a was 0.76 to 0.97 ns and b 0.76 to 1.12 ns. D
+therefore lies between 1.52 and 2.52 ns, so r = 1 and the margin is at least
+1.52 ns less the flop window. With r = 0 the margin would be negative. The
 detector and start flops must be placed next to each other beside the buffer,
 and r must be checked against the routed a and b of the full design, where r =
 1 holds while a + b stays between 1.04 and 3.13 ns.
@@ -364,21 +364,25 @@ nothing about the hop from IOLOGIC to the fabric, which the place and route
 check above covers. Paths between the three clocks are reported as delays and
 are not checked against a requirement.
 
-========================= ================ ========================
-Figure                    ``adc_capture``  ``lane_rx`` alone
-========================= ================ ========================
-``clk_cap`` Fmax          165.5 MHz        200.3 MHz
-``clk_dsp`` Fmax          207.1 MHz
-``clk_dsp90`` Fmax        530.2 MHz
-LUT4, all                 1,268            263
-LUT4, carry               246              64
-LUT4, distributed RAM     30               0
-flip-flops                921              168
-EBR, MULT18X18D           0, 0             0, 0
-start path a              0.77 to 0.92 ns
-toggle path b             0.76 to 1.12 ns
-========================= ================ ========================
+=============================== =================== ===================
+Figure                          ``adc_capture``     ``lane_rx`` alone
+=============================== =================== ===================
+``clk_cap`` Fmax, seeds 1 to 3  171.6, 172.4, 160.6 197.9 (seed 1)
+``clk_dsp`` Fmax, seeds 1 to 3  210.7, 203.2, 193.7
+``clk_dsp90`` Fmax, seed 1      530.2
+LUT4, all                       1,120               260
+LUT4, carry                     238                 64
+LUT4, distributed RAM           30                  0
+flip-flops                      918                 168
+clock and set/reset sets        12                  5
+clock-enable sets               15                  5
+EBR, MULT18X18D                 0, 0                0, 0
+start path a                    0.76 to 0.97 ns
+toggle path b                   0.77 to 1.00 ns
+=============================== =================== ===================
 
-Both runs are from commit 449ca15. The figures count the eight fabric
+Both runs are from commit 634df46. The figures count the eight fabric
 stand-ins, which the real design does not have. Training accounts for about
-two thirds of the LUTs and flip-flops.
+two thirds of the LUTs and flip-flops. The control sets are counted by
+``scripts/control_sets.py`` on the synthesized netlist. The three protected
+reset nets of each clock and the stand-ins' falling-edge flops are among them.
