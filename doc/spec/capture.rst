@@ -315,6 +315,17 @@ unchanged stream. Bit 6 of a data lane's and of the frame lane's tap counter is
 then flipped, and after the next ``reload`` the stream must again be
 unchanged. The same upset without the reload must fail the check, and does.
 
+The same testbench trains on the twelve cases of
+``tests/cases/lane_training.yaml``, which
+``scripts/gen_lane_training_cases.py`` writes, with no jitter and with the
+IDDRX1F window reading 0 instead of a random bit (``+iddr_window_zero``). The
+results then do not depend on the timing of the loads and steps. The trained
+taps, frame slip, failing lanes and outcome must equal the file. Seven cases
+train and five fail, on the frame lane or on one to five data lanes. No case
+fails the final sample check. The RTL of commit 43667a4, before the trainer's
+ring, gives the same results, and a copy of the trainer that rounds the eye
+centre up differs in three cases.
+
 ``tests/unit/lane/test_capture.py`` runs the receiver and the buffer with the
 DSP PLL model and a 200 ps setup and hold window on every flop that samples
 another domain, inside which the sampled value is random. The capture phase is

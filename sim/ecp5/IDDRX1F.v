@@ -13,9 +13,11 @@ module IDDRX1F #(
     output reg  Q1
 );
 
-    // a data edge closer than this to a clock edge samples a random bit
+    // a data edge closer than this to a clock edge samples a random bit, or 0
+    // with +iddr_window_zero, which makes a run repeatable when its timing changes
     integer setup_ps;
     integer hold_ps;
+    reg     window_zero;
 
     realtime last_data;
     realtime last_rise;
@@ -30,6 +32,7 @@ module IDDRX1F #(
             setup_ps = 0;
         if (!$value$plusargs("iddr_hold_ps=%d", hold_ps))
             hold_ps = 0;
+        window_zero = $test$plusargs("iddr_window_zero");
         last_data = -1.0e9;
         last_rise = -1.0e9;
         last_fall = -1.0e9;
@@ -46,7 +49,7 @@ module IDDRX1F #(
     function sample_bit;
         input value;
         begin
-            coin = $urandom;
+            coin = window_zero ? 0 : $urandom;
             if ($realtime - last_data < setup_ps)
                 sample_bit = coin[0];
             else
@@ -57,7 +60,7 @@ module IDDRX1F #(
     always @(D or SCLK or RST) begin
         if (D !== d_seen) begin
             last_data = $realtime;
-            coin = $urandom;
+            coin = window_zero ? 0 : $urandom;
             if ($realtime - last_rise < hold_ps)
                 rise_bit = coin[0];
             if ($realtime - last_fall < hold_ps)

@@ -1,9 +1,14 @@
 import re
 import subprocess
+import sys
 
 import pytest
+import yaml
 
 from conftest import BUILD, ROOT, need_tool, rtl_files, run, run_tb, verilate
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import gen_lane_training_cases as answers  # noqa: E402
 
 COMMON = ["rtl/common/tmr_reg.v", "rtl/common/tmr_copy.v"]
 MODELS = ["sim/ecp5/DELAYF.v", "sim/ecp5/IDDRX1F.v", "sim/ecp5/EHXPLLL.v"]
@@ -18,6 +23,7 @@ CASES = {
     "wrapped": "+insertion_ps=7000 +skew4_ps=-800 +skew2_ps=700",
 }
 WINDOW = ["+iddr_setup_ps=150", "+iddr_hold_ps=150", "+adc_jitter_ps=100"]
+TRAINING = yaml.safe_load((ROOT / "tests" / "cases" / "lane_training.yaml").read_text())["cases"]
 
 
 @pytest.fixture(scope="module")
@@ -103,3 +109,24 @@ def test_train_and_capture_icarus():
     result = run(["vvp", "-n", str(image), *WINDOW, *CASES["centred"].split()])
     out = result.stdout + result.stderr
     assert result.returncode == 0 and "PASS" in out and "FAIL" not in out, out[-3000:]
+
+
+def trained(binary, case):
+    result = run([str(binary)] + answers.plusargs(case["args"]))
+    found = answers.outcome(result.stdout + result.stderr)
+    if found is None:
+        pytest.fail("no training result:\n" + (result.stdout + result.stderr)[-3000:])
+    return found
+
+
+@pytest.mark.parametrize("case", TRAINING, ids=[f"case{k}" for k in range(len(TRAINING))])
+def test_training_known_answers(lane_binary, case):
+    expected = {key: case[key] for key in ("taps", "frame_slip", "error_lanes", "result")}
+    assert trained(lane_binary, case) == expected
+
+
+def test_known_answers_catch_a_changed_tap(lane_binary):
+    case = dict(TRAINING[0])
+    case["taps"] = [tap ^ 1 if lane == 3 else tap for lane, tap in enumerate(case["taps"])]
+    expected = {key: case[key] for key in ("taps", "frame_slip", "error_lanes", "result")}
+    assert trained(lane_binary, case) != expected
