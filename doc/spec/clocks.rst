@@ -110,12 +110,13 @@ high, every output stops and LOCK drops. The outputs are ideal clocks with a
 
 The DELAYF model delays its input by the tap times 25 ps (plusarg
 ``delayf_step_ps``) over 128 taps. LOADN low returns the tap to DEL_VALUE and
-each rising edge of MOVE steps one tap, up when DIRECTION is low. The
-IDDRX1F model registers the rising-edge bit on Q0 and the falling-edge bit
-that follows on Q1, both on the next rising edge. A data edge within the
-setup or hold time of a clock edge (plusargs ``iddr_setup_ps`` and
-``iddr_hold_ps``) gives a random bit. The step size and the control behaviour
-are assumed figures, as stated in the capture section.
+each rising edge of MOVE steps one tap, up when DIRECTION is low. The IDDRX1F
+model registers the rising-edge bit on Q0 and the falling-edge bit that
+follows on Q1, both on the next rising edge. A data edge within the setup or
+hold time of a clock edge (plusargs ``iddr_setup_ps`` and ``iddr_hold_ps``)
+gives a random bit, or 0 with the plusarg ``iddr_window_zero``, so that a run
+can be repeated after a change of the design's timing. The step size and the
+control behaviour are assumed figures, as stated in the capture section.
 
 Verification
 ------------
