@@ -79,6 +79,14 @@ shorter already changed trained taps by one or two in 7 of 11 runs, and no
 comparison is possible there. A training run now takes 45,594 to 45,961
 capture cycles in those runs, against 44,309 to 44,677 before.
 
+The short top-level testbench (`tests/top/test_top_short.py` with
+`--runxfail`) gives 103 of 104 checks and the same messages, line for line,
+at 43667a4 and at 19f0a49. Its one failure is the known unanswered register
+read. At 634df46 the test set without the whole-design synthesis
+(`pytest -m "not slow" --ignore tests/test_synthesis.py --deselect
+tests/test_cdc_check.py::test_whole_design`) gave 572 passed and 3 expected
+failures.
+
 Not run: the whole-design synthesis and its control-set count, the clock
 crossing check on the whole design, the place and route check of
 `tests/unit/lane/test_capture_pnr.py` with other seeds, and the slow upset
