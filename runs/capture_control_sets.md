@@ -71,13 +71,15 @@ and gives the figures in the table.
 Trained taps, frame slip, failing lanes, the latency and the stream checks of
 `tests/unit/lane/tb_lane_rx.v` were compared between 43667a4 and 634df46 in 60
 training runs with random skews up to 2.2 ns, insertion delays over a whole
-period and IDDRX1F windows of 0 to 900 ps, and were identical. These runs used
-an uncommitted copy of the IDDRX1F model that reads 0 instead of a random bit
-inside the window, and no jitter. With the committed model the random draws
-follow the timing of the DELAYF controls, so the tap load that is one cycle
-shorter already changed trained taps by one or two in 7 of 11 runs, and no
-comparison is possible there. A training run now takes 45,594 to 45,961
-capture cycles in those runs, against 44,309 to 44,677 before.
+period and IDDRX1F windows of 0 to 900 ps, and were identical. These runs had
+no jitter and an IDDRX1F model that reads 0 instead of a random bit inside the
+window, which the model now does with `+iddr_window_zero`. Twelve of the cases
+are committed as known answers in `tests/cases/lane_training.yaml`. With the
+committed model the random draws follow the timing of the DELAYF controls, so
+the tap load that is one cycle shorter already changed trained taps by one or
+two in 7 of 11 runs, and no comparison is possible there. A training run now
+takes 45,594 to 45,961 capture cycles in those runs, against 44,309 to 44,677
+before.
 
 The short top-level testbench (`tests/top/test_top_short.py` with
 `--runxfail`) gives 103 of 104 checks and the same messages, line for line,
