@@ -51,13 +51,14 @@ through the data input.
 | `lane_rx` LUT4, flip-flops | 199, 168 | 196, 168 |
 | `lane_rx` `clk_cap` Fmax, seed 1 | 201.1 MHz | 197.9 MHz |
 
-The capture clock's critical path is the trainer's protected sequencer in both
-versions (voter, state and cycle decode, next tap or next state), and the
-spread between seeds is about 12 MHz. At 43667a4 seeds 2 and 3 miss 160 MHz.
-Seed 3 on the netlist of 634df46 gave 160.6 MHz in three runs and 164.4 MHz in
-one, so the placer is not fully repeatable for a given seed either.
-Registering the two eye checks that end a sweep (`best_length < MIN_EYE`, any
-`data_bad`) gave 162.9, 169.2 and 160.6 MHz and was not kept.
+The capture clock's critical paths lie in the trainer in both versions, mostly
+from its protected sequencer (voter, state and cycle decode, next tap or next
+state) and once from the eye-centre adder, and the spread between seeds is
+about 12 MHz. At 43667a4 seeds 2 and 3 miss 160 MHz. Seed 3 on the netlist of
+634df46 gave 160.6 MHz in three runs and 164.4 MHz in one, so the placer is
+not fully repeatable for a given seed either. Registering the two eye checks
+that end a sweep (`best_length < MIN_EYE`, any `data_bad`) gave 162.9, 169.2
+and 160.6 MHz and was not kept.
 
 Two intermediate versions failed. The first registered the DELAYF controls
 from the loader's next state with the moves owed taken from the tap target,
