@@ -52,19 +52,27 @@ the same selection and must read 1, 0 in every sample. Any other value asserts
 ``frame_error`` for one cycle and starts a reload.
 
 The tap loader sets every DELAYF from the tap settings. It pulls LOADN low for
-two cycles, which returns each tap to zero, and then gives each lane one MOVE
-pulse (one cycle high, one low) per tap, with DIRECTION low. All lanes move in
-parallel, so a load takes 2 + 2 x (largest tap) + 8 cycles, at most 264 cycles
-(2.2 us). A load runs after every release of the capture reset, on a
-``reload`` pulse, and after every frame error. A request that comes while a
-load runs is kept and served when it ends. ``sample_valid`` is low while a
-load runs and for three cycles after it, so the datapath is held. The loader's
-state is a ``tmr_reg``. The moves still owed to each lane are plain registers,
-like the tap counter inside each DELAYF. An upset in either can move a lane's
-sampling point, and the next load repairs it. The control domain sends
-``reload`` at the start of every average, so an upset tap can disturb only the
-average in progress. On the frame lane the frame check usually catches it
-first.
+two cycles, which returns each tap to zero, then gives each lane one MOVE
+pulse (one cycle high, one low) per tap, with DIRECTION low, and then waits
+eight cycles for the delay lines to settle. All lanes move in parallel, so a
+load takes 2 + 2 x (largest tap) + 8 cycles, at most 264 cycles (2.2 us).
+``loading`` is high in exactly these cycles. It rises with LOADN in the cycle
+after the request and falls after the last settling cycle.
+
+A load runs after every release of the capture reset, on a ``reload`` pulse,
+and after every frame error. During the capture reset LOADN is held low and
+``loading`` high, and the load's two LOADN cycles are the first two cycles
+after the release. The moves owed to each lane are taken from the settings
+until the end of the first LOADN cycle. A request that comes by then, such as
+a ``reload`` in the first cycle after the release, is served by the running
+load. A request that comes later while a load runs is kept and served when it
+ends. ``sample_valid`` is low while a load runs and for three cycles after it,
+so the datapath is held. The loader's state is a ``tmr_reg``. The moves still
+owed to each lane are plain registers, like the tap counter inside each
+DELAYF. An upset in either can move a lane's sampling point, and the next load
+repairs it. The control domain sends ``reload`` at the start of every average,
+so an upset tap can disturb only the average in progress. On the frame lane
+the frame check usually catches it first.
 
 The DELAYF figures used are 128 taps of 25 ps, a range of 3.2 ns, which is
 less than one bit (4.17 ns). They are assumed. The ECP5 and ECP5-5G Family
@@ -76,10 +84,11 @@ Training
 
 Training starts on a ``train_start`` pulse while the ADC sends the test
 pattern. The sequencer sweeps all eight taps together from 0 to 127 twice. At
-each tap it loads the DELAYFs and watches the IDDRX1F pairs for 32 cycles. A
-data lane is stable at a tap if every pair is the complement of the one
-before. The frame lane is stable if its pair stays the same and its two bits
-differ.
+each tap it loads the DELAYFs, watches the IDDRX1F pairs for 32 cycles and
+then spends a step of seven cycles, one per data lane, updating the run
+trackers. A data lane is stable at a tap if every pair is the complement of
+the one before. The frame lane is stable if its pair stays the same and its
+two bits differ.
 
 The first sweep finds the frame lane's longest stable run of taps. The second
 finds, for each data lane, the stable run that holds the frame lane's chosen
@@ -96,15 +105,23 @@ frame slip (0 if it reads 1, 0 and 1 if it reads 0, 1), and checks that 64
 assembled samples alternate between 0x2AAA and 0x1555. It ends in ``done``
 with the taps on ``result_tap`` and the slip on ``result_frame_slip``, or in
 ``error`` with the failing lanes in ``train_error_lane`` (bit 7 the frame lane,
-bit 8 the sample check). A training run takes about 45,000 capture cycles
-(0.37 ms). The control domain stores the results in the register file and then
+bit 8 the sample check). A training run takes about 46,000 capture cycles
+(0.38 ms). The control domain stores the results in the register file and then
 sends ``reload``. Until then the frame check runs with the old settings and
 may report frame errors. After a relock the stored taps are loaded again and
 no training is needed.
 
-The sequencer state and the results are ``tmr_reg``. The per-lane run
-trackers are plain registers, and the final sample check catches an upset in
-them during a training run.
+The sequencer state and the results are ``tmr_reg``. The per-lane run trackers
+are plain registers, and the final sample check catches an upset in them
+during a training run. The trackers of the data lanes are records in a ring
+that turns once per step cycle and once per cycle of the first seven cycles at
+the end of a sweep. One update circuit therefore serves every lane, and the
+eye centres are read from the head of the ring in lane order. The ring, the
+eye centres and the frame lane's tracker have one clock enable each. Apart
+from the ``tmr_reg`` copies, which share the three protected reset nets, no
+register of the trainer has a set or reset. Holds and clears go through the
+data inputs instead, because each distinct clock enable takes a slice and each
+distinct set/reset net a logic tile of its own beside the ADC bank.
 
 Capture buffer
 --------------
@@ -114,7 +131,11 @@ its valid bit and a two-bit marker, which is bits 4:3 of the write count. The
 capture side writes one entry per capture cycle once it has seen the start
 level. The DSP side reads one entry per DSP cycle. The write count and its
 start logic are ``tmr_reg`` in the capture domain, and the read count and the
-start sequencer are ``tmr_reg`` in the DSP domain.
+start sequencer are ``tmr_reg`` in the DSP domain. The status flags on the DSP
+side and the detector's toggle are cleared through their data inputs, so the
+buffer adds no set/reset net beside those of its ``tmr_reg`` copies. Its only
+other control sets are the flops on the falling edges of ``clk_cap`` and
+``clk_dsp`` and on both edges of ``clk_dsp90``, which the alignment needs.
 
 Alignment
 ~~~~~~~~~
@@ -153,9 +174,9 @@ correctly.
 
 In a place and route of one ADC's capture with the PLLs on the project's pins
 (two seeds, see Verification), a is at most 1.11 ns and b at most 1.41 ns.
-Over the out-of-context runs a was 0.77 to 0.96 ns and b 0.76 to 1.12 ns. D
-therefore lies between 1.53 and 2.52 ns, so r = 1 and the margin is at least
-1.53 ns less the flop window. With r = 0 the margin would be negative. The
+Over the out-of-context runs a was 0.76 to 0.97 ns and b 0.76 to 1.12 ns. D
+therefore lies between 1.52 and 2.52 ns, so r = 1 and the margin is at least
+1.52 ns less the flop window. With r = 0 the margin would be negative. The
 detector and start flops must be placed next to each other beside the buffer,
 and r must be checked against the routed a and b of the full design, where r =
 1 holds while a + b stays between 1.04 and 3.13 ns.
@@ -294,6 +315,17 @@ unchanged stream. Bit 6 of a data lane's and of the frame lane's tap counter is
 then flipped, and after the next ``reload`` the stream must again be
 unchanged. The same upset without the reload must fail the check, and does.
 
+The same testbench trains on the twelve cases of
+``tests/cases/lane_training.yaml``, which
+``scripts/gen_lane_training_cases.py`` writes, with no jitter and with the
+IDDRX1F window reading 0 instead of a random bit (``+iddr_window_zero``). The
+results then do not depend on the timing of the loads and steps. The trained
+taps, frame slip, failing lanes and outcome must equal the file. Seven cases
+train and five fail, on the frame lane or on one to five data lanes. No case
+fails the final sample check. The RTL of commit 43667a4, before the trainer's
+ring, gives the same results, and a copy of the trainer that rounds the eye
+centre up differs in three cases.
+
 ``tests/unit/lane/test_capture.py`` runs the receiver and the buffer with the
 DSP PLL model and a 200 ps setup and hold window on every flop that samples
 another domain, inside which the sampled value is random. The capture phase is
@@ -343,21 +375,25 @@ nothing about the hop from IOLOGIC to the fabric, which the place and route
 check above covers. Paths between the three clocks are reported as delays and
 are not checked against a requirement.
 
-========================= ================ ========================
-Figure                    ``adc_capture``  ``lane_rx`` alone
-========================= ================ ========================
-``clk_cap`` Fmax          165.5 MHz        200.3 MHz
-``clk_dsp`` Fmax          207.1 MHz
-``clk_dsp90`` Fmax        530.2 MHz
-LUT4, all                 1,268            263
-LUT4, carry               246              64
-LUT4, distributed RAM     30               0
-flip-flops                921              168
-EBR, MULT18X18D           0, 0             0, 0
-start path a              0.77 to 0.92 ns
-toggle path b             0.76 to 1.12 ns
-========================= ================ ========================
+=============================== =================== ===================
+Figure                          ``adc_capture``     ``lane_rx`` alone
+=============================== =================== ===================
+``clk_cap`` Fmax, seeds 1 to 3  171.6, 172.4, 160.6 197.9 (seed 1)
+``clk_dsp`` Fmax, seeds 1 to 3  210.7, 203.2, 193.7
+``clk_dsp90`` Fmax, seed 1      530.2
+LUT4, all                       1,120               260
+LUT4, carry                     238                 64
+LUT4, distributed RAM           30                  0
+flip-flops                      918                 168
+clock and set/reset sets        12                  5
+clock-enable sets               15                  5
+EBR, MULT18X18D                 0, 0                0, 0
+start path a                    0.76 to 0.97 ns
+toggle path b                   0.77 to 1.00 ns
+=============================== =================== ===================
 
-Both runs are from commit 449ca15. The figures count the eight fabric
+Both runs are from commit 634df46. The figures count the eight fabric
 stand-ins, which the real design does not have. Training accounts for about
-two thirds of the LUTs and flip-flops.
+two thirds of the LUTs and flip-flops. The control sets are counted by
+``scripts/control_sets.py`` on the synthesized netlist. The three protected
+reset nets of each clock and the stand-ins' falling-edge flops are among them.
