@@ -11,7 +11,8 @@ list=$root/flow/units/$unit.f
 top=$(sed -n 's/^top *//p' "$list")
 params=$(sed -n 's/^param *//p' "$list" | sed 's/^/-set /' | tr '\n' ' ')
 sources=$(grep -v -e '^top ' -e '^param ' -e '^#' -e '^$' "$list" | sed "s|^|$root/|" | tr '\n' ' ')
-out=$root/build/ooc/$unit
+# a seed given on the command line gets its own folder, so seeds can run side by side
+out=$root/build/ooc/$unit${3:+-seed$seed}
 mkdir -p "$out"
 
 chparam=""
@@ -22,4 +23,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" --out-o
   --freq "$freq" --seed "$seed" --placer static --report "$out/report.json" \
   --log "$out/pnr.log" >/dev/null 2>&1 || { tail -30 "$out/pnr.log"; exit 1; }
 
-grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_SLICE):" "$out/pnr.log" | tail -12
+# the Fmax lines appear once after placement and again after routing; only the routed ones count
+grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D):" "$out/pnr.log"
+awk '/Routing complete/ {routed = 1} routed && /Max frequency for clock/' "$out/pnr.log" | grep . ||
+  { echo "no routed Fmax in $out/pnr.log" >&2; exit 1; }
