@@ -2,13 +2,15 @@
 
 module async_fifo #(
     parameter WIDTH = 32,
-    parameter ADDR_W = 9
+    parameter ADDR_W = 9,
+    parameter READ_LATENCY = 3
 ) (
     input  wire              wr_clk,
     input  wire [2:0]        wr_rst_p,
     input  wire              wr_en,
     input  wire [WIDTH-1:0]  wr_data,
     output wire              wr_full,
+    output wire              wr_busy,
     output wire [ADDR_W:0]   wr_level,
 
     input  wire              rd_clk,
@@ -41,7 +43,7 @@ module async_fifo #(
         end
     endfunction
 
-    wire wr_busy, wr_clear;
+    wire wr_clear;
     wire rd_busy, rd_clear;
 
     cdc_reset_link link (
@@ -55,9 +57,20 @@ module async_fifo #(
     wire [PTR_W-1:0] rd_bin, rd_gray, wr_gray_seen;
     wire [CODE_W-1:0] wr_word;
     wire [PTR_W-1:0] wr_bin_next = wr_bin + 1'b1;
+    wire [PTR_W-1:0] wr_gray_next = gray(wr_bin_next);
+    wire [PTR_W-1:0] rd_gray_full = {~rd_gray_seen[PTR_W-1:PTR_W-2], rd_gray_seen[PTR_W-3:0]};
+    wire             wr_reset = (wr_rst_p[0] & wr_rst_p[1]) | (wr_rst_p[0] & wr_rst_p[2]) | (wr_rst_p[1] & wr_rst_p[2]);
+    wire             wr_full_held;
 
-    assign wr_full = wr_busy
-                   | (wr_gray == {~rd_gray_seen[PTR_W-1:PTR_W-2], rd_gray_seen[PTR_W-3:0]});
+    // the full flag is registered one write ahead: it rises at DEPTH - 1 words, which still lets
+    // the write of the same cycle land, so the accept needs no pointer compare. the link's busy
+    // reaches it a cycle late, which is safe because the link's clear overrides that cycle's write
+    tmr_reg #(.WIDTH(1), .INIT(1'b1)) wr_full_reg (
+        .clk(wr_clk), .rst_p(wr_rst_p), .en(1'b1),
+        .d(wr_busy | (wr_gray == rd_gray_full) | (wr_gray_next == rd_gray_full)),
+        .q(wr_full_held));
+
+    assign wr_full = wr_full_held | wr_reset;
 
     wire wr_accept = wr_en & ~wr_full;
 
@@ -67,7 +80,7 @@ module async_fifo #(
     // pointers are cleared by the link only, see cdc_handshake
     tmr_reg #(.WIDTH(2*PTR_W)) wr_ptr_reg (
         .clk(wr_clk), .rst_p(3'b000), .en(wr_accept | wr_clear),
-        .d(wr_clear ? {2*PTR_W{1'b0}} : {gray(wr_bin_next), wr_bin_next}),
+        .d(wr_clear ? {2*PTR_W{1'b0}} : {wr_gray_next, wr_bin_next}),
         .q({wr_gray, wr_bin}));
 
     sync_level_tmr #(.WIDTH(PTR_W)) rd_ptr_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_seen));
@@ -80,16 +93,26 @@ module async_fifo #(
 
     // read side
     wire [PTR_W-1:0] rd_bin_next = rd_bin + 1'b1;
+    wire [PTR_W-1:0] rd_gray_next = gray(rd_bin_next);
+    wire             rd_reset = (rd_rst_p[0] & rd_rst_p[1]) | (rd_rst_p[0] & rd_rst_p[2]) | (rd_rst_p[1] & rd_rst_p[2]);
+    wire             rd_empty_held;
+    wire             rd_accept;
 
-    assign rd_empty = rd_busy | (rd_gray == wr_gray_seen);
+    // registered for the next cycle from this cycle's read, like the full flag
+    tmr_reg #(.WIDTH(1), .INIT(1'b1)) rd_empty_reg (
+        .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1),
+        .d(rd_busy | (rd_accept ? rd_gray_next == wr_gray_seen : rd_gray == wr_gray_seen)),
+        .q(rd_empty_held));
 
-    wire rd_accept = rd_en & ~rd_empty;
+    assign rd_empty = rd_empty_held | rd_reset;
+
+    assign rd_accept = rd_en & ~rd_empty;
 
     assign rd_level = binary_of(wr_gray_seen) - rd_bin;
 
     tmr_reg #(.WIDTH(2*PTR_W)) rd_ptr_reg (
         .clk(rd_clk), .rst_p(3'b000), .en(rd_accept | rd_clear),
-        .d(rd_clear ? {2*PTR_W{1'b0}} : {gray(rd_bin_next), rd_bin_next}),
+        .d(rd_clear ? {2*PTR_W{1'b0}} : {rd_gray_next, rd_bin_next}),
         .q({rd_gray, rd_bin}));
 
     sync_level_tmr #(.WIDTH(PTR_W)) wr_ptr_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_seen));
@@ -105,7 +128,8 @@ module async_fifo #(
     wire [CODE_W-1:0] unused_word;
     wire              unused_tag;
 
-    secded_decode #(.DATA_W(WIDTH), .TAG_W(1)) decoder (
+    // latency 4 registers the raw block RAM word ahead of the syndrome
+    secded_decode #(.DATA_W(WIDTH), .TAG_W(1), .CAPTURE(READ_LATENCY == 4)) decoder (
         .clk(rd_clk), .rst(rd_busy),
         .in_valid(read_valid), .in_tag(1'b0), .in_word(read_word),
         .out_valid(rd_valid), .out_tag(unused_tag), .out_data(rd_data), .out_word(unused_word),

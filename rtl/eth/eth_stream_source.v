@@ -4,6 +4,7 @@ module eth_stream_source #(
     parameter SNAPSHOT = 0,
     parameter SNAPSHOT_WORDS = 8196,
     parameter FIFO_ADDR_W = 4,
+    parameter FIFO_LATENCY = 3,
     parameter QUIET_W = 12
 ) (
     input  wire        wr_clk,
@@ -40,7 +41,7 @@ module eth_stream_source #(
 
     assign wr_level = {{(9 - FIFO_ADDR_W){1'b0}}, fifo_level};
 
-    mark_fifo #(.ADDR_W(FIFO_ADDR_W)) crossing (
+    mark_fifo #(.ADDR_W(FIFO_ADDR_W), .READ_LATENCY(FIFO_LATENCY)) crossing (
         .wr_clk(wr_clk), .wr_rst_p(wr_rst_p), .wr_valid(wr_valid), .wr_mark(wr_mark), .wr_data(wr_data),
         .wr_ready(wr_ready), .wr_level(fifo_level),
         .rd_clk(clk), .rd_rst_p(rst_p), .rd_available(fifo_available), .rd_en(fifo_read),
@@ -72,10 +73,13 @@ module eth_stream_source #(
 
     wire block_done;
 
-    // a word returns four cycles after its read, or never when the crossing resets meanwhile
+    // a word is complete one cycle after the crossing's read latency, or never when the crossing
+    // resets meanwhile
+    localparam [2:0] FETCH_CYCLES = FIFO_LATENCY + 1;
+
     assign fifo_read = fetch_pending == 3'd0 && !hold_valid && fifo_available;
 
-    wire [2:0] fetch_pending_next = fifo_read ? 3'd4 : fetch_pending - {2'd0, fetch_pending != 3'd0};
+    wire [2:0] fetch_pending_next = fifo_read ? FETCH_CYCLES : fetch_pending - {2'd0, fetch_pending != 3'd0};
     wire [2:0] blocks_next = blocks + {2'd0, close} - {2'd0, block_done};
 
     // partial and last_slot follow fill_word, kept beside it so that no decision waits for a

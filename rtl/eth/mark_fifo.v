@@ -3,7 +3,8 @@
 // A 64-bit word and its mark cross as two 34-bit halves, because the SECDED code of
 // async_fifo stops at 64 data bits and a 65-bit word would take a third block RAM.
 module mark_fifo #(
-    parameter ADDR_W = 9
+    parameter ADDR_W = 9,
+    parameter READ_LATENCY = 3
 ) (
     input  wire            wr_clk,
     input  wire [2:0]      wr_rst_p,
@@ -28,6 +29,7 @@ module mark_fifo #(
     localparam DEPTH = 1 << ADDR_W;
 
     wire              fifo_full;
+    wire              unused_fifo_busy;
     wire [ADDR_W:0]   fifo_wr_level;
     wire              unused_fifo_empty;
     wire [ADDR_W:0]   fifo_rd_level;
@@ -37,9 +39,9 @@ module mark_fifo #(
     wire              fifo_write;
     wire              fifo_read;
 
-    async_fifo #(.WIDTH(34), .ADDR_W(ADDR_W)) halves (
+    async_fifo #(.WIDTH(34), .ADDR_W(ADDR_W), .READ_LATENCY(READ_LATENCY)) halves (
         .wr_clk(wr_clk), .wr_rst_p(wr_rst_p), .wr_en(fifo_write), .wr_data(fifo_word),
-        .wr_full(fifo_full), .wr_level(fifo_wr_level),
+        .wr_full(fifo_full), .wr_busy(unused_fifo_busy), .wr_level(fifo_wr_level),
         .rd_clk(rd_clk), .rd_rst_p(rd_rst_p), .rd_en(fifo_read), .rd_empty(unused_fifo_empty), .rd_level(fifo_rd_level),
         .rd_valid(fifo_valid), .rd_data(fifo_data),
         .rd_corrected(rd_corrected), .rd_uncorrectable(rd_uncorrectable));
