@@ -79,6 +79,7 @@ module eth_core #(
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
         .arp_valid(arp_seen), .peer_mac(peer_mac), .peer_ip(peer_ip),
         .request_write(request_write), .request_word(request_word), .request_room(request_room),
+        .request_wait(request_hold),
         .frames_good(frames_good), .frames_bad(frames_bad));
 
     // arp requests to the transmit side; one that finds the crossing busy is dropped
@@ -110,9 +111,21 @@ module eth_core #(
 
     assign request_room = request_space;
 
+    // a request that finds the queue leaving a reset hold waits for it, unless the control
+    // domain is still in reset, where the request must be refused. the wait lasts until the full
+    // flag, which follows the hold a cycle late, has fallen as well
+    wire request_busy;
+    wire ctl_reset_seen;
+    reg  request_hold;
+
+    sync_level_tmr #(.WIDTH(1)) ctl_reset_sync (.clk(clk_rx), .d(rst_ctl), .q(ctl_reset_seen));
+
+    always @(posedge clk_rx)
+        request_hold <= !ctl_reset_seen && (request_busy || (request_hold && request_full));
+
     async_fifo #(.WIDTH(64), .ADDR_W(4)) request_crossing (
         .wr_clk(clk_rx), .wr_rst_p(rst_rx_p), .wr_en(request_write), .wr_data(request_word),
-        .wr_full(request_full), .wr_level(request_level),
+        .wr_full(request_full), .wr_busy(request_busy), .wr_level(request_level),
         .rd_clk(clk_ctl), .rd_rst_p(rst_ctl_p), .rd_en(request_read), .rd_empty(request_empty),
         .rd_level(unused_request_rd_level), .rd_valid(request_valid), .rd_data(request_data),
         .rd_corrected(request_corrected), .rd_uncorrectable(request_uncorrectable));
@@ -200,7 +213,8 @@ module eth_core #(
         .tag(spectrum_tag), .flags(spectrum_flags), .offset(spectrum_offset),
         .read(stream_read[0]), .ecc_events(spectrum_ecc));
 
-    eth_stream_source #(.SNAPSHOT(0), .FIFO_ADDR_W(9)) capture_source (
+    // the capture crossing is block RAM, so its raw word is registered ahead of the syndrome
+    eth_stream_source #(.SNAPSHOT(0), .FIFO_ADDR_W(9), .FIFO_LATENCY(4)) capture_source (
         .wr_clk(clk_sdram), .wr_rst_p(rst_sdram_p), .wr_valid(capture_valid), .wr_mark(capture_gap),
         .wr_data(capture_data), .wr_ready(capture_ready), .wr_level(capture_level),
         .clk(clk_tx), .rst_p(rst_tx_p), .rst(rst_tx),

@@ -20,6 +20,7 @@ module eth_rx_parse (
     output reg         request_write,
     output reg  [63:0] request_word,
     input  wire        request_room,
+    input  wire        request_wait,
 
     output reg  [15:0] frames_good,
     output reg  [15:0] frames_bad
@@ -31,6 +32,7 @@ module eth_rx_parse (
     localparam DROP = 3'd3;
     localparam QUEUE = 3'd4;
     localparam CHECK = 3'd5;
+    localparam WAIT = 3'd6;
 
     // protected sequencing state
     wire [2:0]  state;
@@ -107,9 +109,21 @@ module eth_rx_parse (
                 else if (index != 11'h7FF)
                     index_next = index + 11'd1;
             CHECK: begin
-                state_next = frame_good && is_request && request_room ? QUEUE : IDLE;
+                state_next = !frame_good || !is_request ? IDLE : request_room ? QUEUE : request_wait ? WAIT : IDLE;
                 index_next = 11'd0;
             end
+
+            // the queue is leaving a reset hold: the request keeps its fields while frames that
+            // arrive meanwhile are dropped, and it gives up when the hold turns into a control
+            // reset or outlasts 2,048 cycles
+            WAIT:
+                if (request_room) begin
+                    state_next = QUEUE;
+                    index_next = 11'd0;
+                end else if (!request_wait || index == 11'h7FF)
+                    state_next = rx_valid ? DROP : IDLE;
+                else
+                    index_next = index + 11'd1;
             QUEUE: begin
                 index_next = index + 11'd1;
                 if (index == 11'd2)

@@ -926,7 +926,8 @@ module tb_eth_core;
         check_executions(16'h0009, executions_before + 1);
 
         // control reset during an access: the access is lost, a request during the reset is
-        // dropped, one sent as the reset ends is served at most once, and the table is cleared
+        // dropped, one sent as the reset ends waits for the queue and is served once, and the
+        // table is cleared
         bus_delay = 200;
         responses_before = responses;
         send_request(0, 32'd600, 8'd2, 16'h000A, 32'd3);
@@ -941,11 +942,9 @@ module tb_eth_core;
         #(5000);
         check_executions(16'h000A, 0);
         check_executions(16'h000B, 0);
-        if (executions[12] > 1 || responses > responses_before + 1)
-            fail("request at the end of a control reset served twice");
+        if (executions[12] != 1 || responses != responses_before + 1)
+            fail("request at the end of a control reset not served exactly once");
         responses_before = responses;
-        if (executions[12] == 0)
-            request(0, 32'd602, 8'd2, 16'h000C, 32'd5, 8'd0, 32'd0);
         check_executions(16'h000C, 1);
         request(0, 32'd102, 8'd2, 16'h0006, 32'hA0A0A0A0, 8'd0, 32'd0);
         check_executions(16'h0006, 2);
