@@ -19,11 +19,14 @@ chparam=""
 [ -n "$params" ] && chparam="chparam $params $top;"
 yosys -q -l "$out/synth.log" -p "read_verilog -DSYNTHESIS $sources; $chparam synth_ecp5 -top $top -nowidelut -json $out/$unit.json; tee -q -o $out/utilization.txt stat"
 
+# nextpnr exits non-zero on a missed target, so the routed figures are printed before its status
+status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" --out-of-context \
   --freq "$freq" --seed "$seed" --placer static --report "$out/report.json" \
-  --log "$out/pnr.log" >/dev/null 2>&1 || { tail -30 "$out/pnr.log"; exit 1; }
+  --log "$out/pnr.log" >/dev/null 2>&1 || status=$?
 
 # the Fmax lines appear once after placement and again after routing; only the routed ones count
 grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D):" "$out/pnr.log"
 awk '/Routing complete/ {routed = 1} routed && /Max frequency for clock/' "$out/pnr.log" | grep . ||
-  { echo "no routed Fmax in $out/pnr.log" >&2; exit 1; }
+  { tail -30 "$out/pnr.log"; exit 1; }
+exit $status
