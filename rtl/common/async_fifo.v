@@ -56,15 +56,17 @@ module async_fifo #(
     wire [PTR_W-1:0] wr_bin, wr_gray, rd_gray_seen;
     wire [PTR_W-1:0] rd_bin, rd_gray, wr_gray_seen;
     wire [CODE_W-1:0] wr_word;
+    wire [PTR_W-1:0] wr_gray_next;
     wire [PTR_W-1:0] wr_bin_next = wr_bin + 1'b1;
-    wire [PTR_W-1:0] wr_gray_next = gray(wr_bin_next);
     wire [PTR_W-1:0] rd_gray_full = {~rd_gray_seen[PTR_W-1:PTR_W-2], rd_gray_seen[PTR_W-3:0]};
     wire             wr_reset = (wr_rst_p[0] & wr_rst_p[1]) | (wr_rst_p[0] & wr_rst_p[2]) | (wr_rst_p[1] & wr_rst_p[2]);
     wire             wr_full_held;
 
     // the full flag is registered one write ahead: it rises at DEPTH - 1 words, which still lets
-    // the write of the same cycle land, so the accept needs no pointer compare. the link's busy
-    // reaches it a cycle late, which is safe because the link's clear overrides that cycle's write
+    // the write of the same cycle land, so the accept needs no pointer compare. the pointer
+    // register keeps the Gray code of the next address beside the current one for that compare.
+    // the link's busy reaches the flag a cycle late, which is safe because the link's clear
+    // overrides that cycle's write
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) wr_full_reg (
         .clk(wr_clk), .rst_p(wr_rst_p), .en(1'b1),
         .d(wr_busy | (wr_gray == rd_gray_full) | (wr_gray_next == rd_gray_full)),
@@ -74,14 +76,20 @@ module async_fifo #(
 
     wire wr_accept = wr_en & ~wr_full;
 
-    // levels from the synchronized opposite pointer, so each side sees at most what is really there
-    assign wr_level = wr_bin - binary_of(rd_gray_seen);
+    // levels from the synchronized opposite pointer, so each side sees at most what is really there.
+    // its binary form is registered, which leaves the level a cycle later and still on the safe side
+    reg [PTR_W-1:0] rd_bin_seen;
+
+    always @(posedge wr_clk)
+        rd_bin_seen <= binary_of(rd_gray_seen);
+
+    assign wr_level = wr_bin - rd_bin_seen;
 
     // pointers are cleared by the link only, see cdc_handshake
-    tmr_reg #(.WIDTH(2*PTR_W)) wr_ptr_reg (
+    tmr_reg #(.WIDTH(3*PTR_W)) wr_ptr_reg (
         .clk(wr_clk), .rst_p(3'b000), .en(wr_accept | wr_clear),
-        .d(wr_clear ? {2*PTR_W{1'b0}} : {wr_gray_next, wr_bin_next}),
-        .q({wr_gray, wr_bin}));
+        .d(wr_clear ? {gray(1), {2*PTR_W{1'b0}}} : {gray(wr_bin + 2'd2), wr_gray_next, wr_bin_next}),
+        .q({wr_gray_next, wr_gray, wr_bin}));
 
     sync_level_tmr #(.WIDTH(PTR_W)) rd_ptr_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_seen));
 
@@ -92,8 +100,8 @@ module async_fifo #(
             mem[wr_bin[ADDR_W-1:0]] <= wr_word;
 
     // read side
+    wire [PTR_W-1:0] rd_gray_next;
     wire [PTR_W-1:0] rd_bin_next = rd_bin + 1'b1;
-    wire [PTR_W-1:0] rd_gray_next = gray(rd_bin_next);
     wire             rd_reset = (rd_rst_p[0] & rd_rst_p[1]) | (rd_rst_p[0] & rd_rst_p[2]) | (rd_rst_p[1] & rd_rst_p[2]);
     wire             rd_empty_held;
     wire             rd_accept;
@@ -108,12 +116,17 @@ module async_fifo #(
 
     assign rd_accept = rd_en & ~rd_empty;
 
-    assign rd_level = binary_of(wr_gray_seen) - rd_bin;
+    reg [PTR_W-1:0] wr_bin_seen;
 
-    tmr_reg #(.WIDTH(2*PTR_W)) rd_ptr_reg (
+    always @(posedge rd_clk)
+        wr_bin_seen <= binary_of(wr_gray_seen);
+
+    assign rd_level = wr_bin_seen - rd_bin;
+
+    tmr_reg #(.WIDTH(3*PTR_W)) rd_ptr_reg (
         .clk(rd_clk), .rst_p(3'b000), .en(rd_accept | rd_clear),
-        .d(rd_clear ? {2*PTR_W{1'b0}} : {rd_gray_next, rd_bin_next}),
-        .q({rd_gray, rd_bin}));
+        .d(rd_clear ? {gray(1), {2*PTR_W{1'b0}}} : {gray(rd_bin + 2'd2), rd_gray_next, rd_bin_next}),
+        .q({rd_gray_next, rd_gray, rd_bin}));
 
     sync_level_tmr #(.WIDTH(PTR_W)) wr_ptr_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_seen));
 

@@ -27,11 +27,15 @@ module cdc_reset_link #(
         .clk(a_clk), .d({b_seen, b_hold}), .q({a_sees_b_seen, a_sees_b_hold}));
 
     // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end
+    // the aged flag is loaded with the last count instead of decoded from it, to keep the decode
+    // out of the clear
     wire [HOLD_W-1:0] a_age;
-    wire a_aged = &a_age;
+    wire [HOLD_W-1:0] a_age_next = a_age + 1'b1;
+    wire a_aged;
 
-    tmr_reg #(.WIDTH(HOLD_W)) a_age_reg (
-        .clk(a_clk), .rst_p(a_rst_p), .en(~a_aged), .d(a_age + 1'b1), .q(a_age));
+    tmr_reg #(.WIDTH(HOLD_W + 1)) a_age_reg (
+        .clk(a_clk), .rst_p(a_rst_p), .en(~a_aged), .d({&a_age_next, a_age_next}),
+        .q({a_aged, a_age}));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) a_hold_reg (
         .clk(a_clk), .rst_p(a_rst_p), .en(a_hold & a_aged & a_sees_b_seen), .d(1'b0), .q(a_hold));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) a_hold_late_reg (
@@ -49,11 +53,15 @@ module cdc_reset_link #(
         .clk(b_clk), .d({a_seen, a_hold}), .q({b_sees_a_seen, b_sees_a_hold}));
 
     // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end
+    // the aged flag is loaded with the last count instead of decoded from it, to keep the decode
+    // out of the clear
     wire [HOLD_W-1:0] b_age;
-    wire b_aged = &b_age;
+    wire [HOLD_W-1:0] b_age_next = b_age + 1'b1;
+    wire b_aged;
 
-    tmr_reg #(.WIDTH(HOLD_W)) b_age_reg (
-        .clk(b_clk), .rst_p(b_rst_p), .en(~b_aged), .d(b_age + 1'b1), .q(b_age));
+    tmr_reg #(.WIDTH(HOLD_W + 1)) b_age_reg (
+        .clk(b_clk), .rst_p(b_rst_p), .en(~b_aged), .d({&b_age_next, b_age_next}),
+        .q({b_aged, b_age}));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) b_hold_reg (
         .clk(b_clk), .rst_p(b_rst_p), .en(b_hold & b_aged & b_sees_a_seen), .d(1'b0), .q(b_hold));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) b_hold_late_reg (
