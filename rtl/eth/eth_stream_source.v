@@ -41,7 +41,7 @@ module eth_stream_source #(
 
     assign wr_level = {{(9 - FIFO_ADDR_W){1'b0}}, fifo_level};
 
-    mark_fifo #(.ADDR_W(FIFO_ADDR_W), .READ_LATENCY(FIFO_LATENCY)) crossing (
+    mark_fifo #(.ADDR_W(FIFO_ADDR_W), .READ_LATENCY(FIFO_LATENCY), .READ_REGISTERED(1)) crossing (
         .wr_clk(wr_clk), .wr_rst_p(wr_rst_p), .wr_valid(wr_valid), .wr_mark(wr_mark), .wr_data(wr_data),
         .wr_ready(wr_ready), .wr_level(fifo_level),
         .rd_clk(clk), .rd_rst_p(rst_p), .rd_available(fifo_available), .rd_en(fifo_read),
@@ -73,9 +73,10 @@ module eth_stream_source #(
 
     wire block_done;
 
-    // a word is complete one cycle after the crossing's read latency, or never when the crossing
+    // the crossing's first read waits a cycle in a register, and the second half follows the
+    // first, so a word is complete two cycles after the read latency, or never when the crossing
     // resets meanwhile
-    localparam [2:0] FETCH_CYCLES = FIFO_LATENCY + 1;
+    localparam [2:0] FETCH_CYCLES = FIFO_LATENCY + 2;
 
     assign fifo_read = fetch_pending == 3'd0 && !hold_valid && fifo_available;
 
@@ -99,10 +100,16 @@ module eth_stream_source #(
     wire snapshot_last_next = discard || (write && snapshot_last) ? 1'b0 :
                               write ? snapshot_offset == SNAPSHOT_WORDS - 2 : snapshot_last;
 
-    tmr_reg #(.WIDTH(19 + QUIET_W), .INIT({3'b001, {(16 + QUIET_W){1'b0}}})) stream_reg (
+    // a snapshot is open from its first word to its last or its cut, kept as a flag so that the
+    // cut check needs no compare on the offset
+    wire snapshot_open;
+    wire snapshot_open_next = discard || (write && snapshot_last) ? 1'b0 : write ? 1'b1 : snapshot_open;
+
+    tmr_reg #(.WIDTH(20 + QUIET_W), .INIT({3'b001, {(17 + QUIET_W){1'b0}}})) stream_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({synced_next, cut_pending_next, gap_pending_next, snapshot_offset_next, quiet_next, snapshot_last_next}),
-        .q({synced, cut_pending, gap_pending, snapshot_offset, quiet, snapshot_last}));
+        .d({synced_next, cut_pending_next, gap_pending_next, snapshot_offset_next, quiet_next, snapshot_last_next,
+            snapshot_open_next}),
+        .q({synced, cut_pending, gap_pending, snapshot_offset, quiet, snapshot_last, snapshot_open}));
 
     reg [64:0] hold;
 
@@ -140,7 +147,7 @@ module eth_stream_source #(
 
         if (SNAPSHOT != 0) begin
             if (hold_valid) begin
-                if (mark && snapshot_offset != 14'd0) begin
+                if (mark && snapshot_open) begin
                     // a snapshot cut short: drop the block being filled and flag the next one
                     fill_word_next       = 7'd0;
                     snapshot_offset_next = 14'd0;
@@ -244,19 +251,29 @@ module eth_stream_source #(
 
     // drain: one word ahead of the framer
     wire [7:0] head_count = block_count[drain_block];
-    wire       last_word = {1'b0, drain_word} + 8'd1 >= head_count;
+    wire       last_word;
 
     assign block_done = read && last_word;
 
     wire [2:0] drain_pending_next = ring_read ? 3'd4 : drain_pending - {2'd0, drain_pending != 3'd0};
 
-    tmr_reg #(.WIDTH(13)) drain_reg (
+    // the last-word flag is registered, so the block compare stays off the read. the framer reads
+    // every eighth cycle at most, so the flag may clear on a read and settle in the cycle after
+    wire last_word_next = !read && {1'b0, drain_word} + 8'd1 >= head_count;
+
+    // ready is registered as well. it falls a cycle late after the read of a block's first word,
+    // when the framer is already in the frame body and no longer looks at it
+    wire ready_next = blocks != 3'd0 && head_valid && drain_word == 7'd0;
+
+    tmr_reg #(.WIDTH(15)) drain_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d({block_done ? drain_block + 2'd1 : drain_block,
             block_done ? 7'd0 : drain_word + {6'd0, read},
             (head_valid & ~read) | ring_valid,
-            drain_pending_next}),
-        .q({drain_block, drain_word, head_valid, drain_pending}));
+            drain_pending_next,
+            last_word_next,
+            ready_next}),
+        .q({drain_block, drain_word, head_valid, drain_pending, last_word, ready}));
 
     reg [63:0] head;
 
@@ -281,7 +298,6 @@ module eth_stream_source #(
             running_tag <= head[31:0];
     end
 
-    assign ready  = blocks != 3'd0 && head_valid && drain_word == 7'd0;
     assign count  = {3'd0, head_count};
     assign data   = head;
     assign tag    = SNAPSHOT != 0 && head_mark && drain_word == 7'd0 ? head[31:0] : running_tag;

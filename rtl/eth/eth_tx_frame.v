@@ -91,8 +91,12 @@ module eth_tx_frame #(
     reg [127:0] payload_head;
     reg [63:0] word;
 
+    // the checksum is folded into a register of its own, as its bytes leave long after the sum
     wire [16:0] checksum_fold = {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-    wire [15:0] ip_checksum = ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
+    reg  [15:0] ip_checksum;
+
+    always @(posedge clk)
+        ip_checksum <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
 
     // header bytes are chosen by one-hot strobes that shift one place per body cycle, so no byte is
     // decoded from the position. the twelve address bytes are common, then the strobe moves on
@@ -123,8 +127,16 @@ module eth_tx_frame #(
 
     wire [7:0] frame_byte = past_header && kind == KIND_STREAM ? word[63:56] : header_byte;
 
-    // ip header checksum terms
+    // ip header checksum terms, each added a cycle after its step
     reg [15:0] checksum_term;
+    reg [15:0] checksum_addend;
+    reg        checksum_add;
+
+    always @(posedge clk) begin
+        checksum_addend <= checksum_term;
+        checksum_add    <= state == CHECKSUM && !rst;
+    end
+
     always @(*) begin
         case (step)
             4'd0: checksum_term = 16'h4500;
@@ -181,7 +193,14 @@ module eth_tx_frame #(
     reg  [5:0]  header_left;
     reg  [2:0]  slot;
     reg  [7:0]  words_left;
-    wire        stream_word = state == BODY && header_left == 6'd0 && slot == 3'd0 && words_left != 8'd0;
+    reg         stream_word;
+
+    // a word is due in the cycle after the last header byte and then every eighth cycle. the
+    // decision is registered a cycle ahead, so the word load and the stream read start from a
+    // flip-flop
+    always @(posedge clk)
+        stream_word <= !rst && state == BODY && words_left != 8'd0 &&
+                       (header_left == 6'd1 || (header_left == 6'd0 && slot == 3'd7));
 
     always @(posedge clk) begin
         second_last <= frame_length - 11'd2;
@@ -318,6 +337,9 @@ module eth_tx_frame #(
         if (rst) begin
             ip_identification <= 16'd0;
         end else begin
+            if (checksum_add)
+                checksum_sum <= checksum_sum + {4'd0, checksum_addend};
+
             case (state)
                 IDLE: begin
                     checksum_sum <= 20'd0;
@@ -347,9 +369,6 @@ module eth_tx_frame #(
                         {16'd2, stream_flags_1, stream_tag_1, stream_offset_1, 24'd0, chunk} :
                         {16'd1, stream_flags_0, stream_tag_0, stream_offset_0, 24'd0, chunk};
                 end
-
-                CHECKSUM:
-                    checksum_sum <= checksum_sum + {4'd0, checksum_term};
 
                 BODY: begin
                     // stream words, most significant byte first

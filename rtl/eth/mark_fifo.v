@@ -4,7 +4,8 @@
 // async_fifo stops at 64 data bits and a 65-bit word would take a third block RAM.
 module mark_fifo #(
     parameter ADDR_W = 9,
-    parameter READ_LATENCY = 3
+    parameter READ_LATENCY = 3,
+    parameter READ_REGISTERED = 0
 ) (
     input  wire            wr_clk,
     input  wire [2:0]      wr_rst_p,
@@ -99,12 +100,30 @@ module mark_fifo #(
 
     // pair already implies a word is there, and async_fifo refuses a read of an empty or held
     // crossing on its own, so the empty flag stays off this path
-    assign rd_available = !reading && pair;
-    assign rd_level = read_level >> 1;
-    assign fifo_read = (rd_en && rd_available) || reading;
+    wire request = rd_en && rd_available;
+    wire start;
 
-    tmr_reg #(.WIDTH(1)) reading_reg (
-        .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1), .d(rd_en && rd_available), .q(reading));
+    assign rd_level = read_level >> 1;
+
+    // READ_REGISTERED holds the first read in a register for a cycle, so the crossing's read
+    // pointer is driven from flip-flops and not from the user's decision, and a word returns a
+    // cycle later
+    generate
+        if (READ_REGISTERED) begin : registered
+            tmr_reg #(.WIDTH(2)) reading_reg (
+                .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1), .d({request, start}), .q({start, reading}));
+
+            assign rd_available = !start && !reading && pair;
+            assign fifo_read = start || reading;
+        end else begin : direct
+            tmr_reg #(.WIDTH(1)) reading_reg (
+                .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1), .d(request), .q(reading));
+
+            assign start = 1'b0;
+            assign rd_available = !reading && pair;
+            assign fifo_read = request || reading;
+        end
+    endgenerate
 
     always @(posedge rd_clk)
         if (fifo_valid) begin
