@@ -112,8 +112,8 @@ module eth_core #(
     assign request_room = request_space;
 
     // a request that finds the queue leaving a reset hold waits for it, unless the control
-    // domain is still in reset, where the request must be refused. the wait lasts until the full
-    // flag, which follows the hold a cycle late, has fallen as well
+    // domain is still in reset, where the request must be refused. the wait lasts until the room
+    // check, which follows the hold two cycles late, has caught up
     wire request_busy;
     wire ctl_reset_seen;
     reg  request_hold;
@@ -121,7 +121,7 @@ module eth_core #(
     sync_level_tmr #(.WIDTH(1)) ctl_reset_sync (.clk(clk_rx), .d(rst_ctl), .q(ctl_reset_seen));
 
     always @(posedge clk_rx)
-        request_hold <= !ctl_reset_seen && (request_busy || (request_hold && request_full));
+        request_hold <= !ctl_reset_seen && (request_busy || (request_hold && !request_space));
 
     async_fifo #(.WIDTH(64), .ADDR_W(4)) request_crossing (
         .wr_clk(clk_rx), .wr_rst_p(rst_rx_p), .wr_en(request_write), .wr_data(request_word),

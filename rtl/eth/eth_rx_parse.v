@@ -109,21 +109,19 @@ module eth_rx_parse (
                 else if (index != 11'h7FF)
                     index_next = index + 11'd1;
             CHECK: begin
-                state_next = !frame_good || !is_request ? IDLE : request_room ? QUEUE : request_wait ? WAIT : IDLE;
+                state_next = frame_good && is_request ? WAIT : IDLE;
                 index_next = 11'd0;
             end
 
-            // the queue is leaving a reset hold: the request keeps its fields while frames that
-            // arrive meanwhile are dropped, and it gives up when the hold turns into a control
-            // reset or outlasts 2,048 cycles
+            // a request is queued when all three words fit. while the queue is leaving a reset
+            // hold, the request keeps its fields and frames that arrive meanwhile are dropped, and
+            // it is given up when the control domain is seen in reset. the index stays at zero
+            // for the queue words
             WAIT:
-                if (request_room) begin
+                if (request_room)
                     state_next = QUEUE;
-                    index_next = 11'd0;
-                end else if (!request_wait || index == 11'h7FF)
+                else if (!request_wait)
                     state_next = rx_valid ? DROP : IDLE;
-                else
-                    index_next = index + 11'd1;
             QUEUE: begin
                 index_next = index + 11'd1;
                 if (index == 11'd2)
