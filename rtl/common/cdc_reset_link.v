@@ -26,9 +26,8 @@ module cdc_reset_link #(
     sync_level_tmr #(.WIDTH(2)) a_sync (
         .clk(a_clk), .d({b_seen, b_hold}), .q({a_sees_b_seen, a_sees_b_hold}));
 
-    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end
-    // the aged flag is loaded with the last count instead of decoded from it, to keep the decode
-    // out of the clear
+    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end.
+    // the aged flag is loaded with the last count instead of decoded from it
     wire [HOLD_W-1:0] a_age;
     wire [HOLD_W-1:0] a_age_next = a_age + 1'b1;
     wire a_aged;
@@ -36,8 +35,15 @@ module cdc_reset_link #(
     tmr_reg #(.WIDTH(HOLD_W + 1)) a_age_reg (
         .clk(a_clk), .rst_p(a_rst_p), .en(~a_aged), .d({&a_age_next, a_age_next}),
         .q({a_aged, a_age}));
+
+    // the exit is registered, so the hold ends and the clear comes a cycle after the exchange
+    // allows it. the exit flag stays up for one more cycle, which clears the cleared state again
+    wire a_exit;
+
+    tmr_reg #(.WIDTH(1)) a_exit_reg (
+        .clk(a_clk), .rst_p(a_rst_p), .en(1'b1), .d(a_hold & a_aged & a_sees_b_seen), .q(a_exit));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) a_hold_reg (
-        .clk(a_clk), .rst_p(a_rst_p), .en(a_hold & a_aged & a_sees_b_seen), .d(1'b0), .q(a_hold));
+        .clk(a_clk), .rst_p(a_rst_p), .en(a_exit), .d(1'b0), .q(a_hold));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) a_hold_late_reg (
         .clk(a_clk), .rst_p(a_rst_p), .en(1'b1), .d(a_hold), .q(a_hold_late));
     tmr_reg #(.WIDTH(1), .INIT(1'b0)) a_seen_reg (
@@ -46,15 +52,14 @@ module cdc_reset_link #(
         .clk(a_clk), .rst_p(a_rst_p), .en(1'b1), .d(a_seen), .q(a_seen_late));
 
     assign a_busy = a_rst | a_hold | a_hold_late | a_sees_b_hold | a_seen | a_seen_late;
-    assign a_clear = ~a_rst & ((a_hold & a_aged & a_sees_b_seen) | a_sees_b_hold);
+    assign a_clear = ~a_rst & (a_exit | a_sees_b_hold);
 
     // side b
     sync_level_tmr #(.WIDTH(2)) b_sync (
         .clk(b_clk), .d({a_seen, a_hold}), .q({b_sees_a_seen, b_sees_a_hold}));
 
-    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end
-    // the aged flag is loaded with the last count instead of decoded from it, to keep the decode
-    // out of the clear
+    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end.
+    // the aged flag is loaded with the last count instead of decoded from it
     wire [HOLD_W-1:0] b_age;
     wire [HOLD_W-1:0] b_age_next = b_age + 1'b1;
     wire b_aged;
@@ -62,8 +67,15 @@ module cdc_reset_link #(
     tmr_reg #(.WIDTH(HOLD_W + 1)) b_age_reg (
         .clk(b_clk), .rst_p(b_rst_p), .en(~b_aged), .d({&b_age_next, b_age_next}),
         .q({b_aged, b_age}));
+
+    // the exit is registered, so the hold ends and the clear comes a cycle after the exchange
+    // allows it. the exit flag stays up for one more cycle, which clears the cleared state again
+    wire b_exit;
+
+    tmr_reg #(.WIDTH(1)) b_exit_reg (
+        .clk(b_clk), .rst_p(b_rst_p), .en(1'b1), .d(b_hold & b_aged & b_sees_a_seen), .q(b_exit));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) b_hold_reg (
-        .clk(b_clk), .rst_p(b_rst_p), .en(b_hold & b_aged & b_sees_a_seen), .d(1'b0), .q(b_hold));
+        .clk(b_clk), .rst_p(b_rst_p), .en(b_exit), .d(1'b0), .q(b_hold));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) b_hold_late_reg (
         .clk(b_clk), .rst_p(b_rst_p), .en(1'b1), .d(b_hold), .q(b_hold_late));
     tmr_reg #(.WIDTH(1), .INIT(1'b0)) b_seen_reg (
@@ -72,7 +84,7 @@ module cdc_reset_link #(
         .clk(b_clk), .rst_p(b_rst_p), .en(1'b1), .d(b_seen), .q(b_seen_late));
 
     assign b_busy = b_rst | b_hold | b_hold_late | b_sees_a_hold | b_seen | b_seen_late;
-    assign b_clear = ~b_rst & ((b_hold & b_aged & b_sees_a_seen) | b_sees_a_hold);
+    assign b_clear = ~b_rst & (b_exit | b_sees_a_hold);
 
 endmodule
 
