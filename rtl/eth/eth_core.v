@@ -169,12 +169,20 @@ module eth_core #(
     reg  [79:0] arp_target;
     reg  [95:0] response_held;
 
-    tmr_reg #(.WIDTH(2)) pending_reg (
+    // the crossings' deliveries and the sent report are registered first, so their decodes stay
+    // off the wide loads. the delivered words are held until the next transfer, which cannot
+    // start before the acknowledgement has crossed back
+    wire        arp_landed;
+    wire        response_landed;
+    wire        response_reported;
+
+    tmr_reg #(.WIDTH(5)) pending_reg (
         .clk(clk_tx), .rst_p(rst_tx_p), .en(1'b1),
-        .d({arp_pending_valid | (arp_pending & ~arp_done), response_arrived | (response_pending & ~response_done)}),
-        .q({arp_pending, response_pending}));
+        .d({arp_pending_valid, response_arrived, response_done,
+            arp_landed | (arp_pending & ~arp_done), response_landed | (response_pending & ~response_done)}),
+        .q({arp_landed, response_landed, response_reported, arp_pending, response_pending}));
     tmr_reg #(.WIDTH(97)) host_reg (
-        .clk(clk_tx), .rst_p(rst_tx_p), .en(response_arrived),
+        .clk(clk_tx), .rst_p(rst_tx_p), .en(response_landed),
         .d({1'b1, response_word[191:96]}), .q({host_known, host_mac, host_ip, host_port}));
 
     // each response sent is reported back, so the bridge releases the next one
@@ -183,14 +191,14 @@ module eth_core #(
     wire unused_sent_data;
 
     cdc_handshake #(.WIDTH(1)) sent_crossing (
-        .src_clk(clk_tx), .src_rst_p(rst_tx_p), .src_valid(response_done), .src_ready(unused_sent_ready),
+        .src_clk(clk_tx), .src_rst_p(rst_tx_p), .src_valid(response_reported), .src_ready(unused_sent_ready),
         .src_data(1'b0), .src_busy(unused_sent_busy),
         .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_valid(response_sent), .dst_data(unused_sent_data));
 
     always @(posedge clk_tx) begin
-        if (arp_pending_valid)
+        if (arp_landed)
             arp_target <= arp_peer;
-        if (response_arrived)
+        if (response_landed)
             response_held <= response_word[95:0];
     end
 

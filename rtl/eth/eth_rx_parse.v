@@ -106,7 +106,9 @@ module eth_rx_parse (
             BODY:
                 if (!rx_valid)
                     state_next = CHECK;
-                else if (index != 11'h7FF)
+                // the index stops at 1,024, far past the last field, on one bit instead of a
+                // compare of all eleven
+                else if (!index[10])
                     index_next = index + 11'd1;
             CHECK: begin
                 state_next = frame_good && is_request ? WAIT : IDLE;

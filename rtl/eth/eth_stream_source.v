@@ -225,10 +225,15 @@ module eth_stream_source #(
     reg         ring_write;
     reg  [8:0]  ring_address;
     reg  [63:0] ring_word;
-    wire        ring_read = blocks != 3'd0 && !head_valid && drain_pending == 3'd0 && !ring_write;
+    wire        ring_read;
 
-    // the ring write lands a cycle after the fill decision, off the decision logic. a read waits
-    // out any write cycle, so no word is read as it is written
+    // the ring read is decided a cycle ahead and issued from a register, which keeps the decision
+    // out of the block RAM's write enable. a read then comes two cycles after the close of its
+    // block at the earliest, after the write of the block's last word, and the fill side never
+    // writes a closed block, so no word is read as it is written
+    wire        ring_request = blocks != 3'd0 && !head_valid && drain_pending == 3'd0;
+
+    // the ring write lands a cycle after the fill decision, off the decision logic
     always @(posedge clk) begin
         ring_write   <= write && !rst;
         ring_address <= {fill_block, fill_word};
@@ -255,7 +260,7 @@ module eth_stream_source #(
 
     assign block_done = read && last_word;
 
-    wire [2:0] drain_pending_next = ring_read ? 3'd4 : drain_pending - {2'd0, drain_pending != 3'd0};
+    wire [2:0] drain_pending_next = ring_request ? 3'd5 : drain_pending - {2'd0, drain_pending != 3'd0};
 
     // the last-word flag is registered, so the block compare stays off the read. the framer reads
     // every eighth cycle at most, so the flag may clear on a read and settle in the cycle after
@@ -265,15 +270,16 @@ module eth_stream_source #(
     // when the framer is already in the frame body and no longer looks at it
     wire ready_next = blocks != 3'd0 && head_valid && drain_word == 7'd0;
 
-    tmr_reg #(.WIDTH(15)) drain_reg (
+    tmr_reg #(.WIDTH(16)) drain_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d({block_done ? drain_block + 2'd1 : drain_block,
             block_done ? 7'd0 : drain_word + {6'd0, read},
             (head_valid & ~read) | ring_valid,
             drain_pending_next,
             last_word_next,
-            ready_next}),
-        .q({drain_block, drain_word, head_valid, drain_pending, last_word, ready}));
+            ready_next,
+            ring_request}),
+        .q({drain_block, drain_word, head_valid, drain_pending, last_word, ready, ring_read}));
 
     reg [63:0] head;
 
