@@ -67,12 +67,10 @@ def run_top(binary, folder, extra=(), timeout=1500):
     return out
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: a read in the first cycles after a control reset is not answered")
 def test_top_short(top_binary):
     run_top(top_binary, vectors("short", 1))
 
 
 @pytest.mark.slow
-@pytest.mark.xfail(strict=True, reason="known issue: a read in the first cycles after a control reset is not answered")
 def test_top_three_frames(top_binary):
     run_top(top_binary, vectors("three_frames", 3), timeout=5400)
