@@ -106,10 +106,14 @@ module async_fifo #(
     wire             rd_empty_held;
     wire             rd_accept;
 
-    // registered for the next cycle from this cycle's read, like the full flag
+    // registered for the next cycle from this cycle's read, like the full flag. both compares are
+    // kept as nets, because synthesis otherwise compares the pointer after the read's multiplexer
+    (* keep *) wire rd_empty_now = rd_gray == wr_gray_seen;
+    (* keep *) wire rd_empty_after = rd_gray_next == wr_gray_seen;
+
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) rd_empty_reg (
         .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1),
-        .d(rd_busy | (rd_accept ? rd_gray_next == wr_gray_seen : rd_gray == wr_gray_seen)),
+        .d(rd_busy | (rd_accept ? rd_empty_after : rd_empty_now)),
         .q(rd_empty_held));
 
     assign rd_empty = rd_empty_held | rd_reset;

@@ -26,15 +26,12 @@ module cdc_reset_link #(
     sync_level_tmr #(.WIDTH(2)) a_sync (
         .clk(a_clk), .d({b_seen, b_hold}), .q({a_sees_b_seen, a_sees_b_hold}));
 
-    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end.
-    // the aged flag is loaded with the last count instead of decoded from it
+    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end
     wire [HOLD_W-1:0] a_age;
-    wire [HOLD_W-1:0] a_age_next = a_age + 1'b1;
-    wire a_aged;
+    wire a_aged = &a_age;
 
-    tmr_reg #(.WIDTH(HOLD_W + 1)) a_age_reg (
-        .clk(a_clk), .rst_p(a_rst_p), .en(~a_aged), .d({&a_age_next, a_age_next}),
-        .q({a_aged, a_age}));
+    tmr_reg #(.WIDTH(HOLD_W)) a_age_reg (
+        .clk(a_clk), .rst_p(a_rst_p), .en(~a_aged), .d(a_age + 1'b1), .q(a_age));
 
     // the exit is registered, so the hold ends and the clear comes a cycle after the exchange
     // allows it. the exit flag stays up for one more cycle, which clears the cleared state again
@@ -58,15 +55,12 @@ module cdc_reset_link #(
     sync_level_tmr #(.WIDTH(2)) b_sync (
         .clk(b_clk), .d({a_seen, a_hold}), .q({b_sees_a_seen, b_sees_a_hold}));
 
-    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end.
-    // the aged flag is loaded with the last count instead of decoded from it
+    // the hold lasts at least 2**HOLD_W cycles, so the other side has seen it before it can end
     wire [HOLD_W-1:0] b_age;
-    wire [HOLD_W-1:0] b_age_next = b_age + 1'b1;
-    wire b_aged;
+    wire b_aged = &b_age;
 
-    tmr_reg #(.WIDTH(HOLD_W + 1)) b_age_reg (
-        .clk(b_clk), .rst_p(b_rst_p), .en(~b_aged), .d({&b_age_next, b_age_next}),
-        .q({b_aged, b_age}));
+    tmr_reg #(.WIDTH(HOLD_W)) b_age_reg (
+        .clk(b_clk), .rst_p(b_rst_p), .en(~b_aged), .d(b_age + 1'b1), .q(b_age));
 
     // the exit is registered, so the hold ends and the clear comes a cycle after the exchange
     // allows it. the exit flag stays up for one more cycle, which clears the cleared state again
