@@ -174,7 +174,11 @@ Offset Size Request field            Response field
 
 The receive path holds five requests. Requests that arrive while it is full
 are dropped without a response, and the host repeats them with the same
-sequence number.
+sequence number. A request that arrives while the control domain is in reset
+is dropped as well. One that arrives after the control reset ends, while the
+request queue is still leaving its reset hold (about 1 us), is held until the
+queue takes it and is then served. Frames that arrive while a request is held
+are dropped and not counted.
 
 Stream datagrams
 ~~~~~~~~~~~~~~~~

@@ -46,6 +46,16 @@ has cut. The words go through an ``async_fifo`` of 16 words, which holds five
 requests. A request is queued only when all three words fit, and otherwise it
 is dropped without a response.
 
+After a reset of either side the queue refuses writes until its reset link
+has finished (``wr_busy``), which lasts about 35 control cycles after a
+control reset ends. A request that finds the queue busy waits in the
+parser's wait state, where its fields are held and frames that arrive
+meanwhile are dropped without being counted. It is queued in the cycle after
+the room check sees the three words fit. While the control domain is in reset
+the request is dropped instead, because no port may accept a transfer for
+logic that is in reset. The parser sees ``rst_ctl`` through a
+``sync_level_tmr``, two to three receive cycles late.
+
 ==== ================================================================
 Word Bits 61:0
 ==== ================================================================
@@ -151,6 +161,16 @@ words) in distributed RAM, because the accumulator readout waits for
 ``capture_store`` pushes whole blocks of 128 words without a ready signal and
 only starts one when ``capture_level`` is at most 120 words.
 
+The capture crossing reads at ``READ_LATENCY`` 4, so the raw block RAM word is
+registered ahead of the syndrome, and the spectrum crossing in distributed
+RAM reads at 3. In both stream sources ``mark_fifo`` holds the first read of a
+word in a register for a cycle (``READ_REGISTERED``), so the crossing's read
+pointer is driven from flip-flops. A word is therefore complete five cycles
+(spectrum) or six cycles (capture) after the source asks for it, and the
+source takes one word per seven or eight cycles. The framer reads one word
+per eight cycles in a frame body and none during the header and the gap, so
+the fill side keeps the ring ahead of it.
+
 Words then fill a ring of four blocks of 128 words in an ``ecc_ram`` of
 512 x 64 bits, read at latency 4. A word is written one cycle after the fill
 decision, and the drain side does not read in that cycle. A block is closed
@@ -192,7 +212,9 @@ Reset                Effect on ``eth_core``
                      crossings are cleared on both sides. No stream is sent until the
                      next response.
 ``rst_ctl``          Bridge and replay table reset. An access in progress is abandoned
-                     without a response. The request queue is cleared.
+                     without a response. The request queue is cleared. A request that
+                     arrives during the reset is dropped, and one that arrives after it
+                     waits for the queue and is served.
 ``rst_dsp``          The spectrum crossing is cleared on both sides. The snapshot in
                      progress is cut as above.
 ``rst_sdram``        The capture crossing is cleared on both sides. ``capture_store``
@@ -214,11 +236,14 @@ parser state and byte index                      eth_rx   eth_rx_parse
 bridge sequencer, read counter, lookup result    ctl      eth_reg_bridge
 replay table valid bits and use order            ctl      eth_reg_bridge
 replay table entries (SECDED, scrubbed)          ctl      eth_reg_bridge
-ARP and response pending flags, host-known flag  eth_tx   eth_core
+ARP and response pending flags, host-known flag, eth_tx   eth_core
+registered deliveries and sent report
 frame sequencer (state, kind, stream choice,     eth_tx   eth_tx_frame
 position, length, word count, step)
 ring fill and drain pointers, block count,       eth_tx   eth_stream_source
-snapshot offset, quiet timer, cut and gap flags
+snapshot offset, quiet timer, cut and gap flags,
+last-word, ready, open-snapshot and ring-read
+flags
 write and read sequencers of the split crossing  all      mark_fifo
 ================================================ ======== ==============
 
@@ -238,40 +263,45 @@ third above its own frequency: 166 MHz for ``clk_eth_rx`` and ``clk_eth_tx``,
 160 MHz for ``clk_dsp``, 133 MHz for ``clk_sdram`` and 53 MHz for
 ``clk_ctl``.
 
-The last two runs use seed 1.
+The runs below were made on seeds 1 to 3, one core each, before the changes
+of the run record "Ethernet unit out of context at 166 MHz" (commit 43667a4)
+and after them (commit 37e62fb).
 
-=============== ===================== ===================== ========
-Clock           Fmax, commit 2eee423  Fmax, commit 1af47a2  Target
-=============== ===================== ===================== ========
-``clk_eth_tx``  125.3 MHz             126.9 MHz             166 MHz
-``clk_eth_rx``  134.6 MHz             133.6 MHz             166 MHz
-``clk_dsp``     162.7 MHz             131.3 MHz             160 MHz
-``clk_sdram``   145.4 MHz             132.3 MHz             133 MHz
-``clk_ctl``     113.6 MHz             116.2 MHz             53 MHz
-=============== ===================== ===================== ========
+=============== ========================= ========================= ========
+Clock           Fmax, 43667a4, seeds 1-3  Fmax, 37e62fb, seeds 1-3  Target
+=============== ========================= ========================= ========
+``clk_eth_tx``  114.4, 118.6, 128.4 MHz   145.7, 152.9, 148.3 MHz   166 MHz
+``clk_eth_rx``  131.1, 117.3, 131.4 MHz   177.6, 154.6, 171.0 MHz   166 MHz
+``clk_dsp``     161.8, 155.0, 156.9 MHz   189.9, 191.8, 191.2 MHz   160 MHz
+``clk_sdram``   137.2, 145.4, 134.3 MHz   168.2, 164.4, 158.9 MHz   133 MHz
+``clk_ctl``     120.3, 121.1, 117.0 MHz   112.7, 125.3, 123.3 MHz   53 MHz
+=============== ========================= ========================= ========
 
-Only ``clk_ctl`` meets its target on both runs. In the last run every other
-critical path lies inside the crossing primitives. On ``clk_eth_tx`` it is
-the read of the capture crossing, from the block RAM output (4.1 ns) into the
-syndrome register of ``async_fifo``, which has no raw-word register as
-``ecc_ram`` has at latency 4. On ``clk_eth_rx``, ``clk_dsp`` and ``clk_sdram``
-it is the write side of an ``async_fifo``, from the hold flags of its
-``cdc_reset_link`` and the synchronized pointer through the full decode and
-the accept into the pointer increment. Between the two runs, which differ in
-one gate of ``mark_fifo``, ``clk_dsp`` moves by 31 MHz, so placement accounts
-for much of the spread. The logic of the unit's own paths (frame sequencer,
-stream fill, parser) was pipelined until it left the critical path list.
-``clk_eth_tx`` and ``clk_eth_rx`` clear their 125 MHz operating clock by 1.5%
-and 7%.
+At 43667a4 the critical paths of ``clk_eth_rx``, ``clk_dsp`` and
+``clk_sdram`` ran through the write side of an ``async_fifo``, from the
+synchronized read pointer or the hold flags of the reset link through the
+full decode and the accept into the pointer increment. On ``clk_eth_tx``
+they were the block RAM read of the capture crossing into the syndrome
+register (seed 3) and the drain side of the stream sources (seeds 1 and 2).
+At 37e62fb no critical path touches a crossing primitive. ``clk_dsp``,
+``clk_sdram`` and ``clk_ctl`` meet their targets on every seed, and
+``clk_eth_rx`` on seeds 1 and 3. ``clk_eth_rx`` misses on seed 2 by 7%, in
+the parser's state and index logic. ``clk_eth_tx`` misses on every seed by 8
+to 12%, with the margin over its 125 MHz clock at 17 to 22%. Its paths are the
+running datagram offset of a stream source, the flag decode of the ring's
+SECDED decoder and the strobe reset of the framer, each 6.5 to 6.9 ns with
+4.4 to 4.8 ns of routing.
 
-========================= =======
-Resource                  Count
-========================= =======
-LUT4 (logic and carry)    6,647
-flip-flops                6,989
-DP16KD                    6
-distributed RAM (RAMW)    51
-========================= =======
+========================= ========= =========
+Resource                  43667a4   37e62fb
+========================= ========= =========
+LUT4 (logic)              4,948     5,145
+CCU2C                     361       375
+flip-flops                6,072     6,403
+TRELLIS_COMB after pack   6,274     6,511
+DP16KD                    6         6
+distributed RAM (RAMW)    51        51
+========================= ========= =========
 
 The six block RAMs are the two rings (512 x 72 bits with the code) and the
 capture crossing (512 x 41). The request queue, the replay table and the
@@ -314,7 +344,8 @@ reset ends
 receive reset in mid-frame, request in the      frame dropped, next request executed once
 first cycle after it ends
 control reset during an access, requests during access lost, request during the reset
-and at the end of the reset                     dropped, one at its end executed at most
+and at the end of the reset                     dropped, the one sent in the first cycle
+                                                after it executed and answered exactly
                                                 once, table cleared
 ports during resets                             ``spectrum_ready``, ``capture_ready``,
                                                 ``bus_req`` and ``tx_ctl`` low

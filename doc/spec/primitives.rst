@@ -117,9 +117,12 @@ no word is created or lost.
 Asynchronous FIFO
 -----------------
 
-``async_fifo #(WIDTH, ADDR_W)`` has ``2**ADDR_W`` words with Gray-coded
-pointers. The pointers are ``tmr_reg`` instances and cross through
+``async_fifo #(WIDTH, ADDR_W, READ_LATENCY)`` has ``2**ADDR_W`` words with
+Gray-coded pointers. The pointers are ``tmr_reg`` instances and cross through
 ``sync_level_tmr``. Words are SECDED-encoded on write and decoded on read.
+``READ_LATENCY`` is 3 (default) or 4. At 4 the raw word is registered after
+the memory read and ahead of the syndrome, as in ``ecc_ram``, which a FIFO in
+block RAM needs on a clock above about 130 MHz.
 
 ===================== ===== ======== =========================================
 Port                  Dir   Width    Function
@@ -129,13 +132,15 @@ Port                  Dir   Width    Function
 ``wr_en``             in    1        write when ``wr_full`` is low
 ``wr_data``           in    WIDTH    word
 ``wr_full``           out   1        full, or the link is busy
+``wr_busy``           out   1        either side in reset or leaving it
 ``wr_level``          out   ADDR_W+1 words held as seen from the write side
 ``rd_clk``            in    1        read clock
 ``rd_rst_p``          in    3        read-side resets
 ``rd_en``             in    1        read when ``rd_empty`` is low
 ``rd_empty``          out   1        empty, or the link is busy
 ``rd_level``          out   ADDR_W+1 words held as seen from the read side
-``rd_valid``          out   1        word three cycles after an accepted read
+``rd_valid``          out   1        word ``READ_LATENCY`` cycles after an
+                                       accepted read
 ``rd_data``           out   WIDTH    word
 ``rd_corrected``      out   1        a single-bit error was corrected
 ``rd_uncorrectable``  out   1        a double-bit error was detected
@@ -143,8 +148,26 @@ Port                  Dir   Width    Function
 
 Each level uses the synchronized pointer of the other side, so ``rd_level``
 never counts a word that cannot yet be read and ``wr_level`` never misses a
-word that is still held. The levels have no meaning while the link is busy,
-which ``wr_full`` and ``rd_empty`` show.
+word that is still held. The synchronized pointer is converted to binary
+into a register, so a level follows the other side one cycle later than the
+synchronizer. The levels have no meaning while the link is busy, which
+``wr_full`` and ``rd_empty`` show.
+
+``wr_full`` and ``rd_empty`` come from protected one-bit registers, so a write
+or read is accepted by the user's enable and one voter, without a pointer
+compare. The full register is set in the cycle after the FIFO holds
+``2**ADDR_W - 1`` or more words, counted with the synchronized read pointer.
+A write in the cycle that takes the FIFO to that level still lands, so
+back-to-back writes fill every word, while a write after a pause can find the
+FIFO full with one word free. The empty register is computed from the read of
+the same cycle and clears as soon as the synchronized write pointer shows a
+word. Each pointer register also holds the Gray code of the next pointer for
+these compares. The link's busy reaches both registers one cycle late. A
+write or read in that cycle is harmless, because the link's clear of the
+pointer overrides it and a read word is dropped by the decoder, which the
+link's busy resets. The own reset of a side reaches ``wr_full`` and
+``rd_empty`` without a register, so no transfer is accepted while a side is
+in reset.
 
 A FIFO has no scrubber. Every word is decoded when it is read, and a word
 stays in the FIFO only for the time that the reader takes to drain it.
@@ -167,7 +190,9 @@ traffic included.
    ``rst_p``, so the other side never sees them move before it holds.
 4. Both sides leave the hold in a four-phase exchange. The side that leaves
    last stays busy for two more cycles, which covers the one cycle by which two
-   synchronizers can disagree.
+   synchronizers can disagree. The exit is registered, so a side leaves its
+   hold and clears its state one cycle after the exchange allows it, and the
+   clear is repeated in the next cycle while the side is still busy.
 
 As a result a reset can never replay a word that was already delivered, and no
 word written before a reset is read after it. A word accepted in the two or

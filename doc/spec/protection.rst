@@ -192,8 +192,9 @@ Every block RAM and ROM is an ``ecc_ram``, an ``ecc_rom`` or an
 on write and corrected on read. Corrected and uncorrectable errors are
 counted per memory, and an uncorrectable error marks the average in progress
 as invalid and is logged. The table lists every instance of the built design.
-The read latency is ``READ_LATENCY`` for ``ecc_ram`` and ``ecc_rom`` and three
-cycles for ``async_fifo``.
+The read latency is ``READ_LATENCY`` for ``ecc_ram``, ``ecc_rom`` and
+``async_fifo``. It is 3 for every FIFO except the Ethernet capture crossing,
+which reads at 4.
 
 .. list-table::
    :header-rows: 1

@@ -112,6 +112,8 @@ spectrum readout                 dsp                eth_tx             ``async_f
 capture records                  dsp                sdram              ``async_fifo``
 capture readout                  sdram              eth_tx             ``async_fifo``
 requests                         eth_rx             ctl                ``async_fifo``
+control reset, for the request   ctl                eth_rx             ``sync_level_tmr``
+wait
 responses                        ctl                eth_tx             ``cdc_handshake``
 ARP replies                      eth_rx             eth_tx             ``cdc_handshake``
 ================================ ================== ================== =====================
