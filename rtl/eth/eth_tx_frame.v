@@ -316,8 +316,12 @@ module eth_tx_frame #(
     end
 
     // the strobes start in the last preamble cycle and shift in all other cycles. they are clear
-    // 58 cycles after the start, so nothing has to hold them between frames
-    wire strobe_start = state == PREAMBLE && step == 4'd7;
+    // 58 cycles after the start, so nothing has to hold them between frames. the start is
+    // registered from the step before, so the strobes' reset starts from a flip-flop
+    reg strobe_start;
+
+    always @(posedge clk)
+        strobe_start <= !rst && state == PREAMBLE && step == 4'd6;
 
     always @(posedge clk)
         if (rst || strobe_start) begin
