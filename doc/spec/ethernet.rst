@@ -265,16 +265,16 @@ third above its own frequency: 166 MHz for ``clk_eth_rx`` and ``clk_eth_tx``,
 
 The runs below were made on seeds 1 to 3, one core each, before the changes
 of the run record "Ethernet unit out of context at 166 MHz" (commit 43667a4)
-and after them (commit 37e62fb).
+and after them (commit 782d032).
 
 =============== ========================= ========================= ========
-Clock           Fmax, 43667a4, seeds 1-3  Fmax, 37e62fb, seeds 1-3  Target
+Clock           Fmax, 43667a4, seeds 1-3  Fmax, 782d032, seeds 1-3  Target
 =============== ========================= ========================= ========
-``clk_eth_tx``  114.4, 118.6, 128.4 MHz   145.7, 152.9, 148.3 MHz   166 MHz
-``clk_eth_rx``  131.1, 117.3, 131.4 MHz   177.6, 154.6, 171.0 MHz   166 MHz
-``clk_dsp``     161.8, 155.0, 156.9 MHz   189.9, 191.8, 191.2 MHz   160 MHz
-``clk_sdram``   137.2, 145.4, 134.3 MHz   168.2, 164.4, 158.9 MHz   133 MHz
-``clk_ctl``     120.3, 121.1, 117.0 MHz   112.7, 125.3, 123.3 MHz   53 MHz
+``clk_eth_tx``  114.4, 118.6, 128.4 MHz   148.9, 148.9, 153.4 MHz   166 MHz
+``clk_eth_rx``  131.1, 117.3, 131.4 MHz   157.2, 170.2, 175.0 MHz   166 MHz
+``clk_dsp``     161.8, 155.0, 156.9 MHz   205.2, 193.8, 190.1 MHz   160 MHz
+``clk_sdram``   137.2, 145.4, 134.3 MHz   176.1, 167.0, 149.4 MHz   133 MHz
+``clk_ctl``     120.3, 121.1, 117.0 MHz   121.5, 113.7, 117.0 MHz   53 MHz
 =============== ========================= ========================= ========
 
 At 43667a4 the critical paths of ``clk_eth_rx``, ``clk_dsp`` and
@@ -283,22 +283,23 @@ synchronized read pointer or the hold flags of the reset link through the
 full decode and the accept into the pointer increment. On ``clk_eth_tx``
 they were the block RAM read of the capture crossing into the syndrome
 register (seed 3) and the drain side of the stream sources (seeds 1 and 2).
-At 37e62fb no critical path touches a crossing primitive. ``clk_dsp``,
+At 782d032 no critical path touches a crossing primitive. ``clk_dsp``,
 ``clk_sdram`` and ``clk_ctl`` meet their targets on every seed, and
-``clk_eth_rx`` on seeds 1 and 3. ``clk_eth_rx`` misses on seed 2 by 7%, in
-the parser's state and index logic. ``clk_eth_tx`` misses on every seed by 8
-to 12%, with the margin over its 125 MHz clock at 17 to 22%. Its paths are the
-running datagram offset of a stream source, the flag decode of the ring's
-SECDED decoder and the strobe reset of the framer, each 6.5 to 6.9 ns with
-4.4 to 4.8 ns of routing.
+``clk_eth_rx`` on seeds 2 and 3. ``clk_eth_rx`` misses on seed 1 by 5%, from
+the parser's byte index into the enables of the header fields.
+``clk_eth_tx`` misses on every seed by 8 to 10%, with the margin over its
+125 MHz clock at 19 to 23%. Its paths run from the framer's sequencer into the
+loads of the held header fields (seeds 1 and 3) and through the fill state of
+the spectrum source (seed 2), each 6.5 to 6.7 ns with 4.6 to 5.1 ns of
+routing.
 
 ========================= ========= =========
-Resource                  43667a4   37e62fb
+Resource                  43667a4   782d032
 ========================= ========= =========
-LUT4 (logic)              4,948     5,145
+LUT4 (logic)              4,948     5,141
 CCU2C                     361       375
-flip-flops                6,072     6,403
-TRELLIS_COMB after pack   6,274     6,511
+flip-flops                6,072     6,404
+TRELLIS_COMB after pack   6,274     6,507
 DP16KD                    6         6
 distributed RAM (RAMW)    51        51
 ========================= ========= =========

@@ -159,18 +159,22 @@ Resources and timing
 is judged against 133 MHz and ``clk_dsp`` against 160 MHz, a third above
 their clocks. The runs below use seed 1.
 
-=============== ========================= ========================= ========
-Clock           Fmax, commit 7f0e16d      Fmax, commit 1af47a2      Target
-=============== ========================= ========================= ========
-``clk``         136.5 MHz                 136.2 MHz                 133 MHz
-``clk_dsp``     155.2 MHz                 159.7 MHz                 160 MHz
-=============== ========================= ========================= ========
+=============== ================ ================ ================ ========
+Clock           Fmax, 7f0e16d    Fmax, 1af47a2    Fmax, 782d032    Target
+=============== ================ ================ ================ ========
+``clk``         136.5 MHz        136.2 MHz        137.4 MHz        133 MHz
+``clk_dsp``     155.2 MHz        159.7 MHz        182.0 MHz        160 MHz
+=============== ================ ================ ================ ========
 
-``clk`` meets its target. ``clk_dsp`` misses by 0.3 MHz on the last run. Its
-path starts at the synchronized read pointer of the ``async_fifo`` inside
-``mark_fifo`` and runs through the Gray decode and level subtraction of that
-primitive into the registered level. At the 120 MHz of the DSP clock the
-margin is 33%.
+At 1af47a2 ``clk_dsp`` missed by 0.3 MHz. Its path started at the
+synchronized read pointer of the ``async_fifo`` inside ``mark_fifo`` and ran
+through the Gray decode and level subtraction of that primitive into the
+registered level. At 782d032 the FIFO registers the converted pointer and
+its full flag, and both clocks meet their targets. ``clk`` is limited by the
+record crossing's block RAM output into the syndrome register (7.28 ns),
+because the crossing reads at latency 3, and ``clk_dsp`` by the synchronized
+read pointer into the full flag (5.50 ns). The 782d032 run has 1,747
+flip-flops and 2,220 TRELLIS_COMB cells after packing.
 
 ========================= =======
 Resource                  Count
