@@ -62,11 +62,8 @@ module async_fifo #(
     wire             wr_reset = (wr_rst_p[0] & wr_rst_p[1]) | (wr_rst_p[0] & wr_rst_p[2]) | (wr_rst_p[1] & wr_rst_p[2]);
     wire             wr_full_held;
 
-    // the full flag is registered one write ahead: it rises at DEPTH - 1 words, which still lets
-    // the write of the same cycle land, so the accept needs no pointer compare. the pointer
-    // register keeps the Gray code of the next address beside the current one for that compare.
-    // the link's busy reaches the flag a cycle late, which is safe because the link's clear
-    // overrides that cycle's write
+    // full one write ahead, so the accept needs no pointer compare. the link's busy arrives a
+    // cycle late, which is safe because the link's clear overrides that cycle's write
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) wr_full_reg (
         .clk(wr_clk), .rst_p(wr_rst_p), .en(1'b1),
         .d(wr_busy | (wr_gray == rd_gray_full) | (wr_gray_next == rd_gray_full)),
@@ -76,8 +73,8 @@ module async_fifo #(
 
     wire wr_accept = wr_en & ~wr_full;
 
-    // levels from the synchronized opposite pointer, so each side sees at most what is really there.
-    // its binary form is registered, which leaves the level a cycle later and still on the safe side
+    // levels from the synchronized opposite pointer, registered in binary, so each side sees at
+    // most what is really there
     reg [PTR_W-1:0] rd_bin_seen;
 
     always @(posedge wr_clk)
@@ -106,8 +103,8 @@ module async_fifo #(
     wire             rd_empty_held;
     wire             rd_accept;
 
-    // registered for the next cycle from this cycle's read, like the full flag. both compares are
-    // kept as nets, because synthesis otherwise compares the pointer after the read's multiplexer
+    // empty one read ahead. the compares are kept apart, or synthesis compares the pointer after
+    // the read's multiplexer
     (* keep *) wire rd_empty_now = rd_gray == wr_gray_seen;
     (* keep *) wire rd_empty_after = rd_gray_next == wr_gray_seen;
 

@@ -33,8 +33,7 @@ module cdc_reset_link #(
     tmr_reg #(.WIDTH(HOLD_W)) a_age_reg (
         .clk(a_clk), .rst_p(a_rst_p), .en(~a_aged), .d(a_age + 1'b1), .q(a_age));
 
-    // the exit is registered, so the hold ends and the clear comes a cycle after the exchange
-    // allows it. the exit flag stays up for one more cycle, which clears the cleared state again
+    // exit registered: hold and clear end a cycle late, and the clear repeats once while busy
     wire a_exit;
 
     tmr_reg #(.WIDTH(1)) a_exit_reg (
@@ -62,8 +61,7 @@ module cdc_reset_link #(
     tmr_reg #(.WIDTH(HOLD_W)) b_age_reg (
         .clk(b_clk), .rst_p(b_rst_p), .en(~b_aged), .d(b_age + 1'b1), .q(b_age));
 
-    // the exit is registered, so the hold ends and the clear comes a cycle after the exchange
-    // allows it. the exit flag stays up for one more cycle, which clears the cleared state again
+    // exit registered: hold and clear end a cycle late, and the clear repeats once while busy
     wire b_exit;
 
     tmr_reg #(.WIDTH(1)) b_exit_reg (

@@ -111,9 +111,8 @@ module eth_core #(
 
     assign request_room = request_space;
 
-    // a request that finds the queue leaving a reset hold waits for it, unless the control
-    // domain is still in reset, where the request must be refused. the wait lasts until the room
-    // check, which follows the hold two cycles late, has caught up
+    // a request waits while the queue leaves a reset hold, but not while the control domain is
+    // in reset. the wait outlasts the hold until the room check has caught up
     wire request_busy;
     wire ctl_reset_seen;
     reg  request_hold;
@@ -169,9 +168,8 @@ module eth_core #(
     reg  [79:0] arp_target;
     reg  [95:0] response_held;
 
-    // the crossings' deliveries and the sent report are registered first, so their decodes stay
-    // off the wide loads. the delivered words are held until the next transfer, which cannot
-    // start before the acknowledgement has crossed back
+    // deliveries registered ahead of the wide loads. a delivered word stays until the
+    // acknowledgement has crossed back
     wire        arp_landed;
     wire        response_landed;
     wire        response_reported;

@@ -106,8 +106,7 @@ module eth_rx_parse (
             BODY:
                 if (!rx_valid)
                     state_next = CHECK;
-                // the index stops at 1,024, far past the last field, on one bit instead of a
-                // compare of all eleven
+                // stops at 1,024, past the last field, on one bit
                 else if (!index[10])
                     index_next = index + 11'd1;
             CHECK: begin
@@ -115,10 +114,8 @@ module eth_rx_parse (
                 index_next = 11'd0;
             end
 
-            // a request is queued when all three words fit. while the queue is leaving a reset
-            // hold, the request keeps its fields and frames that arrive meanwhile are dropped, and
-            // it is given up when the control domain is seen in reset. the index stays at zero
-            // for the queue words
+            // the request keeps its fields while the queue leaves a reset hold, and frames that
+            // arrive meanwhile are dropped. the index stays at zero for the queue words
             WAIT:
                 if (request_room)
                     state_next = QUEUE;

@@ -73,9 +73,7 @@ module eth_stream_source #(
 
     wire block_done;
 
-    // the crossing's first read waits a cycle in a register, and the second half follows the
-    // first, so a word is complete two cycles after the read latency, or never when the crossing
-    // resets meanwhile
+    // a word is complete two cycles after the read latency, or never when the crossing resets
     localparam [2:0] FETCH_CYCLES = FIFO_LATENCY + 2;
 
     assign fifo_read = fetch_pending == 3'd0 && !hold_valid && fifo_available;
@@ -100,8 +98,7 @@ module eth_stream_source #(
     wire snapshot_last_next = discard || (write && snapshot_last) ? 1'b0 :
                               write ? snapshot_offset == SNAPSHOT_WORDS - 2 : snapshot_last;
 
-    // a snapshot is open from its first word to its last or its cut, kept as a flag so that the
-    // cut check needs no compare on the offset
+    // open snapshot as a flag, so the cut check needs no offset compare
     wire snapshot_open;
     wire snapshot_open_next = discard || (write && snapshot_last) ? 1'b0 : write ? 1'b1 : snapshot_open;
 
@@ -227,10 +224,8 @@ module eth_stream_source #(
     reg  [63:0] ring_word;
     wire        ring_read;
 
-    // the ring read is decided a cycle ahead and issued from a register, which keeps the decision
-    // out of the block RAM's write enable. a read then comes two cycles after the close of its
-    // block at the earliest, after the write of the block's last word, and the fill side never
-    // writes a closed block, so no word is read as it is written
+    // decided a cycle ahead, off the write enable. a read comes after the write of its block's
+    // last word, and the fill side never writes a closed block
     wire        ring_request = blocks != 3'd0 && !head_valid && drain_pending == 3'd0;
 
     // the ring write lands a cycle after the fill decision, off the decision logic
@@ -262,12 +257,11 @@ module eth_stream_source #(
 
     wire [2:0] drain_pending_next = ring_request ? 3'd5 : drain_pending - {2'd0, drain_pending != 3'd0};
 
-    // the last-word flag is registered, so the block compare stays off the read. the framer reads
-    // every eighth cycle at most, so the flag may clear on a read and settle in the cycle after
+    // the last-word flag clears on a read and settles in the cycle after, as the framer reads
+    // every eighth cycle at most
     wire last_word_next = !read && {1'b0, drain_word} + 8'd1 >= head_count;
 
-    // ready is registered as well. it falls a cycle late after the read of a block's first word,
-    // when the framer is already in the frame body and no longer looks at it
+    // ready falls a cycle late after a block's first word, when the framer no longer looks
     wire ready_next = blocks != 3'd0 && head_valid && drain_word == 7'd0;
 
     tmr_reg #(.WIDTH(16)) drain_reg (

@@ -91,7 +91,7 @@ module eth_tx_frame #(
     reg [127:0] payload_head;
     reg [63:0] word;
 
-    // the checksum is folded into a register of its own, as its bytes leave long after the sum
+    // folded into a register, as its bytes leave long after the sum
     wire [16:0] checksum_fold = {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
     reg  [15:0] ip_checksum;
 
@@ -195,9 +195,7 @@ module eth_tx_frame #(
     reg  [7:0]  words_left;
     reg         stream_word;
 
-    // a word is due in the cycle after the last header byte and then every eighth cycle. the
-    // decision is registered a cycle ahead, so the word load and the stream read start from a
-    // flip-flop
+    // word due, decided a cycle ahead: after the last header byte, then every eighth cycle
     always @(posedge clk)
         stream_word <= !rst && state == BODY && words_left != 8'd0 &&
                        (header_left == 6'd1 || (header_left == 6'd0 && slot == 3'd7));

@@ -105,9 +105,8 @@ module mark_fifo #(
 
     assign rd_level = read_level >> 1;
 
-    // READ_REGISTERED holds the first read in a register for a cycle, so the crossing's read
-    // pointer is driven from flip-flops and not from the user's decision, and a word returns a
-    // cycle later
+    // READ_REGISTERED issues the first read from a register, so the crossing's pointer is driven
+    // from flip-flops. a word returns a cycle later
     generate
         if (READ_REGISTERED) begin : registered
             tmr_reg #(.WIDTH(2)) reading_reg (
