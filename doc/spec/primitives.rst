@@ -160,8 +160,8 @@ compare. The full register is set in the cycle after the FIFO holds
 A write in the cycle that takes the FIFO to that level still lands, so
 back-to-back writes fill every word, while a write after a pause can find the
 FIFO full with one word free. The empty register is computed from the read of
-the same cycle and clears as soon as the synchronized write pointer shows a
-word. Each pointer register also holds the Gray code of the next pointer for
+the same cycle and clears in the cycle after the synchronized write pointer
+shows a word. Each pointer register also holds the Gray code of the next pointer for
 these compares. The link's busy reaches both registers one cycle late. A
 write or read in that cycle is harmless, because the link's clear of the
 pointer overrides it and a read word is dropped by the decoder, which the
