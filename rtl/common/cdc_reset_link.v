@@ -32,8 +32,14 @@ module cdc_reset_link #(
 
     tmr_reg #(.WIDTH(HOLD_W)) a_age_reg (
         .clk(a_clk), .rst_p(a_rst_p), .en(~a_aged), .d(a_age + 1'b1), .q(a_age));
+
+    // exit registered: hold and clear end a cycle late, and the clear repeats once while busy
+    wire a_exit;
+
+    tmr_reg #(.WIDTH(1)) a_exit_reg (
+        .clk(a_clk), .rst_p(a_rst_p), .en(1'b1), .d(a_hold & a_aged & a_sees_b_seen), .q(a_exit));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) a_hold_reg (
-        .clk(a_clk), .rst_p(a_rst_p), .en(a_hold & a_aged & a_sees_b_seen), .d(1'b0), .q(a_hold));
+        .clk(a_clk), .rst_p(a_rst_p), .en(a_exit), .d(1'b0), .q(a_hold));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) a_hold_late_reg (
         .clk(a_clk), .rst_p(a_rst_p), .en(1'b1), .d(a_hold), .q(a_hold_late));
     tmr_reg #(.WIDTH(1), .INIT(1'b0)) a_seen_reg (
@@ -42,7 +48,7 @@ module cdc_reset_link #(
         .clk(a_clk), .rst_p(a_rst_p), .en(1'b1), .d(a_seen), .q(a_seen_late));
 
     assign a_busy = a_rst | a_hold | a_hold_late | a_sees_b_hold | a_seen | a_seen_late;
-    assign a_clear = ~a_rst & ((a_hold & a_aged & a_sees_b_seen) | a_sees_b_hold);
+    assign a_clear = ~a_rst & (a_exit | a_sees_b_hold);
 
     // side b
     sync_level_tmr #(.WIDTH(2)) b_sync (
@@ -54,8 +60,14 @@ module cdc_reset_link #(
 
     tmr_reg #(.WIDTH(HOLD_W)) b_age_reg (
         .clk(b_clk), .rst_p(b_rst_p), .en(~b_aged), .d(b_age + 1'b1), .q(b_age));
+
+    // exit registered: hold and clear end a cycle late, and the clear repeats once while busy
+    wire b_exit;
+
+    tmr_reg #(.WIDTH(1)) b_exit_reg (
+        .clk(b_clk), .rst_p(b_rst_p), .en(1'b1), .d(b_hold & b_aged & b_sees_a_seen), .q(b_exit));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) b_hold_reg (
-        .clk(b_clk), .rst_p(b_rst_p), .en(b_hold & b_aged & b_sees_a_seen), .d(1'b0), .q(b_hold));
+        .clk(b_clk), .rst_p(b_rst_p), .en(b_exit), .d(1'b0), .q(b_hold));
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) b_hold_late_reg (
         .clk(b_clk), .rst_p(b_rst_p), .en(1'b1), .d(b_hold), .q(b_hold_late));
     tmr_reg #(.WIDTH(1), .INIT(1'b0)) b_seen_reg (
@@ -64,7 +76,7 @@ module cdc_reset_link #(
         .clk(b_clk), .rst_p(b_rst_p), .en(1'b1), .d(b_seen), .q(b_seen_late));
 
     assign b_busy = b_rst | b_hold | b_hold_late | b_sees_a_hold | b_seen | b_seen_late;
-    assign b_clear = ~b_rst & ((b_hold & b_aged & b_sees_a_seen) | b_sees_a_hold);
+    assign b_clear = ~b_rst & (b_exit | b_sees_a_hold);
 
 endmodule
 

@@ -81,7 +81,8 @@ module eth_core #(
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
         .arp_valid(arp_seen), .peer_mac(peer_mac), .peer_ip(peer_ip),
         .request_write(request_write), .request_word(request_word), .request_room(request_room),
-        .counts_clear(frames_clear), .frames_good(frames_good), .frames_bad(frames_bad));
+        .request_wait(request_hold), .counts_clear(frames_clear),
+        .frames_good(frames_good), .frames_bad(frames_bad));
 
     // arp requests to the transmit side; one that finds the crossing busy is dropped
     wire        unused_arp_ready;
@@ -112,9 +113,20 @@ module eth_core #(
 
     assign request_room = request_space;
 
+    // a request waits while the queue leaves a reset hold, but not while the control domain is
+    // in reset. the wait outlasts the hold until the room check has caught up
+    wire request_busy;
+    wire ctl_reset_seen;
+    reg  request_hold;
+
+    sync_level_tmr #(.WIDTH(1)) ctl_reset_sync (.clk(clk_rx), .d(rst_ctl), .q(ctl_reset_seen));
+
+    always @(posedge clk_rx)
+        request_hold <= !ctl_reset_seen && (request_busy || (request_hold && !request_space));
+
     async_fifo #(.WIDTH(64), .ADDR_W(4)) request_crossing (
         .wr_clk(clk_rx), .wr_rst_p(rst_rx_p), .wr_en(request_write), .wr_data(request_word),
-        .wr_full(request_full), .wr_level(request_level),
+        .wr_full(request_full), .wr_busy(request_busy), .wr_level(request_level),
         .rd_clk(clk_ctl), .rd_rst_p(rst_ctl_p), .rd_en(request_read), .rd_empty(request_empty),
         .rd_level(unused_request_rd_level), .rd_valid(request_valid), .rd_data(request_data),
         .rd_corrected(request_corrected), .rd_uncorrectable(request_uncorrectable));
@@ -158,12 +170,19 @@ module eth_core #(
     reg  [79:0] arp_target;
     reg  [95:0] response_held;
 
-    tmr_reg #(.WIDTH(2)) pending_reg (
+    // deliveries registered ahead of the wide loads. a delivered word stays until the
+    // acknowledgement has crossed back
+    wire        arp_landed;
+    wire        response_landed;
+    wire        response_reported;
+
+    tmr_reg #(.WIDTH(5)) pending_reg (
         .clk(clk_tx), .rst_p(rst_tx_p), .en(1'b1),
-        .d({arp_pending_valid | (arp_pending & ~arp_done), response_arrived | (response_pending & ~response_done)}),
-        .q({arp_pending, response_pending}));
+        .d({arp_pending_valid, response_arrived, response_done,
+            arp_landed | (arp_pending & ~arp_done), response_landed | (response_pending & ~response_done)}),
+        .q({arp_landed, response_landed, response_reported, arp_pending, response_pending}));
     tmr_reg #(.WIDTH(97)) host_reg (
-        .clk(clk_tx), .rst_p(rst_tx_p), .en(response_arrived),
+        .clk(clk_tx), .rst_p(rst_tx_p), .en(response_landed),
         .d({1'b1, response_word[191:96]}), .q({host_known, host_mac, host_ip, host_port}));
 
     // each response sent is reported back, so the bridge releases the next one
@@ -172,14 +191,14 @@ module eth_core #(
     wire unused_sent_data;
 
     cdc_handshake #(.WIDTH(1)) sent_crossing (
-        .src_clk(clk_tx), .src_rst_p(rst_tx_p), .src_valid(response_done), .src_ready(unused_sent_ready),
+        .src_clk(clk_tx), .src_rst_p(rst_tx_p), .src_valid(response_reported), .src_ready(unused_sent_ready),
         .src_data(1'b0), .src_busy(unused_sent_busy),
         .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_valid(response_sent), .dst_data(unused_sent_data));
 
     always @(posedge clk_tx) begin
-        if (arp_pending_valid)
+        if (arp_landed)
             arp_target <= arp_peer;
-        if (response_arrived)
+        if (response_landed)
             response_held <= response_word[95:0];
     end
 
@@ -202,7 +221,8 @@ module eth_core #(
         .tag(spectrum_tag), .flags(spectrum_flags), .offset(spectrum_offset),
         .read(stream_read[0]), .ecc_events(spectrum_ecc));
 
-    eth_stream_source #(.SNAPSHOT(0), .FIFO_ADDR_W(9)) capture_source (
+    // the capture crossing is block RAM, so its raw word is registered ahead of the syndrome
+    eth_stream_source #(.SNAPSHOT(0), .FIFO_ADDR_W(9), .FIFO_LATENCY(4)) capture_source (
         .wr_clk(clk_sdram), .wr_rst_p(rst_sdram_p), .wr_valid(capture_valid), .wr_mark(capture_gap),
         .wr_data(capture_data), .wr_ready(capture_ready), .wr_level(capture_level),
         .clk(clk_tx), .rst_p(rst_tx_p), .rst(rst_tx),

@@ -20,6 +20,7 @@ module eth_rx_parse (
     output reg         request_write,
     output reg  [63:0] request_word,
     input  wire        request_room,
+    input  wire        request_wait,
 
     input  wire        counts_clear,
     output reg  [15:0] frames_good,
@@ -32,6 +33,7 @@ module eth_rx_parse (
     localparam DROP = 3'd3;
     localparam QUEUE = 3'd4;
     localparam CHECK = 3'd5;
+    localparam WAIT = 3'd6;
 
     // protected sequencing state
     wire [2:0]  state;
@@ -105,12 +107,21 @@ module eth_rx_parse (
             BODY:
                 if (!rx_valid)
                     state_next = CHECK;
-                else if (index != 11'h7FF)
+                // stops at 1,024, past the last field, on one bit
+                else if (!index[10])
                     index_next = index + 11'd1;
             CHECK: begin
-                state_next = frame_good && is_request && request_room ? QUEUE : IDLE;
+                state_next = frame_good && is_request ? WAIT : IDLE;
                 index_next = 11'd0;
             end
+
+            // the request keeps its fields while the queue leaves a reset hold, and frames that
+            // arrive meanwhile are dropped. the index stays at zero for the queue words
+            WAIT:
+                if (request_room)
+                    state_next = QUEUE;
+                else if (!request_wait)
+                    state_next = rx_valid ? DROP : IDLE;
             QUEUE: begin
                 index_next = index + 11'd1;
                 if (index == 11'd2)

@@ -4,6 +4,7 @@ module eth_stream_source #(
     parameter SNAPSHOT = 0,
     parameter SNAPSHOT_WORDS = 8196,
     parameter FIFO_ADDR_W = 4,
+    parameter FIFO_LATENCY = 3,
     parameter QUIET_W = 12
 ) (
     input  wire        wr_clk,
@@ -40,7 +41,7 @@ module eth_stream_source #(
 
     assign wr_level = {{(9 - FIFO_ADDR_W){1'b0}}, fifo_level};
 
-    mark_fifo #(.ADDR_W(FIFO_ADDR_W)) crossing (
+    mark_fifo #(.ADDR_W(FIFO_ADDR_W), .READ_LATENCY(FIFO_LATENCY), .READ_REGISTERED(1)) crossing (
         .wr_clk(wr_clk), .wr_rst_p(wr_rst_p), .wr_valid(wr_valid), .wr_mark(wr_mark), .wr_data(wr_data),
         .wr_ready(wr_ready), .wr_level(fifo_level),
         .rd_clk(clk), .rd_rst_p(rst_p), .rd_available(fifo_available), .rd_en(fifo_read),
@@ -72,10 +73,12 @@ module eth_stream_source #(
 
     wire block_done;
 
-    // a word returns four cycles after its read, or never when the crossing resets meanwhile
+    // a word is complete two cycles after the read latency, or never when the crossing resets
+    localparam [2:0] FETCH_CYCLES = FIFO_LATENCY + 2;
+
     assign fifo_read = fetch_pending == 3'd0 && !hold_valid && fifo_available;
 
-    wire [2:0] fetch_pending_next = fifo_read ? 3'd4 : fetch_pending - {2'd0, fetch_pending != 3'd0};
+    wire [2:0] fetch_pending_next = fifo_read ? FETCH_CYCLES : fetch_pending - {2'd0, fetch_pending != 3'd0};
     wire [2:0] blocks_next = blocks + {2'd0, close} - {2'd0, block_done};
 
     // partial and last_slot follow fill_word, kept beside it so that no decision waits for a
@@ -95,10 +98,15 @@ module eth_stream_source #(
     wire snapshot_last_next = discard || (write && snapshot_last) ? 1'b0 :
                               write ? snapshot_offset == SNAPSHOT_WORDS - 2 : snapshot_last;
 
-    tmr_reg #(.WIDTH(19 + QUIET_W), .INIT({3'b001, {(16 + QUIET_W){1'b0}}})) stream_reg (
+    // open snapshot as a flag, so the cut check needs no offset compare
+    wire snapshot_open;
+    wire snapshot_open_next = discard || (write && snapshot_last) ? 1'b0 : write ? 1'b1 : snapshot_open;
+
+    tmr_reg #(.WIDTH(20 + QUIET_W), .INIT({3'b001, {(17 + QUIET_W){1'b0}}})) stream_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({synced_next, cut_pending_next, gap_pending_next, snapshot_offset_next, quiet_next, snapshot_last_next}),
-        .q({synced, cut_pending, gap_pending, snapshot_offset, quiet, snapshot_last}));
+        .d({synced_next, cut_pending_next, gap_pending_next, snapshot_offset_next, quiet_next, snapshot_last_next,
+            snapshot_open_next}),
+        .q({synced, cut_pending, gap_pending, snapshot_offset, quiet, snapshot_last, snapshot_open}));
 
     reg [64:0] hold;
 
@@ -136,7 +144,7 @@ module eth_stream_source #(
 
         if (SNAPSHOT != 0) begin
             if (hold_valid) begin
-                if (mark && snapshot_offset != 14'd0) begin
+                if (mark && snapshot_open) begin
                     // a snapshot cut short: drop the block being filled and flag the next one
                     fill_word_next       = 7'd0;
                     snapshot_offset_next = 14'd0;
@@ -214,10 +222,13 @@ module eth_stream_source #(
     reg         ring_write;
     reg  [8:0]  ring_address;
     reg  [63:0] ring_word;
-    wire        ring_read = blocks != 3'd0 && !head_valid && drain_pending == 3'd0 && !ring_write;
+    wire        ring_read;
 
-    // the ring write lands a cycle after the fill decision, off the decision logic. a read waits
-    // out any write cycle, so no word is read as it is written
+    // decided a cycle ahead, off the write enable. a read comes after the write of its block's
+    // last word, and the fill side never writes a closed block
+    wire        ring_request = blocks != 3'd0 && !head_valid && drain_pending == 3'd0;
+
+    // the ring write lands a cycle after the fill decision, off the decision logic
     always @(posedge clk) begin
         ring_write   <= write && !rst;
         ring_address <= {fill_block, fill_word};
@@ -240,19 +251,29 @@ module eth_stream_source #(
 
     // drain: one word ahead of the framer
     wire [7:0] head_count = block_count[drain_block];
-    wire       last_word = {1'b0, drain_word} + 8'd1 >= head_count;
+    wire       last_word;
 
     assign block_done = read && last_word;
 
-    wire [2:0] drain_pending_next = ring_read ? 3'd4 : drain_pending - {2'd0, drain_pending != 3'd0};
+    wire [2:0] drain_pending_next = ring_request ? 3'd5 : drain_pending - {2'd0, drain_pending != 3'd0};
 
-    tmr_reg #(.WIDTH(13)) drain_reg (
+    // the last-word flag clears on a read and settles in the cycle after, as the framer reads
+    // every eighth cycle at most
+    wire last_word_next = !read && {1'b0, drain_word} + 8'd1 >= head_count;
+
+    // ready falls a cycle late after a block's first word, when the framer no longer looks
+    wire ready_next = blocks != 3'd0 && head_valid && drain_word == 7'd0;
+
+    tmr_reg #(.WIDTH(16)) drain_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d({block_done ? drain_block + 2'd1 : drain_block,
             block_done ? 7'd0 : drain_word + {6'd0, read},
             (head_valid & ~read) | ring_valid,
-            drain_pending_next}),
-        .q({drain_block, drain_word, head_valid, drain_pending}));
+            drain_pending_next,
+            last_word_next,
+            ready_next,
+            ring_request}),
+        .q({drain_block, drain_word, head_valid, drain_pending, last_word, ready, ring_read}));
 
     reg [63:0] head;
 
@@ -277,7 +298,6 @@ module eth_stream_source #(
             running_tag <= head[31:0];
     end
 
-    assign ready  = blocks != 3'd0 && head_valid && drain_word == 7'd0;
     assign count  = {3'd0, head_count};
     assign data   = head;
     assign tag    = SNAPSHOT != 0 && head_mark && drain_word == 7'd0 ? head[31:0] : running_tag;

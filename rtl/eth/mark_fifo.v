@@ -3,7 +3,9 @@
 // A 64-bit word and its mark cross as two 34-bit halves, because the SECDED code of
 // async_fifo stops at 64 data bits and a 65-bit word would take a third block RAM.
 module mark_fifo #(
-    parameter ADDR_W = 9
+    parameter ADDR_W = 9,
+    parameter READ_LATENCY = 3,
+    parameter READ_REGISTERED = 0
 ) (
     input  wire            wr_clk,
     input  wire [2:0]      wr_rst_p,
@@ -28,6 +30,7 @@ module mark_fifo #(
     localparam DEPTH = 1 << ADDR_W;
 
     wire              fifo_full;
+    wire              unused_fifo_busy;
     wire [ADDR_W:0]   fifo_wr_level;
     wire              unused_fifo_empty;
     wire [ADDR_W:0]   fifo_rd_level;
@@ -37,9 +40,9 @@ module mark_fifo #(
     wire              fifo_write;
     wire              fifo_read;
 
-    async_fifo #(.WIDTH(34), .ADDR_W(ADDR_W)) halves (
+    async_fifo #(.WIDTH(34), .ADDR_W(ADDR_W), .READ_LATENCY(READ_LATENCY)) halves (
         .wr_clk(wr_clk), .wr_rst_p(wr_rst_p), .wr_en(fifo_write), .wr_data(fifo_word),
-        .wr_full(fifo_full), .wr_level(fifo_wr_level),
+        .wr_full(fifo_full), .wr_busy(unused_fifo_busy), .wr_level(fifo_wr_level),
         .rd_clk(rd_clk), .rd_rst_p(rd_rst_p), .rd_en(fifo_read), .rd_empty(unused_fifo_empty), .rd_level(fifo_rd_level),
         .rd_valid(fifo_valid), .rd_data(fifo_data),
         .rd_corrected(rd_corrected), .rd_uncorrectable(rd_uncorrectable));
@@ -97,12 +100,29 @@ module mark_fifo #(
 
     // pair already implies a word is there, and async_fifo refuses a read of an empty or held
     // crossing on its own, so the empty flag stays off this path
-    assign rd_available = !reading && pair;
-    assign rd_level = read_level >> 1;
-    assign fifo_read = (rd_en && rd_available) || reading;
+    wire request = rd_en && rd_available;
+    wire start;
 
-    tmr_reg #(.WIDTH(1)) reading_reg (
-        .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1), .d(rd_en && rd_available), .q(reading));
+    assign rd_level = read_level >> 1;
+
+    // READ_REGISTERED issues the first read from a register, so the crossing's pointer is driven
+    // from flip-flops. a word returns a cycle later
+    generate
+        if (READ_REGISTERED) begin : registered
+            tmr_reg #(.WIDTH(2)) reading_reg (
+                .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1), .d({request, start}), .q({start, reading}));
+
+            assign rd_available = !start && !reading && pair;
+            assign fifo_read = start || reading;
+        end else begin : direct
+            tmr_reg #(.WIDTH(1)) reading_reg (
+                .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1), .d(request), .q(reading));
+
+            assign start = 1'b0;
+            assign rd_available = !reading && pair;
+            assign fifo_read = request || reading;
+        end
+    endgenerate
 
     always @(posedge rd_clk)
         if (fifo_valid) begin
