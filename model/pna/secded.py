@@ -105,19 +105,31 @@ def decode(codeword, data_width):
     return data, False, True
 
 
-def write_memh(path, words, data_width, depth=None):
-    """Write a $readmemh file of encoded words, padding with encoded zeros to depth."""
+def bank_rows(codes, width, banks):
+    """Rows of a banked ecc_ram: bank b holds the b-th slice of the codes in bits b * width up."""
+    if len(codes) % banks:
+        raise ValueError(f"{len(codes)} codes do not split into {banks} banks")
+    rows = len(codes) // banks
+    return [sum(codes[b * rows + r] << (b * width) for b in range(banks)) for r in range(rows)]
+
+
+def write_memh(path, words, data_width, depth=None, banks=1):
+    """Write a $readmemh file of encoded words, padding with encoded zeros to depth.
+
+    With banks > 1 every line is one row of an ecc_ram with BANK_BITS = log2(banks)."""
     words = list(words)
     depth = len(words) if depth is None else depth
     if len(words) > depth:
         raise ValueError(f"{len(words)} words do not fit in depth {depth}")
-    digits = (code_width(data_width) + 3) // 4
+    width = code_width(data_width)
+    digits = (banks * width + 3) // 4
     words += [0] * (depth - len(words))
+    rows = bank_rows([encode(w, data_width) for w in words], width, banks)
     path = Path(path)
     path.parent.mkdir(parents=True, exist_ok=True)
     with open(path, "w") as f:
-        for w in words:
-            f.write(f"{encode(w, data_width):0{digits}x}\n")
+        for row in rows:
+            f.write(f"{row:0{digits}x}\n")
 
 
 def verilog_module():

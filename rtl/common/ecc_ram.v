@@ -5,7 +5,8 @@ module ecc_ram #(
     parameter ADDR_W = 9,
     parameter COUNT_W = 16,
     parameter INIT_FILE = "",
-    parameter READ_LATENCY = 3
+    parameter READ_LATENCY = 3,
+    parameter BANK_BITS = 0
 ) (
     input  wire               clk,
     input  wire               rst,
@@ -32,22 +33,27 @@ module ecc_ram #(
 
     localparam CHECK_W = ((DATA_W <= 4) ? 4 : (DATA_W <= 11) ? 5 : (DATA_W <= 26) ? 6 : (DATA_W <= 57) ? 7 : 8);
     localparam CODE_W = DATA_W + CHECK_W;
-    localparam DEPTH = 1 << ADDR_W;
+    localparam BANKS = 1 << BANK_BITS;
+    localparam ROW_W = ADDR_W - BANK_BITS;
+    localparam ROWS = 1 << ROW_W;
+    localparam SELECT_W = BANK_BITS > 0 ? BANK_BITS : 1;
 
     // storage
     // a read of the word being written in the same cycle returns undefined data in the EBR, so
     // the scrubber never collides and no bypass is built (users must not read a word as it is written)
+    // Banks of a deep memory sit side by side in one wide row, which Yosys maps to EBRs one
+    // deep, so the bank multiplexer can follow a register instead of the EBR output.
     (* no_rw_check *)
-    reg [CODE_W-1:0] mem [0:DEPTH-1];
-    reg [CODE_W-1:0] ram_q;
+    reg [BANKS*CODE_W-1:0] mem [0:ROWS-1];
+    reg [BANKS*CODE_W-1:0] ram_q;
 
     integer i;
     initial begin
         if (INIT_FILE != "")
             $readmemh(INIT_FILE, mem);
         else
-            for (i = 0; i < DEPTH; i = i + 1)
-                mem[i] = {CODE_W{1'b0}};
+            for (i = 0; i < ROWS; i = i + 1)
+                mem[i] = {BANKS*CODE_W{1'b0}};
     end
 
     wire [CODE_W-1:0] wr_word;
@@ -78,11 +84,25 @@ module ecc_ram #(
     wire [CODE_W-1:0] ram_wdata = user_wr ? wr_word : wb_word;
     wire [ADDR_W-1:0] ram_raddr = user_rd ? rd_addr : scrub_addr;
 
-    always @(posedge clk) begin
-        if (ram_we)
-            mem[ram_waddr] <= ram_wdata;
-        ram_q <= mem[ram_raddr];
-    end
+    generate
+        if (BANK_BITS > 0) begin : bank_write
+            wire [SELECT_W-1:0] ram_wbank = ram_waddr[ADDR_W-1:ROW_W];
+            integer bank;
+
+            always @(posedge clk) begin
+                for (bank = 0; bank < BANKS; bank = bank + 1)
+                    if (ram_we && ram_wbank == bank[SELECT_W-1:0])
+                        mem[ram_waddr[ROW_W-1:0]][bank*CODE_W +: CODE_W] <= ram_wdata;
+                ram_q <= mem[ram_raddr[ROW_W-1:0]];
+            end
+        end else begin : single_write
+            always @(posedge clk) begin
+                if (ram_we)
+                    mem[ram_waddr] <= ram_wdata;
+                ram_q <= mem[ram_raddr];
+            end
+        end
+    endgenerate
 
 `ifndef SYNTHESIS
     always @(posedge clk)
@@ -104,12 +124,52 @@ module ecc_ram #(
         read_scrub <= scrub_issue;
     end
 
-    secded_decode #(.DATA_W(DATA_W), .TAG_W(1), .CAPTURE(READ_LATENCY > 3)) decoder (
+    // bank select
+    wire              raw_valid;
+    wire              raw_scrub;
+    wire [CODE_W-1:0] raw_word;
+
+    generate
+        if (BANK_BITS > 0 && READ_LATENCY > 3) begin : banked
+            reg [SELECT_W-1:0]     read_bank;
+            reg                    capture_valid;
+            reg                    capture_scrub;
+            reg [SELECT_W-1:0]     capture_bank;
+            reg [BANKS*CODE_W-1:0] capture_word;
+
+            always @(posedge clk) begin
+                read_bank     <= ram_raddr[ADDR_W-1:ROW_W];
+                capture_valid <= read_valid && !rst;
+                capture_scrub <= read_scrub;
+                capture_bank  <= read_bank;
+                capture_word  <= ram_q;
+            end
+
+            assign raw_valid = capture_valid;
+            assign raw_scrub = capture_scrub;
+            assign raw_word  = capture_word[capture_bank*CODE_W +: CODE_W];
+        end else if (BANK_BITS > 0) begin : select
+            reg [SELECT_W-1:0] read_bank;
+
+            always @(posedge clk)
+                read_bank <= ram_raddr[ADDR_W-1:ROW_W];
+
+            assign raw_valid = read_valid;
+            assign raw_scrub = read_scrub;
+            assign raw_word  = ram_q[read_bank*CODE_W +: CODE_W];
+        end else begin : direct
+            assign raw_valid = read_valid;
+            assign raw_scrub = read_scrub;
+            assign raw_word  = ram_q;
+        end
+    endgenerate
+
+    secded_decode #(.DATA_W(DATA_W), .TAG_W(1), .CAPTURE(READ_LATENCY > 3 && BANK_BITS == 0)) decoder (
         .clk(clk),
         .rst(rst),
-        .in_valid(read_valid),
-        .in_tag(read_scrub),
-        .in_word(ram_q),
+        .in_valid(raw_valid),
+        .in_tag(raw_scrub),
+        .in_word(raw_word),
         .out_valid(dec_valid),
         .out_tag(dec_scrub),
         .out_data(rd_data),
@@ -192,6 +252,7 @@ module ecc_ram #(
     integer          upset_value;
     integer          upset_bit;
     reg [ADDR_W-1:0] upset_addr;
+    integer          upset_row;
     reg [ADDR_W-1:0] upset_recent;
     reg              upset_written;
     reg              upset_live;
@@ -256,7 +317,7 @@ module ecc_ram #(
         upset_read = 1'b0;
         $sformat(upset_self, "%m");
         if ($test$plusargs("upset_list"))
-            $display("ecc_ram %0s %0d %0d", upset_self, DEPTH, CODE_W);
+            $display("ecc_ram %0s %0d %0d", upset_self, ROWS * BANKS, CODE_W);
 
         upset_name = {8*256{1'b0}};
         if ($value$plusargs("ram_upset_at=%d", upset_at)) begin
@@ -278,7 +339,8 @@ module ecc_ram #(
                 if ($value$plusargs("ram_upset_bit=%d", upset_value))
                     upset_bit = upset_value % CODE_W;
 
-                mem[upset_addr] = mem[upset_addr] ^ ({{CODE_W-1{1'b0}}, 1'b1} << upset_bit);
+                upset_row = upset_addr % ROWS;
+                mem[upset_row] = mem[upset_row] ^ ({{BANKS*CODE_W-1{1'b0}}, 1'b1} << (upset_addr / ROWS * CODE_W + upset_bit));
                 upset_live = 1'b1;
                 $display("ram upset %0s word %0d bit %0d at %0t", upset_self, upset_addr, upset_bit, $time);
             end

@@ -5,7 +5,8 @@ module ecc_rom #(
     parameter ADDR_W = 10,
     parameter COUNT_W = 16,
     parameter INIT_FILE = "",
-    parameter READ_LATENCY = 3
+    parameter READ_LATENCY = 3,
+    parameter BANK_BITS = 0
 ) (
     input  wire               clk,
     input  wire               rst,
@@ -31,7 +32,8 @@ module ecc_rom #(
         .ADDR_W(ADDR_W),
         .COUNT_W(COUNT_W),
         .INIT_FILE(INIT_FILE),
-        .READ_LATENCY(READ_LATENCY)
+        .READ_LATENCY(READ_LATENCY),
+        .BANK_BITS(BANK_BITS)
     ) ram (
         .clk(clk),
         .rst(rst),

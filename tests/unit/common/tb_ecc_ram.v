@@ -6,10 +6,12 @@ module tb_ecc_ram;
     parameter DATA_W = 64;
     parameter ADDR_W = 9;
     parameter READ_LATENCY = 3;
+    parameter BANK_BITS = 0;
 
     localparam CHECK_W = (DATA_W <= 4) ? 4 : (DATA_W <= 11) ? 5 : (DATA_W <= 26) ? 6 : (DATA_W <= 57) ? 7 : 8;
     localparam CODE_W = DATA_W + CHECK_W;
     localparam DEPTH = 1 << ADDR_W;
+    localparam ROWS = DEPTH >> BANK_BITS;
 
     reg clk = 1'b0;
     always #4 clk = ~clk;
@@ -27,7 +29,7 @@ module tb_ecc_ram;
     wire              err_corrected, err_uncorrectable;
     wire [15:0]       cnt_corrected, cnt_uncorrectable, scrub_sweeps;
 
-    ecc_ram #(.DATA_W(DATA_W), .ADDR_W(ADDR_W), .READ_LATENCY(READ_LATENCY)) dut (
+    ecc_ram #(.DATA_W(DATA_W), .ADDR_W(ADDR_W), .READ_LATENCY(READ_LATENCY), .BANK_BITS(BANK_BITS)) dut (
         .clk(clk), .rst(rst),
         .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
         .rd_en(rd_en), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
@@ -46,6 +48,27 @@ module tb_ecc_ram;
     reg [15:0]       sweeps_start, corrected_start;
     reg [ADDR_W-1:0] target;
     reg [1023:0]     path;
+
+    // stored code words, the banks of a row side by side
+    function [CODE_W-1:0] stored;
+        input integer addr;
+        reg [(CODE_W<<BANK_BITS)-1:0] row;
+        begin
+            row = dut.mem[addr % ROWS];
+            stored = row[(addr / ROWS) * CODE_W +: CODE_W];
+        end
+    endfunction
+
+    task store;
+        input integer addr;
+        input [CODE_W-1:0] value;
+        reg [(CODE_W<<BANK_BITS)-1:0] row;
+        begin
+            row = dut.mem[addr % ROWS];
+            row[(addr / ROWS) * CODE_W +: CODE_W] = value;
+            dut.mem[addr % ROWS] = row;
+        end
+    endtask
 
     task fail;
         input [8*64-1:0] what;
@@ -114,7 +137,7 @@ module tb_ecc_ram;
         for (i = 0; i < count; i = i + 1) begin
             n = $fscanf(fd, "%h %h\n", expect_data, expect_word);
             write_word(i % DEPTH, expect_data);
-            if (dut.mem[i % DEPTH] !== expect_word) fail("encoded word differs from model");
+            if (stored(i % DEPTH) !== expect_word) fail("encoded word differs from model");
             read_check(i % DEPTH, expect_data, 1'b0, 1'b0);
         end
 
@@ -122,7 +145,7 @@ module tb_ecc_ram;
         n = $fscanf(fd, "%d\n", count);
         for (i = 0; i < count; i = i + 1) begin
             n = $fscanf(fd, "%h %h %h %h\n", word, expect_data, expect_corrected, expect_uncorrectable);
-            dut.mem[i % DEPTH] = word;
+            store(i % DEPTH, word);
             read_check(i % DEPTH, expect_data, expect_corrected, expect_uncorrectable);
         end
         $fclose(fd);
@@ -132,10 +155,10 @@ module tb_ecc_ram;
         for (i = 0; i < DEPTH; i = i + 1)
             write_word(i, {DATA_W{1'b0}} | (i * 32'h2545f491));
         for (i = 0; i < DEPTH; i = i + 1) begin
-            golden[i] = dut.mem[i];
-            word = dut.mem[i];
+            golden[i] = stored(i);
+            word = stored(i);
             word[(i * 7) % CODE_W] = ~word[(i * 7) % CODE_W];
-            dut.mem[i] = word;
+            store(i, word);
         end
         corrected_start = cnt_corrected;
         sweeps_start = scrub_sweeps;
@@ -159,30 +182,30 @@ module tb_ecc_ram;
         $display("idle sweep of %0d words took %0d cycles", DEPTH, cycles);
         repeat (8) @(negedge clk);
         for (i = 0; i < DEPTH; i = i + 1)
-            if (dut.mem[i] !== golden[i]) fail("word not scrubbed");
+            if (stored(i) !== golden[i]) fail("word not scrubbed");
         if (cnt_corrected - corrected_start != DEPTH) fail("corrected count after sweep");
 
         // hold stops the scrubber
         scrub_hold = 1'b1;
         repeat (8) @(negedge clk);
         sweeps_start = scrub_sweeps;
-        word = dut.mem[3];
+        word = stored(3);
         word[1] = ~word[1];
-        dut.mem[3] = word;
+        store(3, word);
         for (i = 0; i < 8 * DEPTH; i = i + 1) begin
             @(negedge clk);
             if (dut.scrub_issue || dut.wb_write) fail("scrub while held");
         end
-        if (scrub_sweeps != sweeps_start || dut.mem[3] !== word) fail("scrub while held");
-        dut.mem[3] = golden[3];
+        if (scrub_sweeps != sweeps_start || stored(3) !== word) fail("scrub while held");
+        store(3, golden[3]);
 
         // user write between the scrub read and its write-back wins, at every offset
         for (offset = 0; offset < 7; offset = offset + 1) begin
             scrub_hold = 1'b1;
             target = (offset * 37 + 5) % DEPTH;
-            word = dut.mem[target];
+            word = stored(target);
             word[offset % CODE_W] = ~word[offset % CODE_W];
-            dut.mem[target] = word;
+            store(target, word);
             new_data = {DATA_W{1'b0}} | (offset * 32'h9e3779b9 + 1);
             @(negedge clk);
             scrub_hold = 1'b0;

@@ -7,10 +7,13 @@ module tb_ecc_rom;
     parameter ADDR_W = 10;
     parameter INIT_FILE = "rom.memh";
     parameter DATA_FILE = "rom_data.memh";
+    parameter READ_LATENCY = 3;
+    parameter BANK_BITS = 0;
 
     localparam CHECK_W = (DATA_W <= 4) ? 4 : (DATA_W <= 11) ? 5 : (DATA_W <= 26) ? 6 : (DATA_W <= 57) ? 7 : 8;
     localparam CODE_W = DATA_W + CHECK_W;
     localparam DEPTH = 1 << ADDR_W;
+    localparam ROWS = DEPTH >> BANK_BITS;
 
     reg clk = 1'b0;
     always #4 clk = ~clk;
@@ -24,7 +27,8 @@ module tb_ecc_rom;
     wire              err_corrected, err_uncorrectable;
     wire [15:0]       cnt_corrected, cnt_uncorrectable, scrub_sweeps;
 
-    ecc_rom #(.DATA_W(DATA_W), .ADDR_W(ADDR_W), .INIT_FILE(INIT_FILE)) dut (
+    ecc_rom #(.DATA_W(DATA_W), .ADDR_W(ADDR_W), .INIT_FILE(INIT_FILE), .READ_LATENCY(READ_LATENCY),
+              .BANK_BITS(BANK_BITS)) dut (
         .clk(clk), .rst(rst),
         .rd_en(rd_en), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
         .rd_corrected(rd_corrected), .rd_uncorrectable(rd_uncorrectable),
@@ -40,6 +44,27 @@ module tb_ecc_rom;
     integer i, issued, checked;
     reg [15:0] sweeps_start;
 
+    // stored code words, the banks of a row side by side
+    function [CODE_W-1:0] stored;
+        input integer addr;
+        reg [(CODE_W<<BANK_BITS)-1:0] row;
+        begin
+            row = dut.ram.mem[addr % ROWS];
+            stored = row[(addr / ROWS) * CODE_W +: CODE_W];
+        end
+    endfunction
+
+    task store;
+        input integer addr;
+        input [CODE_W-1:0] value;
+        reg [(CODE_W<<BANK_BITS)-1:0] row;
+        begin
+            row = dut.ram.mem[addr % ROWS];
+            row[(addr / ROWS) * CODE_W +: CODE_W] = value;
+            dut.ram.mem[addr % ROWS] = row;
+        end
+    endtask
+
     task fail;
         input [8*48-1:0] what;
         begin
@@ -49,7 +74,7 @@ module tb_ecc_rom;
         end
     endtask
 
-    // back-to-back reads with the results checked three cycles later
+    // back-to-back reads, each result checked when rd_valid returns it
     task read_all;
         begin
             issued = 0;
@@ -79,18 +104,18 @@ module tb_ecc_rom;
         read_all;
 
         for (i = 0; i < DEPTH; i = i + 1) begin
-            golden[i] = dut.ram.mem[i];
+            golden[i] = stored(i);
             if (i % 3 == 0) begin
                 word = golden[i];
                 word[i % CODE_W] = ~word[i % CODE_W];
-                dut.ram.mem[i] = word;
+                store(i, word);
             end
         end
         scrub_hold = 1'b0;
         sweeps_start = scrub_sweeps;
         while (scrub_sweeps != sweeps_start + 16'd2) @(negedge clk);
         for (i = 0; i < DEPTH; i = i + 1)
-            if (dut.ram.mem[i] !== golden[i]) fail("rom word not scrubbed");
+            if (stored(i) !== golden[i]) fail("rom word not scrubbed");
         if (cnt_corrected != (DEPTH + 2) / 3) fail("corrected count");
         scrub_hold = 1'b1;
         read_all;

@@ -31,20 +31,23 @@ def write_vectors(path, data_width, seed):
             f.write(f"{word:x} {value:x} {int(corrected)} {int(uncorrectable)}\n")
 
 
-def build_and_run(name, data_width, addr_width, sources, latency=3):
+def build_and_run(name, data_width, addr_width, sources, latency=3, bank_bits=0):
     out = BUILD / "unit" / "common" / name
     out.mkdir(parents=True, exist_ok=True)
     vectors = out / "vectors.txt"
     write_vectors(vectors, data_width, seed=data_width)
     binary = verilate("tb_ecc_ram", [TB] + sources, out,
-                      params=[f"DATA_W={data_width}", f"ADDR_W={addr_width}", f"READ_LATENCY={latency}"])
+                      params=[f"DATA_W={data_width}", f"ADDR_W={addr_width}", f"READ_LATENCY={latency}",
+                              f"BANK_BITS={bank_bits}"])
     return binary, vectors
 
 
-@pytest.mark.parametrize("data_width,addr_width,latency", [(8, 6, 3), (18, 6, 3), (32, 7, 3), (64, 9, 3), (64, 9, 4)])
-def test_ecc_ram(data_width, addr_width, latency):
-    binary, vectors = build_and_run(f"ecc_ram_{data_width}_{latency}", data_width, addr_width, rtl_files(COMMON),
-                                    latency)
+@pytest.mark.parametrize("data_width,addr_width,latency,bank_bits",
+                         [(8, 6, 3, 0), (18, 6, 3, 0), (32, 7, 3, 0), (64, 9, 3, 0), (64, 9, 4, 0),
+                          (64, 9, 4, 1), (18, 8, 4, 2), (18, 8, 3, 2)])
+def test_ecc_ram(data_width, addr_width, latency, bank_bits):
+    binary, vectors = build_and_run(f"ecc_ram_{data_width}_{latency}_{bank_bits}", data_width, addr_width,
+                                    rtl_files(COMMON), latency, bank_bits)
     out = run_tb(binary, [f"+vectors={vectors}"])
     sweep = re.search(r"idle sweep of (\d+) words took (\d+) cycles", out)
     assert sweep and int(sweep.group(2)) <= (latency + 1) * int(sweep.group(1)) + 4
@@ -60,5 +63,22 @@ def test_ecc_ram_collision_check_catches_lost_write():
     mutant.write_text(broken)
     others = [f for f in rtl_files(COMMON) if not f.endswith("/ecc_ram.v")]
     binary, vectors = build_and_run("ecc_ram_mutant", 16, 6, others + [str(mutant)])
+    with pytest.raises(pytest.fail.Exception):
+        run_tb(binary, [f"+vectors={vectors}"])
+
+
+@pytest.mark.parametrize("old,new", [
+    ("ram_wbank == bank[SELECT_W-1:0]", "1'b1"),
+    ("capture_word[capture_bank*CODE_W +: CODE_W]", "capture_word[read_bank*CODE_W +: CODE_W]"),
+])
+def test_ecc_ram_bank_mutant_is_caught(old, new):
+    source = (ROOT / "rtl" / "common" / "ecc_ram.v").read_text()
+    assert old in source
+    out = BUILD / "unit" / "common" / f"ecc_ram_bank_mutant_{len(old)}"
+    out.mkdir(parents=True, exist_ok=True)
+    mutant = out / "ecc_ram.v"
+    mutant.write_text(source.replace(old, new))
+    others = [f for f in rtl_files(COMMON) if not f.endswith("/ecc_ram.v")]
+    binary, vectors = build_and_run(f"ecc_ram_bank_mutant_{len(old)}", 18, 8, others + [str(mutant)], 4, 2)
     with pytest.raises(pytest.fail.Exception):
         run_tb(binary, [f"+vectors={vectors}"])
