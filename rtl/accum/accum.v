@@ -249,7 +249,8 @@ module accum #(
     wire take_found = take_line[LATENCY];
     wire buffer_found = buffer_line[LATENCY];
 
-    ecc_rom #(.DATA_W(12), .ADDR_W(13), .INIT_FILE(TABLE_FILE), .READ_LATENCY(LATENCY)) table_rom (
+    // one bank per band, rows in the table file hold the four bands side by side
+    ecc_rom #(.DATA_W(12), .ADDR_W(13), .INIT_FILE(TABLE_FILE), .READ_LATENCY(LATENCY), .BANK_BITS(2)) table_rom (
         .clk(clk),
         .rst(rst),
         .rd_en(lookup0),
@@ -332,7 +333,7 @@ module accum #(
 
             assign fetch_data[k * 64 +: 64] = stale ? 64'd0 : word;
 
-            ecc_ram #(.DATA_W(64), .ADDR_W(12), .READ_LATENCY(LATENCY)) ram (
+            ecc_ram #(.DATA_W(64), .ADDR_W(12), .READ_LATENCY(LATENCY), .BANK_BITS(1)) ram (
                 .clk(clk),
                 .rst(rst),
                 .wr_en(update_write),

@@ -134,7 +134,9 @@ module tb_accum #(
 
     always @(negedge clk) begin
         if (collide && dut.read_issue && dut.rmw[0] && dut.addr[11:0] == collide_addr) begin
-            dut.sum[0].ram.mem[collide_addr] = dut.sum[0].ram.mem[collide_addr] ^ 72'd32;
+            // buffer bit 11 picks the bank, which is the upper half of the stored row
+            dut.sum[0].ram.mem[collide_addr[10:0]] = dut.sum[0].ram.mem[collide_addr[10:0]] ^
+                (144'd32 << (collide_addr[11] ? 72 : 0));
             if (dut.sum[0].ram.scrub_busy)
                 dut.sum[0].ram.scrub_addr = collide_addr - 1'b1;
             else
