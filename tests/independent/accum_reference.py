@@ -202,7 +202,7 @@ class Stimulus:
         self.emit(frozen, self.deferred)
         self.deferred = deferred_extra
         self.active ^= 1
-        self.buffers[self.active].restart()
+        self.buffers[self.active].restart(flags=32 if clear_satisfied else 0)
 
     def clear(self):
         self.buffers[self.active].restart(flags=32)

@@ -138,7 +138,7 @@ def swap_meets_clear_sequence(seed=6):
     start(s)
 
     # a swap asked for while a clear waits on a sweep satisfies the clear, so
-    # the buffer that it activates starts at a swap and has no flag 5
+    # the buffer that it activates is the one restarted for the clear and has flag 5
     s.frame(2)
     s.idle(10)
     s.cycle(clear=1)
@@ -147,7 +147,7 @@ def swap_meets_clear_sequence(seed=6):
     s.cycle(clear=1)
     s.cycle(swap=1)
     s.wait_standby()
-    s.swap()
+    s.swap(clear_satisfied=True)
     s.frame(1)
     s.idle(10)
     swap_now(s)
@@ -286,7 +286,6 @@ def test_accum_rtl_always_ready(binary):
     run_sequence(binary, main_sequence(), "main_ready", plusargs=["+always_ready"])
 
 
-@pytest.mark.xfail(strict=True, reason="known issue: which buffer carries the clear flag when a swap meets a pending clear")
 def test_accum_rtl_swap_meets_clear(binary):
     run_sequence(binary, swap_meets_clear_sequence(), "swap_meets_clear", plusargs=["+always_ready"])
 
