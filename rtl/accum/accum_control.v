@@ -117,7 +117,14 @@ module accum_control (
            sweep_last ? {SWEEP_OFF, 12'd0} : {sweep_state, sweep_point + 1'b1}),
         .q({sweep_state, sweep_point}));
 
-    assign init_done = sweep_state != SWEEP_INIT;
+    // taken from the next sweep state, so the frame logic starts from a flop; the initial
+    // clear is the only sweep that leaves SWEEP_INIT, and no commit can happen during it
+    reg init_flag;
+
+    always @(posedge clk)
+        init_flag <= !rst && (sweep_state != SWEEP_INIT || (clean_grant && sweep_last));
+
+    assign init_done = init_flag;
 
     // readout of the frozen buffer
     wire handshake = out_valid && out_ready;

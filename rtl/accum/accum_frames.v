@@ -76,11 +76,16 @@ module accum_frames (
                         && swap_count != 22'd0 && count_next == swap_count;
     end
 
+    // The step of each counter is decoded from the frame that starts and the frame that is
+    // open separately. A starting frame then checks its own counter's full flag, which keeps
+    // the selection by active buffer and band out of the enable path.
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : count
             wire zero = restart && restart_buffer == i[2];
-            wire step = count_step && {current_buffer, current_band} == i;
+            wire start_step = start && {active, band} == i && init_done && !full[i];
+            wire open_step = !start && in_frame && {frame_buffer, frame_band} == i && frame_take;
+            wire step = valid && last && frame_ok && (start_step || open_step);
 
             tmr_reg #(.WIDTH(22)) count_reg (
                 .clk(clk), .rst_p(rst_p), .en(zero || step),
