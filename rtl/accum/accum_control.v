@@ -67,13 +67,24 @@ module accum_control (
     wire        holding;
 
     // swap and clear requests
+    // A swap or clear is chosen at a boundary and made in the next cycle, so the wide fanout
+    // of a commit starts at a flop. A frame that starts in that cycle is given the buffer and
+    // epochs that the commit makes, as if the commit had been made at the boundary.
     wire read_idle = read_state == READ_IDLE;
     wire sweep_off = sweep_state == SWEEP_OFF;
     wire request = swap_cmd || auto_request;
-    wire commit_swap = boundary && swap_pending && read_idle && sweep_off;
-    wire commit_clear = boundary && clear_pending && sweep_off && !commit_swap;
+    wire settled = boundary && sweep_off && !commit;
+    wire choose_swap = settled && swap_pending && read_idle;
+    wire choose_clear = settled && clear_pending && !choose_swap;
+    reg  commit_swap;
+    reg  commit_clear;
     wire commit = commit_swap || commit_clear;
     wire deferring = !read_idle || commit_swap;
+
+    always @(posedge clk) begin
+        commit_swap  <= choose_swap && !rst;
+        commit_clear <= choose_clear && !rst;
+    end
 
     tmr_reg #(.WIDTH(2)) pending_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
@@ -83,13 +94,18 @@ module accum_control (
 
     // a swap restarts the buffer it activates, a clear the active one
     assign restart = commit;
-    assign restart_buffer = active ^ commit_swap;
+    wire       stored_active;
+    wire [1:0] stored_epochs;
+
+    assign restart_buffer = stored_active ^ commit_swap;
+    assign active = stored_active ^ commit_swap;
+    assign epochs = stored_epochs ^ (commit ? (restart_buffer ? 2'b10 : 2'b01) : 2'b00);
     assign restart_flags = {1'b0, clear_pending, 5'd0};
 
     tmr_reg #(.WIDTH(3)) buffer_reg (
         .clk(clk), .rst_p(rst_p), .en(commit),
-        .d({active ^ commit_swap, epochs ^ (restart_buffer ? 2'b10 : 2'b01)}),
-        .q({active, epochs}));
+        .d({active, epochs}),
+        .q({stored_active, stored_epochs}));
 
     tmr_reg #(.WIDTH(32)) sequence_reg (
         .clk(clk), .rst_p(rst_p), .en(commit_swap),
@@ -132,6 +148,16 @@ module accum_control (
 
     assign fetch_grant = read_state == READ_DATA && !holding && !waiting && !rmw_read_next && !sweep_grant;
 
+    // The drain check is registered. It is trusted from the second cycle of READ_DRAIN, when
+    // it was taken with the buffers already exchanged.
+    reg drain_wait;
+    reg drain_armed;
+
+    always @(posedge clk) begin
+        drain_wait  <= drain_busy;
+        drain_armed <= read_state == READ_DRAIN && !rst;
+    end
+
     reg [1:0]  read_state_next;
     reg [10:0] read_point_next;
     reg [1:0]  word_next;
@@ -145,7 +171,7 @@ module accum_control (
                 if (commit_swap)
                     read_state_next = READ_DRAIN;
             READ_DRAIN:
-                if (!drain_busy) begin
+                if (drain_armed && !drain_wait) begin
                     read_state_next = READ_HEAD;
                     read_point_next = 11'd0;
                     word_next = 2'd0;
@@ -178,8 +204,8 @@ module accum_control (
         .d({fetch_grant, fetch_return}), .q({waiting, holding}));
 
     assign op_addr = sweep_state == SWEEP_INIT ? sweep_point :
-                     sweep_grant ? {active, sweep_point[10:0]} : {!active, read_point};
-    assign op_epoch = sweep_grant ? epochs[active] : epochs[!active];
+                     sweep_grant ? {stored_active, sweep_point[10:0]} : {!stored_active, read_point};
+    assign op_epoch = sweep_grant ? stored_epochs[stored_active] : stored_epochs[!stored_active];
 
     assign standby_ready = read_idle;
     assign sweeping = !sweep_off;

@@ -47,7 +47,8 @@ module accum_frames (
     reg  [7:0] full;
 
     wire       open = start || in_frame;
-    wire       take_now = frame_ok && init_done && !full[{active, band}];
+    wire [7:0] cleared;
+    wire       take_now = frame_ok && init_done && !(full[{active, band}] && !cleared[{active, band}]);
     wire       current_take = start ? take_now : frame_take;
     wire       current_buffer = start ? active : frame_buffer;
     wire [1:0] current_band = start ? band : frame_band;
@@ -63,15 +64,18 @@ module accum_frames (
     assign take_buffer = current_buffer;
 
     // frame counts, one shared incrementer
-    // The incremented count of the open frame's counter is taken from the cycle before,
-    // which is the same value because that counter only changes at frame ends and restarts.
+    // The incremented count of the open frame's counter is selected and incremented over the
+    // two cycles before, which gives the same value for a frame of at least four bins because
+    // that counter only changes at frame ends and restarts.
     wire [175:0] counts;
+    reg  [21:0]  count_open;
     reg  [21:0]  count_next;
     wire         frame_end = valid && last && open && current_take;
     wire         count_step = frame_end && frame_ok;
 
     always @(posedge clk) begin
-        count_next   <= counts[{frame_buffer, frame_band} * 22 +: 22] + 1'b1;
+        count_open   <= counts[{frame_buffer, frame_band} * 22 +: 22];
+        count_next   <= count_open + 1'b1;
         auto_request <= count_step && !rst && current_buffer == active && current_band == swap_band
                         && swap_count != 22'd0 && count_next == swap_count;
     end
@@ -83,13 +87,15 @@ module accum_frames (
     generate
         for (i = 0; i < 8; i = i + 1) begin : count
             wire zero = restart && restart_buffer == i[2];
-            wire start_step = start && {active, band} == i && init_done && !full[i];
+            wire start_step = start && {active, band} == i && init_done && !(full[i] && !zero);
             wire open_step = !start && in_frame && {frame_buffer, frame_band} == i && frame_take;
             wire step = valid && last && frame_ok && (start_step || open_step);
 
             tmr_reg #(.WIDTH(22)) count_reg (
                 .clk(clk), .rst_p(rst_p), .en(zero || step),
                 .d(zero ? 22'd0 : count_next), .q(counts[i * 22 +: 22]));
+
+            assign cleared[i] = zero;
 
             always @(posedge clk)
                 full[i] <= zero ? 1'b0 : step ? &count_next : &counts[i * 22 +: 22];
