@@ -230,6 +230,26 @@ def test_band_count_limit():
     run_tb(build_testbench(), plusargs, cwd=ROOT)
 
 
+def test_swap_into_full_buffer_as_a_frame_starts():
+    # the programmed-count swap is made in the cycle in which the next frame starts, and the
+    # buffer it activates still holds a band 0 count at the limit from an earlier snapshot
+    script = Script(seed=7)
+    script.wait_idle()
+    script.preset_count(0, accum.COUNT_LIMIT)
+    script.swap()
+    script.wait_idle()
+    script.set((0, 0, 0, 0), swap_band=0, swap_count=1)
+    script.frame(0, gap=1)
+    script.frame(0)
+    script.set((0, 0, 0, 0))
+    script.swap()
+    script.wait_idle()
+    words = script.model.snapshots[-1]
+    assert words[1] & 0x3FFFFF == 1 and not (words[0] >> 32) & accum.FLAG_FULL
+    plusargs = script.write(BUILD / "unit" / "accum" / "full_at_swap")
+    run_tb(build_testbench(), plusargs, cwd=ROOT)
+
+
 def last_point_of_burst(band):
     table = accum.table()
     for t in reversed(range(points.FFT_SIZE)):
