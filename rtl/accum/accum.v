@@ -76,6 +76,7 @@ module accum #(
 
     // frames, swaps and readout
     wire         active;
+    wire         frozen;
     wire [1:0]   epochs;
     wire         init_done;
     wire         restart;
@@ -150,6 +151,7 @@ module accum #(
         .counts(report_counts),
         .flags(report_flags),
         .active(active),
+        .frozen_buffer(frozen),
         .epochs(epochs),
         .init_done(init_done),
         .restart(restart),
@@ -382,7 +384,6 @@ module accum #(
     end
 
     // nothing of the frozen buffer may remain in flight when its readout starts
-    wire frozen = !active;
 
     reg [DEPTH-1:0] frozen_op;
 

@@ -25,6 +25,7 @@ module accum_control (
     input  wire [6:0]   flags,
 
     output wire         active,
+    output wire         frozen_buffer,
     output wire [1:0]   epochs,
     output wire         init_done,
     output wire         restart,
@@ -73,12 +74,12 @@ module accum_control (
     wire read_idle = read_state == READ_IDLE;
     wire sweep_off = sweep_state == SWEEP_OFF;
     wire request = swap_cmd || auto_request;
-    wire settled = boundary && sweep_off && !commit;
-    wire choose_swap = settled && swap_pending && read_idle;
-    wire choose_clear = settled && clear_pending && !choose_swap;
     reg  commit_swap;
     reg  commit_clear;
     wire commit = commit_swap || commit_clear;
+    wire settled = boundary && sweep_off && !commit;
+    wire choose_swap = settled && swap_pending && read_idle;
+    wire choose_clear = settled && clear_pending && !choose_swap;
     wire deferring = !read_idle || commit_swap;
 
     always @(posedge clk) begin
@@ -99,6 +100,7 @@ module accum_control (
 
     assign restart_buffer = stored_active ^ commit_swap;
     assign active = stored_active ^ commit_swap;
+    assign frozen_buffer = !stored_active;
     assign epochs = stored_epochs ^ (commit ? (restart_buffer ? 2'b10 : 2'b01) : 2'b00);
     assign restart_flags = {1'b0, clear_pending, 5'd0};
 

@@ -51,7 +51,6 @@ module accum_frames (
     wire       take_now = frame_ok && init_done && !(full[{active, band}] && !cleared[{active, band}]);
     wire       current_take = start ? take_now : frame_take;
     wire       current_buffer = start ? active : frame_buffer;
-    wire [1:0] current_band = start ? band : frame_band;
 
     tmr_reg #(.WIDTH(1)) in_frame_reg (
         .clk(clk), .rst_p(rst_p), .en(valid), .d(open && !last), .q(in_frame));
@@ -71,25 +70,23 @@ module accum_frames (
     reg  [21:0]  count_open;
     reg  [21:0]  count_next;
     wire         frame_end = valid && last && open && current_take;
-    wire         count_step = frame_end && frame_ok;
+
+    // A counted frame is at least four bins long, so its last bin always comes while the
+    // frame is open, and the count step needs only the registered frame state.
+    wire         open_end = valid && last && frame_ok && !start && in_frame && frame_take;
 
     always @(posedge clk) begin
         count_open   <= counts[{frame_buffer, frame_band} * 22 +: 22];
         count_next   <= count_open + 1'b1;
-        auto_request <= count_step && !rst && current_buffer == active && current_band == swap_band
-                        && swap_count != 22'd0 && count_next == swap_count;
+        auto_request <= open_end && !rst && frame_band == swap_band && swap_count != 22'd0
+                        && count_next == swap_count;
     end
 
-    // The step of each counter is decoded from the frame that starts and the frame that is
-    // open separately. A starting frame then checks its own counter's full flag, which keeps
-    // the selection by active buffer and band out of the enable path.
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : count
             wire zero = restart && restart_buffer == i[2];
-            wire start_step = start && {active, band} == i && init_done && !(full[i] && !zero);
-            wire open_step = !start && in_frame && {frame_buffer, frame_band} == i && frame_take;
-            wire step = valid && last && frame_ok && (start_step || open_step);
+            wire step = open_end && {frame_buffer, frame_band} == i;
 
             tmr_reg #(.WIDTH(22)) count_reg (
                 .clk(clk), .rst_p(rst_p), .en(zero || step),
