@@ -230,9 +230,9 @@ def test_band_count_limit():
     run_tb(build_testbench(), plusargs, cwd=ROOT)
 
 
-def test_swap_into_full_buffer_as_a_frame_starts():
-    # the programmed-count swap is made in the cycle in which the next frame starts, and the
-    # buffer it activates still holds a band 0 count at the limit from an earlier snapshot
+def full_at_swap_script():
+    # the programmed-count swap takes effect in the cycle in which the next frame starts, and
+    # the buffer it activates still holds a band 0 count at the limit from an earlier snapshot
     script = Script(seed=7)
     script.wait_idle()
     script.preset_count(0, accum.COUNT_LIMIT)
@@ -246,8 +246,25 @@ def test_swap_into_full_buffer_as_a_frame_starts():
     script.wait_idle()
     words = script.model.snapshots[-1]
     assert words[1] & 0x3FFFFF == 1 and not (words[0] >> 32) & accum.FLAG_FULL
-    plusargs = script.write(BUILD / "unit" / "accum" / "full_at_swap")
+    return script
+
+
+def test_swap_into_full_buffer_as_a_frame_starts():
+    plusargs = full_at_swap_script().write(BUILD / "unit" / "accum" / "full_at_swap")
     run_tb(build_testbench(), plusargs, cwd=ROOT)
+
+
+def test_swap_into_full_buffer_without_forwarding_is_caught():
+    folder = BUILD / "unit" / "accum" / "forward_mutant"
+    folder.mkdir(parents=True, exist_ok=True)
+    frames = mutate((ROOT / "rtl" / "accum" / "accum_frames.v").read_text(),
+                    "!(full[{active, band}] && !cleared[{active, band}])", "!full[{active, band}]")
+    (folder / "accum_frames.v").write_text(frames)
+    sources = [s for s in unit_sources() if not s.endswith("/accum_frames.v")]
+    binary = build_testbench("forward_mutant_tb", sources + [str(folder / "accum_frames.v")])
+    plusargs = full_at_swap_script().write(folder)
+    with pytest.raises(pytest.fail.Exception, match="FAIL"):
+        run_tb(binary, plusargs, cwd=ROOT)
 
 
 def last_point_of_burst(band):
