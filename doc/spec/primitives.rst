@@ -178,8 +178,8 @@ not lose a word re-sends after the reset, as the shadow sender does.
 Block RAM with SECDED
 ---------------------
 
-``ecc_ram #(DATA_W, ADDR_W, COUNT_W, INIT_FILE, READ_LATENCY)`` is one write
-port and one read port on one clock, with ``2**ADDR_W`` words of ``DATA_W``
+``ecc_ram #(DATA_W, ADDR_W, COUNT_W, INIT_FILE, READ_LATENCY, BANK_BITS)`` is
+one write port and one read port on one clock, with ``2**ADDR_W`` words of ``DATA_W``
 data bits plus check bits. ``DATA_W`` may be 1 to 64. The data is encoded with
 a Hsiao code (72,64 at 64 bits). The H matrix of every width is written into
 ``rtl/common/secded_matrix.v`` by ``PYTHONPATH=model python3 -m pna.secded`` from
@@ -214,6 +214,24 @@ EBR clock-to-output time of 4.3 ns leaves little room for the syndrome tree,
 so this form closes at about 130 MHz out of context. ``READ_LATENCY`` of 4
 registers the raw word first and closes at about 190 MHz, and it should be used
 wherever a unit's pipeline allows it.
+
+``BANK_BITS`` (default 0) splits a deep memory into ``2**BANK_BITS`` banks,
+selected by the upper address bits, and stores the banks side by side in one
+row of ``2**BANK_BITS`` code words. Yosys then maps every bank one EBR deep,
+and a write enables only the EBRs of its bank. At ``READ_LATENCY`` 4 the raw
+row of every bank is registered and the bank is selected after that register,
+in front of the syndrome stage, so the EBR clock-to-output time is no longer
+followed by the multiplexer that Yosys builds to join EBRs in depth. The
+latency and the port behaviour do not change. The capture register grows
+from one code word to ``2**BANK_BITS`` of them, and the select moves into the
+syndrome stage. At ``READ_LATENCY`` 3 the bank is selected straight after the
+EBR, as before. An ``INIT_FILE`` for a banked memory holds rows, with the code
+word of address ``b * 2**(ADDR_W - BANK_BITS) + r`` in bits ``b * CODE_W`` and
+up of row ``r``. Banks should be used where the code word is a multiple of 9
+bits, so that no EBR is shared between two banks. With ``BANK_BITS`` = 0 the
+RTL is the single-bank memory of before, which a Yosys equivalence check
+(``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct -seq 5``) proved
+against commit 43667a4 at 8 data bits and 16 words for latency 3 and 4.
 
 A read of the word that is being written in the same cycle returns undefined
 data in the EBR. No bypass is built, the users never do it, and the simulation
@@ -298,12 +316,12 @@ sweeps.
 Read-only memory with SECDED
 ----------------------------
 
-``ecc_rom #(DATA_W, ADDR_W, COUNT_W, INIT_FILE, READ_LATENCY)`` is an
-``ecc_ram`` whose write port belongs to the scrubber. It has the read port,
-``scrub_hold`` and the counters of ``ecc_ram`` and the same latency. Its
+``ecc_rom #(DATA_W, ADDR_W, COUNT_W, INIT_FILE, READ_LATENCY, BANK_BITS)`` is
+an ``ecc_ram`` whose write port belongs to the scrubber. It has the read port,
+``scrub_hold`` and the counters of ``ecc_ram`` and the same latency and banks. Its
 contents are loaded from ``INIT_FILE`` by ``$readmemh`` and must be whole
-codewords. ``pna.secded.write_memh(path, words, data_width, depth)`` writes
-such a file, and ``pna.secded.encode``, ``decode`` and ``check_width`` give the
+codewords. ``pna.secded.write_memh(path, words, data_width, depth, banks)`` writes
+such a file, in rows of ``banks`` code words when ``banks`` is above 1, and ``pna.secded.encode``, ``decode`` and ``check_width`` give the
 code itself.
 
 Verification
@@ -319,9 +337,12 @@ Test                             What it shows
                                  for every single and double flip at 8, 18, 32
                                  and 64 bits, scrub sweep repairs every word,
                                  ``scrub_hold``, write-back cancelled by a user
-                                 write at seven offsets, reset in mid traffic
+                                 write at seven offsets, reset in mid traffic,
+                                 the same with two and four banks at latency 4
+                                 and four banks at latency 3
 ``test_ecc_rom.py``              a model-encoded sine table reads back and is
-                                 repaired by the scrubber
+                                 repaired by the scrubber, also with four banks
+                                 at latency 4
 ``test_tmr.py``                  an upset in any bit of any copy is masked and
                                  repaired, reset and level synchronizer upsets
                                  pass nothing
@@ -337,4 +358,6 @@ Test                             What it shows
 
 Each testbench test also compiles a copy of the design with one planted bug
 (no write-back cancel, unvoted copy, ``dst_valid`` not held, ``rd_empty`` not
-held) and requires the testbench to fail on it.
+held) and requires the testbench to fail on it. The banked memory must fail
+with a write enable that ignores the bank, with a bank select taken one cycle
+early, and with a ROM image in plain word order.
