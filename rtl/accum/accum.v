@@ -335,7 +335,7 @@ module accum #(
 
             assign fetch_data[k * 64 +: 64] = stale ? 64'd0 : word;
 
-            ecc_ram #(.DATA_W(64), .ADDR_W(12), .READ_LATENCY(LATENCY), .BANK_BITS(1)) ram (
+            ecc_ram #(.DATA_W(64), .ADDR_W(12), .READ_LATENCY(LATENCY), .BANK_BITS(1), .WRITE_REGISTER(1)) ram (
                 .clk(clk),
                 .rst(rst),
                 .wr_en(update_write),
@@ -358,7 +358,9 @@ module accum #(
     endgenerate
 
     assign fetch_return = fetch[LATENCY];
-    assign rmw_in_flight = |rmw[DEPTH-2:0];
+    // the sum memories write one cycle after update_write, so a sweep step also waits for a
+    // bin in its write cycle
+    assign rmw_in_flight = |rmw;
 
     // flags of the buffer a bin or sweep step belongs to
     wire read_bad = update_back && !clean[LATENCY] && |uncorrectable_back;

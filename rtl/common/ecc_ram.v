@@ -6,7 +6,8 @@ module ecc_ram #(
     parameter COUNT_W = 16,
     parameter INIT_FILE = "",
     parameter READ_LATENCY = 3,
-    parameter BANK_BITS = 0
+    parameter BANK_BITS = 0,
+    parameter WRITE_REGISTER = 0
 ) (
     input  wire               clk,
     input  wire               rst,
@@ -71,17 +72,48 @@ module ecc_ram #(
 
     wire user_wr = wr_en && !rst;
     wire user_rd = rd_en && !rst;
-    wire scrub_collision = user_wr && (wr_addr == scrub_addr);
+
+    // user write into the EBR
+    // WRITE_REGISTER takes the encoded word to a register first, so the encoder no longer
+    // drives the EBR inputs. The word is then written one cycle after wr_en, and a read of
+    // that word in the cycle after wr_en is a read while it is written.
+    wire              store_we;
+    wire [ADDR_W-1:0] store_addr;
+    wire [CODE_W-1:0] store_word;
+
+    generate
+        if (WRITE_REGISTER) begin : staged
+            reg              stage_we;
+            reg [ADDR_W-1:0] stage_addr;
+            reg [CODE_W-1:0] stage_word;
+
+            always @(posedge clk) begin
+                stage_we   <= user_wr;
+                stage_addr <= wr_addr;
+                stage_word <= wr_word;
+            end
+
+            assign store_we   = stage_we;
+            assign store_addr = stage_addr;
+            assign store_word = stage_word;
+        end else begin : unstaged
+            assign store_we   = user_wr;
+            assign store_addr = wr_addr;
+            assign store_word = wr_word;
+        end
+    endgenerate
+
+    wire scrub_collision = (user_wr && (wr_addr == scrub_addr)) || (store_we && (store_addr == scrub_addr));
     wire scrub_issue = !rst && !user_rd && !scrub_hold && !scrub_busy && !scrub_collision;
 
     // the write-back waits for a cycle with both ports idle, so no read address compare sits in
     // front of the write enable. A user write to the scrubbed word is seen a cycle late through
     // scrub_hit, which cancels a write-back still pending.
-    wire wb_write = wb_pending && !scrub_hit && !user_wr && !user_rd && !scrub_hold && !rst;
+    wire wb_write = wb_pending && !scrub_hit && !user_wr && !store_we && !user_rd && !scrub_hold && !rst;
 
-    wire              ram_we = user_wr || wb_write;
-    wire [ADDR_W-1:0] ram_waddr = user_wr ? wr_addr : scrub_addr;
-    wire [CODE_W-1:0] ram_wdata = user_wr ? wr_word : wb_word;
+    wire              ram_we = store_we || wb_write;
+    wire [ADDR_W-1:0] ram_waddr = store_we ? store_addr : scrub_addr;
+    wire [CODE_W-1:0] ram_wdata = store_we ? store_word : wb_word;
     wire [ADDR_W-1:0] ram_raddr = user_rd ? rd_addr : scrub_addr;
 
     generate

@@ -7,6 +7,7 @@ module tb_ecc_ram;
     parameter ADDR_W = 9;
     parameter READ_LATENCY = 3;
     parameter BANK_BITS = 0;
+    parameter WRITE_REGISTER = 0;
 
     localparam CHECK_W = (DATA_W <= 4) ? 4 : (DATA_W <= 11) ? 5 : (DATA_W <= 26) ? 6 : (DATA_W <= 57) ? 7 : 8;
     localparam CODE_W = DATA_W + CHECK_W;
@@ -29,7 +30,8 @@ module tb_ecc_ram;
     wire              err_corrected, err_uncorrectable;
     wire [15:0]       cnt_corrected, cnt_uncorrectable, scrub_sweeps;
 
-    ecc_ram #(.DATA_W(DATA_W), .ADDR_W(ADDR_W), .READ_LATENCY(READ_LATENCY), .BANK_BITS(BANK_BITS)) dut (
+    ecc_ram #(.DATA_W(DATA_W), .ADDR_W(ADDR_W), .READ_LATENCY(READ_LATENCY), .BANK_BITS(BANK_BITS),
+              .WRITE_REGISTER(WRITE_REGISTER)) dut (
         .clk(clk), .rst(rst),
         .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
         .rd_en(rd_en), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
@@ -116,6 +118,9 @@ module tb_ecc_ram;
             wr_data = data;
             @(negedge clk);
             wr_en = 1'b0;
+            // a registered write reaches the EBR one cycle later
+            if (WRITE_REGISTER)
+                @(negedge clk);
         end
     endtask
 

@@ -31,23 +31,23 @@ def write_vectors(path, data_width, seed):
             f.write(f"{word:x} {value:x} {int(corrected)} {int(uncorrectable)}\n")
 
 
-def build_and_run(name, data_width, addr_width, sources, latency=3, bank_bits=0):
+def build_and_run(name, data_width, addr_width, sources, latency=3, bank_bits=0, write_register=0):
     out = BUILD / "unit" / "common" / name
     out.mkdir(parents=True, exist_ok=True)
     vectors = out / "vectors.txt"
     write_vectors(vectors, data_width, seed=data_width)
     binary = verilate("tb_ecc_ram", [TB] + sources, out,
                       params=[f"DATA_W={data_width}", f"ADDR_W={addr_width}", f"READ_LATENCY={latency}",
-                              f"BANK_BITS={bank_bits}"])
+                              f"BANK_BITS={bank_bits}", f"WRITE_REGISTER={write_register}"])
     return binary, vectors
 
 
-@pytest.mark.parametrize("data_width,addr_width,latency,bank_bits",
-                         [(8, 6, 3, 0), (18, 6, 3, 0), (32, 7, 3, 0), (64, 9, 3, 0), (64, 9, 4, 0),
-                          (64, 9, 4, 1), (18, 8, 4, 2), (18, 8, 3, 2)])
-def test_ecc_ram(data_width, addr_width, latency, bank_bits):
-    binary, vectors = build_and_run(f"ecc_ram_{data_width}_{latency}_{bank_bits}", data_width, addr_width,
-                                    rtl_files(COMMON), latency, bank_bits)
+@pytest.mark.parametrize("data_width,addr_width,latency,bank_bits,write_register",
+                         [(8, 6, 3, 0, 0), (18, 6, 3, 0, 0), (32, 7, 3, 0, 0), (64, 9, 3, 0, 0), (64, 9, 4, 0, 0),
+                          (64, 9, 4, 1, 0), (18, 8, 4, 2, 0), (18, 8, 3, 2, 0), (64, 9, 4, 1, 1), (18, 8, 3, 0, 1)])
+def test_ecc_ram(data_width, addr_width, latency, bank_bits, write_register):
+    binary, vectors = build_and_run(f"ecc_ram_{data_width}_{latency}_{bank_bits}_{write_register}", data_width,
+                                    addr_width, rtl_files(COMMON), latency, bank_bits, write_register)
     out = run_tb(binary, [f"+vectors={vectors}"])
     sweep = re.search(r"idle sweep of (\d+) words took (\d+) cycles", out)
     assert sweep and int(sweep.group(2)) <= (latency + 1) * int(sweep.group(1)) + 4
@@ -80,5 +80,20 @@ def test_ecc_ram_bank_mutant_is_caught(old, new):
     mutant.write_text(source.replace(old, new))
     others = [f for f in rtl_files(COMMON) if not f.endswith("/ecc_ram.v")]
     binary, vectors = build_and_run(f"ecc_ram_bank_mutant_{len(old)}", 18, 8, others + [str(mutant)], 4, 2)
+    with pytest.raises(pytest.fail.Exception):
+        run_tb(binary, [f"+vectors={vectors}"])
+
+
+def test_ecc_ram_registered_write_without_staged_compare_is_caught():
+    # the scrubber must not read a word in the cycle in which its registered write lands
+    source = (ROOT / "rtl" / "common" / "ecc_ram.v").read_text()
+    old = " || (store_we && (store_addr == scrub_addr))"
+    assert old in source
+    out = BUILD / "unit" / "common" / "ecc_ram_staged_mutant"
+    out.mkdir(parents=True, exist_ok=True)
+    mutant = out / "ecc_ram.v"
+    mutant.write_text(source.replace(old, ""))
+    others = [f for f in rtl_files(COMMON) if not f.endswith("/ecc_ram.v")]
+    binary, vectors = build_and_run("ecc_ram_staged_mutant", 64, 9, others + [str(mutant)], 4, 1, 1)
     with pytest.raises(pytest.fail.Exception):
         run_tb(binary, [f"+vectors={vectors}"])
