@@ -178,8 +178,8 @@ not lose a word re-sends after the reset, as the shadow sender does.
 Block RAM with SECDED
 ---------------------
 
-``ecc_ram #(DATA_W, ADDR_W, COUNT_W, INIT_FILE, READ_LATENCY, BANK_BITS)`` is
-one write port and one read port on one clock, with ``2**ADDR_W`` words of ``DATA_W``
+``ecc_ram #(DATA_W, ADDR_W, COUNT_W, INIT_FILE, READ_LATENCY, BANK_BITS,
+WRITE_REGISTER)`` is one write port and one read port on one clock, with ``2**ADDR_W`` words of ``DATA_W``
 data bits plus check bits. ``DATA_W`` may be 1 to 64. The data is encoded with
 a Hsiao code (72,64 at 64 bits). The H matrix of every width is written into
 ``rtl/common/secded_matrix.v`` by ``PYTHONPATH=model python3 -m pna.secded`` from
@@ -232,6 +232,14 @@ bits, so that no EBR is shared between two banks. With ``BANK_BITS`` = 0 the
 RTL is the single-bank memory of before, which a Yosys equivalence check
 (``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct -seq 5``) proved
 against commit 43667a4 at 8 data bits and 16 words for latency 3 and 4.
+
+``WRITE_REGISTER`` (default 0) registers the encoded user write before the
+EBR, so the encoder no longer drives the EBR data inputs across the die. The
+word is then written one cycle after ``wr_en``, and a read of it in that
+next cycle is a read while it is written. The scrubber does not read a word
+whose registered write lands in that cycle, and a write-back waits for a
+cycle without one. With the default the RTL is proven equivalent to commit
+43667a4 as above.
 
 A read of the word that is being written in the same cycle returns undefined
 data in the EBR. No bypass is built, the users never do it, and the simulation
@@ -338,8 +346,9 @@ Test                             What it shows
                                  and 64 bits, scrub sweep repairs every word,
                                  ``scrub_hold``, write-back cancelled by a user
                                  write at seven offsets, reset in mid traffic,
-                                 the same with two and four banks at latency 4
-                                 and four banks at latency 3
+                                 the same with two and four banks at latency 4,
+                                 four banks at latency 3 and a registered
+                                 write at latency 4 and 3
 ``test_ecc_rom.py``              a model-encoded sine table reads back and is
                                  repaired by the scrubber, also with four banks
                                  at latency 4
@@ -360,4 +369,5 @@ Each testbench test also compiles a copy of the design with one planted bug
 (no write-back cancel, unvoted copy, ``dst_valid`` not held, ``rd_empty`` not
 held) and requires the testbench to fail on it. The banked memory must fail
 with a write enable that ignores the bank, with a bank select taken one cycle
-early, and with a ROM image in plain word order.
+early, and with a ROM image in plain word order, and the registered write
+without its scrub compare.
