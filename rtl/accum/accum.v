@@ -309,7 +309,12 @@ module accum #(
 
     // bit 63 of the |a|^2 word is the point's epoch tag; a word with a stale tag reads as zero
     wire stale = clean[LATENCY] || sums_back[63] != epoch[LATENCY];
-    wire scrub_hold = |update;
+
+    // |update of the next cycle, so the scrub write-back enable starts from a flop
+    reg scrub_hold;
+
+    always @(posedge clk)
+        scrub_hold <= |{update[DEPTH-2:0], bin_found || sweep_grant || clean_grant} && !rst;
 
     genvar k;
     generate
