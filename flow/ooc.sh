@@ -1,5 +1,5 @@
 #!/bin/bash
-# out-of-context timing of one unit: [PLACER=heap] flow/ooc.sh UNIT [FREQ_MHZ] [SEED]
+# out-of-context timing of one unit: [PLACER=heap] [PREPLACE=script.py] flow/ooc.sh UNIT [FREQ_MHZ] [SEED]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 unit=$1
@@ -13,6 +13,7 @@ params=$(sed -n 's/^param *//p' "$list" | sed 's/^/-set /' | tr '\n' ' ')
 sources=$(grep -v -e '^top ' -e '^param ' -e '^#' -e '^$' "$list" | sed "s|^|$root/|" | tr '\n' ' ')
 out=$root/build/ooc/$unit
 [ "$seed" = 1 ] || out=$out-seed$seed
+[ -z "${PREPLACE:-}" ] || out=$out-$(basename "$PREPLACE" .py)
 mkdir -p "$out"
 
 chparam=""
@@ -20,7 +21,8 @@ chparam=""
 yosys -q -l "$out/synth.log" -p "read_verilog -DSYNTHESIS $sources; $chparam synth_ecp5 -top $top -nowidelut -json $out/$unit.json; tee -q -o $out/utilization.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" --out-of-context \
-  --freq "$freq" --seed "$seed" --placer "${PLACER:-static}" --report "$out/report.json" \
+  --freq "$freq" --seed "$seed" --placer "${PLACER:-static}" ${PREPLACE:+--pre-place "$PREPLACE"} \
+  --report "$out/report.json" \
   --log "$out/pnr.log" >/dev/null 2>&1 || { tail -30 "$out/pnr.log"; exit 1; }
 
 grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_SLICE):" "$out/pnr.log" | tail -12

@@ -96,12 +96,23 @@ needs the EBRs and their capture registers placed together, which the
 floorplan's middle-column strip for the accumulators would do, or the DP16KD
 output register in place of the fabric capture register.
 
+## Middle-column strip
+
+`PREPLACE=flow/accum_strip.py` confines every cell of the unit to x 38 to 82,
+the 18 EBR columns per EBR row that the architecture plans for the
+accumulators. At c2535dd it made the result worse, 123.35, 119.26 and 127.40
+MHz on seeds 1 to 3, because a memory's EBRs now span the four EBR rows and
+the capture registers sit between them:
+
+    seed 1  sum[3].ram.mem.0.13.DOB7 -> sum[3].ram.banked.capture_word (8.11 ns, 3.84 ns from y 82 to y 9)
+    seed 2  read_issue -> scrub write-back decision -> sum[0].ram.mem.0.8.WEA (8.39 ns, 7.14 ns of routing)
+
+A strip alone does not help. Each memory's EBRs would have to sit in one or two
+EBR rows with their capture registers beside them.
+
 ## Not checked
 
-The whole-design synthesis and place and route were not run. No run placed
-the unit in the middle-column strip that the architecture plans for it, so
-the distance from the outer EBR columns to the logic is larger here than it
-would be there. The DP16KD output register, which would remove the 4.26 ns
+The whole-design synthesis and place and route were not run. The DP16KD output register, which would remove the 4.26 ns
 clock-to-output from every read path, cannot be inferred by Yosys and was not
 tried through a direct instance. The unit's area grows by about 700
 flip-flops (capture registers of every bank, the registered write data and
