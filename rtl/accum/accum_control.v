@@ -74,18 +74,18 @@ module accum_control (
     wire read_idle = read_state == READ_IDLE;
     wire sweep_off = sweep_state == SWEEP_OFF;
     wire request = swap_cmd || auto_request;
-    reg  commit_swap;
-    reg  commit_clear;
+    wire commit_swap;
+    wire commit_clear;
     wire commit = commit_swap || commit_clear;
     wire settled = boundary && sweep_off && !commit;
     wire choose_swap = settled && swap_pending && read_idle;
     wire choose_clear = settled && clear_pending && !choose_swap;
     wire deferring = !read_idle || commit_swap;
 
-    always @(posedge clk) begin
-        commit_swap  <= choose_swap && !rst;
-        commit_clear <= choose_clear && !rst;
-    end
+    // the decision is control state for one cycle, so it is protected like the requests
+    tmr_reg #(.WIDTH(2)) commit_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({choose_swap, choose_clear}), .q({commit_swap, commit_clear}));
 
     tmr_reg #(.WIDTH(2)) pending_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
