@@ -71,6 +71,7 @@ compared.
 | open-frame count step | 12f44eb | 128.02 | 126.86 | 134.50 | 5,177 | 5,370 |
 | registered write of the sum memories | fb2a865 | 127.63 | 139.68 | 150.08 | 5,217 | 5,671 |
 | scrub hold from a flop | c2535dd | 134.39 | 116.60 | 145.56 | 5,226 | 5,672 |
+| swap decision protected | b6ba1f5 | 145.88 | 145.48 | 139.74 | 5,213 | 5,676 |
 
 Fmax is in MHz. Empty cells were not recorded, because the build folder of
 seed 1 is reused by every run.
@@ -92,9 +93,20 @@ Its own paths are placement again:
     seed 3  sum[2].ram.mem.0.2.DOB0 -> sum[2].ram.banked.capture_word (6.87 ns, 2.61 ns from y 70 to y 23)
 
 The unit's own logic on these paths is at most two LUTs deep. Closing them
-needs the EBRs and their capture registers placed together, which the
-floorplan's middle-column strip for the accumulators would do, or the DP16KD
-output register in place of the fabric capture register.
+needs each memory's EBRs and their capture registers placed together, or the
+DP16KD output register in place of the fabric capture register.
+
+The last commit, b6ba1f5, makes the one-cycle swap decision a protected register,
+because an upset in a plain flop there would make a swap or clear that was
+never requested. Its paths are control paths again, 6.86 to 7.16 ns with 0.8
+to 1.8 ns per hop:
+
+    seed 1  commit_reg -> forwarded active buffer -> take decision -> frames.frame_reg (6.86 ns)
+    seed 2  read_issue -> scrub write-back decision -> sum[0].ram.mem.0.1.WEA (6.87 ns)
+    seed 3  frames.in_frame_reg -> count step -> frames.count[0].count_reg (7.16 ns)
+
+These would need one more register stage each, in the take decision, the
+write-back enable and the count enables.
 
 ## Middle-column strip
 
@@ -112,11 +124,13 @@ EBR rows with their capture registers beside them.
 
 ## Not checked
 
-The whole-design synthesis and place and route were not run. The DP16KD output register, which would remove the 4.26 ns
-clock-to-output from every read path, cannot be inferred by Yosys and was not
-tried through a direct instance. The unit's area grows by about 700
-flip-flops (capture registers of every bank, the registered write data and
-the count pipeline) and about 120 logic cells.
+The whole-design synthesis and place and route were not run. The DP16KD
+output register, which would remove the 4.26 ns clock-to-output from every
+read path, cannot be inferred by Yosys and was not tried through a direct
+instance. The unit's area grows by 681 flip-flops (capture registers of every
+bank, the registered write data and the count pipeline) and 105 logic cells,
+from 5,108 TRELLIS_COMB and 4,995 flip-flops to 5,213 and 5,676. The static
+placer was not tried again.
 
 The counted-frame rule of at least four bins is new. The transform's frames
 are 4,096 bins long and every counted frame in the tests is full length, so
