@@ -1,5 +1,5 @@
 #!/bin/bash
-# out-of-context timing of one unit: flow/ooc.sh UNIT [FREQ_MHZ] [SEED]
+# out-of-context timing of one unit: [PLACER=heap] [PREPLACE=script.py] flow/ooc.sh UNIT [FREQ_MHZ] [SEED]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 unit=$1
@@ -11,8 +11,10 @@ list=$root/flow/units/$unit.f
 top=$(sed -n 's/^top *//p' "$list")
 params=$(sed -n 's/^param *//p' "$list" | sed 's/^/-set /' | tr '\n' ' ')
 sources=$(grep -v -e '^top ' -e '^param ' -e '^#' -e '^$' "$list" | sed "s|^|$root/|" | tr '\n' ' ')
-# a seed given on the command line gets its own folder, so seeds can run side by side
-out=$root/build/ooc/$unit${3:+-seed$seed}
+# each seed and pre-place script gets its own folder, so runs can go side by side
+out=$root/build/ooc/$unit
+[ "$seed" = 1 ] || out=$out-seed$seed
+[ -z "${PREPLACE:-}" ] || out=$out-$(basename "$PREPLACE" .py)
 mkdir -p "$out"
 
 chparam=""
@@ -22,8 +24,8 @@ yosys -q -l "$out/synth.log" -p "read_verilog -DSYNTHESIS $sources; $chparam syn
 # nextpnr exits non-zero on a missed target, so the routed figures are printed before its status
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" --out-of-context \
-  --freq "$freq" --seed "$seed" --placer static --report "$out/report.json" \
-  --log "$out/pnr.log" >/dev/null 2>&1 || status=$?
+  --freq "$freq" --seed "$seed" --placer "${PLACER:-static}" ${PREPLACE:+--pre-place "$PREPLACE"} \
+  --report "$out/report.json" --log "$out/pnr.log" >/dev/null 2>&1 || status=$?
 
 # the Fmax lines appear once after placement and again after routing; only the routed ones count
 grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18X18D):" "$out/pnr.log"

@@ -76,6 +76,7 @@ module accum #(
 
     // frames, swaps and readout
     wire         active;
+    wire         frozen;
     wire [1:0]   epochs;
     wire         init_done;
     wire         restart;
@@ -150,6 +151,7 @@ module accum #(
         .counts(report_counts),
         .flags(report_flags),
         .active(active),
+        .frozen_buffer(frozen),
         .epochs(epochs),
         .init_done(init_done),
         .restart(restart),
@@ -249,7 +251,8 @@ module accum #(
     wire take_found = take_line[LATENCY];
     wire buffer_found = buffer_line[LATENCY];
 
-    ecc_rom #(.DATA_W(12), .ADDR_W(13), .INIT_FILE(TABLE_FILE), .READ_LATENCY(LATENCY)) table_rom (
+    // one bank per band, rows in the table file hold the four bands side by side
+    ecc_rom #(.DATA_W(12), .ADDR_W(13), .INIT_FILE(TABLE_FILE), .READ_LATENCY(LATENCY), .BANK_BITS(2)) table_rom (
         .clk(clk),
         .rst(rst),
         .rd_en(lookup0),
@@ -306,7 +309,12 @@ module accum #(
 
     // bit 63 of the |a|^2 word is the point's epoch tag; a word with a stale tag reads as zero
     wire stale = clean[LATENCY] || sums_back[63] != epoch[LATENCY];
-    wire scrub_hold = |update;
+
+    // |update of the next cycle, so the scrub write-back enable starts from a flop
+    reg scrub_hold;
+
+    always @(posedge clk)
+        scrub_hold <= |{update[DEPTH-2:0], bin_found || sweep_grant || clean_grant} && !rst;
 
     genvar k;
     generate
@@ -332,7 +340,7 @@ module accum #(
 
             assign fetch_data[k * 64 +: 64] = stale ? 64'd0 : word;
 
-            ecc_ram #(.DATA_W(64), .ADDR_W(12), .READ_LATENCY(LATENCY)) ram (
+            ecc_ram #(.DATA_W(64), .ADDR_W(12), .READ_LATENCY(LATENCY), .BANK_BITS(1), .WRITE_REGISTER(1)) ram (
                 .clk(clk),
                 .rst(rst),
                 .wr_en(update_write),
@@ -355,7 +363,9 @@ module accum #(
     endgenerate
 
     assign fetch_return = fetch[LATENCY];
-    assign rmw_in_flight = |rmw[DEPTH-2:0];
+    // the sum memories write one cycle after update_write, so a sweep step also waits for a
+    // bin in its write cycle
+    assign rmw_in_flight = |rmw;
 
     // flags of the buffer a bin or sweep step belongs to
     wire read_bad = update_back && !clean[LATENCY] && |uncorrectable_back;
@@ -381,7 +391,6 @@ module accum #(
     end
 
     // nothing of the frozen buffer may remain in flight when its readout starts
-    wire frozen = !active;
 
     reg [DEPTH-1:0] frozen_op;
 

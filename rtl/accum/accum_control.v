@@ -25,6 +25,7 @@ module accum_control (
     input  wire [6:0]   flags,
 
     output wire         active,
+    output wire         frozen_buffer,
     output wire [1:0]   epochs,
     output wire         init_done,
     output wire         restart,
@@ -67,13 +68,24 @@ module accum_control (
     wire        holding;
 
     // swap and clear requests
+    // A swap or clear is chosen at a boundary and made in the next cycle, so the wide fanout
+    // of a commit starts at a flop. A frame that starts in that cycle is given the buffer and
+    // epochs that the commit makes, as if the commit had been made at the boundary.
     wire read_idle = read_state == READ_IDLE;
     wire sweep_off = sweep_state == SWEEP_OFF;
     wire request = swap_cmd || auto_request;
-    wire commit_swap = boundary && swap_pending && read_idle && sweep_off;
-    wire commit_clear = boundary && clear_pending && sweep_off && !commit_swap;
+    wire commit_swap;
+    wire commit_clear;
     wire commit = commit_swap || commit_clear;
+    wire settled = boundary && sweep_off && !commit;
+    wire choose_swap = settled && swap_pending && read_idle;
+    wire choose_clear = settled && clear_pending && !choose_swap;
     wire deferring = !read_idle || commit_swap;
+
+    // the decision is control state for one cycle, so it is protected like the requests
+    tmr_reg #(.WIDTH(2)) commit_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({choose_swap, choose_clear}), .q({commit_swap, commit_clear}));
 
     tmr_reg #(.WIDTH(2)) pending_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
@@ -83,13 +95,19 @@ module accum_control (
 
     // a swap restarts the buffer it activates, a clear the active one
     assign restart = commit;
-    assign restart_buffer = active ^ commit_swap;
+    wire       stored_active;
+    wire [1:0] stored_epochs;
+
+    assign restart_buffer = stored_active ^ commit_swap;
+    assign active = stored_active ^ commit_swap;
+    assign frozen_buffer = !stored_active;
+    assign epochs = stored_epochs ^ (commit ? (restart_buffer ? 2'b10 : 2'b01) : 2'b00);
     assign restart_flags = {1'b0, clear_pending, 5'd0};
 
     tmr_reg #(.WIDTH(3)) buffer_reg (
         .clk(clk), .rst_p(rst_p), .en(commit),
-        .d({active ^ commit_swap, epochs ^ (restart_buffer ? 2'b10 : 2'b01)}),
-        .q({active, epochs}));
+        .d({active, epochs}),
+        .q({stored_active, stored_epochs}));
 
     tmr_reg #(.WIDTH(32)) sequence_reg (
         .clk(clk), .rst_p(rst_p), .en(commit_swap),
@@ -117,13 +135,30 @@ module accum_control (
            sweep_last ? {SWEEP_OFF, 12'd0} : {sweep_state, sweep_point + 1'b1}),
         .q({sweep_state, sweep_point}));
 
-    assign init_done = sweep_state != SWEEP_INIT;
+    // taken from the next sweep state, so the frame logic starts from a flop; the initial
+    // clear is the only sweep that leaves SWEEP_INIT, and no commit can happen during it
+    reg init_flag;
+
+    always @(posedge clk)
+        init_flag <= !rst && (sweep_state != SWEEP_INIT || (clean_grant && sweep_last));
+
+    assign init_done = init_flag;
 
     // readout of the frozen buffer
     wire handshake = out_valid && out_ready;
     wire last_word = word == 2'd3;
 
     assign fetch_grant = read_state == READ_DATA && !holding && !waiting && !rmw_read_next && !sweep_grant;
+
+    // The drain check is registered. It is trusted from the second cycle of READ_DRAIN, when
+    // it was taken with the buffers already exchanged.
+    reg drain_wait;
+    reg drain_armed;
+
+    always @(posedge clk) begin
+        drain_wait  <= drain_busy;
+        drain_armed <= read_state == READ_DRAIN && !rst;
+    end
 
     reg [1:0]  read_state_next;
     reg [10:0] read_point_next;
@@ -138,7 +173,7 @@ module accum_control (
                 if (commit_swap)
                     read_state_next = READ_DRAIN;
             READ_DRAIN:
-                if (!drain_busy) begin
+                if (drain_armed && !drain_wait) begin
                     read_state_next = READ_HEAD;
                     read_point_next = 11'd0;
                     word_next = 2'd0;
@@ -171,8 +206,8 @@ module accum_control (
         .d({fetch_grant, fetch_return}), .q({waiting, holding}));
 
     assign op_addr = sweep_state == SWEEP_INIT ? sweep_point :
-                     sweep_grant ? {active, sweep_point[10:0]} : {!active, read_point};
-    assign op_epoch = sweep_grant ? epochs[active] : epochs[!active];
+                     sweep_grant ? {stored_active, sweep_point[10:0]} : {!stored_active, read_point};
+    assign op_epoch = sweep_grant ? stored_epochs[stored_active] : stored_epochs[!stored_active];
 
     assign standby_ready = read_idle;
     assign sweeping = !sweep_off;
