@@ -112,7 +112,7 @@ module tb_mdio;
     integer cycle = 0;
     integer edges = 0;
     integer last_rise = -100, last_fall = -100, last_change = -100;
-    integer busy_rise = 0, busy_cycles = 0;
+    integer busy_rise = 0, busy_cycles = 0, busy_least = 1000000, busy_most = 0;
     integer frames_done = 0;
     reg     reset_seen = 1'b0, start_seen = 1'b0, armed = 1'b0;
     reg     previous_mdc = 1'b0, previous_busy = 1'b0;
@@ -171,6 +171,8 @@ module tb_mdio;
             busy_rise = cycle;
         if (!busy && previous_busy && !reset_seen) begin
             busy_cycles = cycle - busy_rise;
+            if (busy_cycles < busy_least) busy_least = busy_cycles;
+            if (busy_cycles > busy_most) busy_most = busy_cycles;
             if (busy_cycles < 1536 || busy_cycles > 1538) begin
                 $display("busy for %0d cycles", busy_cycles);
                 fail("frame length is not 96 periods of eth_mdc");
@@ -239,8 +241,8 @@ module tb_mdio;
                 status = $fscanf(frames_file, "%d %h\n", expected_preamble, expected_frame);
                 if (status == 2)
                     fail("an expected frame never reached the phy");
-                $display("%0d commands, %0d whole frames, %0d frames decoded by the phy, %0d errors",
-                         line_number, frames_done, reported, errors);
+                $display("%0d commands, %0d whole frames of %0d to %0d cycles, %0d frames decoded by the phy, %0d errors",
+                         line_number, frames_done, busy_least, busy_most, reported, errors);
                 if (errors == 0 && line_number > 0 && reported > 0)
                     $display("PASS");
                 else

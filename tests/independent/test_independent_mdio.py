@@ -111,3 +111,19 @@ def test_mdio_fails_without_files(binary):
 def test_mdio_fails_on_late_drive(binary):
     with pytest.raises(pytest.fail.Exception):
         run_tb(binary, write_case("late_drive", 3, 5, count=8, cuts=0) + ["+delay_ps=100000", "+late_drive=1"])
+
+
+@pytest.fixture(scope="module")
+def registers_binary():
+    sources = rtl_files("tests/independent/tb_mdio_registers.v", "rtl/common/*.v", "rtl/ctl/*.v")
+    return verilate("tb_mdio_registers", sources, OUT / "registers")
+
+
+def test_mdio_registers(registers_binary):
+    out = run_tb(registers_binary)
+    assert " 0 errors" in out
+
+
+def test_mdio_registers_fail_on_bad_input(registers_binary):
+    with pytest.raises(pytest.fail.Exception):
+        run_tb(registers_binary, ["+answer=c3a4"])
