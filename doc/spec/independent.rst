@@ -133,6 +133,150 @@ planted faults       two data lanes swapped, a frame slip setting that disagrees
                      with the lanes, a wrong N, a wrong quadrant
 ==================== =============================================================
 
+PHY management master
+---------------------
+
+``tb_mdio.v`` runs ``mdio_master`` alone at 40 MHz with a clause 22 PHY
+model on the line. The line is open drain with the pin's pull-up, so it reads
+1 whenever neither side drives. The PHY samples the line at every rising
+``eth_mdc`` edge, counts the preamble ones, takes a 0 after at least 32 of
+them as the start of a frame and decodes the 32 frame bits one by one. A
+read to its own address is answered with the second turnaround bit low and
+the register value, each bit driven a set delay after the rising edge that
+ends the bit before. A write to its own address is stored. Every decoded
+frame, with its preamble count and its 32 bits as seen on the line, is
+compared with the list that ``mdio_reference.py`` writes.
+
+``mdio_reference.py`` transcribes the frame table of "Control domain",
+section PHY management port, and the frame rules of "Host interface", section
+Serial ports. It runs the same PHY on the levels that the master drives, so
+it gives the frames that the PHY must decode, the status word of every whole
+frame and the effect of a frame cut by a reset. A cut frame is completed by
+the PHY with ones from the next preamble, which shortens the next preamble
+and can store ones in the low data bits of a cut write.
+
+A cycle monitor checks, in every frame:
+
+* ``eth_mdc`` high for exactly 8 and low for exactly 8 control cycles
+  (2.5 MHz), low whenever ``busy`` is low, and 96 rising edges per frame;
+* ``busy`` set in the cycle after ``start`` and held for 1,536 to 1,538
+  cycles (1,536 were seen in every frame);
+* the master's level on the pin (``eth_mdio_oe``, and ``eth_mdio_out`` while
+  driven) changing only in the cycle in which ``eth_mdc`` falls, which gives
+  200 ns of setup and 200 ns of hold at every rising edge;
+* the pin released during bit 0 and from bit 78 of a read on, and driven in
+  every other bit;
+* never the master and the PHY driving at once;
+* ``mdio_status.data`` and ``no_answer`` in the first cycle after ``busy``
+  falls;
+* ``eth_mdc``, ``eth_mdio_oe`` and ``busy`` low in the cycle after a reset
+  edge.
+
+``tb_mdio_registers.v`` runs ``ctl_top`` and reaches the port through the
+register bus, so the refusal by the register file is seen as the host sees
+it.
+
+=================================== ==================================================
+Test                                Content
+=================================== ==================================================
+``test_mdio_frames``                40 commands at PHY addresses 5, 0 and 31 with
+                                    PHY output delays of 1, 100, 200 and 299 ns:
+                                    writes and reads of 0x0000, 0xFFFF and 0x8001,
+                                    registers 0 and 31, reads and writes to absent
+                                    addresses (``no_answer`` set, data 0xFFFF),
+                                    commands 0 to 40 cycles after ``busy`` falls,
+                                    six frames cut by a reset after bits 5 to 94 and
+                                    2 to 15 cycles after the rising edge, with the
+                                    next command in the first cycle after the reset
+``test_mdio_sample_point_early_``   read bits that change 55 ns before the rising
+``edge``                            edge (a delay of 345 ns) are taken
+``test_mdio_registers``             a write frame, a second command refused with
+                                    ``err`` while ``mdio_status.busy`` is set and the
+                                    frame on the line unchanged by it,
+                                    ``mdio_command`` reading zero, an answered and
+                                    an unanswered read in ``mdio_status``, a control
+                                    reset in mid-frame with the pin released and a
+                                    command accepted in the first cycle after it
+reference                           the bit order of a write and a read frame, the
+                                    status of an answered and an absent PHY, a write
+                                    cut after data bit 8 storing 0x007F and leaving
+                                    57 preamble ones
+planted faults                      read bits that change 45 ns before the rising
+                                    edge (355 ns), a flipped status bit, a flipped
+                                    frame bit, a preamble count 32 short, a wrong
+                                    ``no_answer``, the master's pin one cycle late,
+                                    a wrong PHY answer at the register bus, missing
+                                    files
+=================================== ==================================================
+
+The two sample-point runs place the point at which read data is taken
+between 55 and 45 ns before the rising edge, which agrees with the 50 ns of
+the section.
+
+Band saturation frame flags
+---------------------------
+
+``tb_frame_flags.v`` drives ``frame_flags`` alone from a list of events. The
+saturation flags, ``transform_busy`` and ``rst`` are levels that hold from one
+line to the next, and ``frame_done``, ``burst_start`` and ``bin_start`` are
+one-cycle pulses. The output is checked only in the cycle of ``bin_start``,
+where the accumulator takes it, 2 ns before the rising edge.
+
+``frame_flags_reference.py`` transcribes "Band decimation and frame
+scheduler", sections Saturation flags, Bursts and Restart and refill, and the
+burst timing of "4,096-point FFT", section Shared transform. A band's flag is
+the OR of its two receivers' flags in the cycle of its ``frame_done`` pulse,
+a burst start queues the flag of its band, the first bin takes the oldest
+queued flag, and the queue empties in reset and whenever ``transform_busy``
+is low. Its random sequences follow the stated limits:
+
+* bursts start at least 8,193 cycles apart, at least 10 cycles after the
+  frame they take, band 0 first and one lower band (2, 1, 3) after each band
+  0 burst;
+* the first bin comes 8,245 cycles after the burst start, and
+  ``transform_busy`` is high from the burst start to 8,244 cycles after the
+  start of pass B, so a second burst is often queued before the first bin of
+  the one before it;
+* saturation flags rise at random and clear one cycle after a restart, a
+  restart drops the pending frames and may come with a ``frame_done`` of its
+  own, and flags never change within two cycles of their band's
+  ``frame_done``;
+* 4% of bursts have no pass B and give no first bin. The section accepts a
+  wrong flag until the transform is next idle, so first bins in that busy
+  period are not checked, and those after it are.
+
+=========================================== ==========================================
+Test                                        Content
+=========================================== ==========================================
+``test_frame_flags_random``                 four sequences of 3,020,000 cycles, each
+                                            with about 200 bursts of all four bands,
+                                            62 to 79 second bursts queued before the
+                                            first bin of the one before, 4 to 11
+                                            frames whose band saturated between
+                                            ``frame_done`` and the burst, 10 to 14
+                                            that saturated between the burst and the
+                                            first bin, ``frame_done`` of the same
+                                            band during a burst, 2 to 4
+                                            ``frame_done`` pulses in a restart cycle
+                                            with the flag still set, two or three
+                                            resets with frames in flight, and 66 to
+                                            95 flagged frames out of about 180
+                                            checked
+``test_frame_flags_flag_at_frame_done``     a flag of receiver B rising 3 or 1 cycles
+                                            before, in, or 1 or 3 cycles after the
+                                            cycle of ``frame_done``
+``test_frame_flags_busy_after_burst_start`` the random sequence with
+                                            ``transform_busy`` rising one cycle after
+                                            the burst start
+reference                                   the rule at ``frame_done``, the content
+                                            of the random sequence (burst spacing,
+                                            two frames in flight, late saturations)
+planted faults                              one flagged frame expected clear, one
+                                            clear frame expected flagged, the flag of
+                                            the first bin expected instead of the one
+                                            at ``frame_done``
+=========================================== ==========================================
+
 Results
 -------
 
@@ -149,6 +293,8 @@ Unit                                Result  Failing tests
 ``accum``                           miss    ``test_accum_rtl_swap_meets_clear``
 ``adc_capture``                     miss    ``test_capture_loads``,
                                             ``test_capture_loads_zero_taps``
+``mdio_master``                     pass
+``frame_flags``                     pass
 =================================== ======= ===================================
 
 Flag 5 after a swap that meets a clear
@@ -184,6 +330,57 @@ Note that in Verilator 5.046 two intra-assignment delayed non-blocking
 assignments pending on one variable gave wrong lane data, so each lane of
 ``tb_capture.v`` is driven by its own timed loop instead.
 
+Points the sections leave open
+------------------------------
+
+The testbenches of the management master and of the frame flags check only
+what the sections state. Where a section is silent, the case is either
+left unchecked or checked under the reading given here.
+
+``start`` while ``busy`` at the master
+   The control section gives the refusal to the register file, which never
+   passes a command on while a frame runs. A ``start`` pulse at the unit
+   while it is busy is therefore not driven in ``tb_mdio.v``, and the refusal
+   is checked through the register bus only.
+
+``no_answer`` after a write
+   The register map describes the flag as belonging to the last read frame,
+   and the control section says that the second turnaround bit sets it at the
+   end of a read. Whether a write frame clears it is not stated, so the flag
+   is checked after reads only. ``mdio_status.data`` during a frame and after
+   a frame cut by a reset is not stated either and is not checked.
+
+Start and end of a frame
+   The sections give 96 periods of ``eth_mdc`` (38.4 us) but not the cycles
+   from ``start`` to the first bit or from the last bit to the fall of
+   ``busy``. The testbench accepts 1,536 to 1,538 cycles of ``busy``.
+
+A read cut after its address
+   A control reset that cuts a read which the PHY has already recognized as
+   its own leaves the PHY driving the second turnaround bit and the 16 data
+   bits into the next frame, whose preamble the master drives from bit 1 on.
+   The two then drive the line against each other for up to 17 bits. The sections
+   describe the cut write only, so the random command lists cut reads only
+   where the completed frame is not answered, and this case is not run.
+
+The flag at ``frame_done``
+   The decimator section flags a frame by the band's flag at the word write
+   that completed it, and ``frame_flags`` keeps the flag as it stood at the
+   ``frame_done`` pulse, which is registered. The testbench follows the
+   second rule and takes the flag in the cycle of the pulse, so a flag that
+   rises in that cycle marks the frame and one that rises a cycle later does
+   not.
+
+``transform_busy`` at a burst start
+   The transform's ``busy`` rises "with a frame start", which can be read as
+   the cycle of the burst start or the one after it. The random sequence is
+   run with both, and in both the queued flag of that burst is kept.
+
+Other cases
+   The reset value of the kept flags, the output away from ``bin_start``, a
+   ``frame_done`` of a band in the cycle of its own burst start and a third
+   frame in flight are not stated and not driven.
+
 Not covered
 -----------
 
@@ -194,3 +391,11 @@ is dropped (the section does not say), requests in the exact cycle of a swap,
 training, setup and hold windows, the routed delays a and b, lost capture
 edges and ``align_error`` are not exercised by these testbenches. The frame
 count limit is reached with frames of two bins, not full frames.
+
+The management testbenches model no delay of the ``eth_mdc`` and ``eth_mdio``
+pads or of the board, use PHY output delays of 1 and 299 ns for the ends of
+the 0 to 300 ns range to keep clear of a zero-delay race at the clock edge,
+and do not upset the voted state or the synchronizer. A frame count that an
+upset has put wrong in ``frame_flags`` is stood in for by bursts without a
+pass B, and no run drives the flags from the decimators or takes them into
+the accumulator.

@@ -1,3 +1,4 @@
+import os
 import sys
 from pathlib import Path
 
@@ -8,6 +9,7 @@ from conftest import BUILD, rtl_files, run_tb, verilate
 sys.path.insert(0, str(Path(__file__).parent))
 import frame_flags_reference as reference  # noqa: E402
 
+WORKER = os.environ.get("PYTEST_XDIST_WORKER", "main")
 OUT = BUILD / "independent" / "frame_flags"
 
 
@@ -24,7 +26,7 @@ def write_events(name, timeline, busy_late=False, corrupt=None):
 @pytest.fixture(scope="module")
 def binary():
     sources = rtl_files("tests/independent/tb_frame_flags.v", "rtl/top/frame_flags.v")
-    return verilate("tb_frame_flags", sources, OUT / "tb")
+    return verilate("tb_frame_flags", sources, OUT / f"tb_{WORKER}")
 
 
 def test_reference_rules():

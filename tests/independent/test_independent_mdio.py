@@ -1,3 +1,4 @@
+import os
 import sys
 from pathlib import Path
 
@@ -8,6 +9,7 @@ from conftest import BUILD, rtl_files, run_tb, verilate
 sys.path.insert(0, str(Path(__file__).parent))
 import mdio_reference as reference  # noqa: E402
 
+WORKER = os.environ.get("PYTEST_XDIST_WORKER", "main")
 OUT = BUILD / "independent" / "mdio"
 
 
@@ -30,7 +32,7 @@ def write_case(name, seed, address, count=40, cuts=6, corrupt=None):
 def binary():
     sources = rtl_files("tests/independent/tb_mdio.v", "rtl/ctl/mdio_master.v", "rtl/common/tmr_reg.v",
                         "rtl/common/tmr_copy.v", "rtl/common/sync_*.v")
-    return verilate("tb_mdio", sources, OUT / "tb")
+    return verilate("tb_mdio", sources, OUT / f"tb_{WORKER}")
 
 
 def test_reference_frame():
@@ -116,7 +118,7 @@ def test_mdio_fails_on_late_drive(binary):
 @pytest.fixture(scope="module")
 def registers_binary():
     sources = rtl_files("tests/independent/tb_mdio_registers.v", "rtl/common/*.v", "rtl/ctl/*.v")
-    return verilate("tb_mdio_registers", sources, OUT / "registers")
+    return verilate("tb_mdio_registers", sources, OUT / f"registers_{WORKER}")
 
 
 def test_mdio_registers(registers_binary):
