@@ -40,7 +40,7 @@ module tb_mdio;
         begin
             errors = errors + 1;
             if (errors <= 30)
-                $display("t=%0t ns: %0s", $time, text);
+                $display("t=%0d ns: %0s", $time, text);
         end
     endtask
 
@@ -54,7 +54,7 @@ module tb_mdio;
     reg  [31:0] frame = 32'd0;
     reg  [4:0]  frame_register = 5'd0;
     reg         next_oe, next_level, level;
-    integer     frames_file, reported = 0, status;
+    integer     frames_file, reported = 0, frame_status, status;
     integer     expected_preamble;
     reg  [31:0] expected_frame;
 
@@ -81,8 +81,8 @@ module tb_mdio;
             if (length == 32) begin
                 if (frame[29:28] == 2'b01 && frame[27:23] == address[4:0])
                     registers[frame[22:18]] = frame[15:0];
-                status = $fscanf(frames_file, "%d %h\n", expected_preamble, expected_frame);
-                if (status != 2)
+                frame_status = $fscanf(frames_file, "%d %h\n", expected_preamble, expected_frame);
+                if (frame_status != 2)
                     fail("phy decoded a frame that is not expected");
                 else if (preamble != expected_preamble || frame !== expected_frame) begin
                     $display("frame %0d: preamble %0d bits %h, expected %0d %h", reported, preamble,

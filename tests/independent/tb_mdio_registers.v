@@ -94,7 +94,7 @@ module tb_mdio_registers;
         begin
             errors = errors + 1;
             if (errors <= 20)
-                $display("t=%0t ns: %0s", $time, text);
+                $display("t=%0d ns: %0s", $time, text);
         end
     endtask
 
