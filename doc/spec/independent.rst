@@ -188,6 +188,10 @@ Test                                Content
                                     six frames cut by a reset after bits 5 to 94 and
                                     2 to 15 cycles after the rising edge, with the
                                     next command in the first cycle after the reset
+``test_mdio_read_cut_after_``       an answered read cut after bit 77 or 80, then a
+``address``                         write and a read of the written register, with
+                                    no two drivers on the line (strict expected
+                                    failure)
 ``test_mdio_sample_point_early_``   read bits that change 55 ns before the rising
 ``edge``                            edge (a delay of 345 ns) are taken
 ``test_mdio_registers``             a write frame, a second command refused with
@@ -293,7 +297,8 @@ Unit                                Result  Failing tests
 ``accum``                           miss    ``test_accum_rtl_swap_meets_clear``
 ``adc_capture``                     miss    ``test_capture_loads``,
                                             ``test_capture_loads_zero_taps``
-``mdio_master``                     pass
+``mdio_master``                     miss    ``test_mdio_read_cut_after_``
+                                            ``address``
 ``frame_flags``                     pass
 =================================== ======= ===================================
 
@@ -326,6 +331,20 @@ Reload in the first cycle after a capture reset
    loads. The unit is taken to be wrong here, because the section states the
    case explicitly.
 
+Read cut after its address
+   A control reset that cuts a read which the PHY has already recognized as
+   its own leaves the PHY driving the second turnaround bit and the 16 data
+   bits into the next frame, whose preamble the master drives from bit 1 on.
+   With a cut after bit 77 the two drive the line against each other in bits
+   1 to 17 of the next frame, and after bit 80 in bits 1 to 14. The PHY model
+   then reports both drivers at once, and nothing else differs, because the
+   model lets the master's level win. The sections describe only the cut
+   write, whose completion with ones is harmless, so the random command lists
+   cut reads only where the completed frame is not answered. Releasing the
+   first 18 preamble bits instead of only the first would leave the PHY's
+   answer on a released line and still give the PHY 46 ones of preamble. The
+   interface should state the case either way.
+
 Note that in Verilator 5.046 two intra-assignment delayed non-blocking
 assignments pending on one variable gave wrong lane data, so each lane of
 ``tb_capture.v`` is driven by its own timed loop instead.
@@ -354,14 +373,6 @@ Start and end of a frame
    The sections give 96 periods of ``eth_mdc`` (38.4 us) but not the cycles
    from ``start`` to the first bit or from the last bit to the fall of
    ``busy``. The testbench accepts 1,536 to 1,538 cycles of ``busy``.
-
-A read cut after its address
-   A control reset that cuts a read which the PHY has already recognized as
-   its own leaves the PHY driving the second turnaround bit and the 16 data
-   bits into the next frame, whose preamble the master drives from bit 1 on.
-   The two then drive the line against each other for up to 17 bits. The sections
-   describe the cut write only, so the random command lists cut reads only
-   where the completed frame is not answered, and this case is not run.
 
 The flag at ``frame_done``
    The decimator section flags a frame by the band's flag at the word write

@@ -91,13 +91,19 @@ def line_level(master, phy_level):
     return 1 if phy_level is None else phy_level
 
 
-def run_frame(phy, word, last_bit=FRAME_BITS - 1):
-    """Bits 0 to last_bit of one frame as sampled by the PHY; returns the line levels."""
+def run_frame(phy, word, last_bit=FRAME_BITS - 1, fights=None):
+    """Bits 0 to last_bit of one frame as sampled by the PHY; returns the line levels.
+
+    Where both sides drive, the master's level is taken and the bit is
+    counted in fights if a list is given, or an error is raised.
+    """
     levels = []
-    for master in master_bits(word)[:last_bit + 1]:
+    for number, master in enumerate(master_bits(word)[:last_bit + 1]):
         phy_level = phy.drive()
         if master is not None and phy_level is not None:
-            raise ValueError("master and PHY drive the same bit")
+            if fights is None:
+                raise ValueError("master and PHY drive the same bit")
+            fights.append(number)
         level = line_level(master, phy_level)
         phy.sample(level)
         levels.append(level)

@@ -67,6 +67,31 @@ def test_mdio_frames(binary, address, delay_ps):
     assert " 0 errors" in out
 
 
+@pytest.mark.xfail(strict=True, reason="known issue: a read cut by a control reset after the PHY took its "
+                   "address leaves the PHY driving into the next frame's preamble")
+@pytest.mark.parametrize("last_bit", [77, 80])
+def test_mdio_read_cut_after_address(binary, last_bit):
+    phy = reference.Phy(5)
+    fights = []
+    reference.run_frame(phy, reference.command_word(1, 5, 3), last_bit)
+    reference.run_frame(phy, reference.command_word(0, 5, 4, 0x5555), fights=fights)
+    levels = reference.run_frame(phy, reference.command_word(1, 5, 4))
+    assert fights == list(range(1, 96 - last_bit - 1))
+    assert reference.status_after(levels, reference.command_word(1, 5, 4)) == (0x5555, 0)
+    rows = [dict(word=reference.command_word(1, 5, 3), gap=5, cut=last_bit, wait=3, hold=2, data=-1, no_answer=-1),
+            dict(word=reference.command_word(0, 5, 4, 0x5555), gap=0, cut=-1, wait=0, hold=0, data=0x5555,
+                 no_answer=-1),
+            dict(word=reference.command_word(1, 5, 4), gap=3, cut=-1, wait=0, hold=0, data=0x5555, no_answer=0)]
+    folder = OUT / f"read_cut_{last_bit}"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "commands.txt").write_text("".join(
+        f"{r['word']:07x} {r['gap']} {r['cut']} {r['wait']} {r['hold']} {r['data']} {r['no_answer']}\n"
+        for r in rows))
+    (folder / "frames.txt").write_text("".join(f"{p} {b:08x}\n" for p, b in phy.reports))
+    run_tb(binary, [f"+commands={folder / 'commands.txt'}", f"+frames={folder / 'frames.txt'}", "+address=5",
+                    "+delay_ps=100000"])
+
+
 def test_mdio_sample_point_early_edge(binary):
     # read bits that change 55 ns before the rising edge are taken
     run_tb(binary, write_case("sample_345", 11, 5) + ["+delay_ps=345000"])

@@ -122,7 +122,10 @@ Each stays until it is fixed; no target has been eased.
    by a write, which the host interface describes.
 11. The ECC event counters in the control domain count two events closer than
     the synchronizer latency as one.
-12. The PHY management port (MDC, MDIO) is not built; `eth_mdc` is held low.
+12. PHY management port: the 50 ns by which read data is taken ahead of the
+    rising `eth_mdc` edge does not allow for the round trip through the pads
+    and the board, and whether a LUT voting `eth_mdc` stays free of glitches
+    was not analysed.
 13. One FFT for both receivers: the scrub bound of three band 0 periods for
     the FFT memories and the bin delay (review row R4-8) is arithmetic only,
     because no test drives three bursts into one period, and the slow upset
@@ -130,3 +133,9 @@ Each stays until it is fixed; no target has been eased.
     injected in two manual top-level runs only.
 14. Resources exceed the requirements' estimates in most units (see the run
     record); the estimates are not a target.
+15. PHY management port (`tests/independent/test_independent_mdio.py`): a
+    control reset that cuts a read after the PHY has taken its own address
+    leaves the PHY driving its turnaround and data bits into the next frame,
+    whose preamble the master drives from its second bit on, so the two drive
+    the line against each other for up to 17 bits. The interface describes
+    only the cut write.
