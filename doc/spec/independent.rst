@@ -340,10 +340,12 @@ Read cut after its address
    then reports both drivers at once, and nothing else differs, because the
    model lets the master's level win. The sections describe only the cut
    write, whose completion with ones is harmless, so the random command lists
-   cut reads only where the completed frame is not answered. Releasing the
-   first 18 preamble bits instead of only the first would leave the PHY's
-   answer on a released line and still give the PHY 46 ones of preamble. The
-   interface should state the case either way.
+   cut reads only where the completed frame is not answered. A read cut
+   after bit 67, whose PHY address the ones complete to 31, puts the answer
+   as late as bits 11 to 27. Releasing the first 28 preamble bits instead of
+   only the first would leave every such answer on a released line and still
+   give the PHY 36 ones of preamble. The interface should state the case
+   either way.
 
 Note that in Verilator 5.046 two intra-assignment delayed non-blocking
 assignments pending on one variable gave wrong lane data, so each lane of
