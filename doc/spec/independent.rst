@@ -263,9 +263,9 @@ Test                                        Content
                                             band during a burst, 2 to 4
                                             ``frame_done`` pulses in a restart cycle
                                             with the flag still set, two or three
-                                            resets with frames in flight, and 66 to
-                                            95 flagged frames out of about 180
-                                            checked
+                                            resets, at least one with a frame in
+                                            flight, and 66 to 95 flagged frames out
+                                            of 179 to 195 checked
 ``test_frame_flags_flag_at_frame_done``     a flag of receiver B rising 3 or 1 cycles
                                             before, in, or 1 or 3 cycles after the
                                             cycle of ``frame_done``
