@@ -159,8 +159,8 @@ accumulators", with the mapping of bins to points in "Bin-to-point table".
 The host side is in "Ethernet and register bridge", "SDRAM capture",
 "Control domain", "Register map" and "Host interface". Clocking, resets and
 protection are in "PLLs and clocks", "Clocks and resets", "Shared
-primitives", "Upset protection" and "Timing sign-off", and the pins in "Pin
-and bank plan". "Budgets" derives the resources, rates and latencies.
+primitives", "Upset protection" and "Timing sign-off", the pins in "Pin
+and bank plan" and the placement rules in "Floorplan". "Budgets" derives the resources, rates and latencies.
 "Whole-chain model and statistics" describes the bit-exact model and its
 statistics, "Top-level verification" the top-level testbench and "Upset
 injection" the upset campaigns. The

@@ -1,0 +1,84 @@
+Floorplan
+=========
+
+The floorplan is set by the pre-place script ``constraints/regions.py``, which
+nextpnr runs after packing. It does two things: it confines the three copies
+of every protected register to three separate regions, and it places the
+copies of the small clock domains itself, beside the pins of their interface.
+Everything else is left to the placer.
+
+Copy regions
+------------
+
+The regions are horizontal stripes of logic rows, so that every copy can reach
+the full width of the die. Rows 2 to 91 are cut into periods of 30 rows, and
+each period holds three stripes of 8 rows with 2 rows between them:
+
+======== ================================
+Region   Rows
+======== ================================
+copy 0   2-9, 32-39, 62-69
+copy 1   12-19, 42-49, 72-79
+copy 2   22-29, 52-59, 82-89
+======== ================================
+
+Every cell whose hierarchical name contains ``copyK.`` or ``chainK.`` (the
+copies of ``tmr_reg`` and the chains of the triplicated synchronizers) is
+constrained to region K. The script stops if the three copies do not hold the
+same number of cells. After routing, ``scripts/region_check.py`` reads every
+such cell's bel from the routed netlist and fails if one lies outside its
+region.
+
+Copies of the small clock domains
+---------------------------------
+
+nextpnr-ecp5 requires the eight flip-flops of a logic tile to share one clock
+and one LSR net, with the same clock and LSR modes, and the two flip-flops of
+a slice to share the clock enable. A flip-flop of a clock domain that holds
+only a few hundred flip-flops therefore needs a tile that holds nothing of
+the DSP or control domain. The copies of such a domain must also lie in
+their own stripe, and the logic they serve sits beside the pins of its
+interface, where the DSP logic that takes the ADC samples crowds the same
+rows. The heap placer's legalizer could not find these tiles and placed the
+same few hundred flip-flops again and again without end (the run record of
+the whole-design fit).
+
+The script therefore places every copy flip-flop of the four capture
+domains (``capture[k]``, including their copies on ``clk_dsp`` and
+``clk_ctl``), and every copy flip-flop on ``clk_sdram``, ``clk_eth_tx`` and
+``eth_rxc``, itself. The flip-flops of one anchor and copy are grouped by
+clock, LSR and their modes into whole tiles, and within a tile by clock
+enable into slices. Tiles are taken from the 8 rows of the copy's stripe that
+are closest to the anchor, nearest column first:
+
+================ ================ ==================================
+Anchor           Column, row      Pins
+================ ================ ==================================
+``adc0``         2, 32            bank 7, rows 20-44
+``adc1``         124, 32          bank 2, rows 20-44
+``adc2``         2, 65            bank 6, rows 47-83
+``adc3``         124, 65          bank 3, rows 47-83
+``clk_sdram``    68, top edge     bank 0 and 1, columns 15-121
+``clk_eth_tx``   9, top edge      RGMII transmit, columns 6-11
+``eth_rxc``      62, top edge     RGMII receive, columns 60-65
+================ ================ ==================================
+
+A flip-flop that the packer has joined to its driving LUT is placed together
+with that LUT in the same slice position. One joined to a carry chain is left
+to the placer. The script stops if a stripe runs out of tiles. Non-copy
+flip-flops of these domains are placed by the placer.
+
+Synchronous resets in the LUTs
+------------------------------
+
+Yosys maps a synchronous reset or clear onto the flip-flop's LSR input. Every
+distinct LSR net is a control set of its own, and a net that drives a handful
+of flip-flops (a pending flag cleared by one condition, a counter cleared at
+a start) still takes whole tiles. Synthesis (``flow/synth.py``) therefore
+builds every synchronous reset whose net drives fewer than 16 flip-flops into
+the LUT in front of the flip-flop instead. At 819f15f this moved 760
+flip-flops on 231 nets and cost 393 LUT4. Moving every reset net under 64
+flip-flops cost 2,474 LUT4 and was not needed.
+
+``scripts/control_sets.py`` reports the control sets of a synthesized
+netlist and the logic tiles they need at the packing rules above.
