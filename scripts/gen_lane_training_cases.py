@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes tests/cases/lane_training.yaml, the trained taps, frame slip and failing lanes of the lane testbench."""
+"""Writes tests/cases/lane/training.yaml, the trained taps, frame slip and failing lanes of the lane testbench."""
 import argparse
 import re
 import subprocess
@@ -9,7 +9,7 @@ from pathlib import Path
 import yaml
 
 ROOT = Path(__file__).resolve().parents[1]
-TARGET = ROOT / "tests" / "cases" / "lane_training.yaml"
+TARGET = ROOT / "tests" / "cases" / "lane" / "training.yaml"
 
 # insertion delay, lane skews and IDDRX1F window in ps, no jitter
 CASES = [

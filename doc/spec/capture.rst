@@ -316,7 +316,7 @@ then flipped, and after the next ``reload`` the stream must again be
 unchanged. The same upset without the reload must fail the check, and does.
 
 The same testbench trains on the twelve cases of
-``tests/cases/lane_training.yaml``, which
+``tests/cases/lane/training.yaml``, which
 ``scripts/gen_lane_training_cases.py`` writes, with no jitter and with the
 IDDRX1F window reading 0 instead of a random bit (``+iddr_window_zero``). The
 results then do not depend on the timing of the loads and steps. The trained

@@ -74,6 +74,7 @@ module eth_core #(
     wire        request_write;
     wire [63:0] request_word;
     wire        request_room;
+    reg         request_hold;
 
     eth_rx_parse parser (
         .clk(clk_rx), .rst_p(rst_rx_p), .rst(rst_rx),
@@ -117,7 +118,6 @@ module eth_core #(
     // in reset. the wait outlasts the hold until the room check has caught up
     wire request_busy;
     wire ctl_reset_seen;
-    reg  request_hold;
 
     sync_level_tmr #(.WIDTH(1)) ctl_reset_sync (.clk(clk_rx), .d(rst_ctl), .q(ctl_reset_seen));
 

@@ -23,7 +23,7 @@ CASES = {
     "wrapped": "+insertion_ps=7000 +skew4_ps=-800 +skew2_ps=700",
 }
 WINDOW = ["+iddr_setup_ps=150", "+iddr_hold_ps=150", "+adc_jitter_ps=100"]
-TRAINING = yaml.safe_load((ROOT / "tests" / "cases" / "lane_training.yaml").read_text())["cases"]
+TRAINING = yaml.safe_load((ROOT / "tests" / "cases" / "lane" / "training.yaml").read_text())["cases"]
 
 
 @pytest.fixture(scope="module")

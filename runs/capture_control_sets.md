@@ -79,7 +79,7 @@ training runs with random skews up to 2.2 ns, insertion delays over a whole
 period and IDDRX1F windows of 0 to 900 ps, and were identical. These runs had
 no jitter and an IDDRX1F model that reads 0 instead of a random bit inside the
 window, which the model now does with `+iddr_window_zero`. Twelve of the cases
-are committed as known answers in `tests/cases/lane_training.yaml`. With the
+are committed as known answers in `tests/cases/lane/training.yaml`. With the
 committed model the random draws follow the timing of the DELAYF controls, so
 the tap load that is one cycle shorter already changed trained taps by one or
 two in 7 of 11 runs, and no comparison is possible there. A training run now
