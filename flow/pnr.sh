@@ -15,8 +15,20 @@ if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp $*" ] && [ -f "$out/
 fi
 rm -f "$out/stamp" "$out/pna_top.bit"
 
+# first pass: placement with only the small clock domains' copies fixed, to find where each copy's logic goes
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json build/synth/pna_top.json --lpf constraints/pna.lpf \
+  --pre-place constraints/regions.py --placer "${PLACER:-heap}" --seed "$seed" --threads 4 \
+  --no-route --write "$out/first.json" --log "$out/first.log" "$@" >/dev/null 2>&1 || status=$?
+if [ $status -ne 0 ]; then
+  echo "first placement pass failed on seed $seed (exit $status)"
+  tail -5 "$out/first.log"
+  exit $status
+fi
+
+# second pass: every copy in its own stripe beside its first-pass place, then routing
+PNA_FIRST_PLACEMENT="$out/first.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/pna_top.json --lpf constraints/pna.lpf \
   --pre-place constraints/regions.py --placer "${PLACER:-heap}" --seed "$seed" \
   --router router2 --threads 4 \
