@@ -2,10 +2,9 @@ Floorplan
 =========
 
 The floorplan is set by the pre-place script ``constraints/regions.py``, which
-nextpnr runs after packing. It does two things: it confines the three copies
-of every protected register to three separate regions, and it places the
-copies of the small clock domains itself, beside the pins of their interface.
-Everything else is left to the placer.
+nextpnr runs after packing. The script places every flip-flop of the three
+copies of the protected registers itself, each copy in its own region, and
+leaves everything else to the placer.
 
 Copy regions
 ------------
@@ -23,11 +22,24 @@ copy 2   22-29, 52-59, 82-89
 ======== ================================
 
 Every cell whose hierarchical name contains ``copyK.`` or ``chainK.`` (the
-copies of ``tmr_reg`` and the chains of the triplicated synchronizers) is
-constrained to region K. The script stops if the three copies do not hold the
-same number of cells. After routing, ``scripts/region_check.py`` reads every
-such cell's bel from the routed netlist and fails if one lies outside its
-region.
+copies of ``tmr_reg`` and the chains of the triplicated synchronizers) belongs
+to region K. All of them are flip-flops, and the script stops if one is not or
+if the three copies differ in size. After routing, ``scripts/region_check.py``
+reads every such cell's bel from the routed netlist and fails if one lies
+outside its region.
+
+The copies are placed by the script, not constrained to their regions for the
+placer. With region constraints, nextpnr's annealer slowed to a crawl: the
+Ethernet unit alone refined in 41 s without them and had not finished after
+28 minutes with them, and the whole design did not finish its refinement in
+an hour. ``flow/pnr.sh`` therefore places the design twice. The first pass
+fixes only the copies of the small clock domains (below) and leaves the other
+copies free, so that the placer puts each copy beside its logic. The second
+pass reads that placement (``PNA_FIRST_PLACEMENT``) and places every other
+copy flip-flop in the nearest tile of its own stripe, filling tiles by control
+set as below, before the placer and the router run. A copy flip-flop that the
+packer has joined to a carry chain cannot be placed by the script and keeps a
+region constraint instead.
 
 Copies of the small clock domains
 ---------------------------------

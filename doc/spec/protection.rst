@@ -145,7 +145,7 @@ voter):
 * the serial port data input,
 * the ECC event toggles counted in the control domain.
 
-The synchronizer chains are constrained to the copy regions and checked there
+The synchronizer chains are placed in the copy regions and checked there
 like the ``copyK`` cells.
 
 Handshake crossings hold their word in a ``tmr_reg``, except those that
