@@ -121,7 +121,24 @@ capture_pattern = re.compile(r"^(?:capture|cap_reset|cap_activity)\[(\d)\]\.")
 clock_pattern = re.compile(r"^\$glbnet\$(adc\d|clk_sdram|clk_eth_tx|eth_rxc)(?:_dco)?(?:\$TRELLIS_IO_IN)?$")
 
 groups = {}
+
+# the capture domains' own flip-flops also need tiles of their clock beside the bank
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_FF" or copy_pattern.findall(name):
+        continue
+    clock = clock_pattern.match(net_name(cell, "CLK") or "")
+    if not clock or not clock.group(1).startswith("adc"):
+        continue
+    driver = data_driver(cell)
+    if driver is not None and (str(driver.type) != "TRELLIS_COMB" or "LOGIC" not in param(driver, "MODE", "LOGIC")):
+        continue
+    movable[name] = (cell, driver)
+    tile_set, slice_set = control_sets(cell)
+    groups.setdefault((clock.group(1), 3), {}).setdefault(tile_set, {}).setdefault(slice_set, []).append(name)
+
 for name, (cell, driver) in movable.items():
+    if not copy_pattern.findall(name):
+        continue
     capture = capture_pattern.match(name)
     clock = clock_pattern.match(net_name(cell, "CLK") or "")
     if capture:
@@ -137,9 +154,13 @@ for name, (cell, driver) in movable.items():
 anchored = set()
 for (anchor, copy), tile_sets in sorted(groups.items()):
     anchor_x, anchor_y = ANCHORS[anchor]
-    rows = sorted({y for _, y in stripe_tiles[copy]}, key=lambda y: abs(y - anchor_y))[:STRIPE]
-    tiles = [tile for tile in stripe_tiles[copy] if tile[1] in rows and tile not in used]
-    tiles.sort(key=lambda tile: (abs(tile[0] - anchor_x), abs(tile[1] - anchor_y), tile[0]), reverse=True)
+    if copy < 3:
+        rows = sorted({y for _, y in stripe_tiles[copy]}, key=lambda y: abs(y - anchor_y))[:STRIPE]
+        tiles = [tile for tile in stripe_tiles[copy] if tile[1] in rows and tile not in used]
+        tiles.sort(key=lambda tile: (abs(tile[0] - anchor_x), abs(tile[1] - anchor_y), tile[0]), reverse=True)
+    else:
+        tiles = [tile for tile in logic_tiles if tile not in used]
+        tiles.sort(key=lambda tile: (abs(tile[0] - anchor_x) + abs(tile[1] - anchor_y), tile), reverse=True)
     for tile_set in sorted(tile_sets):
         pairs = []
         for slice_set in sorted(tile_sets[tile_set]):
@@ -156,7 +177,7 @@ for (anchor, copy), tile_sets in sorted(groups.items()):
                 for half, name in enumerate(pairs.pop(0)):
                     place(movable[name][0], movable[name][1], x, y, slot, half)
                     anchored.add(name)
-print("copies placed beside their interfaces: %d flip-flops" % len(anchored))
+print("flip-flops placed beside their interfaces: %d" % len(anchored))
 
 # second pass: every other copy into its stripe, next to its first-pass location
 first = os.environ.get("PNA_FIRST_PLACEMENT")
