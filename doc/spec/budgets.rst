@@ -121,8 +121,14 @@ decimator FIR histories in block RAM (6c3ddd1), and datapath contents of the
 status links and event log in one copy with a shared address decode in the
 register map (85d7157). At dd32bb8 the whole design synthesizes to 45,452
 LUT4, 7,736 CCU2C, 776 LUT RAM blocks and 61,216 flip-flops (73%). After
-packing it needs 69,291 logic cells (82%). Whether it places is given in the
-run record "Whole design: synthesis and first place-and-route attempts".
+packing it needs 69,291 logic cells (82%). The capture events, counter
+clears, management port, registered memory and crossing paths and the
+synchronous resets built into LUTs (the "Floorplan" section) that followed
+bring it to 46,115 LUT4, 7,761 CCU2C, 776 LUT RAM blocks and 62,835
+flip-flops (75%) at f4c2fc3, and 70,025 logic cells (83%) after packing.
+Whether it places is given in the run records "Whole design: synthesis and
+first place-and-route attempts" and "Whole design: from an endless
+legalization to a placed design".
 
 I/O
 ---
