@@ -156,9 +156,13 @@ Review of the architecture
      - Table budgeted at 8 blocks (177 of 208 in total). Accumulators placed
        as a vertical strip in the middle columns, read-modify-write pipeline
        shorter than the 64-cycle spacing of bins that share a point.
-     - ``make ooc-accum``: 116.3 MHz with the heap placer, short of the
-       160 MHz target, and the static placer does not converge on its 72
-       block RAMs. The full place and route is in the known issues
+     - ``PLACER=heap flow/ooc.sh accum 160``: 145.9, 145.5 and 139.7 MHz on
+       seeds 1 to 3 (b6ba1f5), short of the 160 MHz target; the loop itself
+       is 7 cycles (read in cycle 5, write in cycle 12). Confined to the
+       middle-column strip the unit reached only 123.4 MHz, because each
+       memory's EBRs then span all four EBR rows. The static placer does not
+       converge on its 72 block RAMs. The full place and route is in the
+       known issues
 
 Review of the revised plan
 --------------------------
