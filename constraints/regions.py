@@ -122,12 +122,12 @@ clock_pattern = re.compile(r"^\$glbnet\$(adc\d|clk_sdram|clk_eth_tx|eth_rxc)(?:_
 
 groups = {}
 
-# the capture domains' own flip-flops also need tiles of their clock beside the bank
+# the small domains' own flip-flops also need tiles of their clock beside their pins
 for name, cell in ctx.cells:
     if str(cell.type) != "TRELLIS_FF" or copy_pattern.findall(name):
         continue
     clock = clock_pattern.match(net_name(cell, "CLK") or "")
-    if not clock or not clock.group(1).startswith("adc"):
+    if not clock:
         continue
     driver = data_driver(cell)
     if driver is not None and (str(driver.type) != "TRELLIS_COMB" or "LOGIC" not in param(driver, "MODE", "LOGIC")):
