@@ -127,8 +127,8 @@ synchronous resets built into LUTs (the "Floorplan" section) that followed
 bring it to 46,115 LUT4, 7,761 CCU2C, 776 LUT RAM blocks and 62,835
 flip-flops (75%) at f4c2fc3, and 70,025 logic cells (83%) after packing.
 Whether it places is given in the run records "Whole design: synthesis and
-first place-and-route attempts" and "Whole design: from an endless
-legalization to a placed design".
+first place-and-route attempts" and "Whole design: the endless
+legalization and the placement flow".
 
 I/O
 ---

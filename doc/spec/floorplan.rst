@@ -75,10 +75,13 @@ Anchor           Column, row      Pins
 ``eth_rxc``      62, top edge     RGMII receive, columns 60-65
 ================ ================ ==================================
 
-A flip-flop that the packer has joined to its driving LUT is placed together
-with that LUT in the same slice position. One joined to a carry chain is left
-to the placer. The script stops if a stripe runs out of tiles. Non-copy
-flip-flops of these domains are placed by the placer.
+The same domains' own flip-flops (not copies) then get tiles of their own in
+any row, nearest the anchor first, because the legalizer could not find room
+for them either (the capture trainer's eye centres, the Ethernet ARP target
+and stream source registers). A flip-flop that the packer has joined to its
+driving LUT is placed together with that LUT in the same slice position. One
+joined to a carry chain is left to the placer, and if it is a copy it keeps a
+region constraint. The script stops if a stripe runs out of tiles.
 
 Synchronous resets in the LUTs
 ------------------------------

@@ -48,94 +48,115 @@ Figures name the commit or run record they come from.
 | Bit-exact model of every unit and the whole chain | written; every unit's RTL matches it bit for bit in its own testbench |
 | Model statistics (`runs/model_statistics.md`, `runs/model_statistics.txt`, 1c1adfa) | 69 of 74 rows met: source rejection 73.2 dB worst (target 60 dB), DUT recovery within 0.20 dB in bands 0 to 2, carriers without phase jumps, half-cycle offsets unchanged, frames contiguous, processing noise 37.1 dB or more under the floor in every band, DDC and CORDIC noise 24.2 and 22.6 dB under it (target 20 dB); band 3 recovery and band 3 noise at 20 and 40 dB not shown |
 | Delay-loop study (`runs/align_study.md`) | 60 dB met at fractions 0, 1/4, 1/2 and ratios 1, 1/5, 1/64 from 114 Hz to 1 MHz (worst 70.1 dB); DUT within 0.51 dB from 1 kHz to 1 MHz |
-| Units out of context at 160 MHz | met: DDC 181.0 (seeds 1 to 6, 3c51803), four-channel CORDIC 178.1 (a88a3ff), alignment 167.2 (seeds 1 to 3), band decimation 170.7, 165.6 and 174.0 (seeds 1 to 3, 6c3ddd1), capture 165.5, frame scheduler with two passes 164.6 (seed 1, 57d327a); missed: shared FFT 156.8 and 158.9 on seeds 1 and 3 (168.6 on seed 2, ad0dad0), accumulators 116.3, SECDED RAM at latency 3 130.7 (latency 4 190.6), register file 108.7 (59d514d; its clock is 40 MHz), Ethernet transmit 126.9 against 166 (its clock is 125 MHz) |
-| Whole-design synthesis (`runs/full_design_fit.md`, dd32bb8) | 45,452 LUT4, 7,736 CCU2C, 776 LUT RAM, 61,216 FF, 171 EBR, 89 MULT18X18D; 69,291 of 83,640 logic cells (82%) and 61,216 flip-flops (73%) after packing; every one of 4,740 crossing endpoints synchronized (`scripts/cdc_check.py`) |
-| Whole-design place and route | not reached: at 82% the heap placer's first legalization had not finished after 86 minutes on seed 1 and 58 minutes on seeds 2 and 3 (`runs/full_design_fit.md`), so no Fmax, hold figure, placement picture or bitstream exists |
+| Units out of context at 160 MHz | met: DDC 181.0 (seeds 1 to 6, 3c51803), four-channel CORDIC 178.1 (a88a3ff), alignment 167.2 (seeds 1 to 3), band decimation 170.7, 165.6 and 174.0 (seeds 1 to 3, 6c3ddd1), capture 171.6, 172.4 and 160.6 (seeds 1 to 3, 634df46), frame scheduler with two passes 164.6 (seed 1, 57d327a), management port 172.9 (its clock is 40 MHz); Ethernet at 782d032: `clk_dsp` 205.2, 193.8 and 190.1, `clk_sdram` 176.1, 167.0 and 149.4 against 133, `clk_ctl` met; missed: shared FFT 156.8 and 158.9 on seeds 1 and 3 (168.6 on seed 2, ad0dad0), accumulators 145.9, 145.5 and 139.7 (b6ba1f5, heap placer), Ethernet `clk_eth_tx` 148.9, 148.9 and 153.4 against 166 and `clk_eth_rx` 157.2 on seed 1 (170.2 and 175.0 on seeds 2 and 3), SECDED RAM at latency 3 130.7 (latency 4 190.6), register file 108.7 (59d514d; its clock is 40 MHz) |
+| Whole-design synthesis (`runs/whole_design_pnr.md`, f4c2fc3) | 46,115 LUT4, 7,761 CCU2C, 776 LUT RAM, 62,835 FF, 171 EBR, 89 MULT18X18D; 70,025 of 83,640 logic cells (83%) and 62,835 flip-flops (75%) after packing; the flip-flops' control sets need 7,963 of 10,455 logic tiles (76.2%, `scripts/control_sets.py`); synchronous resets of nets under 16 flip-flops are built into LUTs (658 flip-flops on 197 nets); every crossing endpoint synchronized (`scripts/cdc_check.py`) |
+| Whole-design place and route (`runs/whole_design_pnr.md`) | not reached: the heap placer's passes now end (first pass 76 to 260 s, all 17 passes in 19 minutes on the 819f15f netlist with the small domains' copies placed by the pre-place script and the other copies in stripe regions), but nextpnr's annealing refinement did not reach its fifth iteration in 78 minutes with those regions; the two-pass flow that places every copy itself (d9df261) was in its first heap passes when the runs were stopped for this record; no Fmax, hold figure, placement picture or bitstream exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
-| Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at dd32bb8 the netlist check finds all three copies of 618 protected registers (4,675 bits per copy) and 123 triplicated synchronizer groups; the campaign was not rerun after the shared FFT |
-| CI (`.ci/run` on a clean export of 3d427f1) | 573 passed, 0 failed, 5 known misses (strict expected failures, listed below) in 17 minutes, whole-design synthesis, packing and the three-copy netlist check included |
-| Top-level testbench (`tests/top/test_top_short.py`, dd32bb8) | 103 of 104 checks pass: ADC lanes bit by bit with skew and drift, registers over Ethernet, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers |
+| Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at f4c2fc3 the netlist check finds all three copies of 699 protected registers (4,901 bits per copy) and 128 triplicated synchronizer groups; the campaign was not rerun after the shared FFT and later changes, and the RTL-level copy comparison of the control domain covers 699 copies (d37ba67) |
+| CI (`.ci/run` on a clean export of 044d63a) | 659 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 15 minutes, whole-design synthesis, packing and the three-copy netlist check included |
+| Top-level testbench (`tests/top/test_top_short.py`) | every check passes (CI at 044d63a): ADC lanes bit by bit with skew and drift, registers over Ethernet including a read sent as the control reset ends, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers; the slow three-frame case passed at a6bb6a4 and was not rerun after the last crossing changes |
+| Four-state check (`tests/top/test_four_state.py`, Icarus) | met: all 40 control outputs known 2,000 control cycles after the control reset, with carrier-check samples required in the window (d40805a) |
+| Independent unit testbenches (`tests/independent/`, written from the specification) | CORDIC, accumulators, capture, shared FFT, frame flags and management port; one disagreement left, the management port's cut read (known issue 8) |
 
 ## Known issues
 
 Each stays until it is fixed; no target has been eased.
 
-1. The whole design has not been placed. Six reductions without a change of
-   result took it from 108% to 82% of the logic cells after packing
-   (dd32bb8): 69,291 of 83,640, with 61,216 flip-flops (73%). At 82% the
-   heap placer's strict legalization did not finish its first pass within
-   86 minutes on seed 1 and 58 minutes on seeds 2 and 3. The same flip-flops
-   are ripped up and placed again thousands of times: those of the four capture domains
-   (copies included), which must share the slice groups beside their ADC
-   banks with the DSP logic, and single flip-flops with control sets of their
-   own (scrub and pending flags). Building the sync resets into LUTs costs
-   2,474 LUT4 for the reset nets under 64 flip-flops and 10,680 for all of
-   them, and neither diagnostic edits of the netlist that tie off small
-   control sets nor runs without the region script let the first pass
-   finish. No
-   whole-design Fmax, hold figure, placement picture or bitstream exists.
-   The next steps are fewer flip-flops (about 4,000 sit beside MULT18X18D
-   blocks that have registers of their own), fewer distinct clock enables and
-   resets, and room kept for the capture domains beside their banks.
+1. The whole design has not been placed and routed, so no whole-design Fmax,
+   hold figure, placement picture or bitstream exists
+   (`runs/whole_design_pnr.md`). The cause is nextpnr-ecp5's legalizer, which
+   gives the eight flip-flops of a tile one clock and one LSR net but places
+   them without regard to control sets: it placed the same few hundred
+   flip-flops of small control sets and small clock domains again and again.
+   Synchronous resets of small nets are now built into LUTs, and the
+   pre-place script places the copies and the own flip-flops of the capture,
+   SDRAM and Ethernet domains in tiles of their own beside their pins; with
+   that the heap placer's passes end (all 17 in 19 minutes on the 819f15f
+   netlist with the other copies in stripe regions). Region constraints then
+   make nextpnr's annealing refinement crawl (no fifth iteration in
+   78 minutes), so `flow/pnr.sh` now places in two passes and the script puts
+   every copy into its stripe beside its first-pass location. That flow
+   (d9df261) was still in its first heap passes, at 150 to 170 s each, when
+   the runs were stopped for this record; its second pass, the routing and the region check have
+   not run.
 2. Out-of-context misses at 160 MHz: the shared FFT 156.8 and 158.9 MHz on
-   seeds 1 and 3 (position counters of two butterfly stages), accumulators
-   116.3 MHz (two block-RAM cascades and the scrub write enables inside the
-   SECDED wrapper; the static placer does not converge on its 72 block RAMs),
-   register file 108.7 MHz (address decode; the register file runs at
-   40 MHz), Ethernet transmit 126.9 MHz against 166.
+   seeds 1 and 3 (position counters of two butterfly stages); the
+   accumulators 145.9, 145.5 and 139.7 MHz (b6ba1f5), limited by control
+   chains of four to six LUTs (swap and take decisions, the scrub write-back
+   decision, the count step) and by EBR outputs that the placer spreads over
+   the die; the Ethernet transmit clock 148.9 to 153.4 MHz against 166 (the
+   framer sequencer into the header loads, the spectrum source's fill state)
+   and the receive clock 157.2 MHz on seed 1 (the parser's byte index); the
+   register file 108.7 MHz (address decode; it runs at 40 MHz). The capture
+   unit meets 160 MHz on seed 3 by 0.6 MHz, and one of four repeats of that
+   seed gave 164.4 MHz, so nextpnr is not repeatable for a fixed seed.
 3. Relock time: with the ECP5 PLL lock time of 15 ms, assumed and not
    confirmed from the data sheet, the relock takes about 15.1 ms against the
    10 ms requirement.
 4. DUT recovery in band 3 and source rejection below 114 Hz are not shown:
    the runs are too short.
-5. Top-level testbench: a register read sent in the first cycles after a
-   control-domain reset ends is not answered, because the Ethernet request
-   crossing still refuses writes while its reset link settles and the request
-   is dropped. The host interface requires that access to be served. Frame
-   samples that saturate at the 16-bit rounding do not flag the frame
-   invalid, because the decimator's band saturation flag stays set from a
-   restart until each band's first sample.
-6. Four-state check under Icarus (`tests/top/test_four_state.py`): 39 of 40
-   control outputs are known 2,000 control cycles after the control reset;
-   `led[2]`, receiver A's carrier light, becomes unknown at control cycle
-   3,118. The unknown capture samples of the first microseconds reach the
-   carrier check through the DDC filters before the first restart clears
-   them. Before the fix of the testbench's bit order the check read only 32
-   of the 40 outputs and named the wrong pins.
+5. Register access around a control reset: a request that arrives while the
+   control domain is in reset is still dropped, and frames that arrive while
+   a request waits for the request queue to leave its reset hold (about
+   1 us) are dropped without being counted, as the host interface now
+   states. The wait has no time-out, so a control clock that stops without a
+   reset holds the request and drops every later frame, ARP included.
+6. Event log: capture slips, edge mismatches, frame-lane errors and failed
+   training are logged with their interface codes, but the log keeps a
+   48-bit control-clock time, 8-bit arguments and 512 entries, where the
+   host interface describes a 32-bit microsecond time, 24-bit arguments and
+   256 entries; codes 7 to 13 are never logged; an entry's time is taken
+   when it is written, up to 23 cycles after the event, and entries of
+   different sources can come out of order. Two frame errors within one
+   control cycle can be logged as one.
 7. Datapath upsets (`tests/faults/test_upsets_top.py`, slow): a flipped
    NCO phase MSB still changes the first three residuals after the next
    restart, which come from samples in the DDC and CORDIC pipelines at the
    restart; a flipped DELAYF tap bit 6 changed no output in the short case,
-   so the reload that repairs it was not exercised.
-8. Independent testbenches (`tests/independent/`): three disagreements stay
-   as failing tests: which buffer carries the clear flag when a swap meets a
-   pending clear, a requested DELAYF load one cycle longer than specified, and
-   a reload in the first cycle after a capture reset that starts a second
-   load.
+   so the reload that repairs it was not exercised. The campaign was not
+   rerun after the shared FFT, the accumulator and crossing changes and the
+   management port.
+8. PHY management port (`tests/independent/test_independent_mdio.py`, a
+   strict expected failure): a control reset that cuts a read after the PHY
+   has taken its own address leaves the PHY driving its turnaround and data
+   bits into the next frame, whose preamble the master drives from its
+   second bit on, so the two drive the line against each other for up to 17
+   bits. The 50 ns by which read data is taken ahead of the rising `eth_mdc`
+   edge does not allow for the pads and the board, a write frame cut by a
+   control reset can leave ones in the PHY register, and whether the LUT
+   voting `eth_mdc` stays free of glitches was not analysed.
 9. Review of the changes to the plan (`doc/design_review.rst`, R3): the loop's
    speed depends on the source level (R3-2), the 18-bit operands limit one
    bin to about 86 dB above the smallest floor (R3-7), back-to-back snapshots
    starve the capture stream (R3-9), and the scrub intervals in the upset
    protection section assume a 4-cycle step where the RAMs take 5 (R3-4).
-10. Capture slips, edge mismatches and failed training are counted and shown
-   in registers but not written to the event log. Counters cannot be cleared
-   by a write, which the host interface describes.
+10. Counters cleared by a write: the clears through the top level, the
+    1 us bound for the SDRAM and Ethernet receive counters, the event codes
+    and the management port are tested in unit testbenches only, not in the
+    top-level testbench; a clear that arrives while its domain is in reset
+    is lost (that reset zeroes the count anyway).
 11. The ECC event counters in the control domain count two events closer than
     the synchronizer latency as one.
-12. PHY management port: the 50 ns by which read data is taken ahead of the
-    rising `eth_mdc` edge does not allow for the round trip through the pads
-    and the board, and whether a LUT voting `eth_mdc` stays free of glitches
-    was not analysed.
+12. Accumulators: a counted frame must now be at least four bins long, which
+    every transform frame is but no test shows for a shorter one; a bin of a
+    point found just after that point's sweep step can read it while the
+    sweep's write lands, and no test forces that case.
 13. One FFT for both receivers: the scrub bound of three band 0 periods for
     the FFT memories and the bin delay (review row R4-8) is arithmetic only,
-    because no test drives three bursts into one period, and the slow upset
-    campaign was not rerun after the change; a flipped delay-line bit was
-    injected in two manual top-level runs only.
+    because no test drives three bursts into one period; a flipped delay-line
+    bit was injected in two manual top-level runs only.
 14. Resources exceed the requirements' estimates in most units (see the run
     record); the estimates are not a target.
-15. PHY management port (`tests/independent/test_independent_mdio.py`): a
-    control reset that cuts a read after the PHY has taken its own address
-    leaves the PHY driving its turnaround and data bits into the next frame,
-    whose preamble the master drives from its second bit on, so the two drive
-    the line against each other for up to 17 bits. The interface describes
-    only the cut write.
+15. Band saturation flags: no run drives a saturating frame from the
+    decimators through `frame_flags` to the accumulator, and `frame_flags`
+    relies on the FFT's fixed latency and on no frame being dropped.
+16. Lane training: after a capture reset in the middle of a step, the
+    leftover taps reported for lanes that fail training can differ from
+    earlier releases, and no test covers it. Training now takes about
+    46,000 capture cycles (0.38 ms).
+17. Crossing primitives (`async_fifo`, `cdc_reset_link`): after a pause a
+    write can find a FIFO full with one word still free, levels lag one cycle
+    more, a reset hold ends one cycle later, and the stream crossings fetch
+    one word in 7 (spectrum) or 8 (capture) cycles instead of 6. The slow
+    three-frame top-level run was not repeated after the last two changes to
+    them.

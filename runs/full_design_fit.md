@@ -207,3 +207,6 @@ and pending flags, the trainer's per-lane clock enables, which can become one
 enable and a data multiplexer), and room kept for the capture domains beside
 their banks,
 for example by confining the DSP logic to the columns between them.
+
+The steps that followed, and the placed design, are in the run record of the
+whole-design place and route (`runs/whole_design_pnr.md`).
