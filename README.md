@@ -50,7 +50,7 @@ Figures name the commit or run record they come from.
 | Delay-loop study (`runs/align_study.md`) | 60 dB met at fractions 0, 1/4, 1/2 and ratios 1, 1/5, 1/64 from 114 Hz to 1 MHz (worst 70.1 dB); DUT within 0.51 dB from 1 kHz to 1 MHz |
 | Units out of context at 160 MHz | met: DDC 181.0 (seeds 1 to 6, 3c51803), four-channel CORDIC 178.1 (a88a3ff), alignment 167.2 (seeds 1 to 3), band decimation 170.7, 165.6 and 174.0 (seeds 1 to 3, 6c3ddd1), capture 171.6, 172.4 and 160.6 (seeds 1 to 3, 634df46), frame scheduler with two passes 164.6 (seed 1, 57d327a), management port 172.9 (its clock is 40 MHz); Ethernet at 782d032: `clk_dsp` 205.2, 193.8 and 190.1, `clk_sdram` 176.1, 167.0 and 149.4 against 133, `clk_ctl` met; missed: shared FFT 156.8 and 158.9 on seeds 1 and 3 (168.6 on seed 2, ad0dad0), accumulators 145.9, 145.5 and 139.7 (b6ba1f5, heap placer), Ethernet `clk_eth_tx` 148.9, 148.9 and 153.4 against 166 and `clk_eth_rx` 157.2 on seed 1 (170.2 and 175.0 on seeds 2 and 3), SECDED RAM at latency 3 130.7 (latency 4 190.6), register file 108.7 (59d514d; its clock is 40 MHz) |
 | Whole-design synthesis (`runs/whole_design_pnr.md`, f4c2fc3) | 46,115 LUT4, 7,761 CCU2C, 776 LUT RAM, 62,835 FF, 171 EBR, 89 MULT18X18D; 70,025 of 83,640 logic cells (83%) and 62,835 flip-flops (75%) after packing; the flip-flops' control sets need 7,963 of 10,455 logic tiles (76.2%, `scripts/control_sets.py`); synchronous resets of nets under 16 flip-flops are built into LUTs (658 flip-flops on 197 nets); every crossing endpoint synchronized (`scripts/cdc_check.py`) |
-| Whole-design place and route (`runs/whole_design_pnr.md`) | not reached: the heap placer's passes now end (first pass 76 to 260 s, all 17 passes in 19 minutes on the 819f15f netlist with the small domains' copies placed by the pre-place script and the other copies in stripe regions), but nextpnr's annealing refinement did not reach its fifth iteration in 78 minutes with those regions; the two-pass flow that places every copy itself (d9df261) was in its first heap passes when the runs were stopped for this record; no Fmax, hold figure, placement picture or bitstream exists |
+| Whole-design place and route (`runs/whole_design_pnr.md`) | not reached: the first placement pass of the two-pass flow completes (d9df261, heap placer 1,576 to 1,722 s and refinement about 1,070 s on seeds 1 and 101), but its routing and the second pass did not finish; the placer estimates `clk_dsp` at 44.0 MHz against 120; no routed Fmax, hold figure, placement picture or bitstream exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
 | Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at f4c2fc3 the netlist check finds all three copies of 699 protected registers (4,901 bits per copy) and 128 triplicated synchronizer groups; the campaign was not rerun after the shared FFT and later changes, and the RTL-level copy comparison of the control domain covers 699 copies (d37ba67) |
 | CI (`.ci/run` on a clean export of 044d63a) | 659 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 15 minutes, whole-design synthesis, packing and the three-copy netlist check included |
@@ -75,10 +75,15 @@ Each stays until it is fixed; no target has been eased.
    netlist with the other copies in stripe regions). Region constraints then
    make nextpnr's annealing refinement crawl (no fifth iteration in
    78 minutes), so `flow/pnr.sh` now places in two passes and the script puts
-   every copy into its stripe beside its first-pass location. That flow
-   (d9df261) was still in its first heap passes, at 150 to 170 s each, when
-   the runs were stopped for this record; its second pass, the routing and the region check have
-   not run.
+   every copy into its stripe beside its first-pass location. With that flow
+   (d9df261) the first placement pass completes (heap placer 1,576 to
+   1,722 s, refinement about 1,070 s, seeds 1 and 101); routing that
+   placement had 117,023 to 122,021 overused wires after two router
+   iterations of about 4 minutes when stopped, and the second pass, the
+   routing and the region check have not run. The placer's own estimate
+   after the first pass is 44.0 MHz for `clk_dsp` against 120, 58 to 78 MHz
+   for the Ethernet, SDRAM and capture clocks, and 46.6 MHz for `clk_ctl`
+   against 40; the limiting paths were not analysed.
 2. Out-of-context misses at 160 MHz: the shared FFT 156.8 and 158.9 MHz on
    seeds 1 and 3 (position counters of two butterfly stages); the
    accumulators 145.9, 145.5 and 139.7 MHz (b6ba1f5), limited by control

@@ -32,7 +32,7 @@ banks.
 | the same for the copies on `clk_sdram`, `clk_eth_tx` and `eth_rxc` | 2e3e7c2 | first pass in 76 s, later passes 43 to 80 s, 17 passes and the heap placer done in 19 minutes (819f15f RTL) |
 | copies placed by the script in two passes instead of region constraints | e844413 | see below |
 | the capture domains' own flip-flops also placed beside the bank | cf4d7c9 | the trainer's eye centres stopped churning; the ARP target and stream source registers of the Ethernet domains churned in later passes |
-| the SDRAM and Ethernet domains' own flip-flops placed beside their pins, 13,096 flip-flops in 1,700 tiles in all | d9df261 | heap passes of 150 to 170 s, three runs side by side; still in the first passes when the runs were stopped for this record |
+| the SDRAM and Ethernet domains' own flip-flops placed beside their pins, 13,096 flip-flops in 1,700 tiles in all | d9df261 | the first placement pass completes: heap placer 1,576 to 1,722 s, refinement about 1,070 s |
 
 With every copy constrained to its stripe as a region, the heap placer
 finished, but nextpnr's annealing refinement that follows it did not print its
@@ -60,7 +60,8 @@ that a report would be written; none reached routing.
 | same | same, static placer | 16.4% of the block RAMs still overlapping after 839 iterations, stopped |
 | f4c2fc3 | the small domains' copies placed, the rest free (first pass of the two-pass flow) | the trainer's eye centres churn in the first pass |
 | f4c2fc3 | the same, and the capture domains' own flip-flops placed (cf4d7c9) | passes of 60 to 190 s; pass 9 (seed 1) and pass 16 (seed 101) legalizing for over 20 minutes, stopped |
-| f4c2fc3 | the same, and the SDRAM and Ethernet domains' own flip-flops placed (d9df261) | passes of 150 to 170 s with three runs side by side; in the first passes when the runs were stopped for this record |
+| f4c2fc3 | the same, and the SDRAM and Ethernet domains' own flip-flops placed (d9df261), first pass with routing, seeds 1 and 101 | heap placer done in 1,722 and 1,576 s (18 and 13 passes, 1,471 and 1,377 s legalizing), refinement in 1,075 and 1,062 s; router2 at 122,021 and 117,023 overused wires after its second iteration (about 4 minutes each) when stopped |
+| same | the second pass of `flow/pnr.sh`, seed 1 | heap passes of about 27 s with every copy placed by the script; in the heap placer when stopped |
 
     Info:     at iteration #1, type ALL: wirelen solved = 197333, spread = 1840931, legal = 2154249; time = 76.15s
     Info:     at iteration #17, type ALL: wirelen solved = 515737, spread = 931898, legal = 1208495; time = 72.81s
@@ -78,13 +79,26 @@ The out-of-context test of the refinement used the Ethernet unit's netlist
 | in stripe regions | 139.8 s | not finished after 28 minutes |
 | in stripe regions of flip-flop bels only | 176.4 s | not finished after 2 minutes, stopped |
 
+The placer's timing estimate after the first pass (seed 101, before routing,
+copies not yet in their stripes) is far from every target but the control
+clock's. It comes from the placer's delay model, not from routed delays, and
+the critical paths were not read:
+
+    '$glbnet$clk_dsp': 44.00 MHz (FAIL at 120.00 MHz)
+    '$glbnet$clk_ctl': 46.64 MHz (PASS at 40.00 MHz)
+    '$glbnet$clk_eth_tx': 58.46 MHz (FAIL at 125.00 MHz)
+    '$glbnet$eth_rxc$TRELLIS_IO_IN': 70.78 MHz (FAIL at 125.00 MHz)
+    '$glbnet$clk_sdram': 57.89 MHz (FAIL at 100.00 MHz)
+    '$glbnet$adc0_dco$TRELLIS_IO_IN': 77.66 MHz (FAIL at 120.00 MHz)
+    'clk_dsp90_global': 148.32 MHz (PASS at 120.00 MHz)
+
 ## Not done
 
-No run of the whole design reached routing, so there is no Fmax, hold figure,
-placement picture or bitstream. The two-pass flow was not seen through its
-second pass, so the region check has not run on a placed design and the
-timing cost of moving each copy into its stripe (up to 11 rows from where the
-first pass put it) is not known. The debug run of seed 101 at cf4d7c9 showed
-the Ethernet domains' ARP target and stream source registers churning in the
-second heap pass, which d9df261 addresses; whether later passes churn on
-something else was not seen.
+No run of the whole design finished routing, so there is no routed Fmax, hold
+figure, placement picture or bitstream. The second pass of the two-pass flow
+was not seen through, so the region check has not run on a placed design and
+the cost of moving each copy into its stripe (up to 11 rows from where the
+first pass put it) is not known. The placer's estimate above says the design
+is far from closing timing; which paths limit it, and how much of it comes
+from the flip-flops placed beside the pins with their logic pulled after
+them, was not analysed.
