@@ -53,7 +53,7 @@ Figures name the commit or run record they come from.
 | Whole-design place and route (`runs/whole_design_pnr.md`) | not reached: the first placement pass of the two-pass flow completes (d9df261, heap placer 1,576 to 1,722 s and refinement about 1,070 s on seeds 1 and 101), but its routing and the second pass did not finish; the placer estimates `clk_dsp` at 44.0 MHz against 120; no routed Fmax, hold figure, placement picture or bitstream exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
 | Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at f4c2fc3 the netlist check finds all three copies of 699 protected registers (4,901 bits per copy) and 128 triplicated synchronizer groups; the campaign was not rerun after the shared FFT and later changes, and the RTL-level copy comparison of the control domain covers 699 copies (d37ba67) |
-| CI (`.ci/run` on a clean export of 044d63a) | 659 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 15 minutes, whole-design synthesis, packing and the three-copy netlist check included |
+| CI (`.ci/run` on a clean export of f5406d3, later commits change documents only) | 659 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 16 minutes, whole-design synthesis, packing and the three-copy netlist check included |
 | Top-level testbench (`tests/top/test_top_short.py`) | every check passes (CI at 044d63a): ADC lanes bit by bit with skew and drift, registers over Ethernet including a read sent as the control reset ends, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers; the slow three-frame case passed at a6bb6a4 and was not rerun after the last crossing changes |
 | Four-state check (`tests/top/test_four_state.py`, Icarus) | met: all 40 control outputs known 2,000 control cycles after the control reset, with carrier-check samples required in the window (d40805a) |
 | Independent unit testbenches (`tests/independent/`, written from the specification) | CORDIC, accumulators, capture, shared FFT, frame flags and management port; one disagreement left, the management port's cut read (known issue 8) |
