@@ -27,6 +27,8 @@ if [ $status -ne 0 ]; then
   exit $status
 fi
 
+python3 scripts/path_estimate.py "$out/first.json" --over 8.33 > "$out/first_estimate.txt"
+
 # second pass: every copy in its own stripe beside its first-pass place, then routing
 PNA_FIRST_PLACEMENT="$out/first.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/pna_top.json --lpf constraints/pna.lpf \
@@ -41,10 +43,18 @@ if grep -q "ignoring clock constraint" "$out/pnr.log"; then
   echo "a clock constraint names a net that does not exist"
   exit 1
 fi
+# a missed clock is a non-fatal error in nextpnr: the routed design is still written, so the
+# checks and the reports below run and the script fails at the end
+timing_failed=0
 if [ $status -ne 0 ]; then
-  echo "nextpnr failed on seed $seed (exit $status)"
-  tail -5 "$out/pnr.log"
-  exit $status
+  if [ -s "$out/routed.json" ] && [ -s "$out/pna_top.config" ] && grep -q "Routing complete" "$out/pnr.log" &&
+     ! grep "^ERROR:" "$out/pnr.log" | grep -v "Max frequency for clock" | grep -q .; then
+    timing_failed=1
+  else
+    echo "nextpnr failed on seed $seed (exit $status)"
+    tail -5 "$out/pnr.log"
+    exit $status
+  fi
 fi
 
 python3 scripts/region_check.py "$out/routed.json"
@@ -52,4 +62,8 @@ python3 scripts/hold_check.py "$out/routed.sdf" --crossings build/synth/crossing
   --report "$out/report.json" > "$out/hold.txt" || { tail -30 "$out/hold.txt"; exit 1; }
 ecppack --compress "$out/pna_top.config" "$out/pna_top.bit"
 python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" > "$out/placement.txt"
+if [ $timing_failed -ne 0 ]; then
+  echo "seed $seed routed, but a clock misses its frequency"
+  exit 1
+fi
 echo "$stamp $*" > "$out/stamp"
