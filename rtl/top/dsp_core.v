@@ -7,7 +7,6 @@ module dsp_core #(
     parameter [31:0] DITHER_SEED_3 = 32'hd1b54a33
 ) (
     input  wire         clk,
-    input  wire         rst,
     input  wire [2:0]   rst_p,
 
     input  wire [55:0]  adc_sample,
@@ -47,6 +46,12 @@ module dsp_core #(
     output wire [21:0]  ecc_uncorrectable
 );
 
+    // reset of the core's own registers
+    wire [2:0] core_rst_p;
+    wire       core_rst;
+
+    reset_stage core_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(core_rst_p), .rst(core_rst));
+
     // sample strobe and a restart aligned to it
     // The chain does not restart at reset. The down-converters stay quiet until the sequencer's
     // restart, which comes after the capture buffers are aligned, so samples from an unaligned
@@ -54,11 +59,14 @@ module dsp_core #(
     wire stb;
     wire restart_pending;
     wire restart = restart_pending & stb;
+    wire [2:0] strobe_rst_p;
 
     tmr_reg #(.WIDTH(1), .INIT(1'b0)) restart_pending_reg (
-        .clk(clk), .rst_p(rst_p), .en(cmd_restart | stb), .d(cmd_restart), .q(restart_pending));
+        .clk(clk), .rst_p(core_rst_p), .en(cmd_restart | stb), .d(cmd_restart), .q(restart_pending));
 
-    strobe_gen strobe_source (.clk_dsp(clk), .rst_dsp_p(rst_p), .restart(1'b0), .stb(stb));
+    reset_stage strobe_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(strobe_rst_p), .rst());
+
+    strobe_gen strobe_source (.clk_dsp(clk), .rst_dsp_p(strobe_rst_p), .restart(1'b0), .stb(stb));
 
     assign sample_tick = stb;
 
@@ -78,9 +86,13 @@ module dsp_core #(
             localparam [31:0] SEED = adc == 0 ? DITHER_SEED_0 : adc == 1 ? DITHER_SEED_1 :
                                      adc == 2 ? DITHER_SEED_2 : DITHER_SEED_3;
             wire [31:0] unused_cnt_corrected, unused_cnt_uncorrectable, unused_sweeps;
+            wire [2:0]  down_rst_p;
+            wire        down_rst;
+
+            reset_stage down_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(down_rst_p), .rst(down_rst));
 
             ddc #(.DITHER_SEED(SEED)) down (
-                .clk(clk), .rst(rst), .rst_p(rst_p),
+                .clk(clk), .rst(down_rst), .rst_p(down_rst_p),
                 .adc_sample(adc_sample[14*adc +: 14]), .stb(stb), .restart(restart),
                 .nco_step(nco_word[48*adc +: 48]),
                 .i(ddc_i[adc]), .q(ddc_q[adc]), .out_valid(ddc_valid[adc]),
@@ -94,9 +106,13 @@ module dsp_core #(
     // four phase extractors in one shared pipeline
     wire [127:0] quad_phase;
     wire [95:0]  quad_mag;
+    wire [2:0]   vector_rst_p;
+    wire         vector_rst;
+
+    reset_stage vector_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(vector_rst_p), .rst(vector_rst));
 
     cordic_quad vector (
-        .clk(clk), .rst(rst), .rst_p(rst_p),
+        .clk(clk), .rst(vector_rst), .rst_p(vector_rst_p),
         .i({ddc_i[3], ddc_i[2], ddc_i[1], ddc_i[0]}), .q({ddc_q[3], ddc_q[2], ddc_q[1], ddc_q[0]}),
         .in_valid(ddc_valid),
         .phase(quad_phase), .mag(quad_mag), .out_valid(phase_valid));
@@ -125,9 +141,13 @@ module dsp_core #(
             wire        unused_adapting, unused_fault;
             wire [31:0] unused_delay_word;
             wire [15:0] unused_count_corrected, unused_count_uncorrectable, unused_sweeps;
+            wire [2:0]  unit_rst_p;
+            wire        unit_rst;
+
+            reset_stage unit_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(unit_rst_p), .rst(unit_rst));
 
             align unit (
-                .clk(clk), .rst(rst), .rst_p(rst_p),
+                .clk(clk), .rst(unit_rst), .rst_p(unit_rst_p),
                 .in_valid(phase_valid[0]),
                 .in_phase(phase[INPUT]), .out_phase(phase[OUTPUT]), .inst_phase(phase[INSTRUMENT]),
                 .in_mag(magnitude[INPUT]), .out_mag(magnitude[OUTPUT]), .inst_mag(magnitude[INSTRUMENT]),
@@ -170,21 +190,24 @@ module dsp_core #(
     wire [7:0]  band_saturated;
 
     tmr_reg #(.WIDTH(1)) decim_armed_reg (
-        .clk(clk), .rst_p(rst_p), .en(restart | decim_restart), .d(restart), .q(decim_armed));
+        .clk(clk), .rst_p(core_rst_p), .en(restart | decim_restart), .d(restart), .q(decim_armed));
 
     generate
         for (receiver = 0; receiver < 2; receiver = receiver + 1) begin : decimator
             wire [47:0] unused_cnt_corrected, unused_cnt_uncorrectable, unused_sweeps;
             reg         sample_valid;
             reg  [31:0] sample;
+            wire        unit_rst;
+
+            reset_stage unit_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(unit_rst));
 
             always @(posedge clk) begin
-                sample_valid <= residual_ok[receiver] & ~rst;
+                sample_valid <= residual_ok[receiver] & ~unit_rst;
                 sample       <= residual[receiver];
             end
 
             decim_rx unit (
-                .clk(clk), .rst(rst), .restart(decim_restart),
+                .clk(clk), .rst(unit_rst), .restart(decim_restart),
                 .in_valid(sample_valid), .residual(sample),
                 .gain({band_gain[16*receiver +: 16]}),
                 .ring_ptr(ring_pointer), .rd_req(ring_request), .rd_band(ring_band), .rd_word(ring_word),
@@ -205,9 +228,13 @@ module dsp_core #(
     wire [3:0] overrun;
     wire       lockstep_error;
     wire [3:0] frame_done;
+    wire [2:0] scheduler_rst_p;
+    wire       scheduler_rst;
+
+    reset_stage scheduler_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(scheduler_rst_p), .rst(scheduler_rst));
 
     frame_sched scheduler (
-        .clk(clk), .rst(rst), .rst_p(rst_p), .restart(decim_restart),
+        .clk(clk), .rst(scheduler_rst), .rst_p(scheduler_rst_p), .restart(decim_restart),
         .word_wr_a(word_written[0]), .word_first_a(word_first[0]),
         .word_wr_b(word_written[1]), .word_first_b(word_first[1]),
         .ring_ptr(ring_pointer), .rd_req(ring_request), .rd_band(ring_band), .rd_word(ring_word),
@@ -228,9 +255,13 @@ module dsp_core #(
     wire [9:0]  transform_corrected, transform_uncorrectable;
     wire [1:0]  fft_corrected = {transform_corrected[9], |transform_corrected[8:0]};
     wire [1:0]  fft_uncorrectable = {transform_uncorrectable[9], |transform_uncorrectable[8:0]};
+    wire [2:0]  transform_rst_p;
+    wire        transform_rst;
+
+    reset_stage transform_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(transform_rst_p), .rst(transform_rst));
 
     fft_shared transform (
-        .clk(clk), .rst(rst), .rst_p(rst_p),
+        .clk(clk), .rst(transform_rst), .rst_p(transform_rst_p),
         .in_valid(frame_valid), .in_first(frame_first), .in_select(frame_select),
         .in_data_a(frame_data[0]), .in_data_b(frame_data[1]),
         .in_band(frame_band), .in_frame_ok(frame_ok),
@@ -249,9 +280,13 @@ module dsp_core #(
     wire [31:0] unused_accum_sweeps;
     reg         invalid_seen;
     wire        frame_saturated;
+    wire [2:0]  accumulator_rst_p;
+    wire        accumulator_rst;
+
+    reset_stage accumulator_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(accumulator_rst_p), .rst(accumulator_rst));
 
     accum accumulator (
-        .clk(clk), .rst(rst), .rst_p(rst_p),
+        .clk(clk), .rst(accumulator_rst), .rst_p(accumulator_rst_p),
         .fft_valid(bin_valid), .fft_first(bin_first), .fft_last(bin_last),
         .fft_frame_ok(bin_frame_ok), .fft_frame_invalid(invalid_seen | frame_saturated),
         .fft_band(bin_band), .fft_bin(bin_index),
@@ -269,14 +304,18 @@ module dsp_core #(
     // next frame. the refill residuals before the decimators start never reach a frame, so they are
     // not counted
     always @(posedge clk)
-        if (rst || decim_restart || (bin_valid && bin_first))
+        if (core_rst || decim_restart || (bin_valid && bin_first))
             invalid_seen <= 1'b0;
         else if ((|residual_invalid && !decim_armed) || |unwrap_saturated || |ecc_uncorrectable)
             invalid_seen <= 1'b1;
 
     // a frame whose band saturated in either receiver before the frame completed
+    wire saturation_rst;
+
+    reset_stage saturation_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(saturation_rst));
+
     frame_flags saturation (
-        .clk(clk), .rst(rst), .band_saturated(band_saturated), .frame_done(frame_done),
+        .clk(clk), .rst(saturation_rst), .band_saturated(band_saturated), .frame_done(frame_done),
         .burst_start(frame_valid & frame_first & ~frame_select), .burst_band(frame_band),
         .bin_start(bin_valid & bin_first), .transform_busy(transform_busy),
         .saturated(frame_saturated));

@@ -71,28 +71,36 @@ module pna_top (
     wire [3:0] clk_cap = {adc3_dco, adc2_dco, adc1_dco, adc0_dco};
 
     // resets, one triplicated synchronizer per domain
+    // The synchronizers feed reset stages only. Every unit takes its resets from stages of its
+    // own, so no reset net spans more than one unit, and every consumer of a domain sees the same
+    // number of stages: one, and two in the dsp domain, whose units cover most of the die. The
+    // voted outputs rst_ctl and rst_dsp drive no logic and are kept for the testbenches.
     wire [2:0] rst_ctl_p, rst_dsp_p, rst_eth_tx_p, rst_eth_rx_p, rst_sdram_p;
-    wire       rst_ctl, rst_dsp, rst_eth_tx, rst_eth_rx, rst_sdram;
+    wire       rst_ctl, rst_dsp;
     wire [2:0] rst_cap_p [0:3];
-    wire [3:0] rst_cap;
     wire       supervisor_dsp_reset;
     wire [3:0] supervisor_cap_reset;
+    wire       dsp_hold;
 
     reset_sync_tmr ctl_reset (.clk(clk_ctl), .rst_async(~ctl_locked), .rst_p(rst_ctl_p), .rst(rst_ctl));
-    reset_sync_tmr dsp_reset (.clk(clk_dsp), .rst_async(supervisor_dsp_reset | rst_ctl),
+    reset_sync_tmr dsp_reset (.clk(clk_dsp), .rst_async(supervisor_dsp_reset | dsp_hold),
                               .rst_p(rst_dsp_p), .rst(rst_dsp));
-    reset_sync_tmr eth_tx_reset (.clk(clk_eth_tx), .rst_async(~eth_locked),
-                                 .rst_p(rst_eth_tx_p), .rst(rst_eth_tx));
-    reset_sync_tmr eth_rx_reset (.clk(clk_eth_rx), .rst_async(~eth_locked),
-                                 .rst_p(rst_eth_rx_p), .rst(rst_eth_rx));
-    reset_sync_tmr sdram_reset (.clk(clk_sdram), .rst_async(~eth_locked),
-                                .rst_p(rst_sdram_p), .rst(rst_sdram));
+    reset_sync_tmr eth_tx_reset (.clk(clk_eth_tx), .rst_async(~eth_locked), .rst_p(rst_eth_tx_p), .rst());
+    reset_sync_tmr eth_rx_reset (.clk(clk_eth_rx), .rst_async(~eth_locked), .rst_p(rst_eth_rx_p), .rst());
+    reset_sync_tmr sdram_reset (.clk(clk_sdram), .rst_async(~eth_locked), .rst_p(rst_sdram_p), .rst());
+
+    // the control reset holds the dsp and capture domains
+    reset_stage dsp_hold_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(), .rst(dsp_hold));
 
     genvar adc;
     generate
         for (adc = 0; adc < 4; adc = adc + 1) begin : cap_reset
-            reset_sync_tmr sync (.clk(clk_cap[adc]), .rst_async(supervisor_cap_reset[adc] | rst_ctl),
-                                 .rst_p(rst_cap_p[adc]), .rst(rst_cap[adc]));
+            wire hold;
+
+            reset_stage hold_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(), .rst(hold));
+
+            reset_sync_tmr sync (.clk(clk_cap[adc]), .rst_async(supervisor_cap_reset[adc] | hold),
+                                 .rst_p(rst_cap_p[adc]), .rst());
         end
     endgenerate
 
@@ -116,8 +124,12 @@ module pna_top (
         end
     endgenerate
 
+    wire [2:0] supervisor_rst_p;
+
+    reset_stage supervisor_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(supervisor_rst_p), .rst());
+
     clock_supervisor supervisor (
-        .clk(clk_ctl), .rst_p(rst_ctl_p),
+        .clk(clk_ctl), .rst_p(supervisor_rst_p),
         .activity(activity), .pll_locked(dsp_locked), .shadow_idle(shadow_idle),
         .dsp_reset(supervisor_dsp_reset), .cap_reset(supervisor_cap_reset), .pll_reset(pll_dsp_reset),
         .dsp_held(dsp_held), .cap_held(cap_held), .restart(supervisor_restart),
@@ -128,11 +140,16 @@ module pna_top (
     // supervisor restart into the dsp domain
     wire restart_ready;
     wire restart_dsp;
+    wire [2:0] restart_ctl_rst_p, restart_dsp_rst_p;
+
+    reset_stage restart_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(restart_ctl_rst_p), .rst());
+    reset_stage #(.DEPTH(2)) restart_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(restart_dsp_rst_p),
+                                                .rst());
 
     cdc_handshake #(.WIDTH(1)) restart_crossing (
-        .src_clk(clk_ctl), .src_rst_p(rst_ctl_p), .src_valid(supervisor_restart), .src_ready(restart_ready),
+        .src_clk(clk_ctl), .src_rst_p(restart_ctl_rst_p), .src_valid(supervisor_restart), .src_ready(restart_ready),
         .src_data(1'b1),
-        .dst_clk(clk_dsp), .dst_rst_p(rst_dsp_p), .dst_valid(restart_dsp), .dst_data());
+        .dst_clk(clk_dsp), .dst_rst_p(restart_dsp_rst_p), .dst_valid(restart_dsp), .dst_data());
 
     // restart sequence: reload every DELAYF, align the capture buffers, then restart the chain
     wire       cmd_restart;
@@ -141,9 +158,12 @@ module pna_top (
     wire       sample_tick;
     wire       reload_now, align_now, chain_restart;
     wire       host_pending, sequence_busy;
+    wire [2:0] sequencer_rst_p;
+
+    reset_stage #(.DEPTH(2)) sequencer_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(sequencer_rst_p), .rst());
 
     restart_control sequencer (
-        .clk(clk_dsp), .rst_p(rst_dsp_p),
+        .clk(clk_dsp), .rst_p(sequencer_rst_p),
         .supervisor_restart(restart_dsp), .host_clear(cmd_clear), .host_restart(cmd_restart),
         .capture_slip(capture_slip), .sample_tick(sample_tick),
         .reload(reload_now), .align(align_now), .chain_restart(chain_restart),
@@ -190,10 +210,17 @@ module pna_top (
     wire [30:0]  ecc_clear;
     wire         sdram_gaps_clear, eth_frames_clear, eth_replays_clear;
     wire         mdio_out, mdio_oe;
+    wire [2:0]   control_ctl_rst_p, control_dsp_rst_p;
+    wire         control_ctl_rst;
+
+    reset_stage control_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(control_ctl_rst_p),
+                                   .rst(control_ctl_rst));
+    reset_stage #(.DEPTH(2)) control_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(control_dsp_rst_p),
+                                                .rst());
 
     ctl_domain control (
-        .clk_ctl(clk_ctl), .rst_ctl_p(rst_ctl_p), .rst_ctl(rst_ctl),
-        .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p),
+        .clk_ctl(clk_ctl), .rst_ctl_p(control_ctl_rst_p), .rst_ctl(control_ctl_rst),
+        .clk_dsp(clk_dsp), .rst_dsp_p(control_dsp_rst_p),
         .req(bus_req), .we(bus_we), .addr(bus_addr), .wdata(bus_wdata),
         .ack(bus_ack), .err(bus_err), .rdata(bus_rdata),
         .dsp_held(dsp_held), .cap_held(cap_held), .sdram_held(sdram_held), .eth_held(eth_held),
@@ -261,16 +288,36 @@ module pna_top (
             wire reload_dsp;
             wire unused_reload_ready;
 
+            // unit resets
+            wire [2:0] reload_dsp_rst_p, reload_cap_rst_p;
+            wire [2:0] commands_ctl_rst_p, commands_cap_rst_p;
+            wire [2:0] unit_cap_rst_p, unit_dsp_rst_p;
+            wire       unit_cap_rst, unit_dsp_rst;
+            wire [2:0] count_rst_p;
+
+            reset_stage #(.DEPTH(2)) reload_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(reload_dsp_rst_p),
+                                                       .rst());
+            reset_stage reload_cap_reset (.clk(clk_cap[adc]), .rst_in_p(rst_cap_p[adc]), .rst_p(reload_cap_rst_p),
+                                          .rst());
+            reset_stage commands_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(commands_ctl_rst_p), .rst());
+            reset_stage commands_cap_reset (.clk(clk_cap[adc]), .rst_in_p(rst_cap_p[adc]), .rst_p(commands_cap_rst_p),
+                                            .rst());
+            reset_stage unit_cap_reset (.clk(clk_cap[adc]), .rst_in_p(rst_cap_p[adc]), .rst_p(unit_cap_rst_p),
+                                        .rst(unit_cap_rst));
+            reset_stage #(.DEPTH(2)) unit_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(unit_dsp_rst_p),
+                                                     .rst(unit_dsp_rst));
+            reset_stage count_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(count_rst_p), .rst());
+
             cdc_handshake #(.WIDTH(1)) reload_crossing (
-                .src_clk(clk_dsp), .src_rst_p(rst_dsp_p), .src_valid(reload_now), .src_ready(unused_reload_ready),
+                .src_clk(clk_dsp), .src_rst_p(reload_dsp_rst_p), .src_valid(reload_now), .src_ready(unused_reload_ready),
                 .src_data(1'b1),
-                .dst_clk(clk_cap[adc]), .dst_rst_p(rst_cap_p[adc]), .dst_valid(reload_dsp), .dst_data());
+                .dst_clk(clk_cap[adc]), .dst_rst_p(reload_cap_rst_p), .dst_valid(reload_dsp), .dst_data());
 
             lane_link commands (
-                .clk_ctl(clk_ctl), .rst_ctl_p(rst_ctl_p),
+                .clk_ctl(clk_ctl), .rst_ctl_p(commands_ctl_rst_p),
                 .train(lane_train[adc]), .reload(lane_reload[adc]),
                 .result_valid(train_result_valid[adc]), .result(train_result[68*adc +: 68]),
-                .clk_cap(clk_cap[adc]), .rst_cap_p(rst_cap_p[adc]),
+                .clk_cap(clk_cap[adc]), .rst_cap_p(commands_cap_rst_p),
                 .train_start(train_start), .reload_start(reload_ctl),
                 .train_done(train_done), .train_error(train_error), .train_error_lane(train_error_lane),
                 .result_tap(result_tap), .result_frame_slip(result_frame_slip));
@@ -279,14 +326,14 @@ module pna_top (
                 .clk(clk_cap[adc]), .d({lane_frame_slip[adc], lane_taps[56*adc +: 56]}), .q({frame_slip, taps}));
 
             adc_capture unit (
-                .clk_cap(clk_cap[adc]), .rst_cap(rst_cap[adc]), .rst_cap_p(rst_cap_p[adc]),
+                .clk_cap(clk_cap[adc]), .rst_cap(unit_cap_rst), .rst_cap_p(unit_cap_rst_p),
                 .adc_d(adc_data[adc]), .adc_fco(adc_fco[adc]),
                 .tap_setting(taps), .frame_slip_setting(frame_slip), .reload(reload_dsp | reload_ctl),
                 .train_start(train_start),
                 .train_busy(unused_busy), .train_done(train_done), .train_error(train_error),
                 .train_error_lane(train_error_lane), .result_tap(result_tap),
                 .result_frame_slip(result_frame_slip), .loading(unused_loading), .frame_error(frame_error),
-                .clk_dsp(clk_dsp), .clk_dsp90(clk_dsp90_global), .rst_dsp(rst_dsp), .rst_dsp_p(rst_dsp_p),
+                .clk_dsp(clk_dsp), .clk_dsp90(clk_dsp90_global), .rst_dsp(unit_dsp_rst), .rst_dsp_p(unit_dsp_rst_p),
                 .align(align_now), .edge_rotate(lane_edge_rotate[2*adc +: 2]), .edge_setting(lane_edge[adc]),
                 .edge_setting_valid(lane_edge_valid[adc]),
                 .adc_sample(adc_sample[14*adc +: 14]), .adc_valid(unused_valid), .aligned(lane_align[8*adc]),
@@ -296,7 +343,7 @@ module pna_top (
 
             event_counters #(.COUNT(1), .WIDTH(8)) frame_error_count (
                 .src_clk(clk_cap[adc]), .events(frame_error),
-                .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(lane_frame_errors_clear[adc]),
+                .clk(clk_ctl), .rst_p(count_rst_p), .clear(lane_frame_errors_clear[adc]),
                 .counts(lane_frame_errors[8*adc +: 8]), .any(frame_error_event[adc]));
         end
     endgenerate
@@ -309,9 +356,13 @@ module pna_top (
     wire [7:0]  dsp_status;
     wire [31:0] snapshot;
     wire [21:0] dsp_corrected, dsp_uncorrectable;
+    wire [2:0]  chain_rst_p;
+
+    // the second level of the dsp tree is inside the chain, one stage per unit
+    reset_stage chain_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(chain_rst_p), .rst());
 
     dsp_core chain (
-        .clk(clk_dsp), .rst(rst_dsp), .rst_p(rst_dsp_p),
+        .clk(clk_dsp), .rst_p(chain_rst_p),
         .adc_sample(adc_sample),
         .cmd_swap(cmd_swap), .cmd_clear(chain_restart), .cmd_restart(chain_restart),
         .sample_tick(sample_tick),
@@ -329,12 +380,19 @@ module pna_top (
         .ecc_corrected(dsp_corrected), .ecc_uncorrectable(dsp_uncorrectable));
 
     // dsp status and capture buffer state towards the register file
+    wire [2:0] status_dsp_rst_p, status_ctl_rst_p, align_events_rst_p;
+
+    reset_stage #(.DEPTH(2)) status_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(status_dsp_rst_p), .rst());
+    reset_stage status_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(status_ctl_rst_p), .rst());
+    reset_stage #(.DEPTH(2)) align_events_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(align_events_rst_p),
+                                                 .rst());
+
     status_link #(.WIDTH(72)) dsp_status_link (
-        .src_clk(clk_dsp), .src_rst_p(rst_dsp_p), .src_data({snapshot, dsp_status, lane_align}),
-        .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_data({snapshot_seen, dsp_status_seen, lane_align_seen}));
+        .src_clk(clk_dsp), .src_rst_p(status_dsp_rst_p), .src_data({snapshot, dsp_status, lane_align}),
+        .dst_clk(clk_ctl), .dst_rst_p(status_ctl_rst_p), .dst_data({snapshot_seen, dsp_status_seen, lane_align_seen}));
 
     align_event_link align_events (
-        .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p), .lane_align(lane_align),
+        .clk_dsp(clk_dsp), .rst_dsp_p(align_events_rst_p), .lane_align(lane_align),
         .clk_ctl(clk_ctl), .mismatch_event(mismatch_event), .slip_event(slip_event));
 
     // ecc events counted in the control domain
@@ -342,32 +400,40 @@ module pna_top (
 
     wire [1:0] eth_ctl_ecc;
     wire       dsp_alarm, eth_alarm, ctl_alarm;
+    wire [2:0] counts_rst_p [0:5];
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 6; bank = bank + 1) begin : counts_reset
+            reset_stage stage (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(counts_rst_p[bank]), .rst());
+        end
+    endgenerate
 
     // one counter bank per source clock: dsp rams in slots 0 to 21, ethernet stream rings in
     // 22 and 23, the ethernet request queue and replay table in 24
     event_counters #(.COUNT(22)) dsp_corrected_counts (
         .src_clk(clk_dsp), .events(dsp_corrected),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[21:0]), .counts(ecc_counts_corrected[351:0]),
+        .clk(clk_ctl), .rst_p(counts_rst_p[0]), .clear(ecc_clear[21:0]), .counts(ecc_counts_corrected[351:0]),
         .any(dsp_alarm));
     event_counters #(.COUNT(22)) dsp_uncorrectable_counts (
         .src_clk(clk_dsp), .events(dsp_uncorrectable),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[21:0]), .counts(ecc_counts_uncorrectable[351:0]),
+        .clk(clk_ctl), .rst_p(counts_rst_p[1]), .clear(ecc_clear[21:0]), .counts(ecc_counts_uncorrectable[351:0]),
         .any());
     event_counters #(.COUNT(2)) eth_corrected_counts (
         .src_clk(clk_eth_tx), .events({eth_ecc[2], eth_ecc[0]}),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[23:22]), .counts(ecc_counts_corrected[383:352]),
+        .clk(clk_ctl), .rst_p(counts_rst_p[2]), .clear(ecc_clear[23:22]), .counts(ecc_counts_corrected[383:352]),
         .any(eth_alarm));
     event_counters #(.COUNT(2)) eth_uncorrectable_counts (
         .src_clk(clk_eth_tx), .events({eth_ecc[3], eth_ecc[1]}),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[23:22]), .counts(ecc_counts_uncorrectable[383:352]),
+        .clk(clk_ctl), .rst_p(counts_rst_p[3]), .clear(ecc_clear[23:22]), .counts(ecc_counts_uncorrectable[383:352]),
         .any());
     event_counters #(.COUNT(1)) ctl_corrected_counts (
         .src_clk(clk_ctl), .events(eth_ctl_ecc[0]),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[24]), .counts(ecc_counts_corrected[399:384]),
+        .clk(clk_ctl), .rst_p(counts_rst_p[4]), .clear(ecc_clear[24]), .counts(ecc_counts_corrected[399:384]),
         .any(ctl_alarm));
     event_counters #(.COUNT(1)) ctl_uncorrectable_counts (
         .src_clk(clk_ctl), .events(eth_ctl_ecc[1]),
-        .clk(clk_ctl), .rst_p(rst_ctl_p), .clear(ecc_clear[24]), .counts(ecc_counts_uncorrectable[399:384]),
+        .clk(clk_ctl), .rst_p(counts_rst_p[5]), .clear(ecc_clear[24]), .counts(ecc_counts_uncorrectable[399:384]),
         .any());
 
     assign ecc_alarm = dsp_alarm | eth_alarm | ctl_alarm;
@@ -381,27 +447,46 @@ module pna_top (
     wire        capture_ready;
     wire [15:0] frames_good, frames_bad;
     wire        frames_clear;
+    wire [2:0]  ethernet_rx_rst_p, ethernet_tx_rst_p, ethernet_ctl_rst_p, ethernet_dsp_rst_p, ethernet_sdram_rst_p;
+    wire        ethernet_rx_rst, ethernet_tx_rst, ethernet_ctl_rst;
+
+    reset_stage ethernet_rx_reset (.clk(clk_eth_rx), .rst_in_p(rst_eth_rx_p), .rst_p(ethernet_rx_rst_p),
+                                   .rst(ethernet_rx_rst));
+    reset_stage ethernet_tx_reset (.clk(clk_eth_tx), .rst_in_p(rst_eth_tx_p), .rst_p(ethernet_tx_rst_p),
+                                   .rst(ethernet_tx_rst));
+    reset_stage ethernet_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(ethernet_ctl_rst_p),
+                                    .rst(ethernet_ctl_rst));
+    reset_stage #(.DEPTH(2)) ethernet_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(ethernet_dsp_rst_p),
+                                                 .rst());
+    reset_stage ethernet_sdram_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(ethernet_sdram_rst_p),
+                                      .rst());
 
     eth_core ethernet (
-        .clk_rx(clk_eth_rx), .rst_rx_p(rst_eth_rx_p), .rst_rx(rst_eth_rx),
+        .clk_rx(clk_eth_rx), .rst_rx_p(ethernet_rx_rst_p), .rst_rx(ethernet_rx_rst),
         .rgmii_rxd(eth_rxd), .rgmii_rx_ctl(eth_rx_ctl),
-        .clk_tx(clk_eth_tx), .rst_tx_p(rst_eth_tx_p), .rst_tx(rst_eth_tx),
+        .clk_tx(clk_eth_tx), .rst_tx_p(ethernet_tx_rst_p), .rst_tx(ethernet_tx_rst),
         .rgmii_txd(eth_txd), .rgmii_tx_ctl(eth_tx_ctl), .rgmii_txc(eth_txc),
-        .clk_ctl(clk_ctl), .rst_ctl_p(rst_ctl_p), .rst_ctl(rst_ctl),
+        .clk_ctl(clk_ctl), .rst_ctl_p(ethernet_ctl_rst_p), .rst_ctl(ethernet_ctl_rst),
         .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
-        .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p),
+        .clk_dsp(clk_dsp), .rst_dsp_p(ethernet_dsp_rst_p),
         .spectrum_valid(spectrum_valid), .spectrum_first(spectrum_first), .spectrum_data(spectrum_data),
         .spectrum_ready(spectrum_ready),
-        .clk_sdram(clk_sdram), .rst_sdram_p(rst_sdram_p),
+        .clk_sdram(clk_sdram), .rst_sdram_p(ethernet_sdram_rst_p),
         .capture_valid(capture_valid), .capture_gap(capture_gap), .capture_data(capture_data),
         .capture_ready(capture_ready), .capture_level(capture_level),
         .frames_clear(frames_clear), .replays_clear(eth_replays_clear),
         .frames_good(frames_good), .frames_bad(frames_bad), .replays(replays), .ecc_events(eth_ecc), .ecc_events_ctl(eth_ctl_ecc));
 
+    wire [2:0] eth_status_rx_rst_p, eth_status_ctl_rst_p;
+
+    reset_stage eth_status_rx_reset (.clk(clk_eth_rx), .rst_in_p(rst_eth_rx_p), .rst_p(eth_status_rx_rst_p),
+                                     .rst());
+    reset_stage eth_status_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(eth_status_ctl_rst_p), .rst());
+
     status_link #(.WIDTH(32)) eth_status_link (
-        .src_clk(clk_eth_rx), .src_rst_p(rst_eth_rx_p), .src_data({frames_bad, frames_good}),
-        .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_data({frames_bad_seen, frames_good_seen}));
+        .src_clk(clk_eth_rx), .src_rst_p(eth_status_rx_rst_p), .src_data({frames_bad, frames_good}),
+        .dst_clk(clk_ctl), .dst_rst_p(eth_status_ctl_rst_p), .dst_data({frames_bad_seen, frames_good_seen}));
 
     clear_link frames_clear_link (
         .src_clk(clk_ctl), .clear(eth_frames_clear), .dst_clk(clk_eth_rx), .dst_clear(frames_clear));
@@ -416,28 +501,46 @@ module pna_top (
     clear_link gaps_clear_link (
         .src_clk(clk_ctl), .clear(sdram_gaps_clear), .dst_clk(clk_sdram), .dst_clear(gaps_clear));
 
+    wire [2:0]  store_dsp_rst_p, store_sdram_rst_p;
+    wire        store_dsp_rst, store_sdram_rst;
+
+    reset_stage #(.DEPTH(2)) store_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(store_dsp_rst_p),
+                                              .rst(store_dsp_rst));
+    reset_stage store_sdram_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(store_sdram_rst_p),
+                                   .rst(store_sdram_rst));
+
     capture_store store (
-        .clk_dsp(clk_dsp), .rst_dsp_p(rst_dsp_p), .rst_dsp(rst_dsp),
+        .clk_dsp(clk_dsp), .rst_dsp_p(store_dsp_rst_p), .rst_dsp(store_dsp_rst),
         .capture_enable(capture_enable), .sample_valid(residual_valid),
         .residual_a(residual_a), .residual_b(residual_b),
-        .clk(clk_sdram), .rst_p(rst_sdram_p), .rst(rst_sdram),
+        .clk(clk_sdram), .rst_p(store_sdram_rst_p), .rst(store_sdram_rst),
         .out_valid(capture_valid), .out_gap(capture_gap), .out_data(capture_data), .out_level(capture_level),
         .write_block(write_block), .read_block(read_block), .gaps(gaps), .gaps_clear(gaps_clear),
         .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n),
         .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
         .dq_out(sdram_dq_out), .dq_oe(sdram_dq_oe), .dq_in(sdram_dq));
 
+    wire [2:0] sdram_status_sdram_rst_p, sdram_status_ctl_rst_p;
+
+    reset_stage sdram_status_sdram_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(sdram_status_sdram_rst_p),
+                                          .rst());
+    reset_stage sdram_status_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(sdram_status_ctl_rst_p), .rst());
+
     status_link #(.WIDTH(48)) sdram_status_link (
-        .src_clk(clk_sdram), .src_rst_p(rst_sdram_p), .src_data({gaps, read_block, write_block}),
-        .dst_clk(clk_ctl), .dst_rst_p(rst_ctl_p), .dst_data({gaps_seen, read_block_seen, write_block_seen}));
+        .src_clk(clk_sdram), .src_rst_p(sdram_status_sdram_rst_p), .src_data({gaps, read_block, write_block}),
+        .dst_clk(clk_ctl), .dst_rst_p(sdram_status_ctl_rst_p), .dst_data({gaps_seen, read_block_seen, write_block_seen}));
 
     // held state of the domains that the supervisor does not drive
     // each reset and the lock are synchronized alone and combined in the control clock, so no
     // gate in front of a synchronizer can glitch
     wire eth_rx_reset_seen, sdram_reset_seen, eth_lock_seen;
+    wire eth_rx_in_reset, sdram_in_reset;
+
+    reset_stage eth_rx_held_reset (.clk(clk_eth_rx), .rst_in_p(rst_eth_rx_p), .rst_p(), .rst(eth_rx_in_reset));
+    reset_stage sdram_held_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(), .rst(sdram_in_reset));
 
     sync_level_tmr #(.WIDTH(3)) held_sync (
-        .clk(clk_ctl), .d({rst_eth_rx, rst_sdram, eth_locked}),
+        .clk(clk_ctl), .d({eth_rx_in_reset, sdram_in_reset, eth_locked}),
         .q({eth_rx_reset_seen, sdram_reset_seen, eth_lock_seen}));
 
     assign eth_held = eth_rx_reset_seen | ~eth_lock_seen;
@@ -449,9 +552,13 @@ module pna_top (
     ODDRX1F sdram_clock (.SCLK(clk_sdram_pin), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
 
     // status lights
+    wire       heartbeat_rst;
     reg [24:0] heartbeat;
+
+    reset_stage heartbeat_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(), .rst(heartbeat_rst));
+
     always @(posedge clk_ctl)
-        if (rst_ctl)
+        if (heartbeat_rst)
             heartbeat <= 25'd0;
         else
             heartbeat <= heartbeat + 25'd1;
