@@ -20,11 +20,96 @@ ctl      control PLL on ``clk25`` (primary clock network) 40 MHz     PLL lock,
 
 The supervisor runs in the control domain. It watches every ADC data clock,
 ``clk_dsp``, ``eth_rxc`` and the lock outputs of the PLLs, and holds each
-domain's reset through that domain's ``reset_sync_tmr``. Assertion is
-asynchronous, because the clock of the domain may be absent, and release is
-synchronous in the domain. Each ``reset_sync_tmr`` gives three independently
-synchronized copies, one per copy of the protected registers, so that one
-upset in a synchronizer flop resets nothing.
+domain's reset through that domain's ``reset_sync_tmr``. Assertion at the
+synchronizer is asynchronous, because the clock of the domain may be absent,
+and release is synchronous in the domain. Each ``reset_sync_tmr`` gives three
+independently synchronized copies, one per copy of the protected registers, so
+that one upset in a synchronizer flop resets nothing.
+
+Reset tree
+----------
+
+A domain's ``reset_sync_tmr`` drives reset stages (``reset_stage``) and
+nothing else. A stage contains three kept instances ``chain0`` to ``chain2``.
+Chain *k* holds ``DEPTH`` flip-flops in series, fed only from copy *k* of the
+stage input, and a majority voter forms ``rst`` from the three outputs.
+
+=============== ===== ===== ====================================================
+Port            Dir   Width Function
+=============== ===== ===== ====================================================
+``DEPTH``       param       flip-flops per copy, 1 by default
+``clk``         in    1     domain clock
+``rst_in_p``    in    3     the three copies from the synchronizer or a stage
+``rst_p``       out   3     copy *k* of the input, ``DEPTH`` cycles later
+``rst``         out   1     majority of ``rst_p``, for unprotected logic
+=============== ===== ===== ====================================================
+
+Every unit instance takes each of its resets from a stage of its own, one
+stage per unit and clock domain. A reset net therefore stays inside one unit,
+and the nets that run between units go from flip-flop to flip-flop with no
+logic between them. Stages are instantiated in ``pna_top`` for the top-level
+units, and in ``dsp_core`` for each DSP unit and for the core's own
+registers. The voted outputs ``rst_ctl`` and ``rst_dsp`` of the control and DSP
+synchronizers drive no logic. They remain in ``pna_top`` as testbench probes
+and lead the units' resets by one and two cycles.
+
+Every consumer of a domain's reset sees the same number of stages, so all
+units of a domain leave reset on the same clock edge, as they did with one
+reset net.
+
+======================== ====== ================================================
+Domain                   Levels Stages
+======================== ====== ================================================
+dsp                      2      ``chain_reset`` in ``pna_top`` feeds one stage
+                                per DSP unit in ``dsp_core``. Every other DSP
+                                consumer (sequencer, crossings, capture read
+                                sides, status links, capture store, Ethernet
+                                write side) has a stage with ``DEPTH`` 2.
+ctl, eth_tx, eth_rx,     1      one stage per unit
+sdram, cap\ *k*
+======================== ====== ================================================
+
+The DSP domain has two levels because its units cover most of the die. The
+synchronizer's copies are placed in their copy stripes, and with one level
+each copy would drive the stages of every DSP unit. At nextpnr's delay
+estimate of about 80 ps per tile, a net from the centre of the die to a far
+corner (about 110 tiles) takes about 8.5 ns against the 8.33 ns period. With a
+second level each hop covers about half that distance. The other domains'
+units are placed beside their pins, or run at 40 MHz (ctl), so one level is
+enough. These distances are estimates, because the tree has not yet been
+placed and routed.
+
+The control reset also holds the DSP and capture domains. It reaches the
+asynchronous inputs of their synchronizers through control-domain stages of
+its own (``dsp_hold_reset`` and ``cap_reset[k].hold_reset``), and the hold
+flags of the eth_rx and sdram domains come from stages in those domains
+(``eth_rx_held_reset``, ``sdram_held_reset``).
+
+A new unit must take its resets from a new stage with as many levels as the
+rest of its domain.
+
+Reset latency
+~~~~~~~~~~~~~
+
+Stages delay the release and the assertion alike, so a unit's reset lasts as
+long as the synchronizer's, at least three cycles. The table counts the
+rising edges of the domain clock from the edge of ``rst_async``.
+
+========== ================================ ===================================
+Domain     Unit flip-flops first reset at   Unit reset released after
+========== ================================ ===================================
+dsp        the third edge                   five edges
+others     the second edge                  four edges
+========== ================================ ===================================
+
+A control reset adds one control cycle to both figures of the DSP and capture
+domains, for the hold stage. A domain whose clock is absent takes its reset
+when the clock returns, because every unit resets synchronously, and the
+synchronizer holds ``rst_p`` for three edges after ``rst_async`` falls.
+
+An upset in a stage flip-flop asserts or releases one copy's reset for one
+cycle. That copy is outvoted and repaired like a copy after an upset in a
+synchronizer flop, and the voted ``rst`` does not change.
 
 Reset of one domain
 -------------------
@@ -157,7 +242,8 @@ is outside this budget.
    * - Capture and DSP resets released, buffers started with the stored
        edges
      - 10 us
-     - reset chains and the ``cdc_reset_link`` hold, below 2 us, with margin
+     - synchronizers and stages (at most five DSP cycles and one control
+       cycle) and the ``cdc_reset_link`` hold, below 2 us, with margin
    * - Lane taps restored in every DELAYF
      - 10 us
      - at most 128 moves per lane, all lanes in parallel, 4 cycles per move
@@ -195,6 +281,11 @@ access in the first cycle after each reset ends, and
 ``tests/top/test_clock_loss.py::test_relock_time`` measures the sequence above
 with a PLL model that locks at the assumed maximum. None of these is written
 yet.
+
+``tests/unit/common/test_reset_stage.py`` checks the release of one and two
+levels, that one copy held high reaches only its own chain and never ``rst``,
+and that a stage keeps the length of a copy's pulse. A stage whose voter
+passes copy 0 alone must fail it.
 
 Restart sequence
 ----------------

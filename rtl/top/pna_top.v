@@ -309,7 +309,8 @@ module pna_top (
             reset_stage count_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(count_rst_p), .rst());
 
             cdc_handshake #(.WIDTH(1)) reload_crossing (
-                .src_clk(clk_dsp), .src_rst_p(reload_dsp_rst_p), .src_valid(reload_now), .src_ready(unused_reload_ready),
+                .src_clk(clk_dsp), .src_rst_p(reload_dsp_rst_p), .src_valid(reload_now),
+                .src_ready(unused_reload_ready),
                 .src_data(1'b1),
                 .dst_clk(clk_cap[adc]), .dst_rst_p(reload_cap_rst_p), .dst_valid(reload_dsp), .dst_data());
 
@@ -389,7 +390,8 @@ module pna_top (
 
     status_link #(.WIDTH(72)) dsp_status_link (
         .src_clk(clk_dsp), .src_rst_p(status_dsp_rst_p), .src_data({snapshot, dsp_status, lane_align}),
-        .dst_clk(clk_ctl), .dst_rst_p(status_ctl_rst_p), .dst_data({snapshot_seen, dsp_status_seen, lane_align_seen}));
+        .dst_clk(clk_ctl), .dst_rst_p(status_ctl_rst_p),
+        .dst_data({snapshot_seen, dsp_status_seen, lane_align_seen}));
 
     align_event_link align_events (
         .clk_dsp(clk_dsp), .rst_dsp_p(align_events_rst_p), .lane_align(lane_align),
@@ -528,7 +530,8 @@ module pna_top (
 
     status_link #(.WIDTH(48)) sdram_status_link (
         .src_clk(clk_sdram), .src_rst_p(sdram_status_sdram_rst_p), .src_data({gaps, read_block, write_block}),
-        .dst_clk(clk_ctl), .dst_rst_p(sdram_status_ctl_rst_p), .dst_data({gaps_seen, read_block_seen, write_block_seen}));
+        .dst_clk(clk_ctl), .dst_rst_p(sdram_status_ctl_rst_p),
+        .dst_data({gaps_seen, read_block_seen, write_block_seen}));
 
     // held state of the domains that the supervisor does not drive
     // each reset and the lock are synchronized alone and combined in the control clock, so no
