@@ -31,13 +31,13 @@ Reset tree
 
 A domain's ``reset_sync_tmr`` drives reset stages (``reset_stage``) and
 nothing else. A stage contains three kept instances ``chain0`` to ``chain2``.
-Chain *k* holds ``DEPTH`` flip-flops in series, fed only from copy *k* of the
-stage input, and a majority voter forms ``rst`` from the three outputs.
+Chain *k* holds ``DEPTH`` flip-flops in series (1 by default), fed only from
+copy *k* of the stage input, and a majority voter forms ``rst`` from the three
+outputs.
 
 =============== ===== ===== ====================================================
 Port            Dir   Width Function
 =============== ===== ===== ====================================================
-``DEPTH``       param       flip-flops per copy, 1 by default
 ``clk``         in    1     domain clock
 ``rst_in_p``    in    3     the three copies from the synchronizer or a stage
 ``rst_p``       out   3     copy *k* of the input, ``DEPTH`` cycles later
@@ -46,28 +46,31 @@ Port            Dir   Width Function
 
 Every unit instance takes each of its resets from a stage of its own, one
 stage per unit and clock domain. A reset net therefore stays inside one unit,
-and the nets that run between units go from flip-flop to flip-flop with no
-logic between them. Stages are instantiated in ``pna_top`` for the top-level
+and the reset nets that run between units go from flip-flop to flip-flop with
+no logic between them. Stages are instantiated in ``pna_top`` for the top-level
 units, and in ``dsp_core`` for each DSP unit and for the core's own
 registers. The voted outputs ``rst_ctl`` and ``rst_dsp`` of the control and DSP
-synchronizers drive no logic. They remain in ``pna_top`` as testbench probes
-and lead the units' resets by one and two cycles.
+synchronizers drive no logic. They remain in ``pna_top`` as testbench probes,
+and they lead the units' resets by one cycle (``rst_ctl``) and two cycles
+(``rst_dsp``).
 
 Every consumer of a domain's reset sees the same number of stages, so all
 units of a domain leave reset on the same clock edge, as they did with one
 reset net.
 
-======================== ====== ================================================
-Domain                   Levels Stages
-======================== ====== ================================================
-dsp                      2      ``chain_reset`` in ``pna_top`` feeds one stage
-                                per DSP unit in ``dsp_core``. Every other DSP
-                                consumer (sequencer, crossings, capture read
-                                sides, status links, capture store, Ethernet
-                                write side) has a stage with ``DEPTH`` 2.
-ctl, eth_tx, eth_rx,     1      one stage per unit
-sdram, cap\ *k*
-======================== ====== ================================================
+===================================== ====== ===================================
+Domain                                Levels Stages
+===================================== ====== ===================================
+dsp                                   2      ``chain_reset`` in ``pna_top``
+                                             feeds one stage per DSP unit in
+                                             ``dsp_core``. Every other DSP
+                                             consumer (sequencer, crossings,
+                                             capture read sides, status links,
+                                             capture store, Ethernet write
+                                             side) has a stage with ``DEPTH``
+                                             2.
+ctl, eth_tx, eth_rx, sdram, cap\ *k*  1      one stage per unit
+===================================== ====== ===================================
 
 The DSP domain has two levels because its units cover most of the die. The
 synchronizer's copies are placed in their copy stripes, and with one level
@@ -85,6 +88,11 @@ its own (``dsp_hold_reset`` and ``cap_reset[k].hold_reset``), and the hold
 flags of the eth_rx and sdram domains come from stages in those domains
 (``eth_rx_held_reset``, ``sdram_held_reset``).
 
+The copies of a stage carry the instance names ``chain0`` to ``chain2``, like
+the synchronizer chains, so the pre-place script puts copy *k* of every stage
+in the stripe of copy *k*, next to the copies it resets, and the three-copy
+netlist check counts every stage as a triplicated synchronizer group.
+
 A new unit must take its resets from a new stage with as many levels as the
 rest of its domain.
 
@@ -95,12 +103,13 @@ Stages delay the release and the assertion alike, so a unit's reset lasts as
 long as the synchronizer's, at least three cycles. The table counts the
 rising edges of the domain clock from the edge of ``rst_async``.
 
-========== ================================ ===================================
-Domain     Unit flip-flops first reset at   Unit reset released after
-========== ================================ ===================================
-dsp        the third edge                   five edges
-others     the second edge                  four edges
-========== ================================ ===================================
+===================================== ======================= =================
+Domain                                Unit flip-flops reset   Unit reset
+                                      first at                released after
+===================================== ======================= =================
+dsp                                   the third edge          five edges
+ctl, eth_tx, eth_rx, sdram, cap\ *k*  the second edge         four edges
+===================================== ======================= =================
 
 A control reset adds one control cycle to both figures of the DSP and capture
 domains, for the hold stage. A domain whose clock is absent takes its reset
