@@ -72,9 +72,9 @@ module pna_top (
 
     // resets, one triplicated synchronizer per domain
     // The synchronizers feed reset stages only. Every unit takes its resets from stages of its
-    // own, so no reset net spans more than one unit, and every consumer of a domain sees the same
-    // number of stages: one, and two in the dsp domain, whose units cover most of the die. The
-    // voted outputs rst_ctl and rst_dsp drive no logic and are kept for the testbenches.
+    // own, so no reset net spans more than one unit. Every consumer of a domain sees the same
+    // number of stages, two in the dsp domain, whose units cover most of the die, and one in the
+    // others. The voted rst_ctl and rst_dsp drive no logic and are kept for the testbenches.
     wire [2:0] rst_ctl_p, rst_dsp_p, rst_eth_tx_p, rst_eth_rx_p, rst_sdram_p;
     wire       rst_ctl, rst_dsp;
     wire [2:0] rst_cap_p [0:3];
