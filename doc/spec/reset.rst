@@ -47,7 +47,8 @@ Port            Dir   Width Function
 Every unit instance takes each of its resets from a stage of its own, one
 stage per unit and clock domain. A reset net therefore stays inside one unit,
 and the reset nets that run between units go from flip-flop to flip-flop with
-no logic between them. Stages are instantiated in ``pna_top`` for the top-level
+no logic between them. The exceptions are the resets that enter another
+domain, which pass a voter on their way to a synchronizer. Stages are instantiated in ``pna_top`` for the top-level
 units, and in ``dsp_core`` for each DSP unit and for the core's own
 registers. The voted outputs ``rst_ctl`` and ``rst_dsp`` of the control and DSP
 synchronizers drive no logic. They remain in ``pna_top`` as testbench probes,
