@@ -28,41 +28,66 @@ module lane_rx #(
     output reg                  frame_error
 );
 
-    localparam IDLE   = 2'd0;
-    localparam CLEAR  = 2'd1;
-    localparam MOVE   = 2'd2;
-    localparam SETTLE_WAIT = 2'd3;
+    // loader states, one hot
+    localparam IDLE        = 0;
+    localparam CLEAR       = 1;
+    localparam MOVE        = 2;
+    localparam SETTLE_WAIT = 3;
 
     // tap loader, protected
-    wire [1:0] state;
+    // filling, deciding and settled are decodes of the next state and count,
+    // kept as flags so that the loader decides from voted bits alone
+    wire [3:0] state;
     wire [3:0] settle;
-    reg  [1:0] state_next;
+    wire       filling;
+    wire       deciding;
+    wire       settled;
+    reg  [3:0] state_next;
     reg  [3:0] settle_next;
+    reg        filling_next;
+    reg        deciding_next;
+    reg        settled_next;
     reg        frame_error_seen;
 
-    wire [7*LANES+6:0] target = train_active ? train_tap : tap_setting;
-    wire               frame_slip = train_active ? train_frame_slip : frame_slip_setting;
+    // load requests, protected
+    // they are registered here because the reload and the training command
+    // arrive through crossings and decoders of their own
+    wire request;
+
+    tmr_reg #(.WIDTH(1)) request_reg (
+        .clk(clk_cap), .rst_p(rst_cap_p), .en(1'b1),
+        .d(reload | train_load), .q(request));
+
+    // tap source, one cycle behind the trainer and the settings
+    // the trainer changes its taps at least two cycles before a load fills the
+    // counts from them, so the delay never reaches a load
+    reg [7*LANES+6:0] target;
+    reg               frame_slip;
+
+    always @(posedge clk_cap) begin
+        target <= train_active ? train_tap : tap_setting;
+        frame_slip <= train_active ? train_frame_slip : frame_slip_setting;
+    end
 
     // moves still owed to each lane, repaired by the next load after an upset.
     // the counts load or count down in every cycle and never hold, so that all
-    // lanes share one control set.
+    // lanes share one control set. owed mirrors remaining != 0 one register
+    // later, so the loader decides from flops instead of a wide compare.
     reg [6:0]     remaining [0:LANES];
     reg [LANES:0] move;
     reg [LANES:0] owed;
     integer count_lane;
-    integer owed_lane;
     integer word_lane;
 
-    wire filling = state == CLEAR && settle != 4'd1;
-
     always @(posedge clk_cap)
-        for (count_lane = 0; count_lane <= LANES; count_lane = count_lane + 1)
+        for (count_lane = 0; count_lane <= LANES; count_lane = count_lane + 1) begin
             remaining[count_lane] <= filling ? target[7*count_lane +: 7] :
                                      remaining[count_lane] - {6'd0, move[count_lane]};
+            owed[count_lane] <= filling ? target[7*count_lane +: 7] != 7'd0 :
+                                remaining[count_lane] != {6'd0, move[count_lane]};
+        end
 
-    always @(*)
-        for (owed_lane = 0; owed_lane <= LANES; owed_lane = owed_lane + 1)
-            owed[owed_lane] = remaining[owed_lane] != 7'd0;
+    wire owed_any = owed != {(LANES+1){1'b0}};
 
     // a load starts from the loader's own reset state, so every DELAYF is
     // loaded after each capture reset without a request. a request that comes
@@ -70,57 +95,43 @@ module lane_rx #(
     // one is kept and served after it, so that a training step never looks at
     // taps that an earlier load set.
     reg  load_pending;
-    wire start_load = reload | train_load | frame_error_seen | load_pending;
+    wire start_load = request | frame_error_seen | load_pending;
 
     always @(posedge clk_cap)
-        load_pending <= !rst_cap && state != IDLE && !filling &&
-                        (load_pending || reload || train_load);
+        load_pending <= !rst_cap && !state[IDLE] && !filling && (load_pending || request);
+
+    // a load pulls LOADN for two cycles, gives one MOVE pulse (one cycle high,
+    // one low) per owed tap and waits SETTLE cycles
+    wire take = state[IDLE] && start_load;
 
     always @(*) begin
-        state_next = state;
-        settle_next = settle;
-        case (state)
-            IDLE:
-                if (start_load) begin
-                    state_next = CLEAR;
-                    settle_next = 4'd0;
-                end
-            CLEAR: begin
-                settle_next = settle + 4'd1;
-                if (settle == 4'd1) begin
-                    state_next = owed != {(LANES+1){1'b0}} ? MOVE : SETTLE_WAIT;
-                    settle_next = 4'd0;
-                end
-            end
-            MOVE:
-                if (!settle[0])
-                    settle_next = 4'd1;
-                else begin
-                    state_next = owed != {(LANES+1){1'b0}} ? MOVE : SETTLE_WAIT;
-                    settle_next = 4'd0;
-                end
-            default: begin
-                settle_next = settle + 4'd1;
-                if (settle == SETTLE - 1)
-                    state_next = IDLE;
-            end
-        endcase
+        state_next[IDLE] = (state[IDLE] && !start_load) || settled;
+        state_next[CLEAR] = take || filling;
+        state_next[MOVE] = (deciding && owed_any) || (state[MOVE] && !settle[0]);
+        state_next[SETTLE_WAIT] = (deciding && !owed_any) || (state[SETTLE_WAIT] && !settled);
+        settle_next = {4{!(take || deciding)}} & (settle + 4'd1);
+
+        filling_next = take || (state[CLEAR] && settle != 4'd0 && settle != 4'd1);
+        deciding_next = (state[CLEAR] && settle == 4'd0) || (state[MOVE] && !settle[0]);
+        settled_next = state[SETTLE_WAIT] && settle == SETTLE - 2;
     end
 
     // the reset value 15 keeps CLEAR for two cycles after the release, so the
     // load after a reset has the same LOADN pulse as a requested one
-    tmr_reg #(.WIDTH(6), .INIT({2'd1, 4'd15})) loader_reg (
+    tmr_reg #(.WIDTH(11), .INIT({4'b0010, 4'd15, 3'b100})) loader_reg (
         .clk(clk_cap), .rst_p(rst_cap_p), .en(1'b1),
-        .d({state_next, settle_next}), .q({state, settle}));
+        .d({state_next, settle_next, filling_next, deciding_next, settled_next}),
+        .q({state, settle, filling, deciding, settled}));
 
-    assign loading = state != IDLE;
+    assign loading = !state[IDLE];
 
-    // delay control, registered from the next state so that LOADN and MOVE
-    // line up with the loader's state and never glitch
+    // delay control, registered from the decisions that lead into CLEAR and
+    // into a MOVE pulse cycle, so that LOADN and MOVE line up with the
+    // loader's state and never glitch
     reg loadn;
     always @(posedge clk_cap) begin
-        loadn <= state_next != CLEAR;
-        move <= {(LANES+1){state_next == MOVE && !settle_next[0]}} & owed;
+        loadn <= !(take || filling);
+        move <= {(LANES+1){deciding}} & owed;
     end
 
     // delay and DDR capture, frame lane last

@@ -366,7 +366,7 @@ module tb_capture;
                 // one copy of each protected register upset in turn
                 @(negedge clk_cap);
                 dut.write_reg.copy1.q = dut.write_reg.copy1.q ^ 6'b100101;
-                receiver.loader_reg.copy2.q = receiver.loader_reg.copy2.q ^ 6'b110011;
+                receiver.loader_reg.copy2.q = receiver.loader_reg.copy2.q ^ 11'b0110_1011_101;
                 @(negedge clk_dsp);
                 dut.sequencer_reg.copy0.q = dut.sequencer_reg.copy0.q ^ 15'b101_1010_110_10110;
                 dsp_cycles(50);

@@ -77,7 +77,7 @@ module tb_lane_rx;
     integer held;
 
     always @(posedge clk_cap)
-        if ($test$plusargs("trace") && trainer.state != 0)
+        if ($test$plusargs("trace") && !trainer.idle)
             $display("%t state %0d tap %0d cycle %0d loading %b stable %b pair %b", $realtime,
                      trainer.state, trainer.tap, trainer.cycle, loading, trainer.stable, raw_pair);
 
