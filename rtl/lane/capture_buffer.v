@@ -31,12 +31,12 @@ module capture_buffer #(
 
     localparam ENTRY = WIDTH + 3;
 
-    // dsp side sequencer states
-    localparam IDLE    = 3'd0;
-    localparam QUIET   = 3'd1;
-    localparam MEASURE = 3'd2;
-    localparam START   = 3'd3;
-    localparam RUN     = 3'd4;
+    // dsp side sequencer states, one hot
+    localparam IDLE    = 0;
+    localparam QUIET   = 1;
+    localparam MEASURE = 2;
+    localparam START   = 3;
+    localparam RUN     = 4;
 
     wire run_rise;
     wire run_fall;
@@ -116,75 +116,65 @@ module capture_buffer #(
     // edge rotated by edge_rotate, which is the routed start and toggle delay in
     // quarter periods
     wire [1:0] rotated = reading - edge_rotate;
-    wire       reading_falling = rotated == 2'd0 || rotated == 2'd3;
+
+    // the reading is registered before the sequencer takes it, which only
+    // moves the measurement one cycle earlier
+    reg       reading_seen;
+    reg [1:0] reading_late;
+    reg       falling_late;
+    always @(posedge clk_dsp) begin
+        reading_seen <= reading_valid;
+        reading_late <= reading;
+        falling_late <= rotated == 2'd0 || rotated == 2'd3;
+    end
 
     // dsp side sequencer, protected
-    wire [2:0] state;
+    wire [4:0] state;
     wire [3:0] count;
     wire       chosen_falling;
     wire [4:0] read_count;
-    reg  [2:0] state_next;
+    reg  [4:0] state_next;
     reg  [3:0] count_next;
     reg        rise_next;
     reg        fall_next;
     reg        chosen_next;
     reg  [4:0] read_count_next;
-    reg        measure_take;
+    wire       quiet_last;
+    wire       measure_last;
+    wire       start_last;
 
-    tmr_reg #(.WIDTH(15)) sequencer_reg (
+    // the last counts of QUIET, MEASURE and START are flagged one cycle
+    // ahead, and each flag is read only in its own state
+    tmr_reg #(.WIDTH(20), .INIT(20'b00001_0000_000_00000_000)) sequencer_reg (
         .clk(clk_dsp), .rst_p(rst_dsp_p), .en(1'b1),
-        .d({state_next, count_next, rise_next, fall_next, chosen_next, read_count_next}),
-        .q({state, count, run_rise, run_fall, chosen_falling, read_count}));
+        .d({state_next, count_next, rise_next, fall_next, chosen_next, read_count_next,
+            count == 4'd6 && !align, count == 4'd14, count == 4'd2}),
+        .q({state, count, run_rise, run_fall, chosen_falling, read_count,
+            quiet_last, measure_last, start_last}));
 
-    wire chosen_now = edge_setting_valid ? edge_setting : reading_falling;
+    // run goes high on the edge that enters START
+    wire chosen_now = edge_setting_valid ? edge_setting : falling_late;
+    wire quiet_over = state[QUIET] && quiet_last;
+    wire measure_take = state[MEASURE] && count[3] && reading_seen;
+    wire measure_over = state[MEASURE] && measure_last && !reading_seen;
+    wire start_over = state[START] && start_last;
 
     always @(*) begin
-        state_next = state;
-        count_next = count + 4'd1;
-        rise_next = run_rise;
-        fall_next = run_fall;
-        chosen_next = chosen_falling;
-        read_count_next = 5'd0;
-        measure_take = 1'b0;
-
-        case (state)
-            IDLE:
-                count_next = 4'd0;
-            QUIET:
-                if (count == 4'd7) begin
-                    state_next = MEASURE;
-                    count_next = 4'd0;
-                end
-            MEASURE:
-                if (count >= 4'd8 && reading_valid) begin
-                    // run goes high on the edge that enters START
-                    measure_take = 1'b1;
-                    state_next = START;
-                    count_next = 4'd0;
-                    chosen_next = chosen_now;
-                    rise_next = !chosen_now;
-                    fall_next = chosen_now;
-                end else if (count == 4'd15)
-                    state_next = IDLE;
-            START:
-                if (count == 4'd3)
-                    state_next = RUN;
-            default: begin
-                count_next = 4'd0;
-                read_count_next = read_count + 5'd1;
-            end
-        endcase
-
-        if (align) begin
-            state_next = QUIET;
-            count_next = 4'd0;
-            rise_next = 1'b0;
-            fall_next = 1'b0;
-            read_count_next = 5'd0;
-        end
+        state_next[IDLE] = !align && (state[IDLE] || measure_over);
+        state_next[QUIET] = align || (state[QUIET] && !quiet_over);
+        state_next[MEASURE] = !align && (quiet_over || (state[MEASURE] && !count[3]) ||
+                                          (state[MEASURE] && !reading_seen && !measure_last));
+        state_next[START] = !align && (measure_take || (state[START] && !start_over));
+        state_next[RUN] = !align && (start_over || state[RUN]);
+        count_next = {4{!(align || state[IDLE] || state[RUN] || quiet_over || measure_take)}} &
+                     (count + 4'd1);
+        rise_next = !align && (measure_take ? !chosen_now : run_rise);
+        fall_next = !align && (measure_take ? chosen_now : run_fall);
+        chosen_next = measure_take ? chosen_now : chosen_falling;
+        read_count_next = {5{state[RUN] && !align}} & (read_count + 5'd1);
     end
 
-    assign aligned = state == RUN;
+    assign aligned = state[RUN];
 
     // start levels leave from plain flops, so no voter sits in the crossing path
     always @(posedge clk_dsp) begin
@@ -205,18 +195,17 @@ module capture_buffer #(
 
     always @(posedge clk_dsp) begin
         read_tag <= read_count[4:3];
-        read_live <= state == RUN && !align;
+        read_live <= state[RUN] && !align;
         adc_sample <= read_entry[WIDTH-1:0];
 
         // the reset and the holds go through the data inputs, so these flops
         // add no set/reset net or clock enable beside the buffer
         adc_valid <= !rst_dsp && read_live && marker_ok && read_entry[WIDTH] && !slip;
         slip <= !rst_dsp && !align && (slip || (read_live && !marker_ok));
-        align_error <= !rst_dsp && !align &&
-                       (align_error || (state == MEASURE && count == 4'd15 && !reading_valid));
+        align_error <= !rst_dsp && !align && (align_error || measure_over);
         {quadrant, edge_measured, edge_mismatch} <=
             ({4{!rst_dsp && measure_take}} &
-             {reading, reading_falling, edge_setting_valid && edge_setting != reading_falling}) |
+             {reading_late, falling_late, edge_setting_valid && edge_setting != falling_late}) |
             ({4{!rst_dsp && !measure_take}} & {quadrant, edge_measured, edge_mismatch});
     end
 

@@ -121,7 +121,7 @@ module tb_capture;
         if (dut.write_active && !dut.writing)
             first_write = $realtime;
     always @(posedge clk_dsp)
-        if (dut.state == 3'd4 && dut.read_count == 5'd0)
+        if (dut.aligned && dut.read_count == 5'd0)
             first_read = $realtime;
 
     task dsp_cycles;
@@ -368,7 +368,7 @@ module tb_capture;
                 dut.write_reg.copy1.q = dut.write_reg.copy1.q ^ 6'b100101;
                 receiver.loader_reg.copy2.q = receiver.loader_reg.copy2.q ^ 11'b0110_1011_101;
                 @(negedge clk_dsp);
-                dut.sequencer_reg.copy0.q = dut.sequencer_reg.copy0.q ^ 15'b101_1010_110_10110;
+                dut.sequencer_reg.copy0.q = dut.sequencer_reg.copy0.q ^ 20'b10110_1010_110_10110_101;
                 dsp_cycles(50);
                 if (slip || !adc_valid)
                     fail("upset in one copy reached the buffer");
