@@ -128,6 +128,13 @@ module capture_buffer #(
         falling_late <= rotated == 2'd0 || rotated == 2'd3;
     end
 
+    // align command, protected
+    // it is registered here because it arrives decoded from the restart counter
+    wire aligning;
+
+    tmr_reg #(.WIDTH(1)) align_reg (
+        .clk(clk_dsp), .rst_p(rst_dsp_p), .en(1'b1), .d(align), .q(aligning));
+
     // dsp side sequencer, protected
     wire [4:0] state;
     wire [3:0] count;
@@ -144,11 +151,12 @@ module capture_buffer #(
     wire       start_last;
 
     // the last counts of QUIET, MEASURE and START are flagged one cycle
-    // ahead, and each flag is read only in its own state
+    // ahead, and each flag is read only in its own state. the count restarts
+    // on entry to these states and runs free in the others.
     tmr_reg #(.WIDTH(20), .INIT(20'b00001_0000_000_00000_000)) sequencer_reg (
         .clk(clk_dsp), .rst_p(rst_dsp_p), .en(1'b1),
         .d({state_next, count_next, rise_next, fall_next, chosen_next, read_count_next,
-            count == 4'd6 && !align, count == 4'd14, count == 4'd2}),
+            count == 4'd6 && !aligning, count == 4'd14, count == 4'd2}),
         .q({state, count, run_rise, run_fall, chosen_falling, read_count,
             quiet_last, measure_last, start_last}));
 
@@ -160,18 +168,17 @@ module capture_buffer #(
     wire start_over = state[START] && start_last;
 
     always @(*) begin
-        state_next[IDLE] = !align && (state[IDLE] || measure_over);
-        state_next[QUIET] = align || (state[QUIET] && !quiet_over);
-        state_next[MEASURE] = !align && (quiet_over || (state[MEASURE] && !count[3]) ||
+        state_next[IDLE] = !aligning && (state[IDLE] || measure_over);
+        state_next[QUIET] = aligning || (state[QUIET] && !quiet_over);
+        state_next[MEASURE] = !aligning && (quiet_over || (state[MEASURE] && !count[3]) ||
                                           (state[MEASURE] && !reading_seen && !measure_last));
-        state_next[START] = !align && (measure_take || (state[START] && !start_over));
-        state_next[RUN] = !align && (start_over || state[RUN]);
-        count_next = {4{!(align || state[IDLE] || state[RUN] || quiet_over || measure_take)}} &
-                     (count + 4'd1);
-        rise_next = !align && (measure_take ? !chosen_now : run_rise);
-        fall_next = !align && (measure_take ? chosen_now : run_fall);
+        state_next[START] = !aligning && (measure_take || (state[START] && !start_over));
+        state_next[RUN] = !aligning && (start_over || state[RUN]);
+        count_next = {4{!(aligning || quiet_over || measure_take)}} & (count + 4'd1);
+        rise_next = !aligning && (measure_take ? !chosen_now : run_rise);
+        fall_next = !aligning && (measure_take ? chosen_now : run_fall);
         chosen_next = measure_take ? chosen_now : chosen_falling;
-        read_count_next = {5{state[RUN] && !align}} & (read_count + 5'd1);
+        read_count_next = {5{state[RUN] && !aligning}} & (read_count + 5'd1);
     end
 
     assign aligned = state[RUN];
@@ -195,14 +202,14 @@ module capture_buffer #(
 
     always @(posedge clk_dsp) begin
         read_tag <= read_count[4:3];
-        read_live <= state[RUN] && !align;
+        read_live <= state[RUN] && !aligning;
         adc_sample <= read_entry[WIDTH-1:0];
 
         // the reset and the holds go through the data inputs, so these flops
         // add no set/reset net or clock enable beside the buffer
         adc_valid <= !rst_dsp && read_live && marker_ok && read_entry[WIDTH] && !slip;
-        slip <= !rst_dsp && !align && (slip || (read_live && !marker_ok));
-        align_error <= !rst_dsp && !align && (align_error || measure_over);
+        slip <= !rst_dsp && !aligning && (slip || (read_live && !marker_ok));
+        align_error <= !rst_dsp && !aligning && (align_error || measure_over);
         {quadrant, edge_measured, edge_mismatch} <=
             ({4{!rst_dsp && measure_take}} &
              {reading_late, falling_late, edge_setting_valid && edge_setting != falling_late}) |
