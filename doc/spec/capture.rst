@@ -56,23 +56,47 @@ two cycles, which returns each tap to zero, then gives each lane one MOVE
 pulse (one cycle high, one low) per tap, with DIRECTION low, and then waits
 eight cycles for the delay lines to settle. All lanes move in parallel, so a
 load takes 2 + 2 x (largest tap) + 8 cycles, at most 264 cycles (2.2 us).
-``loading`` is high in exactly these cycles. It rises with LOADN in the cycle
-after the request and falls after the last settling cycle.
+``loading`` is high in exactly these cycles. The ``reload`` pulse and the
+trainer's load request are registered at the receiver's input, so ``loading``
+rises with LOADN in the second cycle after the pulse. A load that a frame
+error starts begins in the cycle after the error, as before the request
+register. ``loading`` falls after the last settling cycle.
 
 A load runs after every release of the capture reset, on a ``reload`` pulse,
 and after every frame error. During the capture reset LOADN is held low and
 ``loading`` high, and the load's two LOADN cycles are the first two cycles
-after the release. The moves owed to each lane are taken from the settings
-until the end of the first LOADN cycle. A request that comes by then, such as
-a ``reload`` in the first cycle after the release, is served by the running
-load. A request that comes later while a load runs is kept and served when it
-ends. ``sample_valid`` is low while a load runs and for three cycles after it,
-so the datapath is held. The loader's state is a ``tmr_reg``. The moves still
-owed to each lane are plain registers, like the tap counter inside each
-DELAYF. An upset in either can move a lane's sampling point, and the next load
-repairs it. The control domain sends ``reload`` at the start of every average,
-so an upset tap can disturb only the average in progress. On the frame lane
-the frame check usually catches it first.
+after the release. The moves owed to each lane are filled from the tap source
+while the loader is in its filling cycles. These are the first LOADN cycle of
+a requested load and both LOADN cycles after a reset. A request that reaches
+the loader in a filling cycle is served by the running load, which holds for a
+``reload`` in the first cycle after the release. A request that comes later
+while a load runs is kept and served when it ends. ``sample_valid`` is low
+while a load runs and for three cycles after it, so the datapath is held.
+
+After a relock the load starts at the release of the capture reset without a
+request, so the taps are restored in at most 264 cycles (2.2 us) as before the
+request register. A ``reload`` takes one cycle more. Both stay within the 10
+us for restoring the lane taps in the relock budget of Clocks and resets (Lost
+sample clock).
+
+The tap source (the settings, or the trainer's taps while it runs) and the
+frame slip are registered before the loader and the word assembly use them.
+The trainer changes its taps at least two cycles before a load fills the counts
+from them, and the register file sends ``reload`` 14 control cycles after it
+writes the settings, so the extra cycle never reaches a load.
+
+The loader's state, its count and the request are ``tmr_reg``. The loader is
+one hot and keeps three decodes of its next state as flags in the same
+register: the filling cycles, the cycles in which it decides between another
+MOVE pulse and the settling wait, and the last settling cycle. It therefore
+decides from voted bits and from ``owed``, a plain register per lane that
+holds (moves still owed != 0) one cycle after the count. The moves still owed
+to each lane, ``owed`` and the registered tap source are plain registers, like
+the tap counter inside each DELAYF. An upset in any of them can move a lane's
+sampling point, and the next load repairs it. The control domain sends
+``reload`` at the start of every average, so an upset tap can disturb only the
+average in progress. On the frame lane the frame check usually catches it
+first.
 
 The DELAYF figures used are 128 taps of 25 ps, a range of 3.2 ns, which is
 less than one bit (4.17 ns). They are assumed. The ECP5 and ECP5-5G Family
@@ -104,24 +128,42 @@ The sequencer then loads the chosen taps, reads the frame lane to set the
 frame slip (0 if it reads 1, 0 and 1 if it reads 0, 1), and checks that 64
 assembled samples alternate between 0x2AAA and 0x1555. It ends in ``done``
 with the taps on ``result_tap`` and the slip on ``result_frame_slip``, or in
-``error`` with the failing lanes in ``train_error_lane`` (bit 7 the frame lane,
-bit 8 the sample check). A training run takes about 46,000 capture cycles
-(0.38 ms). The control domain stores the results in the register file and then
-sends ``reload``. Until then the frame check runs with the old settings and
-may report frame errors. After a relock the stored taps are loaded again and
-no training is needed.
+``error`` with the failing lanes in ``train_error_lane`` (bit 7 the frame
+lane, bit 8 the sample check). A training run takes about 46,400 capture
+cycles (0.39 ms). The lane testbench's centred case took 46,423 cycles at
+commit aefd691 and 45,919 at dd95532. The control domain stores the results in
+the register file and then sends ``reload``. Until then the frame check runs
+with the old settings and may report frame errors. After a relock the stored
+taps are loaded again and no training is needed.
 
-The sequencer state and the results are ``tmr_reg``. The per-lane run trackers
-are plain registers, and the final sample check catches an upset in them
-during a training run. The trackers of the data lanes are records in a ring
-that turns once per step cycle and once per cycle of the first seven cycles at
-the end of a sweep. One update circuit therefore serves every lane, and the
-eye centres are read from the head of the ring in lane order. The ring, the
-eye centres and the frame lane's tracker have one clock enable each. Apart
-from the ``tmr_reg`` copies, which share the three protected reset nets, no
-register of the trainer has a set or reset. Holds and clears go through the
-data inputs instead, because each distinct clock enable takes a slice and each
-distinct set/reset net a logic tile of its own beside the ADC bank.
+The sequencer state, the registered ``train_start``, the results and the
+flags that select which result field is written are ``tmr_reg``. The
+sequencer is one hot. Every count that it decides on is kept as a flag in the
+sequencer register, set one cycle ahead and only in the state that reads it
+(the end of a wait, of the 32 watching cycles, of a step, of the sweep end and
+of the sample check, and the first seven cycles of the sweep end), and the
+busy, sweeping and second-sweep conditions are bits of their own. Each
+decision is therefore taken from voted bits without a compare. The flag for
+tap 127 follows the tap one cycle late, because a step ends at least 40 cycles
+after the tap changes. A wait ends in its third cycle or later, in the cycle
+after the loader was seen idle, which is two cycles per tap later than a
+decision from the loader's state itself. Each sample of the final check is
+judged in the cycle after it arrives, and the check ends one cycle later, so
+it still covers the same 64 samples.
+
+The per-lane run trackers are plain registers, and the final sample check
+catches an upset in them during a training run. The trackers of the data lanes
+are records in a ring that turns once per step cycle and once per cycle of the
+first seven cycles at the end of a sweep. One update circuit therefore serves
+every lane, and the eye centres are read from the head of the ring in lane
+order. The ring's copies of the tap and of the tracking condition are plain
+as well, because an upset in them corrupts one record as an upset in the ring
+does. The ring, the eye centres and the frame lane's tracker have
+one clock enable each. Apart from the ``tmr_reg`` copies, which share the
+three protected reset nets, no register of the trainer has a set or reset.
+Holds and clears go through the data inputs instead, because each distinct
+clock enable takes a slice and each distinct set/reset net a logic tile of its
+own beside the ADC bank.
 
 Capture buffer
 --------------
@@ -150,7 +192,17 @@ T. The place where the toggle changes gives the quadrant (0 to 3) of the
 capture edge, and in each cycle exactly one change is seen. A capture edge
 close to the DSP edge can show a change at both ends of the window, because
 the first and the last sample come from the same flop one period apart. That
-reading is taken as quadrant 3.
+reading is taken as quadrant 3. The reading, its validity and the edge it
+calls for are registered before the sequencer takes them, so a measurement
+uses the reading of the cycle before. Because the toggle is periodic, this
+changes no result.
+
+The start sequencer is one hot. The last counts of its quiet, measuring and
+start phases are flags set one cycle ahead in the sequencer's ``tmr_reg``,
+each read only in its own phase, so that its decisions need no compare of the
+count. The ``align`` pulse is registered into a ``tmr_reg`` at the buffer's
+input, because it arrives decoded from the restart counter, so everything
+above starts one DSP cycle after the pulse.
 
 The sequencer then raises one of two start levels on a ``clk_dsp`` edge
 (t0), through a plain launch flop. The capture side samples one level on the
@@ -210,10 +262,10 @@ falls between the start of the sample's first bit at the ``fco`` pin and R,
 which depends on the board, the clock insertion delay and the taps. For a
 fixed θ and fixed taps every figure stays the same across resets and relocks.
 
-The time from the write of an entry to its read was 14.9 to 23.3 ns over the
-sweep with nominal delays and 13.7 to 22.3 ns with routed delays, below three
-periods at every phase. An entry is therefore read well after it is written
-and more than five periods before it is written again.
+The time from the write of an entry to its read was 15.3 to 23.5 ns over the
+sweep with nominal delays and 13.8 to 22.0 ns with routed delays (commit
+6941d19), below three periods at every phase. An entry is therefore read well
+after it is written and more than five periods before it is written again.
 
 Dropout detection
 ~~~~~~~~~~~~~~~~~
@@ -323,8 +375,9 @@ results then do not depend on the timing of the loads and steps. The trained
 taps, frame slip, failing lanes and outcome must equal the file. Seven cases
 train and five fail, on the frame lane or on one to five data lanes. No case
 fails the final sample check. The RTL of commit 43667a4, before the trainer's
-ring, gives the same results, and a copy of the trainer that rounds the eye
-centre up differs in three cases.
+ring, and the RTL of commit aefd691, whose sequencer decides from flags, give
+the same results, and a copy of the trainer that rounds the eye centre up
+differs in three cases.
 
 ``tests/unit/lane/test_capture.py`` runs the receiver and the buffer with the
 DSP PLL model and a 200 ps setup and hold window on every flop that samples
@@ -353,6 +406,11 @@ with θ below 3.6 ns, and 9 at every other phase. Near a quadrant boundary the
 first alignment can store either edge (at θ = 1.5 to 1.8 ns with nominal
 delays), and the later alignments then keep the latency that goes with it.
 
+``tests/unit/lane/test_capture_depth.py`` runs the logic depth count of Logic
+depth below on ``adc_capture`` and requires no endpoint over its limit. A
+protected 64-bit register fed back through its own parity must fail the
+count, and does, and a netlist that is not flat cannot be counted.
+
 ``tests/unit/lane/test_capture_pnr.py`` places and routes one ADC's capture
 with the three PLLs and the strobe generator on the ADC0, clock and LED pins of
 the project's constraints (``tests/unit/lane/capture_check.v``), and packs the
@@ -361,6 +419,40 @@ DSP clocks reach 120 MHz, and that the largest start and toggle delays add to
 no more than 3T/8, which keeps r = 1 valid. A planted report with a long start
 path must fail this check, and does. With seed 1 the capture clock reached
 162.7 MHz and the DSP clock 204.8 MHz, and with seed 2 158.3 and 205.6 MHz.
+
+Logic depth
+-----------
+
+Because the three copies of every protected register are placed in stripes 10
+rows apart beside the ADC pins, a path that starts or ends at a copy crosses
+10 to 30 rows. Such a path may therefore have at most 4 LUT levels between
+flops, the voter counting as one, and every other path at most 6.
+``tests/unit/lane/logic_depth.py`` counts the LUT4 levels into every flop of a
+flat ``synth_ecp5`` netlist of ``adc_capture`` with ``IO_PRIMITIVES`` at 0. A
+carry cell counts one level from its data inputs and none along the chain. The
+unit's inputs count as flops. That holds for ``train_start``, ``reload`` and
+``align``, which are registered at the unit. The settings come from voted
+synchronizers and shadow registers, so in the whole design their paths have
+one level more than counted here.
+
+=============================================== =========== ===========
+Figure                                          dd95532     5ac27b6
+=============================================== =========== ===========
+Endpoints over the limit                        306         0
+Deepest path from or to a protected copy        6           4
+Deepest path between plain flops                6           6
+``ltp`` on LUT4 cells only                      6           6
+``ltp`` on LUT4 and carry cells                 18          18
+=============================================== =========== ===========
+
+The 306 endpoints of dd95532 were 199 in the trainer (its sequencer and the
+registers it feeds, such as the ring and the results), 79 in the receiver (the
+loader's state, MOVE, LOADN and the owed moves) and 28 on the DSP side of the
+buffer. Yosys ``ltp`` (``ltp w:* t:LUT4`` on the same netlist) reports the
+longest path of any kind. Its 6 levels started at the trainer's sequencer
+copies in dd95532 and lie between plain flops of the eye centre logic in
+5ac27b6. With carry cells, which it counts one per cell, both longest paths
+are the eye centre adder chain, so ``ltp`` alone does not show the change.
 
 Out-of-context timing
 ---------------------
@@ -375,25 +467,31 @@ nothing about the hop from IOLOGIC to the fabric, which the place and route
 check above covers. Paths between the three clocks are reported as delays and
 are not checked against a requirement.
 
-=============================== =================== ===================
-Figure                          ``adc_capture``     ``lane_rx`` alone
-=============================== =================== ===================
-``clk_cap`` Fmax, seeds 1 to 3  171.6, 172.4, 160.6 197.9 (seed 1)
-``clk_dsp`` Fmax, seeds 1 to 3  210.7, 203.2, 193.7
-``clk_dsp90`` Fmax, seed 1      530.2
-LUT4, all                       1,120               260
-LUT4, carry                     238                 64
-LUT4, distributed RAM           30                  0
-flip-flops                      918                 168
-clock and set/reset sets        12                  5
-clock-enable sets               15                  5
-EBR, MULT18X18D                 0, 0                0, 0
-start path a                    0.76 to 0.97 ns
-toggle path b                   0.77 to 1.00 ns
-=============================== =================== ===================
+=============================== =================== =================== ===================
+Figure                          ``adc_capture``     ``adc_capture``     ``lane_rx`` alone
+                                634df46             5ac27b6             5ac27b6
+=============================== =================== =================== ===================
+``clk_cap`` Fmax, seeds 1 to 3  171.6, 172.4, 160.6 183.3, 178.1, 183.5 256.8 (seed 1)
+``clk_dsp`` Fmax, seeds 1 to 3  210.7, 203.2, 193.7 245.2, 231.3, 235.2
+``clk_dsp90`` Fmax, seed 1      530.2               442.5
+LUT4, all                       1,120               1,060               290
+LUT4, carry                     238                 228                 64
+LUT4, distributed RAM           30                  30                  0
+flip-flops                      918                 1,048               251
+clock and set/reset sets        12                  12                  5
+clock-enable sets               15                  15                  5
+EBR, MULT18X18D                 0, 0                0, 0                0, 0
+start path a                    0.76 to 0.97 ns     0.76 to 0.94 ns
+toggle path b                   0.77 to 1.00 ns     0.77 to 0.97 ns
+=============================== =================== =================== ===================
 
-Both runs are from commit 634df46. The figures count the eight fabric
-stand-ins, which the real design does not have. Training accounts for about
-two thirds of the LUTs and flip-flops. The control sets are counted by
-``scripts/control_sets.py`` on the synthesized netlist. The three protected
-reset nets of each clock and the stand-ins' falling-edge flops are among them.
+The ``lane_rx`` run of 634df46 reached 197.9 MHz with 260 LUT4 and 168
+flip-flops. The figures count the eight fabric stand-ins, which the real
+design does not have. Training accounts for about two thirds of the LUTs and
+flip-flops. The flags, the one-hot states, the registered commands and the
+registered tap source of 5ac27b6 add 130 flip-flops (about 100 of them in the
+copies of protected registers) and take away 60 LUT4, and the placement needs
+137 logic tiles for its control sets instead of 120. The control sets are
+counted by ``scripts/control_sets.py`` on the synthesized netlist. The three
+protected reset nets of each clock and the stand-ins' falling-edge flops are
+among them.
