@@ -262,9 +262,9 @@ falls between the start of the sample's first bit at the ``fco`` pin and R,
 which depends on the board, the clock insertion delay and the taps. For a
 fixed θ and fixed taps every figure stays the same across resets and relocks.
 
-The time from the write of an entry to its read was 15.3 to 23.5 ns over the
-sweep with nominal delays and 13.8 to 22.0 ns with routed delays (commit
-6941d19), below three periods at every phase. An entry is therefore read well
+The time from the write of an entry to its read was 14.9 to 23.1 ns over the
+sweep with nominal delays and 14.1 to 22.3 ns with routed delays (commit
+5ac27b6), below three periods at every phase. An entry is therefore read well
 after it is written and more than five periods before it is written again.
 
 Dropout detection
