@@ -38,10 +38,11 @@ module ecc_ram #(
     localparam ROW_W = ADDR_W - BANK_BITS;
     localparam ROWS = 1 << ROW_W;
     localparam SELECT_W = BANK_BITS > 0 ? BANK_BITS : 1;
+    localparam PIPE = READ_LATENCY > 3 ? 4 : 3;
 
     // storage
-    // a read of the word being written in the same cycle returns undefined data in the EBR, so
-    // the scrubber never collides and no bypass is built (users must not read a word as it is written)
+    // a read of the word being written in the same cycle returns undefined data in the EBR. No
+    // bypass is built, users must not read a word as it is written, and a scrub read that does is void.
     // Banks of a deep memory sit side by side in one wide row, which Yosys maps to EBRs one
     // deep, so the bank multiplexer can follow a register instead of the EBR output.
     (* no_rw_check *)
@@ -62,22 +63,24 @@ module ecc_ram #(
     secded_encode #(.DATA_W(DATA_W)) encoder (.data(wr_data), .codeword(wr_word));
 
     // scrubber state
+    reg              scrub_reset;
     reg [ADDR_W-1:0] scrub_addr;
-    reg              scrub_busy;
+    reg              scrub_ready;
+    reg              scrub_sent;
+    reg [PIPE-2:0]   scrub_arrive;
     reg              scrub_dirty;
-    reg              wb_pending;
-    reg [CODE_W-1:0] wb_word;
-
     reg              scrub_hit;
-
-    wire user_wr = wr_en && !rst;
-    wire user_rd = rd_en && !rst;
+    reg              scrub_last;
+    reg              wb_pending;
+    reg              wb_write;
+    reg [CODE_W-1:0] wb_word;
 
     // user write into the EBR
     // WRITE_REGISTER takes the encoded word to a register first, so the encoder no longer
     // drives the EBR inputs. The word is then written one cycle after wr_en, and a read of
     // that word in the cycle after wr_en is a read while it is written.
     wire              store_we;
+    wire              store_busy;
     wire [ADDR_W-1:0] store_addr;
     wire [CODE_W-1:0] store_word;
 
@@ -88,33 +91,40 @@ module ecc_ram #(
             reg [CODE_W-1:0] stage_word;
 
             always @(posedge clk) begin
-                stage_we   <= user_wr;
+                if (rst)
+                    stage_we <= 1'b0;
+                else
+                    stage_we <= wr_en;
                 stage_addr <= wr_addr;
                 stage_word <= wr_word;
             end
 
             assign store_we   = stage_we;
+            assign store_busy = stage_we;
             assign store_addr = stage_addr;
             assign store_word = stage_word;
         end else begin : unstaged
-            assign store_we   = user_wr;
+            assign store_we   = wr_en && !rst;
+            assign store_busy = wr_en;
             assign store_addr = wr_addr;
             assign store_word = wr_word;
         end
     endgenerate
 
-    wire scrub_collision = (user_wr && (wr_addr == scrub_addr)) || (store_we && (store_addr == scrub_addr));
-    wire scrub_issue = !rst && !user_rd && !scrub_hold && !scrub_busy && !scrub_collision;
+    // port sharing
+    // A scrub read goes out whenever the read port is free, also while the same word is written.
+    // Such a read is void. scrub_hit reports it one cycle later, its result is dropped in front of
+    // the decoder and the scrubber moves on, because the word was just rewritten. The write-back
+    // waits for a cycle with both ports idle and is cancelled by any write that scrub_hit reports.
+    wire scrub_issue = scrub_ready && !scrub_sent && !scrub_reset && !rd_en && !scrub_hold;
+    wire wb_issue = wb_pending && !wb_write && !scrub_hit && !scrub_reset && !store_busy && !rd_en && !scrub_hold;
 
-    // the write-back waits for a cycle with both ports idle, so no read address compare sits in
-    // front of the write enable. A user write to the scrubbed word is seen a cycle late through
-    // scrub_hit, which cancels a write-back still pending.
-    wire wb_write = wb_pending && !scrub_hit && !user_wr && !store_we && !user_rd && !scrub_hold && !rst;
-
-    wire              ram_we = store_we || wb_write;
-    wire [ADDR_W-1:0] ram_waddr = store_we ? store_addr : scrub_addr;
-    wire [CODE_W-1:0] ram_wdata = store_we ? store_word : wb_word;
-    wire [ADDR_W-1:0] ram_raddr = user_rd ? rd_addr : scrub_addr;
+    // rst blocks the write-back at the port only, because the scrubber may hold anything until
+    // scrub_reset has cleared it
+    wire              ram_we = store_we || (wb_issue && !rst);
+    wire [ADDR_W-1:0] ram_waddr = store_busy ? store_addr : scrub_addr;
+    wire [CODE_W-1:0] ram_wdata = store_busy ? store_word : wb_word;
+    wire [ADDR_W-1:0] ram_raddr = rd_en ? rd_addr : scrub_addr;
 
     generate
         if (BANK_BITS > 0) begin : bank_write
@@ -138,7 +148,7 @@ module ecc_ram #(
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (user_rd && ram_we && rd_addr == ram_waddr)
+        if (rd_en && !rst && ram_we && rd_addr == ram_waddr)
             $display("WARNING %m: read of address %0d while it is written, data undefined in hardware", rd_addr);
 `endif
 
@@ -152,9 +162,14 @@ module ecc_ram #(
     wire dec_uncorrectable;
 
     always @(posedge clk) begin
-        read_valid <= (user_rd || scrub_issue) && !rst;
+        if (rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= rd_en || scrub_issue;
         read_scrub <= scrub_issue;
     end
+
+    wire read_kept = read_valid && !(read_scrub && scrub_hit);
 
     // bank select
     wire              raw_valid;
@@ -171,7 +186,7 @@ module ecc_ram #(
 
             always @(posedge clk) begin
                 read_bank     <= ram_raddr[ADDR_W-1:ROW_W];
-                capture_valid <= read_valid && !rst;
+                capture_valid <= read_kept && !rst;
                 capture_scrub <= read_scrub;
                 capture_bank  <= read_bank;
                 capture_word  <= ram_q;
@@ -186,11 +201,11 @@ module ecc_ram #(
             always @(posedge clk)
                 read_bank <= ram_raddr[ADDR_W-1:ROW_W];
 
-            assign raw_valid = read_valid;
+            assign raw_valid = read_kept;
             assign raw_scrub = read_scrub;
             assign raw_word  = ram_q[read_bank*CODE_W +: CODE_W];
         end else begin : direct
-            assign raw_valid = read_valid;
+            assign raw_valid = read_kept;
             assign raw_scrub = read_scrub;
             assign raw_word  = ram_q;
         end
@@ -211,48 +226,86 @@ module ecc_ram #(
     );
 
     wire result_valid = dec_valid && !rst;
-    wire scrub_result = result_valid && dec_scrub;
 
     assign rd_valid = result_valid && !dec_scrub;
     assign rd_corrected = dec_corrected;
     assign rd_uncorrectable = dec_uncorrectable;
 
+    // address compare
+    // the pair results are kept, otherwise ABC chains the compare five LUTs deep where it has slack
+    localparam PAIRS = (ADDR_W + 1) / 2;
+    (* keep *) wire [PAIRS-1:0] pair_equal;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < PAIRS; pair = pair + 1) begin : compare
+            if (2 * pair + 1 < ADDR_W) begin : two
+                assign pair_equal[pair] = store_addr[2*pair +: 2] == scrub_addr[2*pair +: 2];
+            end else begin : one
+                assign pair_equal[pair] = store_addr[2*pair] == scrub_addr[2*pair];
+            end
+        end
+    endgenerate
+
     // scrub sequence
-    wire scrub_done = (scrub_result && !(dec_corrected && !scrub_dirty && !scrub_hit))
-                   || (wb_pending && (scrub_hit || wb_write));
+    // The scrubber is reset from a registered copy of rst and takes its decisions from registers
+    // only. It issues no read in the cycle of that copy, because the read would outlive the reset.
+    // scrub_arrive follows the read to the decoder output, which rst has already emptied.
+    // scrub_addr holds for at least one cycle before every done, so scrub_last is current there.
+    wire scrub_void = scrub_sent && scrub_hit;
+    wire scrub_result = scrub_arrive[PIPE-2];
+    wire scrub_keep = dec_corrected && !scrub_dirty && !scrub_hit;
+    wire scrub_done = scrub_void || (scrub_result && !scrub_keep) || (wb_pending && (scrub_hit || wb_write));
+
+    always @(posedge clk)
+        scrub_reset <= rst;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (scrub_reset) begin
             scrub_addr   <= {ADDR_W{1'b0}};
-            scrub_busy   <= 1'b0;
+            scrub_ready  <= 1'b1;
+            scrub_sent   <= 1'b0;
+            scrub_arrive <= {PIPE-1{1'b0}};
             scrub_dirty  <= 1'b0;
             scrub_hit    <= 1'b0;
+            scrub_last   <= 1'b0;
             wb_pending   <= 1'b0;
+            wb_write     <= 1'b0;
             scrub_sweeps <= {COUNT_W{1'b0}};
         end else begin
-            scrub_hit <= scrub_collision;
+            scrub_hit    <= store_busy && &pair_equal;
+            scrub_sent   <= scrub_issue;
+            scrub_arrive <= {scrub_arrive[PIPE-3:0], scrub_sent && !scrub_hit};
+            scrub_last   <= &scrub_addr;
+            wb_write     <= wb_issue;
 
-            if (scrub_issue) begin
-                scrub_busy  <= 1'b1;
+            if (scrub_sent)
                 scrub_dirty <= 1'b0;
-            end else if (scrub_hit) begin
+            else if (scrub_hit)
                 scrub_dirty <= 1'b1;
-            end
 
-            if (scrub_result && dec_corrected && !scrub_dirty && !scrub_hit) begin
+            if (scrub_sent && !scrub_hit)
+                scrub_ready <= 1'b0;
+
+            if (scrub_result && scrub_keep) begin
                 wb_pending <= 1'b1;
                 wb_word    <= dec_word;
             end
 
             if (scrub_done) begin
-                wb_pending <= 1'b0;
-                scrub_busy <= 1'b0;
-                scrub_addr <= scrub_addr + 1'b1;
-                if (&scrub_addr)
+                scrub_ready <= 1'b1;
+                wb_pending  <= 1'b0;
+                scrub_addr  <= scrub_addr + 1'b1;
+                if (scrub_last)
                     scrub_sweeps <= scrub_sweeps + 1'b1;
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // testbench view: a scrub was issued and its address will still move on
+    wire scrub_busy = scrub_sent || !scrub_ready;
+`endif
 
     // error counters
     always @(posedge clk) begin
@@ -262,11 +315,11 @@ module ecc_ram #(
             cnt_corrected     <= {COUNT_W{1'b0}};
             cnt_uncorrectable <= {COUNT_W{1'b0}};
         end else begin
-            err_corrected     <= result_valid && dec_corrected;
-            err_uncorrectable <= result_valid && dec_uncorrectable;
-            if (result_valid && dec_corrected && !(&cnt_corrected))
+            err_corrected     <= dec_valid && dec_corrected;
+            err_uncorrectable <= dec_valid && dec_uncorrectable;
+            if (dec_valid && dec_corrected && !(&cnt_corrected))
                 cnt_corrected <= cnt_corrected + 1'b1;
-            if (result_valid && dec_uncorrectable && !(&cnt_uncorrectable))
+            if (dec_valid && dec_uncorrectable && !(&cnt_uncorrectable))
                 cnt_uncorrectable <= cnt_uncorrectable + 1'b1;
         end
     end
@@ -380,6 +433,8 @@ module ecc_ram #(
     end
 
     // outcome of the flipped word: decoded by a read or the scrubber, then rewritten
+    wire user_wr = wr_en && !rst;
+
     always @(posedge clk) begin
         if (user_wr)
             upset_recent <= wr_addr;
@@ -393,7 +448,7 @@ module ecc_ram #(
                          $time);
                 upset_live <= 1'b0;
             end
-            if ((user_rd || scrub_issue) && ram_raddr == upset_addr)
+            if ((rd_en && !rst || scrub_issue) && ram_raddr == upset_addr)
                 upset_read <= 1'b1;
         end
         if (result_valid && (dec_corrected || dec_uncorrectable) && !upset_decoded && (upset_live || upset_read)) begin

@@ -126,21 +126,29 @@ module tb_accum #(
     end
 
     // Aim the scrubber at a point whose update is being read, with a correctable error in
-    // its word. A scrub read still in flight moves the scrub address on by one when it
-    // completes, so the address is set one short in that case.
+    // its word. The scrubber restarts on that word two cycles after the read, whatever it was
+    // doing, so that without the hold its write-back would follow the update's write.
     reg        collide = 1'b0;
     reg [11:0] collide_addr = 12'd0;
     integer    collisions = 0;
+    integer    aim_wait = 0;
 
     always @(negedge clk) begin
+        if (aim_wait > 0) begin
+            aim_wait = aim_wait - 1;
+            if (aim_wait == 0) begin
+                dut.sum[0].ram.scrub_addr = collide_addr;
+                dut.sum[0].ram.scrub_ready = 1'b1;
+                dut.sum[0].ram.scrub_sent = 1'b0;
+                dut.sum[0].ram.scrub_arrive = 0;
+                dut.sum[0].ram.wb_pending = 1'b0;
+            end
+        end
         if (collide && dut.read_issue && dut.rmw[0] && dut.addr[11:0] == collide_addr) begin
             // buffer bit 11 picks the bank, which is the upper half of the stored row
             dut.sum[0].ram.mem[collide_addr[10:0]] = dut.sum[0].ram.mem[collide_addr[10:0]] ^
                 (144'd32 << (collide_addr[11] ? 72 : 0));
-            if (dut.sum[0].ram.scrub_busy)
-                dut.sum[0].ram.scrub_addr = collide_addr - 1'b1;
-            else
-                dut.sum[0].ram.scrub_addr = collide_addr;
+            aim_wait = 2;
             collisions = collisions + 1;
         end
     end

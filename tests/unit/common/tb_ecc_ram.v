@@ -50,6 +50,12 @@ module tb_ecc_ram;
     reg [15:0]       sweeps_start, corrected_start;
     reg [ADDR_W-1:0] target;
     reg [1023:0]     path;
+    integer          same_cycle = 0;
+
+    // a scrub read of the word that the EBR port writes in the same cycle
+    always @(posedge clk)
+        if (dut.scrub_issue && dut.ram_we && dut.ram_waddr == dut.ram_raddr)
+            same_cycle = same_cycle + 1;
 
     // stored code words, the banks of a row side by side
     function [CODE_W-1:0] stored;
@@ -174,6 +180,7 @@ module tb_ecc_ram;
             @(negedge clk);
             cycles = cycles + 1;
         end
+        $display("repair sweep of %0d words took %0d cycles", DEPTH, cycles);
         sweeps_start = scrub_sweeps;
         cycles = 0;
         while (scrub_sweeps != sweeps_start + 16'd1) begin
@@ -199,7 +206,7 @@ module tb_ecc_ram;
         store(3, word);
         for (i = 0; i < 8 * DEPTH; i = i + 1) begin
             @(negedge clk);
-            if (dut.scrub_issue || dut.wb_write) fail("scrub while held");
+            if (dut.scrub_issue || dut.wb_issue) fail("scrub while held");
         end
         if (scrub_sweeps != sweeps_start || stored(3) !== word) fail("scrub while held");
         store(3, golden[3]);
@@ -233,6 +240,50 @@ module tb_ecc_ram;
             scrub_hold = 1'b1;
             read_check(target, new_data, 1'b0, 1'b0);
         end
+
+        // scrub read and user write of one word in one cycle, with wr_en in the cycle of the scrub
+        // read and one cycle before it, so that a registered write lands with the read
+        same_cycle = 0;
+        for (offset = 0; offset < 2; offset = offset + 1) begin
+            scrub_hold = 1'b1;
+            target = (offset * 91 + 17) % DEPTH;
+            word = stored(target);
+            word[(offset + 3) % CODE_W] = ~word[(offset + 3) % CODE_W];
+            store(target, word);
+            new_data = {DATA_W{1'b0}} | (offset * 32'h6a09e667 + 3);
+            corrected_start = cnt_corrected;
+
+            // park the scrubber on the target, then release it with the write
+            @(negedge clk);
+            scrub_hold = 1'b0;
+            while (!(dut.scrub_ready && !dut.scrub_sent && dut.scrub_addr == target)) @(negedge clk);
+            scrub_hold = 1'b1;
+            @(negedge clk);
+            if (offset == 1) begin
+                wr_en = 1'b1;
+                wr_addr = target;
+                wr_data = new_data;
+                @(negedge clk);
+                wr_en = 1'b0;
+                scrub_hold = 1'b0;
+            end else begin
+                wr_en = 1'b1;
+                wr_addr = target;
+                wr_data = new_data;
+                scrub_hold = 1'b0;
+                @(negedge clk);
+                wr_en = 1'b0;
+            end
+            repeat (12) @(negedge clk);
+            scrub_hold = 1'b1;
+            repeat (4) @(negedge clk);
+            if (dut.scrub_addr == target) fail("scrubber stuck on the written word");
+            // a registered write from the read cycle lands after the read, which then counts the flip
+            if (cnt_corrected - corrected_start != (WRITE_REGISTER && offset == 0 ? 1 : 0))
+                fail("corrected count around the write");
+            read_check(target, new_data, 1'b0, 1'b0);
+        end
+        if (same_cycle != 1) fail("scrub read and write of one word in one cycle not made");
 
         // reset in mid traffic, then an access in the first cycle after it
         scrub_hold = 1'b0;

@@ -1,5 +1,6 @@
 import random
 import re
+import zlib
 from itertools import combinations
 
 import pytest
@@ -51,6 +52,9 @@ def test_ecc_ram(data_width, addr_width, latency, bank_bits, write_register):
     out = run_tb(binary, [f"+vectors={vectors}"])
     sweep = re.search(r"idle sweep of (\d+) words took (\d+) cycles", out)
     assert sweep and int(sweep.group(2)) <= (latency + 1) * int(sweep.group(1)) + 4
+    # every word of this sweep is written back, two more cycles each
+    repair = re.search(r"repair sweep of (\d+) words took (\d+) cycles", out)
+    assert repair and int(repair.group(2)) <= (latency + 3) * int(repair.group(1)) + 4
 
 
 def test_ecc_ram_collision_check_catches_lost_write():
@@ -84,16 +88,26 @@ def test_ecc_ram_bank_mutant_is_caught(old, new):
         run_tb(binary, [f"+vectors={vectors}"])
 
 
-def test_ecc_ram_registered_write_without_staged_compare_is_caught():
-    # the scrubber must not read a word in the cycle in which its registered write lands
+@pytest.mark.parametrize("old,new,write_register", [
+    ("wire read_kept = read_valid && !(read_scrub && scrub_hit);", "wire read_kept = read_valid;", 0),
+    ("wire read_kept = read_valid && !(read_scrub && scrub_hit);", "wire read_kept = read_valid;", 1),
+    ("scrub_hit    <= store_busy && &pair_equal;", "scrub_hit    <= wr_en && wr_addr == scrub_addr;", 1),
+    ("(wb_pending && (scrub_hit || wb_write))", "(wb_pending && wb_write)", 0),
+])
+def test_ecc_ram_scrub_collision_mutant_is_caught(old, new, write_register):
+    # a void scrub read must be dropped, the registered write compared where it lands, and a
+    # pending write-back cancelled by a later user write
     source = (ROOT / "rtl" / "common" / "ecc_ram.v").read_text()
-    old = " || (store_we && (store_addr == scrub_addr))"
     assert old in source
-    out = BUILD / "unit" / "common" / "ecc_ram_staged_mutant"
+    name = f"ecc_ram_scrub_mutant_{zlib.crc32((old + new).encode()) % 10000}_{write_register}"
+    out = BUILD / "unit" / "common" / name
     out.mkdir(parents=True, exist_ok=True)
     mutant = out / "ecc_ram.v"
-    mutant.write_text(source.replace(old, ""))
+    mutant.write_text(source.replace(old, new))
     others = [f for f in rtl_files(COMMON) if not f.endswith("/ecc_ram.v")]
-    binary, vectors = build_and_run("ecc_ram_staged_mutant", 64, 9, others + [str(mutant)], 4, 1, 1)
+    if write_register:
+        binary, vectors = build_and_run(name, 64, 9, others + [str(mutant)], 4, 1, 1)
+    else:
+        binary, vectors = build_and_run(name, 16, 6, others + [str(mutant)])
     with pytest.raises(pytest.fail.Exception):
         run_tb(binary, [f"+vectors={vectors}"])
