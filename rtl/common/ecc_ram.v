@@ -117,10 +117,11 @@ module ecc_ram #(
     // the decoder and the scrubber moves on, because the word was just rewritten. The write-back
     // waits for a cycle with both ports idle and is cancelled by any write that scrub_hit reports.
     wire scrub_issue = scrub_ready && !scrub_sent && !scrub_reset && !rd_en && !scrub_hold;
-    wire wb_issue = wb_pending && !wb_write && !scrub_hit && !scrub_reset && !store_busy && !rd_en && !scrub_hold;
+    wire wb_issue = wb_pending && !scrub_hit && !store_busy && !rd_en && !scrub_hold;
 
-    // rst blocks the write-back at the port only, because the scrubber may hold anything until
-    // scrub_reset has cleared it
+    // A write-back can go out again in the cycle after it, before wb_pending clears. It writes the
+    // same word, because the port was not free for a user write in between. rst blocks the
+    // write-back at the port only, to keep it out of the scrubber's logic.
     wire              ram_we = store_we || (wb_issue && !rst);
     wire [ADDR_W-1:0] ram_waddr = store_busy ? store_addr : scrub_addr;
     wire [CODE_W-1:0] ram_wdata = store_busy ? store_word : wb_word;
