@@ -253,35 +253,71 @@ syndrome stage. At ``READ_LATENCY`` 3 the bank is selected straight after the
 EBR, as before. An ``INIT_FILE`` for a banked memory holds rows, with the code
 word of address ``b * 2**(ADDR_W - BANK_BITS) + r`` in bits ``b * CODE_W`` and
 up of row ``r``. Banks should be used where the code word is a multiple of 9
-bits, so that no EBR is shared between two banks. With ``BANK_BITS`` = 0 the
-RTL is the single-bank memory of before, which a Yosys equivalence check
-(``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct -seq 5``) proved
-against commit 43667a4 at 8 data bits and 16 words for latency 3 and 4.
+bits, so that no EBR is shared between two banks. When banks were added
+(3b5421f), a Yosys equivalence check (``equiv_make``, ``equiv_simple -seq 5``,
+``equiv_induct -seq 5``) proved the RTL with ``BANK_BITS`` = 0 equivalent to
+commit 43667a4 at 8 data bits and 16 words for latency 3 and 4. The scrubber
+has changed since then, so the check does not apply to the current RTL.
 
 ``WRITE_REGISTER`` (default 0) registers the encoded user write before the
 EBR, so the encoder no longer drives the EBR data inputs across the die. The
 word is then written one cycle after ``wr_en``, and a read of it in that
-next cycle is a read while it is written. The scrubber does not read a word
-whose registered write lands in that cycle, and a write-back waits for a
-cycle without one. With the default the RTL is proven equivalent to commit
-43667a4 as above.
+next cycle is a read while it is written. The scrubber compares its address
+with the write that reaches the EBR, so with this option a scrub read in the
+cycle in which the registered write lands is void, as described below.
 
 A read of the word that is being written in the same cycle returns undefined
 data in the EBR. No bypass is built, the users never do it, and the simulation
 model prints a warning when it happens.
 
-The scrubber walks the addresses in order. It issues a read in a cycle in which
-``rd_en`` and ``scrub_hold`` are low and the write port is not writing the
-scrubbed address, and it has one read in flight at a time. A word decoded with
-a correctable error is written back in the first following cycle in which
-``rd_en``, ``wr_en`` and ``scrub_hold`` are all low. The write-back is
-cancelled when the user writes that address at any time between the scrub
-read and the write-back, so a write-back never replaces newer data. A write
-in the cycle just before the write-back is seen through a registered address
-compare, which keeps the compare out of the write-enable path. A
-unit that keeps words in flight outside the RAM (a read-modify-write pipeline)
-holds ``scrub_hold`` high while it has any in flight, or for all of its busy
-periods.
+The scrubber walks the addresses in order with one read in flight at a time.
+It issues a read in a cycle in which ``rd_en`` and ``scrub_hold`` are low. A
+word decoded with a correctable error is written back in the first following
+cycle in which the write port is free and ``rd_en`` and ``scrub_hold`` are
+low, and the scrubber moves to the next address one cycle after the
+write-back. The write-back is cancelled when the word is written at any time
+between the scrub read and the write-back, so a write-back never replaces
+newer data. A unit that keeps words in flight outside the RAM (a
+read-modify-write pipeline) holds ``scrub_hold`` high while it has any in
+flight, or for all of its busy periods.
+
+Every scrub decision is taken from registers. ``rd_en``, ``wr_en`` and
+``scrub_hold`` only steer the EBR ports in the cycle itself, and the scrubber
+learns what happened through these registers one cycle later:
+
+==================== ==========================================================
+Register             Function
+==================== ==========================================================
+``scrub_reset``      registered copy of ``rst``, the only reset of the scrubber
+``scrub_ready``      a read of ``scrub_addr`` is due
+``scrub_sent``       the read went out in the previous cycle
+``scrub_arrive``     follows the read to the decoder output
+``scrub_hit``        the EBR was written at ``scrub_addr`` in the previous cycle
+``scrub_dirty``      ``scrub_hit`` was seen since the read
+``wb_pending``       a corrected word waits for its write-back
+``wb_write``         the write-back went out in the previous cycle
+``scrub_last``       ``scrub_addr`` is the last address of a sweep
+==================== ==========================================================
+
+A scrub read can therefore meet a user write of the same word in the same
+cycle, whose read data is undefined in the EBR. Such a read is void.
+``scrub_hit`` reports it one cycle later, when the read is still in front of
+the decoder, and the read is dropped there. It is neither counted nor written
+back, and the scrubber moves to the next address, because the word was
+rewritten in that cycle. A write of the word after the read is reported by
+``scrub_hit`` in the same way. It sets ``scrub_dirty``, cancels a pending
+write-back and blocks the write-back in the cycle in which it is reported, so
+no write-back can follow a user write of its word. A write-back may go out a
+second time in the cycle after the first, before ``wb_pending`` clears. It
+writes the same word again, because the port was not free for a user write in
+between. The address compare is built from two-bit partial compares that are
+kept through synthesis, so that ABC does not chain it deeper than three LUTs.
+
+The scrubber leaves reset one cycle after ``rst``, and it issues no read in a
+cycle in which ``scrub_reset`` is high, because that read would still be in
+the decoder after the reset. ``rst`` reaches the scrubber only through
+``scrub_reset``. It still gates the user write, the write-back at the EBR port
+and the read pipeline, so the ports are ignored while it is high.
 
 An uncorrectable word is counted and flagged but never written back.
 
@@ -294,37 +330,71 @@ open counter together with its incrementer when the design is flattened, so
 the ``ecc_ram_regs`` row is what an instance costs inside a unit that ignores
 its counters. The three counters cost 15 LUT4, 24 CCU2C and 48 flip-flops
 when they are used. Fmax at latency 3 and 4 is set by the EBR clock-to-output
-time (4.1 to 4.3 ns). Against the version before the write-back rule above
-(e3c83fc: 423, 426 and 411 LUT4, 294, 368 and 406 flip-flops, 131.96, 192.49
-and 197.01 MHz) the write enable is two LUT levels deep instead of five, and
-10 to 18 LUT4 are saved for one more flip-flop. The longest logic left in
-``ecc_ram_regs`` is the encoder, five to six LUT levels from ``wr_data`` to
-the EBR data input, because Yosys shares XOR terms between the check rows.
+time (4.1 to 4.3 ns), in every row the path from the EBR output to the raw
+word register or the syndrome. The figures are of f3aa39e. The column before
+is dd95532, the last version with the combinational scrub decision, run the
+same way (416, 412 and 402 LUT4, 295, 369 and 407 flip-flops). The new
+scrubber costs six or seven flip-flops and saves 1 to 23 LUT4 per instance at
+the sizes of the next table. The Fmax changes are small, and only seed 1 was
+run.
 
-=========================== ===== ===== ===== ====== ==========
-Unit, latency               LUT4  CCU2C FF    DP16KD Fmax, MHz
-=========================== ===== ===== ===== ====== ==========
-``ecc_ram``, 3              413   29    295   2      130.72
-``ecc_ram_l4``, 4           415   29    369   2      190.59
-``ecc_ram_regs``, 4         393   5     407   2      195.69
-=========================== ===== ===== ===== ====== ==========
+=========================== ===== ===== ===== ====== ========== ==========
+Unit, latency               LUT4  CCU2C FF    DP16KD Fmax, MHz  Before
+=========================== ===== ===== ===== ====== ========== ==========
+``ecc_ram``, 3              405   29    301   2      126.37     126.49
+``ecc_ram_l4``, 4           411   29    376   2      194.74     194.63
+``ecc_ram_regs``, 4         391   5     413   2      191.61     193.12
+=========================== ===== ===== ===== ====== ========== ==========
+
+The next table gives the logic depth of the scrubber at the sizes that the
+units use, as the longest chain of LUT4 and CCU2C cells in the netlist of
+``synth_ecp5 -nowidelut`` from any flip-flop, EBR or port to the scrub state
+and to the EBR write enable, address and byte-enable pins, before (dd95532)
+and after (f3aa39e). The last column is the depth from ``rst`` to the scrub
+state. Before, the reset and the write enable passed through the address
+compare into the next-state logic of ``scrub_busy``, ``scrub_dirty`` and
+``wb_pending``. Now ``rst`` feeds only the D input of ``scrub_reset``. The
+longest logic of every instance is still the encoder, five to six LUT levels
+from ``wr_data`` to the EBR data input, because Yosys shares XOR terms
+between the check rows.
+
+======================================== =========== =========== ===========
+Instance (bits x words, latency)         Scrub state Write port  ``rst`` to
+                                                                 scrub state
+======================================== =========== =========== ===========
+64 x 512, 3 (``ecc_ram``)                6 to 3      2 to 3      6 to none
+64 x 512, 4 (``ecc_ram_l4``)             6 to 3      2 to 3      6 to none
+48 x 256, 4 (decimator FIR history)      5 to 3      2 to 3      5 to none
+49 x 4,096, 4 (FFT delay line)           5 to 3      2 to 3      4 to none
+64 x 4,096, 4, two banks, registered     5 to 3      5 to 4      5 to none
+write (accumulator sums)
+======================================== =========== =========== ===========
+
+With the unregistered write, the mapped write enable is one level deeper than
+before and stays within three levels.
 
 Scrub interval
 --------------
 
-Each scrubbed word needs one cycle in which the read port is free, followed by
-``READ_LATENCY`` cycles in which the ports may be used. A word with a
-correctable error also needs one cycle in which both ports are idle. Every
-cycle of a sweep is therefore either one of these ``N (READ_LATENCY + 1)``
-cycles or a cycle in which a user port or ``scrub_hold`` is busy. When ``u`` is
-the fraction of cycles in which ``rd_en``, ``wr_en`` or ``scrub_hold`` is high,
-a sweep of ``N = 2**ADDR_W`` words takes at most
+Each scrubbed word needs one cycle in which ``rd_en`` and ``scrub_hold`` are
+low, followed by ``READ_LATENCY`` cycles in which the ports may be used. A
+void read ends the word after two cycles instead. A word that is written back
+also needs one cycle in which both ports are idle and one more cycle in which
+the ports may be used, and a cancelled write-back needs one cycle. When ``E``
+words of a sweep are written back, every cycle of the sweep is therefore
+either one of ``N (READ_LATENCY + 1) + 2 E`` cycles or a cycle in which a user
+port or ``scrub_hold`` is busy. When ``u`` is the fraction of cycles in which
+``rd_en``, ``wr_en`` or ``scrub_hold`` is high, a sweep of ``N = 2**ADDR_W``
+words takes at most
 
-    T = N (READ_LATENCY + 1) / (f_clk (1 - u))
+    T = (N (READ_LATENCY + 1) + 2 E) / (f_clk (1 - u))
 
 The specification requires every sweep to finish within 100 ms. The table
-gives ``T`` for idle ports at latency 3 (multiply by 1.25 for latency 4) and
-the smallest idle fraction ``1 - u`` that still meets 100 ms.
+gives ``T`` for idle ports and a sweep without upsets (``E`` = 0) at latency 3
+(multiply by 1.25 for latency 4), and the smallest idle fraction ``1 - u`` that
+still meets 100 ms. A sweep that writes back every word (``E = N``) takes
+``(READ_LATENCY + 3) / (READ_LATENCY + 1)`` times as long, 1.5 times at
+latency 3, which leaves every row far inside the limit.
 
 =========== ========= ================= ==========================
 Words       Clock     T, idle ports     Idle fraction for 100 ms
@@ -340,11 +410,12 @@ Words       Clock     T, idle ports     Idle fraction for 100 ms
 
 The units at 7.5 MS/s leave at least 15 of every 16 cycles idle, and the FFT
 and accumulator RAMs are idle outside their bursts for about 74 % of the time,
-so every RAM of the design sweeps in well under 1 ms. The tests measure 256
-cycles for a 64-word sweep at latency 3 with idle ports, which is the
-``4 N`` of the formula. An upset in the scrub address counter, which is not
-triplicated, can skip part of one sweep, so the bound for any one word is two
-sweeps.
+so every RAM of the design sweeps in well under 1 ms. With idle ports the
+tests measure 256 cycles for a 64-word sweep at latency 3, which is the ``4 N``
+of the formula, and 384 cycles (``6 N``) for the sweep that writes back all 64
+words.
+An upset in the scrub address counter, which is not triplicated, can skip part
+of one sweep, so the bound for any one word is two sweeps.
 
 Read-only memory with SECDED
 ----------------------------
@@ -368,12 +439,15 @@ Test                             What it shows
                                  flip detected, the committed matrix is current
 ``test_ecc_ram.py``              encoder and decoder bit-exact against the model
                                  for every single and double flip at 8, 18, 32
-                                 and 64 bits, scrub sweep repairs every word,
-                                 ``scrub_hold``, write-back cancelled by a user
-                                 write at seven offsets, reset in mid traffic,
-                                 the same with two and four banks at latency 4,
-                                 four banks at latency 3 and a registered
-                                 write at latency 4 and 3
+                                 and 64 bits, scrub sweep repairs every word
+                                 within the sweep bound, ``scrub_hold``,
+                                 write-back cancelled by a user write at seven
+                                 offsets, a scrub read and a user write of one
+                                 word in one cycle (user data kept, void read
+                                 not counted, scrubber moves on), reset in mid
+                                 traffic, the same with two and four banks at
+                                 latency 4, four banks at latency 3 and a
+                                 registered write at latency 4 and 3
 ``test_ecc_rom.py``              a model-encoded sine table reads back and is
                                  repaired by the scrubber, also with four banks
                                  at latency 4
@@ -395,4 +469,6 @@ Each testbench test also compiles a copy of the design with one planted bug
 held) and requires the testbench to fail on it. The banked memory must fail
 with a write enable that ignores the bank, with a bank select taken one cycle
 early, and with a ROM image in plain word order, and the registered write
-without its scrub compare.
+with its scrub compare on the user port instead of the EBR port. The
+scrubber must also fail without the drop of a void read (with and without the
+registered write) and without the cancel of a pending write-back.
