@@ -59,28 +59,40 @@ module capture_store #(
     wire        unused_corrected, unused_uncorrectable;
     wire        unused_rst_dsp = rst_dsp;
 
-    mark_fifo #(.ADDR_W(9)) crossing (
+    mark_fifo #(.ADDR_W(9), .READ_LATENCY(4)) crossing (
         .wr_clk(clk_dsp), .wr_rst_p(rst_dsp_p), .wr_valid(source_write), .wr_mark(restart_pending),
         .wr_data({residual_a, residual_b}), .wr_ready(source_ready), .wr_level(unused_wr_level),
         .rd_clk(clk), .rd_rst_p(rst_p), .rd_available(source_available), .rd_en(source_read),
         .rd_level(source_level), .rd_valid(source_valid), .rd_mark(source_mark), .rd_data(source_data),
         .rd_corrected(unused_corrected), .rd_uncorrectable(unused_uncorrectable));
 
-    // four-word queue ahead of the controller. a read returns four cycles after it is issued
+    // four-word queue ahead of the controller. a read returns five cycles after it is issued
     // or never, so reads in flight are counted by age and not by their returns
     reg  [64:0] queue [0:3];
     wire [2:0]  queue_count;
-    wire [3:0]  issued;
-    wire        write_pop;
+    wire [4:0]  issued;
     wire        pop;
-    wire [2:0]  in_flight = {2'd0, issued[0]} + {2'd0, issued[1]} + {2'd0, issued[2]} + {2'd0, issued[3]};
+    wire [2:0]  in_flight = {2'd0, issued[0]} + {2'd0, issued[1]} + {2'd0, issued[2]} + {2'd0, issued[3]}
+                            + {2'd0, issued[4]};
     wire [2:0]  after_pop = queue_count - {2'd0, pop};
+    reg  [2:0]  queue_count_next;
 
-    assign source_read = source_available && queue_count + in_flight < 3'd4;
+    always @(*)
+        case ({pop, source_valid})
+            2'b10: queue_count_next = queue_count - 3'd1;
+            2'b01: queue_count_next = queue_count + 3'd1;
+            default: queue_count_next = queue_count;
+        endcase
 
-    tmr_reg #(.WIDTH(7)) queue_reg (
+    // the open flag is a cycle old. that is safe because the crossing is never available in the
+    // cycle after a read
+    wire queue_open;
+
+    assign source_read = source_available && queue_open;
+
+    tmr_reg #(.WIDTH(8)) queue_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({after_pop + {2'd0, source_valid}, issued[2:0], source_read}), .q({queue_count, issued}));
+        .d({queue_count_next, issued[3:0], source_read}), .q({queue_count, issued}));
 
     always @(posedge clk) begin
         if (pop) begin
@@ -97,6 +109,7 @@ module capture_store #(
     wire [16:0] writes;
     wire [16:0] reads;
     wire        busy;
+    wire        request;
     wire        block_write;
     wire [6:0]  word_index;
     wire [16:0] active_block;
@@ -105,176 +118,159 @@ module capture_store #(
     wire        mark_next;
     wire [2:0]  gap_count;
     wire [99:0] gap_list;
+    wire [24:0] head = gap_list[24:0];
 
-    reg  [16:0] writes_next;
-    reg  [16:0] reads_next;
-    reg         busy_next;
-    reg         block_write_next;
-    reg  [6:0]  word_index_next;
-    reg  [16:0] active_block_next;
-    reg         hole_next;
-    reg         empty_seen_next;
-    reg         mark_next_next;
-    reg  [2:0]  gap_count_next;
-    reg  [99:0] gap_list_next;
-    reg         block_start;
-    reg         gap_out;
-    reg         word_out;
+    wire        block_accept;
+    wire        write_pop;
+    wire        read_push;
+    wire [63:0] read_word;
+
+    // decision flags, registered off the protected state. a block end, skip or stale entry is
+    // followed by two settling cycles, so a decision never sees flags older than the state it acts on
+    wire [16:0] backlog;
+    wire        head_match;
+    wire        room;
+    wire        write_ready;
+    wire        head_stale;
+    wire        last_word;
+    wire        writing_words;
+    wire [3:0]  free_slot;
+    wire        slot_free;
+    wire        read_wanted;
+    wire        lapped;
+    wire        at_head;
+
+    // the head entry is stale when it lies 1 to 65,535 blocks behind the reader, which the signs
+    // of reads - head and reads - head - 1 tell without a zero test
+    wire [17:0] head_behind = {1'b0, reads} - {1'b0, head[24:8]};
+    wire [17:0] head_behind_less = {1'b0, reads} + {1'b0, ~head[24:8]};
+    wire        listed = gap_count != 3'd0;
+
+    tmr_reg #(.WIDTH(29)) status_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({writes - reads, head[24:8] == active_block, out_level <= 10'd120,
+            queue_count == 3'd4 && source_level >= 10'd126,
+            listed && !head_behind[16] && !head_behind_less[16],
+            word_index == 7'd127, busy && block_write && !hole,
+            {4{busy && block_write && !hole}} & (4'd1 << gap_count[1:0]) & {4{!gap_count[2]}},
+            busy && block_write && !hole && !gap_count[2], queue_count + in_flight < 3'd4}),
+        .q({backlog, head_match, room, write_ready, head_stale, last_word, writing_words, free_slot, slot_free,
+            queue_open}));
+    tmr_reg #(.WIDTH(3)) flag_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({backlog != 17'd0 && room, backlog > 17'd65532,
+            busy && !block_write && listed && head_match && head[7:1] == word_index}),
+        .q({read_wanted, lapped, at_head}));
+
+    // scheduler: a decision is registered and carried out in the next cycle. free is set at most
+    // every other cycle, so it never sees the cycle in which an action is carried out
+    localparam A_STALE = 0;
+    localparam A_WRITE = 1;
+    localparam A_READ = 2;
+    localparam A_SKIP = 3;
+
+    wire       settle;
+    wire       free;
+    wire [3:0] action;
+    wire       acting = action != 4'd0;
+    reg  [3:0] action_next;
+
+    always @(*) begin
+        action_next = 4'd0;
+        action_next[A_STALE] = free && head_stale;
+        action_next[A_WRITE] = free && !head_stale && write_ready;
+        action_next[A_READ]  = free && !head_stale && !write_ready && read_wanted && !lapped;
+        action_next[A_SKIP]  = free && !head_stale && !write_ready && read_wanted && lapped;
+    end
+
+    tmr_reg #(.WIDTH(6)) schedule_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({busy || acting, !busy && !acting && !settle && !free, action_next}), .q({settle, free, action}));
+
+    wire start = action[A_WRITE] || action[A_READ];
+
+    // block in progress
+    wire push = busy && !block_write && read_push;
+    wire word_step = busy && (write_pop || read_push);
+    wire block_end = word_step && last_word;
+    wire hole_here = at_head && head[0];
+
+    // empty_seen covers the queue in every beat of the word being written, so the decision at
+    // its pop needs no queue count. it samples the count a cycle late, which the four-cycle word
+    // time allows
+    assign pop = writing_words && write_pop && !empty_seen;
+
+    tmr_reg #(.WIDTH(31), .INIT(31'd1)) block_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({start || busy && !block_end,
+            start || request && !block_accept,
+            action[A_WRITE] || block_write && !action[A_READ],
+            start ? 7'd0 : word_step ? word_index + 7'd1 : word_index,
+            action[A_WRITE] ? writes : action[A_READ] ? reads : active_block,
+            !start && (hole || writing_words && write_pop && empty_seen || push && hole_here),
+            !action[A_WRITE] && (empty_seen && !write_pop || queue_count == 3'd0),
+            action[A_SKIP] || (push ? hole || hole_here : mark_next)}),
+        .q({busy, request, block_write, word_index, active_block, hole, empty_seen, mark_next}));
+
+    // a reader about to be lapped skips ahead of the writer and marks the gap
+    wire [16:0] skip_target = writes - 17'd65536 + LAP_MARGIN;
+    wire [16:0] writes_next = write_pop && block_end ? writes + 17'd1 : writes;
+    wire [16:0] reads_next = action[A_SKIP] ? skip_target : push && block_end ? reads + 17'd1 : reads;
 
     tmr_reg #(.WIDTH(34)) pointer_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1), .d({writes_next, reads_next}), .q({writes, reads}));
-    tmr_reg #(.WIDTH(29), .INIT(29'd1)) block_reg (
-        .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({busy_next, block_write_next, word_index_next, active_block_next, hole_next, empty_seen_next, mark_next_next}),
-        .q({busy, block_write, word_index, active_block, hole, empty_seen, mark_next}));
-    tmr_reg #(.WIDTH(103)) gap_reg (
-        .clk(clk), .rst_p(rst_p), .en(1'b1), .d({gap_count_next, gap_list_next}), .q({gap_count, gap_list}));
 
-    wire        block_ready;
-    wire        read_push;
-    wire [63:0] read_word;
-    // the scheduling conditions are registered off the pointer arithmetic. each can only be one
-    // cycle late in the safe direction: words and room only grow while no block runs, and a
-    // block ends one cycle before the next decision
-    wire [16:0] backlog = writes - reads;
-    wire [10:0] words_ready = {1'b0, source_level} + {8'd0, queue_count} + {8'd0, in_flight};
-    wire [24:0] head = gap_list[24:0];
-    wire [16:0] head_behind = reads - head[24:8];
-    reg         enough;
-    reg         room;
-    reg         pending;
-    reg         lapped;
-    reg         head_stale;
-    reg         settling;
+    // gap list of four entries: a write appends at the first free slot, a read or a stale
+    // entry removes the head
+    wire       add = write_pop && (empty_seen || queue[0][64]);
+    wire [3:0] add_slot = free_slot & {4{add}};
+    wire       remove = at_head && read_push || action[A_STALE];
+    reg  [99:0] gap_list_next;
+    reg  [2:0]  gap_count_next;
+    integer slot;
 
-    // the head entry's block is compared one cycle late. it only changes at a pop or a block
-    // start, and the next record read comes at least four cycles later
-    reg         head_block;
-
-    always @(posedge clk) begin
-        head_block <= gap_count != 3'd0 && head[24:8] == active_block;
-        settling   <= busy;
-        enough     <= words_ready >= 11'd130;
-        room       <= out_level <= 10'd120;
-        pending    <= backlog != 17'd0;
-        lapped     <= backlog > 17'd65532;
-        head_stale <= gap_count != 3'd0 && head_behind != 17'd0 && !head_behind[16];
-    end
-    wire        head_here = head_block && head[7:1] == word_index;
-
-    // empty_seen covers the queue in every beat of the word being written, so the decision at
-    // its pop needs no queue count
-    assign pop = block_write && busy && write_pop && !hole && !empty_seen;
-
-    // append to the gap list, which holds four entries
-    task add_gap;
-        input hole_entry;
-        begin
-            if (gap_count_next != 3'd4) begin
-                gap_list_next[25 * gap_count_next[1:0] +: 25] = {active_block, word_index, hole_entry};
-                gap_count_next = gap_count_next + 3'd1;
-            end
-        end
-    endtask
+    // appends and removals never meet: one comes from a write block, the other from a read
+    // block or an idle scheduler
+    always @(*)
+        case ({slot_free && add, remove})
+            2'b10: gap_count_next = gap_count + 3'd1;
+            2'b01: gap_count_next = gap_count - 3'd1;
+            default: gap_count_next = gap_count;
+        endcase
 
     always @(*) begin
-        writes_next       = writes;
-        reads_next        = reads;
-        busy_next         = busy;
-        block_write_next  = block_write;
-        word_index_next   = word_index;
-        active_block_next = active_block;
-        hole_next         = hole;
-        empty_seen_next   = (empty_seen && !write_pop) || (after_pop + {2'd0, source_valid} == 3'd0);
-        mark_next_next    = mark_next;
-        gap_count_next    = gap_count;
-        gap_list_next     = gap_list;
-        block_start       = 1'b0;
-        gap_out           = 1'b0;
-        word_out          = 1'b0;
-
-        if (!busy) begin
-            if (head_stale && !settling) begin
-                // entries of blocks that the reader skipped
-                gap_list_next  = {25'd0, gap_list[99:25]};
-                gap_count_next = gap_count - 3'd1;
-            end else if (block_ready && queue_count == 3'd4 && enough && !settling) begin
-                busy_next         = 1'b1;
-                block_start       = 1'b1;
-                block_write_next  = 1'b1;
-                active_block_next = writes;
-                word_index_next   = 7'd0;
-                hole_next         = 1'b0;
-                empty_seen_next   = 1'b0;
-            end else if (block_ready && pending && room && !settling) begin
-                if (lapped) begin
-                    // the writer is about to overtake: skip ahead of it and mark the gap
-                    reads_next     = writes - 17'd65536 + LAP_MARGIN;
-                    mark_next_next = 1'b1;
-                end else begin
-                    busy_next         = 1'b1;
-                    block_start       = 1'b1;
-                    block_write_next  = 1'b0;
-                    active_block_next = reads;
-                    word_index_next   = 7'd0;
-                    hole_next         = 1'b0;
-                end
-            end
-        end else if (block_write) begin
-            if (write_pop) begin
-                // a word whose beats found the queue empty is lost, and so is the rest of the block
-                word_index_next = word_index + 7'd1;
-                if (!hole && empty_seen) begin
-                    hole_next = 1'b1;
-                    add_gap(1'b1);
-                end else if (!hole && queue[0][64])
-                    add_gap(1'b0);
-                if (word_index == 7'd127) begin
-                    busy_next   = 1'b0;
-                    writes_next = writes + 17'd1;
-                end
-            end
-        end else if (read_push) begin
-            word_index_next = word_index + 7'd1;
-            if (head_here) begin
-                gap_list_next  = {25'd0, gap_list[99:25]};
-                gap_count_next = gap_count - 3'd1;
-                if (head[0])
-                    hole_next = 1'b1;
-            end
-            if (!hole && !(head_here && head[0])) begin
-                word_out = 1'b1;
-                gap_out = mark_next || head_here;
-                mark_next_next = 1'b0;
-            end
-            if (hole || (head_here && head[0]))
-                mark_next_next = 1'b1;
-            if (word_index == 7'd127) begin
-                busy_next  = 1'b0;
-                reads_next = reads + 17'd1;
-            end
-        end
+        gap_list_next = remove ? {25'd0, gap_list[99:25]} : gap_list;
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (add_slot[slot])
+                gap_list_next[25 * slot +: 25] = {active_block, word_index, empty_seen};
     end
+
+    tmr_reg #(.WIDTH(103)) gap_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({gap_count_next, gap_list_next}), .q({gap_count, gap_list}));
 
     assign write_block = writes[15:0];
     assign read_block = reads[15:0];
 
+    // words out
+    wire word_out = push && !hole && !hole_here;
+
     always @(posedge clk) begin
         out_valid <= word_out && !rst;
-        out_gap   <= gap_out;
+        out_gap   <= word_out && (mark_next || at_head);
         out_data  <= read_word;
         if (rst)
             gaps <= 16'd0;
         else if (gaps_clear)
-            gaps <= {15'd0, word_out && gap_out};
-        else if (word_out && gap_out && gaps != 16'hFFFF)
+            gaps <= {15'd0, out_valid && out_gap};
+        else if (out_valid && out_gap && gaps != 16'hFFFF)
             gaps <= gaps + 16'd1;
     end
 
     sdram_ctrl #(.INIT_WAIT(INIT_WAIT)) controller (
         .clk(clk), .rst_p(rst_p), .rst(rst),
-        .block_start(block_start), .block_write(block_write_next), .block_index(active_block_next[15:0]),
-        .block_ready(block_ready),
+        .block_request(request), .block_write(block_write), .block_index(active_block[15:0]),
+        .block_accept(block_accept),
         .write_word(queue[0][63:0]), .write_pop(write_pop),
         .read_word(read_word), .read_push(read_push),
         .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n),

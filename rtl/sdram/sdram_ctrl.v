@@ -9,19 +9,19 @@ module sdram_ctrl #(
     input  wire        rst,
 
     // one block is 128 words of 64 bits, half a row of one bank
-    input  wire        block_start,
+    input  wire        block_request,
     input  wire        block_write,
     input  wire [15:0] block_index,
-    output wire        block_ready,
+    output wire        block_accept,
     input  wire [63:0] write_word,
     output reg         write_pop,
     output reg  [63:0] read_word,
     output reg         read_push,
 
     output reg         sdram_cs_n,
-    output reg         sdram_ras_n,
-    output reg         sdram_cas_n,
-    output reg         sdram_we_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
     output reg  [1:0]  sdram_ba,
     output reg  [12:0] sdram_a,
     output reg  [1:0]  sdram_dqm,
@@ -39,17 +39,18 @@ module sdram_ctrl #(
     localparam CAS_LATENCY = 3;
     localparam READ_DELAY = CAS_LATENCY + 2;
 
-    localparam S_INIT = 4'd0;
-    localparam S_PRECHARGE_ALL = 4'd1;
-    localparam S_REFRESH_1 = 4'd2;
-    localparam S_REFRESH_2 = 4'd3;
-    localparam S_MODE = 4'd4;
-    localparam S_IDLE = 4'd5;
-    localparam S_REFRESH = 4'd6;
-    localparam S_ACTIVATE = 4'd7;
-    localparam S_BURSTS = 4'd8;
-    localparam S_DRAIN = 4'd9;
-    localparam S_PRECHARGE = 4'd10;
+    // one-hot states
+    localparam S_INIT = 0;
+    localparam S_PRECHARGE_ALL = 1;
+    localparam S_REFRESH_1 = 2;
+    localparam S_REFRESH_2 = 3;
+    localparam S_MODE = 4;
+    localparam S_IDLE = 5;
+    localparam S_REFRESH = 6;
+    localparam S_ACTIVATE = 7;
+    localparam S_BURSTS = 8;
+    localparam S_DRAIN = 9;
+    localparam S_PRECHARGE = 10;
 
     localparam CMD_NOP = 3'b111;
     localparam CMD_ACTIVE = 3'b011;
@@ -59,105 +60,107 @@ module sdram_ctrl #(
     localparam CMD_REFRESH = 3'b001;
     localparam CMD_MODE = 3'b000;
 
+    // a state lasts its timer load plus two cycles, because it ends when the timer turns negative.
+    // the command that opens a state is issued in the last cycle of the state before it
+    localparam [8:0] LOAD_PRECHARGE_ALL = T_RP - 1;
+    localparam [8:0] LOAD_REFRESH_1 = T_RFC - 1;
+    localparam [8:0] LOAD_MODE = T_MRD - 2;
+    localparam [8:0] LOAD_REFRESH = T_RFC - 2;
+    localparam [8:0] LOAD_ACTIVATE = T_RCD - 1;
+    localparam [8:0] LOAD_BURSTS = 510;
+    localparam [8:0] LOAD_DRAIN_WRITE = T_WR - 2;
+    localparam [8:0] LOAD_DRAIN_READ = READ_DELAY - 1;
+    localparam [8:0] LOAD_PRECHARGE = T_RP;
+    localparam [15:0] LOAD_INIT = INIT_WAIT;
+
     // protected sequencing state
-    wire [3:0]  state;
-    reg  [3:0]  state_next;
-    wire [14:0] wait_count;
-    reg  [14:0] wait_next;
-    wire [9:0]  beat;
-    reg  [9:0]  beat_next;
-    wire [9:0]  refresh_count;
+    wire [10:0] state;
+    reg  [10:0] state_next;
+    wire [15:0] timer;
+    wire [8:0]  load;
+    reg  [8:0]  load_next;
+    wire [2:0]  exit_command;
+    reg  [2:0]  exit_command_next;
+    wire [8:0]  beat;
+    wire [10:0] refresh_count;
     wire [2:0]  refresh_owed;
     wire        refresh_due;
-    reg         refresh_done;
     wire        writing;
     wire        half;
-    wire        tick = refresh_count == REFRESH_INTERVAL - 1;
 
-    tmr_reg #(.WIDTH(4), .INIT(S_INIT)) state_reg (
+    wire done = timer[15];
+    wire idle = state[S_IDLE];
+    wire bursts = state[S_BURSTS];
+    wire go = idle ? refresh_due || block_request : done;
+    wire refresh_done = idle && refresh_due;
+    wire tick = refresh_count[10];
+
+    assign block_accept = idle && !refresh_due && block_request;
+
+    tmr_reg #(.WIDTH(11), .INIT(11'd1 << S_INIT)) state_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1), .d(state_next), .q(state));
-    tmr_reg #(.WIDTH(15), .INIT(INIT_WAIT)) wait_reg (
-        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(wait_next), .q(wait_count));
-    tmr_reg #(.WIDTH(10)) beat_reg (
-        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(beat_next), .q(beat));
+    tmr_reg #(.WIDTH(16), .INIT(LOAD_INIT)) timer_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(go ? {7'd0, load} : done ? timer : timer - 16'd1), .q(timer));
+    tmr_reg #(.WIDTH(12), .INIT({LOAD_PRECHARGE_ALL, CMD_PRECHARGE})) exit_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1), .d({load_next, exit_command_next}), .q({load, exit_command}));
+    tmr_reg #(.WIDTH(9)) beat_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(bursts ? beat + 9'd1 : 9'd0), .q(beat));
+
     // refreshes are owed at a steady 7.8 us and paid between blocks, so a block in the way
     // delays one refresh but never stretches the average interval
-    tmr_reg #(.WIDTH(10)) refresh_reg (
-        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(tick ? 10'd0 : refresh_count + 10'd1), .q(refresh_count));
-    tmr_reg #(.WIDTH(3)) owed_reg (
-        .clk(clk), .rst_p(rst_p), .en(tick | refresh_done),
-        .d(refresh_owed + {2'd0, tick & (refresh_owed != 3'd7)} - {2'd0, refresh_done}), .q(refresh_owed));
+    tmr_reg #(.WIDTH(11), .INIT(REFRESH_INTERVAL - 2)) refresh_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d(tick ? REFRESH_INTERVAL - 2 : refresh_count - 11'd1), .q(refresh_count));
+    reg [2:0] owed_next;
+
+    always @(*)
+        case ({tick, refresh_done})
+            2'b10: owed_next = refresh_owed == 3'd7 ? 3'd7 : refresh_owed + 3'd1;
+            2'b01: owed_next = refresh_owed - 3'd1;
+            default: owed_next = refresh_owed;
+        endcase
+
+    tmr_reg #(.WIDTH(4)) owed_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({refresh_owed != 3'd0, owed_next}), .q({refresh_due, refresh_owed}));
     tmr_reg #(.WIDTH(2)) block_reg (
-        .clk(clk), .rst_p(rst_p), .en(state == S_IDLE && !refresh_due && block_start),
+        .clk(clk), .rst_p(rst_p), .en(block_accept),
         .d({block_write, block_index[0]}), .q({writing, half}));
 
-    assign refresh_due = refresh_owed != 3'd0;
-    assign block_ready = state == S_IDLE && !refresh_due;
+    // next state
+    always @(*) begin
+        state_next = 11'd0;
+        state_next[S_INIT]          = state[S_INIT] && !done;
+        state_next[S_PRECHARGE_ALL] = state[S_INIT] && done || state[S_PRECHARGE_ALL] && !done;
+        state_next[S_REFRESH_1]     = state[S_PRECHARGE_ALL] && done || state[S_REFRESH_1] && !done;
+        state_next[S_REFRESH_2]     = state[S_REFRESH_1] && done || state[S_REFRESH_2] && !done;
+        state_next[S_MODE]          = state[S_REFRESH_2] && done || state[S_MODE] && !done;
+        state_next[S_IDLE]          = (state[S_MODE] || state[S_REFRESH] || state[S_PRECHARGE]) && done
+                                      || idle && !refresh_due && !block_request;
+        state_next[S_REFRESH]       = refresh_done || state[S_REFRESH] && !done;
+        state_next[S_ACTIVATE]      = block_accept || state[S_ACTIVATE] && !done;
+        state_next[S_BURSTS]        = state[S_ACTIVATE] && done || bursts && !done;
+        state_next[S_DRAIN]         = bursts && done || state[S_DRAIN] && !done;
+        state_next[S_PRECHARGE]     = state[S_DRAIN] && done || state[S_PRECHARGE] && !done;
+    end
+
+    // timer load and command of the next state, taken a cycle ahead. idle can leave in its first
+    // cycle, so the states before it load idle's choice too. that choice follows the owed count,
+    // like refresh_due, so the two agree in the cycle of the decision
+    wire       after_idle = state[S_MODE] || idle || state[S_REFRESH] || state[S_PRECHARGE];
+    wire [8:0] idle_load = refresh_owed != 3'd0 ? LOAD_REFRESH : LOAD_ACTIVATE;
 
     always @(*) begin
-        state_next   = state;
-        wait_next    = wait_count == 15'd0 ? 15'd0 : wait_count - 15'd1;
-        beat_next    = beat;
-        refresh_done = 1'b0;
-        case (state)
-            S_INIT:
-                if (wait_count == 15'd0) begin
-                    state_next = S_PRECHARGE_ALL;
-                    wait_next  = T_RP;
-                end
-            S_PRECHARGE_ALL:
-                if (wait_count == 15'd0) begin
-                    state_next = S_REFRESH_1;
-                    wait_next  = T_RFC;
-                end
-            S_REFRESH_1:
-                if (wait_count == 15'd0) begin
-                    state_next = S_REFRESH_2;
-                    wait_next  = T_RFC;
-                end
-            S_REFRESH_2:
-                if (wait_count == 15'd0) begin
-                    state_next = S_MODE;
-                    wait_next  = T_MRD;
-                end
-            S_MODE:
-                if (wait_count == 15'd0)
-                    state_next = S_IDLE;
-            S_IDLE:
-                if (refresh_due) begin
-                    state_next   = S_REFRESH;
-                    wait_next    = T_RFC;
-                    refresh_done = 1'b1;
-                end else if (block_start) begin
-                    state_next = S_ACTIVATE;
-                    wait_next  = T_RCD;
-                end
-            S_REFRESH:
-                if (wait_count == 15'd0)
-                    state_next = S_IDLE;
-            S_ACTIVATE:
-                if (wait_count == 15'd0) begin
-                    state_next = S_BURSTS;
-                    beat_next  = 10'd0;
-                end
-            S_BURSTS: begin
-                beat_next = beat + 10'd1;
-                if (beat == 10'd511) begin
-                    state_next = S_DRAIN;
-                    wait_next  = writing ? T_WR : READ_DELAY + 1;
-                end
-            end
-            S_DRAIN:
-                if (wait_count == 15'd0) begin
-                    state_next = S_PRECHARGE;
-                    wait_next  = T_RP;
-                end
-            S_PRECHARGE:
-                if (wait_count == 15'd0)
-                    state_next = S_IDLE;
-            default:
-                state_next = S_INIT;
-        endcase
+        load_next = {9{state[S_INIT]}} & LOAD_PRECHARGE_ALL
+                  | {9{state[S_PRECHARGE_ALL] || state[S_REFRESH_1]}} & LOAD_REFRESH_1
+                  | {9{state[S_REFRESH_2]}} & LOAD_MODE
+                  | {9{after_idle}} & idle_load
+                  | {9{state[S_ACTIVATE]}} & LOAD_BURSTS
+                  | {9{bursts}} & (writing ? LOAD_DRAIN_WRITE : LOAD_DRAIN_READ)
+                  | {9{state[S_DRAIN]}} & LOAD_PRECHARGE;
+        exit_command_next = ~({3{state[S_INIT] || state[S_DRAIN]}} & ~CMD_PRECHARGE
+                            | {3{state[S_PRECHARGE_ALL] || state[S_REFRESH_1]}} & ~CMD_REFRESH
+                            | {3{state[S_REFRESH_2]}} & ~CMD_MODE);
     end
 
     // command and data pins
@@ -173,56 +176,42 @@ module sdram_ctrl #(
             sdram_a    <= 13'd0;
         end else begin
             sdram_cs_n <= 1'b0;
-            sdram_dqm  <= 2'b00;
-            dq_oe      <= 1'b0;
-            case (state)
-                S_INIT:
-                    sdram_dqm <= 2'b11;
-                S_PRECHARGE_ALL:
-                    if (wait_count == T_RP) begin
-                        command       <= CMD_PRECHARGE;
-                        sdram_a[10]   <= 1'b1;
-                    end
-                S_REFRESH_1, S_REFRESH_2, S_REFRESH:
-                    if (wait_count == T_RFC)
-                        command <= CMD_REFRESH;
-                S_MODE:
-                    if (wait_count == T_MRD) begin
-                        command  <= CMD_MODE;
-                        sdram_ba <= 2'b00;
-                        // burst of 8, sequential, cas latency 3, burst writes
-                        sdram_a  <= 13'b000_0_00_011_0_011;
-                    end
-                S_IDLE:
-                    if (!refresh_due && block_start) begin
-                        command  <= CMD_ACTIVE;
-                        sdram_ba <= block_index[2:1];
-                        sdram_a  <= block_index[15:3];
-                    end
-                S_BURSTS: begin
-                    if (beat[2:0] == 3'd0) begin
-                        command     <= writing ? CMD_WRITE : CMD_READ;
-                        sdram_a     <= {3'b000, half, beat[8:0]};
-                    end
-                    if (writing) begin
-                        dq_oe  <= 1'b1;
-                        dq_out <= write_word[63 - 16 * beat[1:0] -: 16];
-                        write_pop <= beat[1:0] == 2'd2;
-                    end
-                end
-                S_DRAIN:
-                    if (wait_count == 15'd1)
-                        command <= CMD_PRECHARGE;
-                default: ;
-            endcase
+            sdram_dqm  <= state[S_INIT] ? 2'b11 : 2'b00;
+            dq_oe      <= bursts && writing;
+
+            if (idle && refresh_due)
+                command <= CMD_REFRESH;
+            else if (block_accept)
+                command <= CMD_ACTIVE;
+            else if (bursts && beat[2:0] == 3'd0)
+                command <= writing ? CMD_WRITE : CMD_READ;
+            else if (done)
+                command <= exit_command;
+
+            // the address is loaded in every cycle and only matters with a command.
+            // precharge all takes a10 high, and the end-of-block precharge a10 low
+            if (idle) begin
+                sdram_ba <= block_index[2:1];
+                sdram_a  <= block_index[15:3];
+            end else if (state[S_REFRESH_2]) begin
+                sdram_ba <= 2'b00;
+                // burst of 8, sequential, cas latency 3, burst writes
+                sdram_a  <= 13'b000_0_00_011_0_011;
+            end else if (state[S_INIT])
+                sdram_a <= 13'b001_0_00_000_0_000;
+            else
+                sdram_a <= {3'b000, half, beat};
+
+            if (bursts && writing) begin
+                dq_out    <= write_word[63 - 16 * beat[1:0] -: 16];
+                write_pop <= beat[1:0] == 2'd2;
+            end
         end
     end
 
-    always @(*) begin
-        sdram_ras_n = command[2];
-        sdram_cas_n = command[1];
-        sdram_we_n  = command[0];
-    end
+    assign sdram_ras_n = command[2];
+    assign sdram_cas_n = command[1];
+    assign sdram_we_n  = command[0];
 
     // read data returns a fixed delay after each read command
     reg [READ_DELAY:0] read_pipe;
@@ -236,7 +225,7 @@ module sdram_ctrl #(
             read_pipe <= {(READ_DELAY + 1){1'b0}};
             read_beat <= 2'd0;
         end else begin
-            read_pipe <= {read_pipe[READ_DELAY-1:0], state == S_BURSTS && !writing};
+            read_pipe <= {read_pipe[READ_DELAY-1:0], bursts && !writing};
             if (read_pipe[READ_DELAY]) begin
                 read_word <= {read_word[47:0], dq_sample};
                 read_beat <= read_beat + 2'd1;

@@ -146,14 +146,28 @@ module tb_capture_store;
                 fail("word read before it was written");
         end
 
+    // the queue counts crossing reads by age, so every word must come back in its slot
+    reg read_before = 1'b0;
+
+    always @(posedge clk)
+        if (!rst) begin
+            read_before <= dut.source_read;
+            if (dut.source_read && read_before)
+                fail("crossing read in two cycles running");
+            if (dut.source_valid && !dut.issued[4])
+                fail("crossing word outside its read slot");
+            if (dut.queue_count > 3'd4)
+                fail("queue overflow");
+        end
+
     // busy figures
     integer cycles = 0;
     integer busy_cycles = 0;
 
     always @(posedge clk)
-        if (!rst && dut.controller.state != 4'd0) begin
+        if (!rst && !dut.controller.state[0]) begin
             cycles = cycles + 1;
-            if (dut.controller.state != 4'd5)
+            if (!dut.controller.state[5])
                 busy_cycles = busy_cycles + 1;
         end
 

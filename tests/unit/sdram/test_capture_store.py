@@ -31,7 +31,7 @@ MUTANTS = {
                          ".d(source_write ? !source_ready : restart_pending)"),
     "cas_latency_2": ("sdram_ctrl.v", "sdram_a  <= 13'b000_0_00_011_0_011;", "sdram_a  <= 13'b000_0_00_010_0_011;"),
     "slow_refresh": ("sdram_ctrl.v", "parameter REFRESH_INTERVAL = 780", "parameter REFRESH_INTERVAL = 1000"),
-    "room_ignored": ("capture_store.v", "room       <= out_level <= 10'd120;", "room       <= 1'b1;"),
+    "room_ignored": ("capture_store.v", "out_level <= 10'd120,", "1'b1,"),
 }
 
 
