@@ -74,7 +74,7 @@ module capture_store #(
     wire        pop;
     wire [2:0]  in_flight = {2'd0, issued[0]} + {2'd0, issued[1]} + {2'd0, issued[2]} + {2'd0, issued[3]}
                             + {2'd0, issued[4]};
-    wire [2:0]  after_pop = queue_count - {2'd0, pop};
+    wire [1:0]  after_pop = queue_count[1:0] - {1'b0, pop};
     reg  [2:0]  queue_count_next;
 
     always @(*)
@@ -101,7 +101,7 @@ module capture_store #(
             queue[2] <= queue[3];
         end
         if (source_valid)
-            queue[after_pop[1:0]] <= {source_mark, source_data};
+            queue[after_pop] <= {source_mark, source_data};
     end
 
     // protected sequencing: block pointers, the block in progress and the gap list.
@@ -142,8 +142,9 @@ module capture_store #(
 
     // the head entry is stale when it lies 1 to 65,535 blocks behind the reader, which the signs
     // of reads - head and reads - head - 1 tell without a zero test
-    wire [17:0] head_behind = {1'b0, reads} - {1'b0, head[24:8]};
-    wire [17:0] head_behind_less = {1'b0, reads} + {1'b0, ~head[24:8]};
+    wire [16:0] head_behind = reads - head[24:8];
+    wire [16:0] head_behind_less = reads + ~head[24:8];
+    wire        unused_behind = ^{head_behind[15:0], head_behind_less[15:0]};
     wire        listed = gap_count != 3'd0;
 
     tmr_reg #(.WIDTH(29)) status_reg (
@@ -200,7 +201,7 @@ module capture_store #(
     // time allows
     assign pop = writing_words && write_pop && !empty_seen;
 
-    tmr_reg #(.WIDTH(31), .INIT(31'd1)) block_reg (
+    tmr_reg #(.WIDTH(30), .INIT(30'd1)) block_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d({start || busy && !block_end,
             start || request && !block_accept,

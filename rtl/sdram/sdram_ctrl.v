@@ -108,9 +108,10 @@ module sdram_ctrl #(
 
     // refreshes are owed at a steady 7.8 us and paid between blocks, so a block in the way
     // delays one refresh but never stretches the average interval
-    tmr_reg #(.WIDTH(11), .INIT(REFRESH_INTERVAL - 2)) refresh_reg (
-        .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d(tick ? REFRESH_INTERVAL - 2 : refresh_count - 11'd1), .q(refresh_count));
+    localparam [10:0] REFRESH_LOAD = REFRESH_INTERVAL - 2;
+
+    tmr_reg #(.WIDTH(11), .INIT(REFRESH_LOAD)) refresh_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(tick ? REFRESH_LOAD : refresh_count - 11'd1), .q(refresh_count));
     reg [2:0] owed_next;
 
     always @(*)
