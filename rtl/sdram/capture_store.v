@@ -214,7 +214,9 @@ module capture_store #(
         .q({busy, request, block_write, word_index, active_block, hole, empty_seen, mark_next}));
 
     // a reader about to be lapped skips ahead of the writer and marks the gap
-    wire [16:0] skip_target = writes - 17'd65536 + LAP_MARGIN;
+    localparam [16:0] SKIP_OFFSET = 17'd65536 + LAP_MARGIN;
+
+    wire [16:0] skip_target = writes + SKIP_OFFSET;
     wire [16:0] writes_next = write_pop && block_end ? writes + 17'd1 : writes;
     wire [16:0] reads_next = action[A_SKIP] ? skip_target : push && block_end ? reads + 17'd1 : reads;
 

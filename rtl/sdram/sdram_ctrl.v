@@ -100,7 +100,7 @@ module sdram_ctrl #(
     tmr_reg #(.WIDTH(11), .INIT(11'd1 << S_INIT)) state_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1), .d(state_next), .q(state));
     tmr_reg #(.WIDTH(16), .INIT(LOAD_INIT)) timer_reg (
-        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(go ? {7'd0, load} : done ? timer : timer - 16'd1), .q(timer));
+        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(go ? {7'd0, load} : timer - {15'd0, !done}), .q(timer));
     tmr_reg #(.WIDTH(12), .INIT({LOAD_PRECHARGE_ALL, CMD_PRECHARGE})) exit_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1), .d({load_next, exit_command_next}), .q({load, exit_command}));
     tmr_reg #(.WIDTH(9)) beat_reg (
