@@ -49,3 +49,25 @@ def test_capture_store_catches(name):
     binary = verilate("tb_capture_store", sources(mutant), out)
     with pytest.raises(pytest.fail.Exception):
         run_tb(binary, timeout=600)
+
+
+@pytest.fixture(scope="module")
+def upset_binary():
+    return verilate("tb_capture_store", sources(), BUILD / "unit" / "sdram" / "upsets", defines=["UPSET_INJECTION"])
+
+
+# the steady capture, the two resets, the stall and the end of the run
+UPSET_MOMENTS_PS = (1_000_000_000, 2_200_000_000, 3_100_000_000, 3_600_000_000)
+
+
+@pytest.mark.parametrize("moment", UPSET_MOMENTS_PS)
+@pytest.mark.parametrize("copy", [0, 1, 2])
+def test_capture_store_masks_one_copy(upset_binary, copy, moment):
+    out = run_tb(upset_binary, plusargs=[f"+upset_copy={copy}", f"+upset_at={moment}"], timeout=600)
+    assert "upset dut.controller.state_reg" in out.replace("tb_capture_store.", "")
+
+
+def test_capture_store_fails_on_two_copies(upset_binary):
+    with pytest.raises(pytest.fail.Exception):
+        run_tb(upset_binary, plusargs=["+upset_copy=0", "+upset_also=1", f"+upset_at={UPSET_MOMENTS_PS[0]}"],
+               timeout=600)
