@@ -8,8 +8,10 @@ while ``capture_enable`` is high becomes one 64-bit record (residual A in bits
 63:32, residual B in bits 31:0). The records cross into the SDRAM domain
 through a ``mark_fifo`` of 256 records, pass a queue of four records and are
 written in blocks of 128 records. A block reader sends blocks out on
-``out_valid``, ``out_data`` and ``out_gap`` towards ``eth_core``. The SDRAM
-commands come from ``sdram_ctrl``, which runs one block at a time.
+``out_valid``, ``out_data`` and ``out_gap`` towards ``eth_core``. The store
+decides which block comes next and raises ``block_request`` with the block
+and its direction. ``sdram_ctrl`` takes the request in idle with
+``block_accept`` and runs one block at a time.
 
 Address map
 -----------
@@ -60,6 +62,36 @@ After the power-up wait the controller issues PRECHARGE ALL, two REFRESH
 commands and the mode register write. It does the same after every
 ``rst_sdram``, so the stored records are lost and both pointers restart at 0.
 
+The controller states are one-hot. Every state except idle runs on one
+down-counter and ends in the cycle in which the counter turns negative, so a
+state lasts its load plus two cycles. The load and the command that the next
+state opens with are registered a cycle ahead from the current state, and the
+command is loaded into the pin registers in the last cycle of the state before
+it. The states before idle take idle's load too, because idle can leave in its
+first cycle. That load follows the owed refresh count in the same way as the
+refresh-due flag, so the two always agree in the cycle of the decision.
+
+========================= ====== ================================================
+State                     Load   Command loaded when it ends
+========================= ====== ================================================
+power-up wait             20,000 PRECHARGE ALL (a10 high)
+precharge all             2      REFRESH
+first and second refresh  7      REFRESH, then the mode register write
+mode register             1      none
+idle                      none   REFRESH if one is owed, else ACTIVE on a request
+refresh                   6      none
+activate                  2      none
+bursts                    510    none (READ or WRITE every eighth cycle)
+drain                     1 or 4 PRECHARGE (a10 low), after a write or a read
+precharge                 3      none
+========================= ====== ================================================
+
+The bank and address pins are loaded in every cycle from idle (the requested
+row), the second refresh (the mode word), the power-up wait (a10 high) or,
+in every other state, the column of the current beat, and they only matter
+with a command. The command, address, bank, mask and data outputs are all
+flip-flops.
+
 A refresh is owed every 780 cycles, independent of the block schedule, and
 paid before the next block starts. A block therefore delays a refresh by at
 most one block time (5.3 us) and never stretches the average interval. The
@@ -74,25 +106,48 @@ drives undefined data, so a wrong capture edge fails.
 Scheduling
 ----------
 
-One block, counted from the RTL, takes 1 cycle to issue ACTIVE, 4 cycles to
-tRCD, 512 burst cycles, 4 (write) or 7 (read) cycles of drain, and 4 cycles of
-precharge, plus 2 cycles of scheduling in ``capture_store``. That is 527 to
-530 cycles for 1,024 bytes, so the controller moves at most 194 MB/s when it
-never rests (97% of the 200 MB/s peak).
+A block, counted from the RTL, takes 1 cycle to issue ACTIVE, 4 cycles to
+tRCD, 512 burst cycles, 3 (write) or 6 (read) cycles of drain, and 5 cycles of
+precharge. That is 525 or 528 cycles from one ACTIVE to the next for 1,024
+bytes, so the controller moves at most 195 MB/s when it never rests (97% of
+the 200 MB/s peak).
+
+The store takes its decisions from registered flags (backlog, stale head,
+write readiness, room, lapped reader) that are computed from the protected
+state a cycle or two earlier. After a block ends, and after a skip or a stale
+entry is removed, the scheduler waits two settling cycles so that every flag
+reflects the new state, then decides in one cycle, carries the decision out in
+the next and raises the request in the cycle after that, 5 cycles after the
+block's last record. The last record comes while the controller still drains
+and precharges, 9 cycles (write) or 5 cycles (read) before it is idle again,
+so a block that is ready follows the previous one without a lost cycle. The
+testbench shows 525 cycles from one write block's ACTIVE to the next. From an
+idle controller, ACTIVE is issued 2 or 3 cycles after a decision flag is set,
+because the scheduler decides at most every other cycle.
 
 The two residual streams need 7.5 M records/s written and the same read, 120
-MB/s. That is 117,188 blocks/s of 5.3 us each, or 62% of the time, plus 1.2%
-for 128,205 refreshes/s of 9 cycles. The testbench measures the controller
-busy (neither idle nor initializing) in 124,489 of 199,498 cycles (62.4%)
-over 2 ms of steady capture, with 258 refreshes.
+MB/s. That is 58,594 write blocks and 58,594 read blocks per second, 61.7% of
+the time at 525 and 528 cycles, plus 1.2% for 128,205 refreshes/s of 9
+cycles. The testbench measures the controller busy (neither idle nor
+initializing) in 124,227 of 199,497 cycles (62.3%) over 2 ms of steady
+capture, with 258 refreshes.
 
 Writes go before reads. A write block starts when the queue holds four records
-and the crossing, queue and reads in flight hold at least 130 records. A
-record that waits for a write block can be delayed by one read block and one
-refresh, 5.4 us or 41 records, so the crossing peaks at 171 of its 256
+and the crossing at least 126 more, 130 in all. A record that waits for a
+write block can be delayed by one read block, one refresh and the scheduling
+cycles, 5.4 us or 41 records, so the crossing peaks at 171 of its 256
 records. A read block starts when at least one complete block is waiting and
 ``out_level`` is at most 120 records, so that the 256-record crossing in
-``eth_core`` can take all 128 records.
+``eth_core`` can take all 128 records. The room flag is registered, so the
+decision sees ``out_level`` a few cycles late. At one record per 4 cycles the
+records still on their way are fewer than the 8 that the crossing has to
+spare.
+
+The queue reads the crossing at read latency 4, so a record returns five
+cycles after it is asked for, or never when the crossing was cleared.
+Records in flight are therefore counted by age. The queue's open flag is
+registered, and it is safe a cycle late because ``mark_fifo`` is never
+available in the cycle after a read.
 
 Reader and gaps
 ---------------
@@ -139,12 +194,20 @@ State                                             Domain  Module
 ================================================= ======= =============
 restart flag                                      dsp     capture_store
 write and read pointers                           sdram   capture_store
-block sequencer (busy, direction, record index,   sdram   capture_store
-block, hole, queue-empty flag, mark flag)
+block sequencer (busy, request, direction,        sdram   capture_store
+record index, block, hole, queue-empty flag,
+mark flag)
+scheduler (settling and free flags, action)       sdram   capture_store
+decision flags (backlog, head match, room, write  sdram   capture_store
+readiness, stale head, last record, writing,
+free gap slots, queue open, read wanted, lapped,
+at head)
 gap list and its count                            sdram   capture_store
 queue count and reads in flight                   sdram   capture_store
-state, wait counter, beat counter                 sdram   sdram_ctrl
-refresh interval counter and owed count           sdram   sdram_ctrl
+state, timer, next load and exit command, beat    sdram   sdram_ctrl
+counter
+refresh interval counter, owed count and          sdram   sdram_ctrl
+refresh-due flag
 block direction and column half                   sdram   sdram_ctrl
 write and read sequencers of the split crossing   both    mark_fifo
 ================================================= ======= =============
@@ -155,37 +218,57 @@ the command and data pins are datapath.
 Resources and timing
 --------------------
 
-``flow/ooc.sh sdram 133`` places the unit alone. ``clk`` (the SDRAM domain)
-is judged against 133 MHz and ``clk_dsp`` against 160 MHz, a third above
-their clocks. The runs below use seed 1.
+``flow/ooc.sh sdram 133 SEED`` places the unit alone. ``clk`` (the SDRAM
+domain) is judged against 133 MHz and ``clk_dsp`` against 160 MHz, a third
+above their clocks.
 
-=============== ================ ================ ================ ========
-Clock           Fmax, 7f0e16d    Fmax, 1af47a2    Fmax, 782d032    Target
-=============== ================ ================ ================ ========
-``clk``         136.5 MHz        136.2 MHz        137.4 MHz        133 MHz
-``clk_dsp``     155.2 MHz        159.7 MHz        182.0 MHz        160 MHz
-=============== ================ ================ ================ ========
+=============== ========================= ========================= ========
+Clock           Fmax, dd95532, seeds 1-3  Fmax, 38f95ae, seeds 1-3  Target
+=============== ========================= ========================= ========
+``clk``         131.0, 129.7, 137.1 MHz   174.2, 179.0, 163.4 MHz   133 MHz
+``clk_dsp``     190.9, 178.1, 198.9 MHz   183.3, 195.4, 194.0 MHz   160 MHz
+=============== ========================= ========================= ========
 
-At 1af47a2 ``clk_dsp`` missed by 0.3 MHz. Its path started at the
-synchronized read pointer of the ``async_fifo`` inside ``mark_fifo`` and ran
-through the Gray decode and level subtraction of that primitive into the
-registered level. At 782d032 the FIFO registers the converted pointer and
-its full flag, and both clocks meet their targets. ``clk`` is limited by the
-record crossing's block RAM output into the syndrome register (7.28 ns),
-because the crossing reads at latency 3, and ``clk_dsp`` by the synchronized
-read pointer into the full flag (5.50 ns). The 782d032 run has 1,747
-flip-flops and 2,220 TRELLIS_COMB cells after packing.
+At dd95532 ``clk`` was limited by the record crossing's block RAM output into
+the syndrome register (7.63 ns on seed 1), because the crossing read at
+latency 3, and on seed 3 by the queue count through the read request into the
+crossing. The crossing now reads at latency 4. At 38f95ae the limit on seeds
+1 and 3 is a registered decision flag through the queue pop into the clock
+enables of the 195 queue flip-flops (5.74 ns and 6.12 ns, of which 4.45 ns and
+4.82 ns are routing), and on seed 2 the crossing's synchronized write pointer
+into its empty flag.
 
-========================= =======
-Resource                  Count
-========================= =======
-LUT4 (logic and carry)    2,024
-flip-flops                1,655
-DP16KD                    2
-========================= =======
+The logic depth is counted in the ``synth_ecp5`` netlist of the store and the
+controller with ``mark_fifo`` as a black box, as LUT levels between
+flip-flops with a carry chain counted as one level. ``ltp`` is Yosys's
+longest path of the whole unit after flattening, with the flip-flops removed,
+and counts every CCU2C of a chain.
+
+=================================================== ========= =========
+Measure                                             dd95532   38f95ae
+=================================================== ========= =========
+deepest path, default mapping                       7         5
+deepest path, mapping without area recovery         10        4
+protected copies to ``sdram_a``, default mapping    7         4
+``ltp`` of the whole unit (cells)                   13        11
+=================================================== ========= =========
+
+ABC's area recovery lets a path grow up to the deepest path of the same
+netlist, so the default mapping shows 5 levels on paths that map to 4 without
+it. In the whole design the deepest path is longer, and these paths can map
+deeper than the unit alone shows. Only the registers bound them.
+
+========================= ========= =========
+Resource (after packing)  dd95532   38f95ae
+========================= ========= =========
+TRELLIS_COMB              2,203     1,880
+flip-flops                1,747     1,965
+DP16KD                    2         2
+========================= ========= =========
 
 The two block RAMs are the record crossing (512 halves of 34 data bits and
-7 check bits).
+7 check bits). The extra flip-flops are the three copies of the decision
+flags, the scheduler, the one-hot state and the registered timer load.
 
 Verification
 ------------
@@ -214,9 +297,23 @@ whole run                                   no command or timing violation, no
                                             unwritten column read, gap counter
 =========================================== ========================================
 
+The testbench also fails when a record returns from the crossing outside its
+read slot, when the crossing is read in two cycles running, or when the queue
+holds more than four records. In the lap test a DSP reset early in the stall
+leaves a gap entry in the skipped blocks, and the test fails unless that
+entry is dropped as stale.
+
 The slow tests compile the testbench against four planted bugs (restart not
 marked, CAS latency 2 in the mode register, refresh every 1,000 cycles, reader
 ignoring ``out_level``) and require it to fail on each.
 
-Not covered: upsets in the protected registers, a full gap list, and the
-interaction with ``eth_core`` (the testbench drains ``out_level`` itself).
+For upsets the testbench is built with ``UPSET_INJECTION``. Copy 0, 1 or 2 of
+every protected register in the bench is flipped, all bits at once, at
+1.0, 2.2, 3.1 or 3.6 ms (steady capture, after the DSP reset, after the SDRAM
+reset, while the reader catches up after the stall), and every check above
+must still pass. Copies 0 and
+1 flipped together at 1.0 ms must fail it.
+
+Not covered: single-bit upsets at other moments, a full gap list, an
+independent testbench written from this section, and the interaction with
+``eth_core`` (the testbench drains ``out_level`` itself).

@@ -129,6 +129,7 @@ module capture_store #(
     // followed by two settling cycles, so a decision never sees flags older than the state it acts on
     wire [16:0] backlog;
     wire        head_match;
+    wire        word_match;
     wire        room;
     wire        write_ready;
     wire        head_stale;
@@ -147,20 +148,24 @@ module capture_store #(
     wire        unused_behind = ^{head_behind[15:0], head_behind_less[15:0]};
     wire        listed = gap_count != 3'd0;
 
-    tmr_reg #(.WIDTH(29)) status_reg (
+    tmr_reg #(.WIDTH(30)) status_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({writes - reads, head[24:8] == active_block, out_level <= 10'd120,
+        .d({writes - reads, head[24:8] == active_block, head[7:1] == word_index, out_level <= 10'd120,
             queue_count == 3'd4 && source_level >= 10'd126,
             listed && !head_behind[16] && !head_behind_less[16],
             word_index == 7'd127, busy && block_write && !hole,
             {4{busy && block_write && !hole}} & (4'd1 << gap_count[1:0]) & {4{!gap_count[2]}},
             busy && block_write && !hole && !gap_count[2], queue_count + in_flight < 3'd4}),
-        .q({backlog, head_match, room, write_ready, head_stale, last_word, writing_words, free_slot, slot_free,
+        .q({backlog, head_match, word_match, room, write_ready, head_stale, last_word, writing_words, free_slot, slot_free,
             queue_open}));
+    // the backlog tests are carries, so each is one chain behind the voter
+    wire [17:0] backlog_any = {1'b0, backlog} + 18'h1FFFF;
+    wire [17:0] backlog_lapped = {1'b0, backlog} + 18'd65539;
+    wire        unused_backlog = ^{backlog_any[16:0], backlog_lapped[16:0]};
+
     tmr_reg #(.WIDTH(3)) flag_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({backlog != 17'd0 && room, backlog > 17'd65532,
-            busy && !block_write && listed && head_match && head[7:1] == word_index}),
+        .d({backlog_any[17] && room, backlog_lapped[17], busy && !block_write && listed && head_match && word_match}),
         .q({read_wanted, lapped, at_head}));
 
     // scheduler: a decision is registered and carried out in the next cycle. free is set at most

@@ -112,6 +112,7 @@ module sdram_ctrl #(
 
     tmr_reg #(.WIDTH(11), .INIT(REFRESH_LOAD)) refresh_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1), .d(tick ? REFRESH_LOAD : refresh_count - 11'd1), .q(refresh_count));
+
     reg [2:0] owed_next;
 
     always @(*)

@@ -160,6 +160,12 @@ module tb_capture_store;
                 fail("queue overflow");
         end
 
+    integer stale_entries = 0;
+
+    always @(posedge clk)
+        if (!rst && dut.action[0])
+            stale_entries = stale_entries + 1;
+
     // busy figures
     integer cycles = 0;
     integer busy_cycles = 0;
@@ -249,15 +255,23 @@ module tb_capture_store;
         if (overflows != 0)
             fail("capture fifo overflow");
 
-        // the writer laps a stalled reader: the reader skips ahead and marks the gap
+        // the writer laps a stalled reader: the reader skips ahead and marks the gap. a dsp reset
+        // early in the stall leaves a gap entry in the skipped blocks, which must be dropped
         if (lap != 0) begin
             drain = 1'b0;
-            #(1_200_000_000);
+            #(500_000);
+            @(posedge clk_dsp);
+            dsp_reset = 1'b1;
+            #(300);
+            dsp_reset = 1'b0;
+            #(1_199_500_000);
             marks_before = gap_marks;
             drain = 1'b1;
             #(2_000_000);
             if (gap_marks != marks_before + 1)
                 fail("lap not marked once");
+            if (stale_entries == 0)
+                fail("no gap entry dropped behind the skip");
         end
 
         if (memory.errors != 0)

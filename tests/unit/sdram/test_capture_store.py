@@ -56,7 +56,7 @@ def upset_binary():
     return verilate("tb_capture_store", sources(), BUILD / "unit" / "sdram" / "upsets", defines=["UPSET_INJECTION"])
 
 
-# the steady capture, the two resets, the stall and the end of the run
+# steady capture, after the dsp reset, after the sdram reset, catching up after the stall
 UPSET_MOMENTS_PS = (1_000_000_000, 2_200_000_000, 3_100_000_000, 3_600_000_000)
 
 
