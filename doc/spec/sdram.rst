@@ -198,10 +198,10 @@ block sequencer (busy, request, direction,        sdram   capture_store
 record index, block, hole, queue-empty flag,
 mark flag)
 scheduler (settling and free flags, action)       sdram   capture_store
-decision flags (backlog, head match, room, write  sdram   capture_store
-readiness, stale head, last record, writing,
-free gap slots, queue open, read wanted, lapped,
-at head)
+decision flags (backlog, head block and record    sdram   capture_store
+matches, room, write readiness, stale head, last
+record, writing, free gap slots, queue open,
+read wanted, lapped, at head)
 gap list and its count                            sdram   capture_store
 queue count and reads in flight                   sdram   capture_store
 state, timer, next load and exit command, beat    sdram   sdram_ctrl
@@ -223,20 +223,20 @@ domain) is judged against 133 MHz and ``clk_dsp`` against 160 MHz, a third
 above their clocks.
 
 =============== ========================= ========================= ========
-Clock           Fmax, dd95532, seeds 1-3  Fmax, 38f95ae, seeds 1-3  Target
+Clock           Fmax, dd95532, seeds 1-3  Fmax, 12677ad, seeds 1-3  Target
 =============== ========================= ========================= ========
-``clk``         131.0, 129.7, 137.1 MHz   174.2, 179.0, 163.4 MHz   133 MHz
-``clk_dsp``     190.9, 178.1, 198.9 MHz   183.3, 195.4, 194.0 MHz   160 MHz
+``clk``         131.0, 129.7, 137.1 MHz   176.2, 175.2, 180.0 MHz   133 MHz
+``clk_dsp``     190.9, 178.1, 198.9 MHz   193.5, 212.9, 193.5 MHz   160 MHz
 =============== ========================= ========================= ========
 
 At dd95532 ``clk`` was limited by the record crossing's block RAM output into
 the syndrome register (7.63 ns on seed 1), because the crossing read at
 latency 3, and on seed 3 by the queue count through the read request into the
-crossing. The crossing now reads at latency 4. At 38f95ae the limit on seeds
-1 and 3 is a registered decision flag through the queue pop into the clock
-enables of the 195 queue flip-flops (5.74 ns and 6.12 ns, of which 4.45 ns and
-4.82 ns are routing), and on seed 2 the crossing's synchronized write pointer
-into its empty flag.
+crossing. The crossing now reads at latency 4. At 12677ad the limit on seeds
+1 and 3 is a protected flag through the queue pop into the clock enables of
+the 260 queue flip-flops (5.67 ns and 5.55 ns, of which 4.38 ns and 4.26 ns
+are routing), and on seed 2 the crossing's pair flag through the read request
+into its read pointer (5.70 ns).
 
 The logic depth is counted in the ``synth_ecp5`` netlist of the store and the
 controller with ``mark_fifo`` as a black box, as LUT levels between
@@ -245,7 +245,7 @@ longest path of the whole unit after flattening, with the flip-flops removed,
 and counts every CCU2C of a chain.
 
 =================================================== ========= =========
-Measure                                             dd95532   38f95ae
+Measure                                             dd95532   12677ad
 =================================================== ========= =========
 deepest path, default mapping                       7         5
 deepest path, mapping without area recovery         10        4
@@ -259,10 +259,10 @@ it. In the whole design the deepest path is longer, and these paths can map
 deeper than the unit alone shows. Only the registers bound them.
 
 ========================= ========= =========
-Resource (after packing)  dd95532   38f95ae
+Resource (after packing)  dd95532   12677ad
 ========================= ========= =========
-TRELLIS_COMB              2,203     1,880
-flip-flops                1,747     1,965
+TRELLIS_COMB              2,203     1,893
+flip-flops                1,747     1,968
 DP16KD                    2         2
 ========================= ========= =========
 
