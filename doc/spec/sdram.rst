@@ -305,7 +305,8 @@ entry is dropped as stale.
 
 The slow tests compile the testbench against four planted bugs (restart not
 marked, CAS latency 2 in the mode register, refresh every 1,000 cycles, reader
-ignoring ``out_level``) and require it to fail on each.
+ignoring ``out_level``) and require it to fail on each. A fifth planted bug,
+a scheduler that never removes a stale entry, must fail the lap test.
 
 For upsets the testbench is built with ``UPSET_INJECTION``. Copy 0, 1 or 2 of
 every protected register in the bench is flipped, all bits at once, at

@@ -35,10 +35,7 @@ MUTANTS = {
 }
 
 
-@pytest.mark.slow
-@pytest.mark.parametrize("name", sorted(MUTANTS))
-def test_capture_store_catches(name):
-    file_name, before, after = MUTANTS[name]
+def mutant_binary(name, file_name, before, after):
     source = (ROOT / "rtl" / "sdram" / file_name).read_text()
     broken = source.replace(before, after)
     assert broken != source
@@ -46,9 +43,23 @@ def test_capture_store_catches(name):
     out.mkdir(parents=True, exist_ok=True)
     mutant = out / file_name
     mutant.write_text(broken)
-    binary = verilate("tb_capture_store", sources(mutant), out)
+    return verilate("tb_capture_store", sources(mutant), out)
+
+
+@pytest.mark.slow
+@pytest.mark.parametrize("name", sorted(MUTANTS))
+def test_capture_store_catches(name):
+    binary = mutant_binary(name, *MUTANTS[name])
     with pytest.raises(pytest.fail.Exception):
         run_tb(binary, timeout=600)
+
+
+@pytest.mark.slow
+def test_capture_store_lap_catches_kept_stale_entry():
+    binary = mutant_binary("stale_kept", "capture_store.v", "action_next[A_STALE] = free && head_stale;",
+                           "action_next[A_STALE] = 1'b0;")
+    with pytest.raises(pytest.fail.Exception):
+        run_tb(binary, plusargs=["+lap=1"], timeout=7200)
 
 
 @pytest.fixture(scope="module")
