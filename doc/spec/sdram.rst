@@ -120,8 +120,9 @@ reflects the new state, then decides in one cycle, carries the decision out in
 the next and raises the request in the cycle after that, 5 cycles after the
 block's last record. The last record comes while the controller still drains
 and precharges, 9 cycles (write) or 5 cycles (read) before it is idle again,
-so a block that is ready follows the previous one without a lost cycle. The
-testbench shows 525 cycles from one write block's ACTIVE to the next. From an
+so a block that is ready follows the previous one without a lost cycle. A
+trace of the steady-capture run shows 525 cycles from one write block's
+ACTIVE to the next. From an
 idle controller, ACTIVE is issued 2 or 3 cycles after a decision flag is set,
 because the scheduler decides at most every other cycle.
 
