@@ -146,14 +146,34 @@ module tb_capture_store;
                 fail("word read before it was written");
         end
 
+    // the queue counts crossing reads by age, so every word must come back in its slot
+    reg read_before = 1'b0;
+
+    always @(posedge clk)
+        if (!rst) begin
+            read_before <= dut.source_read;
+            if (dut.source_read && read_before)
+                fail("crossing read in two cycles running");
+            if (dut.source_valid && !dut.issued[4])
+                fail("crossing word outside its read slot");
+            if (dut.queue_count > 3'd4)
+                fail("queue overflow");
+        end
+
+    integer stale_entries = 0;
+
+    always @(posedge clk)
+        if (!rst && dut.action[0])
+            stale_entries = stale_entries + 1;
+
     // busy figures
     integer cycles = 0;
     integer busy_cycles = 0;
 
     always @(posedge clk)
-        if (!rst && dut.controller.state != 4'd0) begin
+        if (!rst && !dut.controller.state[0]) begin
             cycles = cycles + 1;
-            if (dut.controller.state != 4'd5)
+            if (!dut.controller.state[5])
                 busy_cycles = busy_cycles + 1;
         end
 
@@ -235,15 +255,23 @@ module tb_capture_store;
         if (overflows != 0)
             fail("capture fifo overflow");
 
-        // the writer laps a stalled reader: the reader skips ahead and marks the gap
+        // the writer laps a stalled reader: the reader skips ahead and marks the gap. a dsp reset
+        // early in the stall leaves a gap entry in the skipped blocks, which must be dropped
         if (lap != 0) begin
             drain = 1'b0;
-            #(1_200_000_000);
+            #(500_000);
+            @(posedge clk_dsp);
+            dsp_reset = 1'b1;
+            #(300);
+            dsp_reset = 1'b0;
+            #(1_199_500_000);
             marks_before = gap_marks;
             drain = 1'b1;
             #(2_000_000);
             if (gap_marks != marks_before + 1)
                 fail("lap not marked once");
+            if (stale_entries == 0)
+                fail("no gap entry dropped behind the skip");
         end
 
         if (memory.errors != 0)

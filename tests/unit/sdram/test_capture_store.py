@@ -31,14 +31,11 @@ MUTANTS = {
                          ".d(source_write ? !source_ready : restart_pending)"),
     "cas_latency_2": ("sdram_ctrl.v", "sdram_a  <= 13'b000_0_00_011_0_011;", "sdram_a  <= 13'b000_0_00_010_0_011;"),
     "slow_refresh": ("sdram_ctrl.v", "parameter REFRESH_INTERVAL = 780", "parameter REFRESH_INTERVAL = 1000"),
-    "room_ignored": ("capture_store.v", "room       <= out_level <= 10'd120;", "room       <= 1'b1;"),
+    "room_ignored": ("capture_store.v", "out_level <= 10'd120,", "1'b1,"),
 }
 
 
-@pytest.mark.slow
-@pytest.mark.parametrize("name", sorted(MUTANTS))
-def test_capture_store_catches(name):
-    file_name, before, after = MUTANTS[name]
+def mutant_binary(name, file_name, before, after):
     source = (ROOT / "rtl" / "sdram" / file_name).read_text()
     broken = source.replace(before, after)
     assert broken != source
@@ -46,6 +43,42 @@ def test_capture_store_catches(name):
     out.mkdir(parents=True, exist_ok=True)
     mutant = out / file_name
     mutant.write_text(broken)
-    binary = verilate("tb_capture_store", sources(mutant), out)
+    return verilate("tb_capture_store", sources(mutant), out)
+
+
+@pytest.mark.slow
+@pytest.mark.parametrize("name", sorted(MUTANTS))
+def test_capture_store_catches(name):
+    binary = mutant_binary(name, *MUTANTS[name])
     with pytest.raises(pytest.fail.Exception):
         run_tb(binary, timeout=600)
+
+
+@pytest.mark.slow
+def test_capture_store_lap_catches_kept_stale_entry():
+    binary = mutant_binary("stale_kept", "capture_store.v", "action_next[A_STALE] = free && head_stale;",
+                           "action_next[A_STALE] = 1'b0;")
+    with pytest.raises(pytest.fail.Exception):
+        run_tb(binary, plusargs=["+lap=1"], timeout=7200)
+
+
+@pytest.fixture(scope="module")
+def upset_binary():
+    return verilate("tb_capture_store", sources(), BUILD / "unit" / "sdram" / "upsets", defines=["UPSET_INJECTION"])
+
+
+# steady capture, after the dsp reset, after the sdram reset, catching up after the stall
+UPSET_MOMENTS_PS = (1_000_000_000, 2_200_000_000, 3_100_000_000, 3_600_000_000)
+
+
+@pytest.mark.parametrize("moment", UPSET_MOMENTS_PS)
+@pytest.mark.parametrize("copy", [0, 1, 2])
+def test_capture_store_masks_one_copy(upset_binary, copy, moment):
+    out = run_tb(upset_binary, plusargs=[f"+upset_copy={copy}", f"+upset_at={moment}"], timeout=600)
+    assert "upset dut.controller.state_reg" in out.replace("tb_capture_store.", "")
+
+
+def test_capture_store_fails_on_two_copies(upset_binary):
+    with pytest.raises(pytest.fail.Exception):
+        run_tb(upset_binary, plusargs=["+upset_copy=0", "+upset_also=1", f"+upset_at={UPSET_MOMENTS_PS[0]}"],
+               timeout=600)
