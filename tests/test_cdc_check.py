@@ -79,10 +79,20 @@ def test_handshake_word_into_another_domain_fails(good):
     def move(top):
         clk_cap = top["netnames"]["clk_cap"]["bits"]
         for name, cell in top["cells"].items():
+            if name.startswith("word_link.protected_data.word_reg.copy"):
+                cell["connections"]["clk"] = clk_cap
+    code, out = check(mutated(good, "moved_word", move))
+    assert code == 1 and "clk_ctl -> clk_cap: word_link.protected_data.word_reg" in out, out
+
+
+def test_handshake_output_into_another_domain_fails(good):
+    def move(top):
+        clk_cap = top["netnames"]["clk_cap"]["bits"]
+        for name, cell in top["cells"].items():
             if name.startswith("word_held"):
                 cell["connections"]["CLK"] = clk_cap
-    code, out = check(mutated(good, "moved_word", move))
-    assert code == 1 and "clk_ctl -> clk_cap: word_held" in out, out
+    code, out = check(mutated(good, "moved_user", move))
+    assert code == 1 and "clk_dsp -> clk_cap: word_held" in out, out
 
 
 def test_raw_handshake_toggle_fails(good):

@@ -78,7 +78,8 @@ Handshake crossing
 ------------------
 
 ``cdc_handshake #(WIDTH)`` moves one word at a time with a request toggle, an
-acknowledge toggle and data held in the source domain.
+acknowledge toggle, a word held in the source domain and a word register in
+the destination domain.
 
 ================ ===== ======= ===============================================
 Port             Dir   Width   Function
@@ -92,27 +93,46 @@ Port             Dir   Width   Function
 ``dst_clk``      in    1       destination clock
 ``dst_rst_p``    in    3       destination resets
 ``dst_valid``    out   1       one-cycle pulse per delivered word
-``dst_data``     out   WIDTH   word, valid while ``dst_valid`` is high
+``dst_data``     out   WIDTH   word, loaded with ``dst_valid`` and held until
+                               the next one
 ================ ===== ======= ===============================================
 
-``src_ready`` is high when the previous word has been acknowledged and the
-link is not busy. A word reaches ``dst_valid`` two to three destination cycles
-after it is taken, and ``src_ready`` returns two to three source cycles after
-that. The toggles and the held data are ``tmr_reg`` instances and both toggle
-synchronizers are ``sync_level_tmr``, so a single upset can neither create nor
-lose a word. ``dst_valid`` is decoded from voted values, not stored, and
-``dst_data`` is the voted held word of the source domain. The word is stable
-from two destination cycles before ``dst_valid`` until the next transfer, so
-the routed delay from the held word to its destination flip-flops must stay
-below two destination clock periods. This is the bound that the crossing
-report checks for every ``cdc_handshake``.
+A word taken at the source is loaded into the held word, and the request
+toggle flips. When the destination sees the toggle through its
+``sync_level_tmr``, it loads the held word into the word register, flips the
+acknowledge toggle and raises ``dst_valid``, all at one clock edge. The source
+sees the acknowledge through the second synchronizer and raises ``src_ready``
+one cycle later. ``src_ready`` falls in the cycle after an accept, so a sender
+that holds ``src_valid`` high is never taken twice for one word.
+
+=================================== ==========================================
+Step                                Time
+=================================== ==========================================
+accept to ``dst_valid``             3 to 4 destination cycles
+``dst_valid`` to ``src_ready``      3 to 4 source cycles
+``dst_valid`` to next ``dst_valid`` at least 3 source and 3 destination cycles
+=================================== ==========================================
+
+Every output leaves the crossing from a register. ``src_ready`` and
+``dst_valid`` are protected one-bit registers, ``src_busy`` comes from the
+reset link, and ``dst_data`` from the word register. The toggles, the held word
+and the word register are ``tmr_reg`` instances and both toggle synchronizers
+are ``sync_level_tmr``, so a single upset can neither create nor lose a word.
+Between two registers of the crossing there are at most three LUT levels, the
+voter included (Yosys ``ltp`` after ``synth_ecp5 -nowidelut`` at ``WIDTH`` 32
+and 56).
+
+The held word is stable from at least two destination cycles before the edge
+at which the word register takes it, so the routed delay from the held word to
+the word register must stay below two destination clock periods. This is the
+bound that the crossing report checks for every ``cdc_handshake``.
 
 The parameter ``PROTECT`` (default 1) may be set to 0 for a crossing that
 carries datagram contents or status samples, such as the ARP and
 register-response crossings of the Ethernet core and the status links into
-the control domain. The held word is then one plain register and an upset in
-it corrupts at most the one word in transfer. The toggles stay triplicated, so
-no word is created or lost.
+the control domain. The held word and the word register are then plain
+registers and an upset in them corrupts at most the one word in transfer. The
+toggles stay triplicated, so no word is created or lost.
 
 Asynchronous FIFO
 -----------------
@@ -162,12 +182,13 @@ back-to-back writes fill every word, while a write after a pause can find the
 FIFO full with one word free. The empty register is computed from the read of
 the same cycle and clears in the cycle after the synchronized write pointer
 shows a word. Each pointer register also holds the Gray code of the next pointer for
-these compares. The link's busy reaches both registers one cycle late. A
-write or read in that cycle is harmless, because the link's clear of the
+these compares. The link's busy reaches both registers two cycles after the
+link's state changes, and its clear reaches the pointers one cycle after. A
+write or read in the cycle between is harmless, because the clear of the
 pointer overrides it and a read word is dropped by the decoder, which the
-link's busy resets. The own reset of a side reaches ``wr_full`` and
-``rd_empty`` without a register, so no transfer is accepted while a side is
-in reset.
+link's busy and the read reset reset. The own reset of a side reaches
+``wr_full`` and ``rd_empty`` without a register, so no transfer is accepted
+while a side is in reset.
 
 A FIFO has no scrubber. Every word is decoded when it is read, and a word
 stays in the FIFO only for the time that the reader takes to drain it.
@@ -194,11 +215,25 @@ traffic included.
    hold and clears its state one cycle after the exchange allows it, and the
    clear is repeated in the next cycle while the side is still busy.
 
+The busy and clear outputs of the link are registers, so they start and end one
+cycle after the hold and acknowledge terms that set them. The own reset enters
+them through the reset values of their copies, not through logic, so busy is
+high and clear low from the first clock edge after a side's reset asserts. The
+handshake's ``src_ready`` and ``dst_valid`` follow the reset at that same edge.
+
 As a result a reset can never replay a word that was already delivered, and no
-word written before a reset is read after it. A word accepted in the two or
-three source cycles before the source learns of a destination reset is dropped,
-because the source domain cannot see that reset any earlier. A user that must
-not lose a word re-sends after the reset, as the shadow sender does.
+word written before a reset is read after it. A word can be lost in three cases:
+
+* it is accepted between a destination reset and two source cycles after the
+  source sees that reset through the synchronizer, because the source domain
+  cannot see the reset any earlier and its busy and ready are registered,
+* it is shown on ``dst_valid`` in the first cycle of a destination reset, when
+  its user is already in reset,
+* it is accepted in the first cycle of a source reset and the destination sees
+  the hold before the request.
+
+A user that must not lose a word re-sends after the reset, as the shadow
+sender does.
 
 Block RAM with SECDED
 ---------------------
@@ -382,8 +417,9 @@ Test                             What it shows
                                  pass nothing
 ``test_cdc_handshake.py``        three clock ratios with drift, fifteen resets in
                                  mid traffic (each side alone and both
-                                 overlapping), upsets in toggles and
-                                 synchronizers
+                                 overlapping), a reset of each side at 0 to 15
+                                 of its own cycles after an accept, upsets in
+                                 toggles and synchronizers
 ``test_async_fifo.py``           the same for the FIFO, with full and empty
 ``test_tmr_check.py``            the netlist check passes a clean netlist and
                                  fails a missing, merged, short or flattened

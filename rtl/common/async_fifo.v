@@ -144,7 +144,7 @@ module async_fifo #(
 
     // latency 4 registers the raw block RAM word ahead of the syndrome
     secded_decode #(.DATA_W(WIDTH), .TAG_W(1), .CAPTURE(READ_LATENCY == 4)) decoder (
-        .clk(rd_clk), .rst(rd_busy),
+        .clk(rd_clk), .rst(rd_busy | rd_reset),
         .in_valid(read_valid), .in_tag(1'b0), .in_word(read_word),
         .out_valid(rd_valid), .out_tag(unused_tag), .out_data(rd_data), .out_word(unused_word),
         .out_corrected(rd_corrected), .out_uncorrectable(rd_uncorrectable));

@@ -26,29 +26,19 @@ module cdc_handshake #(
 
     // source side
     wire request, request_seen, acknowledge, acknowledge_seen;
+    wire [WIDTH-1:0] held;
     wire accept = src_valid & src_ready;
-
-    assign src_ready = ~src_busy & (acknowledge_seen == request);
 
     // the toggles and the held data are never reset directly, because the other side could
     // see them move before it holds. the link clears them instead
     tmr_reg #(.WIDTH(1)) request_reg (
         .clk(src_clk), .rst_p(3'b000), .en(accept | src_clear),
         .d(~request & ~src_clear), .q(request));
-    // datagram contents and status samples are datapath, so their crossings may hold the
-    // data in one copy; the toggles stay triplicated in every case
-    generate
-        if (PROTECT != 0) begin : protected_data
-            tmr_reg #(.WIDTH(WIDTH)) data_reg (
-                .clk(src_clk), .rst_p(3'b000), .en(accept), .d(src_data), .q(dst_data));
-        end else begin : plain_data
-            reg [WIDTH-1:0] held;
-            always @(posedge src_clk)
-                if (accept)
-                    held <= src_data;
-            assign dst_data = held;
-        end
-    endgenerate
+
+    // ready falls in the cycle after an accept and returns a cycle after the acknowledge
+    tmr_reg #(.WIDTH(1)) ready_reg (
+        .clk(src_clk), .rst_p(src_rst_p), .en(1'b1),
+        .d(~accept & ~src_busy & (acknowledge_seen == request)), .q(src_ready));
 
     sync_level_tmr #(.WIDTH(1)) acknowledge_sync (
         .clk(src_clk), .d(acknowledge), .q(acknowledge_seen));
@@ -57,11 +47,36 @@ module cdc_handshake #(
     sync_level_tmr #(.WIDTH(1)) request_sync (
         .clk(dst_clk), .d(request), .q(request_seen));
 
-    assign dst_valid = ~dst_busy & (request_seen != acknowledge);
+    wire arrived = ~dst_busy & (request_seen != acknowledge);
 
+    tmr_reg #(.WIDTH(1)) valid_reg (
+        .clk(dst_clk), .rst_p(dst_rst_p), .en(1'b1), .d(arrived), .q(dst_valid));
     tmr_reg #(.WIDTH(1)) acknowledge_reg (
-        .clk(dst_clk), .rst_p(3'b000), .en(dst_valid | dst_clear),
+        .clk(dst_clk), .rst_p(3'b000), .en(arrived | dst_clear),
         .d(request_seen & ~dst_clear), .q(acknowledge));
+
+    // the word is taken into the destination clock with the request. datagram contents and
+    // status samples are datapath, so their crossings may hold the word in one copy on each
+    // side; the toggles stay triplicated in every case
+    generate
+        if (PROTECT != 0) begin : protected_data
+            tmr_reg #(.WIDTH(WIDTH)) data_reg (
+                .clk(src_clk), .rst_p(3'b000), .en(accept), .d(src_data), .q(held));
+            tmr_reg #(.WIDTH(WIDTH)) word_reg (
+                .clk(dst_clk), .rst_p(3'b000), .en(arrived), .d(held), .q(dst_data));
+        end else begin : plain_data
+            reg [WIDTH-1:0] source_word;
+            reg [WIDTH-1:0] destination_word;
+            always @(posedge src_clk)
+                if (accept)
+                    source_word <= src_data;
+            assign held = source_word;
+            always @(posedge dst_clk)
+                if (arrived)
+                    destination_word <= held;
+            assign dst_data = destination_word;
+        end
+    endgenerate
 
 endmodule
 

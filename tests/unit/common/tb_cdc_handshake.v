@@ -39,11 +39,18 @@ module tb_cdc_handshake;
     integer received = 0;
     integer delivered = 0;
     integer lost = 0;
-    integer i, k, phase;
+    integer i, k, phase, cycles;
     reg     lossy [0:MAX_SEQ];
     reg     episode = 1'b0;
     reg     traffic = 1'b0;
     integer dst_rst_age = 0;
+    integer src_rst_cycles = 0;
+    integer dst_rst_cycles = 0;
+
+    // the outputs are registered, so a reset shows at the first clock edge after it asserts;
+    // the source learns of a destination reset a destination cycle, a synchronizer and two
+    // registers later
+    localparam integer DST_RST_SEEN = $rtoi(1.05 * DST_HALF / SRC_HALF + 0.999) + 5;
 
     task fail;
         input [8*48-1:0] what;
@@ -65,10 +72,10 @@ module tb_cdc_handshake;
                 lossy[src_data] <= 1'b1;
             sent <= src_data;
         end
-        if (src_rst && src_ready) fail("src_ready during source reset");
-        // the source learns of a destination reset through a synchronizer, so allow its delay
+        src_rst_cycles <= src_rst ? src_rst_cycles + 1 : 0;
+        if (src_rst && src_rst_cycles >= 1 && src_ready) fail("src_ready during source reset");
         dst_rst_age <= dst_rst ? dst_rst_age + 1 : 0;
-        if (dst_rst_age >= 4 && src_ready) fail("src_ready during destination reset");
+        if (dst_rst_age >= DST_RST_SEEN && src_ready) fail("src_ready during destination reset");
         if (!src_valid || src_ready) begin
             src_valid <= traffic && ($random(seed) % 4 != 0) && sent < MAX_SEQ - 1;
             src_data <= (src_valid && src_ready) ? src_data + 1 : (src_data == 0 ? 1 : src_data);
@@ -77,8 +84,10 @@ module tb_cdc_handshake;
 
     // destination: in order, never twice, gaps only where a reset allowed them
     always @(posedge dst_clk) begin
-        if (dst_rst && dst_valid) fail("dst_valid during destination reset");
-        if (dst_valid) begin
+        dst_rst_cycles <= dst_rst ? dst_rst_cycles + 1 : 0;
+        if (dst_rst && dst_rst_cycles >= 1 && dst_valid) fail("dst_valid during destination reset");
+        // a word shown in the first cycle of a destination reset is dropped by the reset user
+        if (dst_valid && !dst_rst) begin
             if (dst_data <= received) fail("command repeated or out of order");
             else if (dst_data > sent + 1) fail("command never sent");
             else begin
@@ -120,6 +129,21 @@ module tb_cdc_handshake;
         end
     endtask
 
+    // reset one side a given number of its own cycles after an accept
+    task reset_after_accept;
+        input integer side;
+        input integer offset;
+        begin
+            @(posedge src_clk);
+            while (!(src_valid && src_ready))
+                @(posedge src_clk);
+            for (cycles = 0; cycles < offset; cycles = cycles + 1)
+                if (side == 0) @(posedge src_clk); else @(posedge dst_clk);
+            #1;
+            reset_side(side, 5);
+        end
+    endtask
+
     initial begin
         #3;
         src_rst_async = 1'b1;
@@ -137,12 +161,18 @@ module tb_cdc_handshake;
             dst_half = DST_HALF * (1.0 + 0.01 * (phase % 5));
             reset_side(phase % 3, (phase % 3 == 0) ? 5 : 60 + 40 * phase);
         end
+        dst_half = DST_HALF;
+
+        // every phase of a transfer
+        for (phase = 0; phase < 32; phase = phase + 1)
+            reset_after_accept(phase / 16, phase % 16);
+
         #3000;
         traffic = 1'b0;
         #2000;
         if (received != sent) fail("last command not delivered");
 
-        // single upsets in the toggles and their synchronizers create no command
+        // single upsets in the toggles, their synchronizers and the output registers create no command
         for (k = 0; k < 3; k = k + 1) begin
             @(negedge dst_clk);
             case (k)
@@ -158,6 +188,12 @@ module tb_cdc_handshake;
             endcase
             @(negedge dst_clk);
             dut.acknowledge_reg.copy1.q = ~dut.acknowledge_reg.copy1.q;
+            @(negedge dst_clk);
+            case (k)
+                0: dut.valid_reg.copy0.q = ~dut.valid_reg.copy0.q;
+                1: dut.link.b_busy_reg.copy1.q = ~dut.link.b_busy_reg.copy1.q;
+                default: dut.protected_data.word_reg.copy2.q = ~dut.protected_data.word_reg.copy2.q;
+            endcase
             for (i = 0; i < 20; i = i + 1) begin
                 @(negedge dst_clk);
                 if (dst_valid) fail("upset created a command");

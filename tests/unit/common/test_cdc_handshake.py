@@ -16,7 +16,7 @@ def test_cdc_handshake(src_half, dst_half):
 
 def test_cdc_handshake_replay_is_caught():
     source = (ROOT / "rtl" / "common" / "cdc_handshake.v").read_text()
-    broken = source.replace("assign dst_valid = ~dst_busy & ", "assign dst_valid = ")
+    broken = source.replace("wire arrived = ~dst_busy & ", "wire arrived = ")
     assert broken != source
     out = BUILD / "unit" / "common" / "cdc_handshake_mutant"
     out.mkdir(parents=True, exist_ok=True)
