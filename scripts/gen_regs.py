@@ -397,15 +397,28 @@ def dsp_shadow(table):
             for field in fields:
                 ports.append(f"    output wire {width_decl(count * field['width'])}{name}_{field['name']},")
     ports[-1] = ports[-1].rstrip(",")
+    loads = len(entries) + len(commands)
     body = ["    wire [7:0] index = in_data[55:48];",
-            f"    wire [{SHADOW_VALUE_W - 1}:0] value = in_data[{SHADOW_VALUE_W - 1}:0];", "",
-            "    // commands are decoded from the voted handshake, so no single flop can raise one", ""]
+            f"    wire [{SHADOW_VALUE_W - 1}:0] value = in_data[{SHADOW_VALUE_W - 1}:0];",
+            f"    wire [{loads - 1}:0] decode;",
+            f"    wire [{loads - 1}:0] load;", "",
+            "    // index decode, one load per entry and one pulse per command"]
+    for k in range(len(entries)):
+        body.append(f"    assign decode[{k}] = in_valid & (index == 8'd{k});")
     for c, command in enumerate(commands):
-        body.append(f"    assign cmd_{command['name']} = in_valid & (index == 8'h{COMMAND_BASE + c:02x});")
+        body.append(f"    assign decode[{len(entries) + c}] = in_valid & (index == 8'h{COMMAND_BASE + c:02x});")
+    body += ["",
+             "    // the decode is registered, so a setting loads a cycle after in_valid. in_data is the",
+             "    // handshake's registered word, which holds until the next in_valid, so value is unchanged",
+             f"    tmr_reg #(.WIDTH({loads})) load_reg (",
+             "        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(decode), .q(load));", "",
+             "    // commands"]
+    for c, command in enumerate(commands):
+        body.append(f"    assign cmd_{command['name']} = load[{len(entries) + c}];")
     body += ["", "    // settings"]
     for k, (name, e, width, init, fields) in enumerate(entries):
         count = len(outputs[name])
-        load = f"in_valid & (index == 8'd{k})"
+        load = f"load[{k}]"
         if fields is None:
             body.append(f"    tmr_reg #(.WIDTH({width})) {name}_{e} (")
             body.append(f"        .clk(clk), .rst_p(rst_p), .en({load}),")

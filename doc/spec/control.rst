@@ -209,24 +209,30 @@ Every setting of the DSP domain (the four NCO steps, the ratios and the rows
 marked ``shadow`` in the register map) has one shadow entry, and ``dsp_shadow``
 holds a ``tmr_reg`` for each. The entries are sent through one
 ``cdc_handshake`` of 56 bits, an 8-bit index above a 48-bit value, and
-``dsp_shadow`` loads the entry named by the index. The shadow outputs are
-plain wires in the DSP clock, and they change only in the cycle after an
-update.
+``dsp_shadow`` loads the entry named by the index. The index is decoded into
+a triplicated register with one load enable per entry, so an entry is loaded
+at the second DSP clock edge after the handshake's ``dst_valid`` rises, from
+the handshake's word register, which holds the word until the next
+``dst_valid``. The shadow outputs are the voted entries in the DSP clock.
 
 The sender keeps one dirty flag per entry and one pending flag per command.
 A write to a setting sets its flag, and the sender always sends the lowest
 pending command first and then the lowest dirty entry, with the value that the
 register holds at that moment. A later write to an entry that is still dirty is
 sent once, with the newest value. ``shadow_idle`` is high when nothing is left
-to send. At 40 MHz and 120 MHz one entry takes about six control cycles, so a
-complete push of the 27 entries takes about 4 us. ``regfile.v`` sizes the
+to send. One entry takes an accept cycle and a handshake round trip of 3 to 4
+DSP cycles and 3 to 4 control cycles, about four control cycles at 40 MHz and
+120 MHz, so a complete push of the 27 entries takes about 110 control cycles
+(2.7 us). ``regfile.v`` sizes the
 sender with ``ENTRIES``, and ``scripts/gen_regs.py`` fails when that number
 differs from the map.
 
 The DSP commands (``swap``, ``clear``, ``restart``) are sent as indices from
-0x80 with no value. ``dsp_shadow`` decodes them from the voted handshake into
-one-cycle pulses, so they are never stored in the DSP domain and no single
-flip-flop can raise one.
+0x80 with no value. ``dsp_shadow`` decodes them like the entries, and the
+command bits of its load register are the one-cycle pulses, one DSP cycle
+after ``dst_valid``. They are never held longer, and no single flip-flop can
+raise one. A pulse that falls into the first cycle of a DSP reset reaches only
+units that are already in reset.
 
 Reset rules
 -----------

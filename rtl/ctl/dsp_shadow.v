@@ -36,151 +36,189 @@ module dsp_shadow (
 
     wire [7:0] index = in_data[55:48];
     wire [47:0] value = in_data[47:0];
+    wire [29:0] decode;
+    wire [29:0] load;
 
-    // commands are decoded from the voted handshake, so no single flop can raise one
+    // index decode, one load per entry and one pulse per command
+    assign decode[0] = in_valid & (index == 8'd0);
+    assign decode[1] = in_valid & (index == 8'd1);
+    assign decode[2] = in_valid & (index == 8'd2);
+    assign decode[3] = in_valid & (index == 8'd3);
+    assign decode[4] = in_valid & (index == 8'd4);
+    assign decode[5] = in_valid & (index == 8'd5);
+    assign decode[6] = in_valid & (index == 8'd6);
+    assign decode[7] = in_valid & (index == 8'd7);
+    assign decode[8] = in_valid & (index == 8'd8);
+    assign decode[9] = in_valid & (index == 8'd9);
+    assign decode[10] = in_valid & (index == 8'd10);
+    assign decode[11] = in_valid & (index == 8'd11);
+    assign decode[12] = in_valid & (index == 8'd12);
+    assign decode[13] = in_valid & (index == 8'd13);
+    assign decode[14] = in_valid & (index == 8'd14);
+    assign decode[15] = in_valid & (index == 8'd15);
+    assign decode[16] = in_valid & (index == 8'd16);
+    assign decode[17] = in_valid & (index == 8'd17);
+    assign decode[18] = in_valid & (index == 8'd18);
+    assign decode[19] = in_valid & (index == 8'd19);
+    assign decode[20] = in_valid & (index == 8'd20);
+    assign decode[21] = in_valid & (index == 8'd21);
+    assign decode[22] = in_valid & (index == 8'd22);
+    assign decode[23] = in_valid & (index == 8'd23);
+    assign decode[24] = in_valid & (index == 8'd24);
+    assign decode[25] = in_valid & (index == 8'd25);
+    assign decode[26] = in_valid & (index == 8'd26);
+    assign decode[27] = in_valid & (index == 8'h80);
+    assign decode[28] = in_valid & (index == 8'h81);
+    assign decode[29] = in_valid & (index == 8'h82);
 
-    assign cmd_swap = in_valid & (index == 8'h80);
-    assign cmd_clear = in_valid & (index == 8'h81);
-    assign cmd_restart = in_valid & (index == 8'h82);
+    // the decode is registered, so a setting loads a cycle after in_valid. in_data is the
+    // handshake's registered word, which holds until the next in_valid, so value is unchanged
+    tmr_reg #(.WIDTH(30)) load_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1), .d(decode), .q(load));
+
+    // commands
+    assign cmd_swap = load[27];
+    assign cmd_clear = load[28];
+    assign cmd_restart = load[29];
 
     // settings
     tmr_reg #(.WIDTH(48)) nco_word_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd0)),
+        .clk(clk), .rst_p(rst_p), .en(load[0]),
         .d(value[47:0]), .q(nco_word[47:0]));
     tmr_reg #(.WIDTH(48)) nco_word_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd1)),
+        .clk(clk), .rst_p(rst_p), .en(load[1]),
         .d(value[47:0]), .q(nco_word[95:48]));
     tmr_reg #(.WIDTH(48)) nco_word_2 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd2)),
+        .clk(clk), .rst_p(rst_p), .en(load[2]),
         .d(value[47:0]), .q(nco_word[143:96]));
     tmr_reg #(.WIDTH(48)) nco_word_3 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd3)),
+        .clk(clk), .rst_p(rst_p), .en(load[3]),
         .d(value[47:0]), .q(nco_word[191:144]));
     tmr_reg #(.WIDTH(7)) ratio_n_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd4)),
+        .clk(clk), .rst_p(rst_p), .en(load[4]),
         .d(value[6:0]), .q(ratio_n[6:0]));
     tmr_reg #(.WIDTH(7)) ratio_n_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd5)),
+        .clk(clk), .rst_p(rst_p), .en(load[5]),
         .d(value[6:0]), .q(ratio_n[13:7]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_edge_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd6)),
+        .clk(clk), .rst_p(rst_p), .en(load[6]),
         .d(value[0:0]), .q(lane_edge_edge[0:0]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_valid_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd6)),
+        .clk(clk), .rst_p(rst_p), .en(load[6]),
         .d(value[1:1]), .q(lane_edge_valid[0:0]));
     tmr_reg #(.WIDTH(2), .INIT(2'h1)) lane_edge_rotate_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd6)),
+        .clk(clk), .rst_p(rst_p), .en(load[6]),
         .d(value[5:4]), .q(lane_edge_rotate[1:0]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_edge_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd7)),
+        .clk(clk), .rst_p(rst_p), .en(load[7]),
         .d(value[0:0]), .q(lane_edge_edge[1:1]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_valid_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd7)),
+        .clk(clk), .rst_p(rst_p), .en(load[7]),
         .d(value[1:1]), .q(lane_edge_valid[1:1]));
     tmr_reg #(.WIDTH(2), .INIT(2'h1)) lane_edge_rotate_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd7)),
+        .clk(clk), .rst_p(rst_p), .en(load[7]),
         .d(value[5:4]), .q(lane_edge_rotate[3:2]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_edge_2 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd8)),
+        .clk(clk), .rst_p(rst_p), .en(load[8]),
         .d(value[0:0]), .q(lane_edge_edge[2:2]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_valid_2 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd8)),
+        .clk(clk), .rst_p(rst_p), .en(load[8]),
         .d(value[1:1]), .q(lane_edge_valid[2:2]));
     tmr_reg #(.WIDTH(2), .INIT(2'h1)) lane_edge_rotate_2 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd8)),
+        .clk(clk), .rst_p(rst_p), .en(load[8]),
         .d(value[5:4]), .q(lane_edge_rotate[5:4]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_edge_3 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd9)),
+        .clk(clk), .rst_p(rst_p), .en(load[9]),
         .d(value[0:0]), .q(lane_edge_edge[3:3]));
     tmr_reg #(.WIDTH(1), .INIT(1'h0)) lane_edge_valid_3 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd9)),
+        .clk(clk), .rst_p(rst_p), .en(load[9]),
         .d(value[1:1]), .q(lane_edge_valid[3:3]));
     tmr_reg #(.WIDTH(2), .INIT(2'h1)) lane_edge_rotate_3 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd9)),
+        .clk(clk), .rst_p(rst_p), .en(load[9]),
         .d(value[5:4]), .q(lane_edge_rotate[7:6]));
     tmr_reg #(.WIDTH(4), .INIT(4'hf)) nco_dither_enable_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd10)),
+        .clk(clk), .rst_p(rst_p), .en(load[10]),
         .d(value[3:0]), .q(nco_dither_enable));
     tmr_reg #(.WIDTH(10), .INIT(10'h0)) delay_samples_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd11)),
+        .clk(clk), .rst_p(rst_p), .en(load[11]),
         .d(value[9:0]), .q(delay_samples[9:0]));
     tmr_reg #(.WIDTH(10), .INIT(10'h0)) delay_samples_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd12)),
+        .clk(clk), .rst_p(rst_p), .en(load[12]),
         .d(value[9:0]), .q(delay_samples[19:10]));
     tmr_reg #(.WIDTH(5), .INIT(5'hc)) lms_step_shift_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd13)),
+        .clk(clk), .rst_p(rst_p), .en(load[13]),
         .d(value[4:0]), .q(lms_step_shift[4:0]));
     tmr_reg #(.WIDTH(5), .INIT(5'hc)) lms_step_shift_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd14)),
+        .clk(clk), .rst_p(rst_p), .en(load[14]),
         .d(value[4:0]), .q(lms_step_shift[9:5]));
     tmr_reg #(.WIDTH(24), .INIT(24'h40000)) threshold_magnitude_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd15)),
+        .clk(clk), .rst_p(rst_p), .en(load[15]),
         .d(value[23:0]), .q(threshold_magnitude[23:0]));
     tmr_reg #(.WIDTH(24), .INIT(24'h40000)) threshold_magnitude_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd16)),
+        .clk(clk), .rst_p(rst_p), .en(load[16]),
         .d(value[23:0]), .q(threshold_magnitude[47:24]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band0_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd17)),
+        .clk(clk), .rst_p(rst_p), .en(load[17]),
         .d(value[3:0]), .q(band_gain_band0[3:0]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band1_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd17)),
+        .clk(clk), .rst_p(rst_p), .en(load[17]),
         .d(value[7:4]), .q(band_gain_band1[3:0]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band2_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd17)),
+        .clk(clk), .rst_p(rst_p), .en(load[17]),
         .d(value[11:8]), .q(band_gain_band2[3:0]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band3_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd17)),
+        .clk(clk), .rst_p(rst_p), .en(load[17]),
         .d(value[15:12]), .q(band_gain_band3[3:0]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band0_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd18)),
+        .clk(clk), .rst_p(rst_p), .en(load[18]),
         .d(value[3:0]), .q(band_gain_band0[7:4]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band1_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd18)),
+        .clk(clk), .rst_p(rst_p), .en(load[18]),
         .d(value[7:4]), .q(band_gain_band1[7:4]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band2_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd18)),
+        .clk(clk), .rst_p(rst_p), .en(load[18]),
         .d(value[11:8]), .q(band_gain_band2[7:4]));
     tmr_reg #(.WIDTH(4), .INIT(4'h0)) band_gain_band3_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd18)),
+        .clk(clk), .rst_p(rst_p), .en(load[18]),
         .d(value[15:12]), .q(band_gain_band3[7:4]));
     tmr_reg #(.WIDTH(4), .INIT(4'h4)) lms_shift_error_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd19)),
+        .clk(clk), .rst_p(rst_p), .en(load[19]),
         .d(value[3:0]), .q(lms_shift_error[3:0]));
     tmr_reg #(.WIDTH(4), .INIT(4'h4)) lms_shift_instrument_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd19)),
+        .clk(clk), .rst_p(rst_p), .en(load[19]),
         .d(value[11:8]), .q(lms_shift_instrument[3:0]));
     tmr_reg #(.WIDTH(4), .INIT(4'h4)) lms_shift_error_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd20)),
+        .clk(clk), .rst_p(rst_p), .en(load[20]),
         .d(value[3:0]), .q(lms_shift_error[7:4]));
     tmr_reg #(.WIDTH(4), .INIT(4'h4)) lms_shift_instrument_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd20)),
+        .clk(clk), .rst_p(rst_p), .en(load[20]),
         .d(value[11:8]), .q(lms_shift_instrument[7:4]));
     tmr_reg #(.WIDTH(18), .INIT(18'h0)) seed_delay_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd21)),
+        .clk(clk), .rst_p(rst_p), .en(load[21]),
         .d(value[17:0]), .q(seed_delay[17:0]));
     tmr_reg #(.WIDTH(18), .INIT(18'h0)) seed_delay_1 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd22)),
+        .clk(clk), .rst_p(rst_p), .en(load[22]),
         .d(value[17:0]), .q(seed_delay[35:18]));
     tmr_reg #(.WIDTH(22), .INIT(22'h0)) swap_count_frames_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd23)),
+        .clk(clk), .rst_p(rst_p), .en(load[23]),
         .d(value[21:0]), .q(swap_count_frames));
     tmr_reg #(.WIDTH(2), .INIT(2'h0)) swap_band_band_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd24)),
+        .clk(clk), .rst_p(rst_p), .en(load[24]),
         .d(value[1:0]), .q(swap_band_band));
     tmr_reg #(.WIDTH(3), .INIT(3'h0)) accum_shift_band0_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd25)),
+        .clk(clk), .rst_p(rst_p), .en(load[25]),
         .d(value[2:0]), .q(accum_shift_band0));
     tmr_reg #(.WIDTH(3), .INIT(3'h0)) accum_shift_band1_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd25)),
+        .clk(clk), .rst_p(rst_p), .en(load[25]),
         .d(value[6:4]), .q(accum_shift_band1));
     tmr_reg #(.WIDTH(3), .INIT(3'h0)) accum_shift_band2_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd25)),
+        .clk(clk), .rst_p(rst_p), .en(load[25]),
         .d(value[10:8]), .q(accum_shift_band2));
     tmr_reg #(.WIDTH(3), .INIT(3'h0)) accum_shift_band3_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd25)),
+        .clk(clk), .rst_p(rst_p), .en(load[25]),
         .d(value[14:12]), .q(accum_shift_band3));
     tmr_reg #(.WIDTH(1), .INIT(1'h1)) capture_enable_0 (
-        .clk(clk), .rst_p(rst_p), .en(in_valid & (index == 8'd26)),
+        .clk(clk), .rst_p(rst_p), .en(load[26]),
         .d(value[0:0]), .q(capture_enable));
 
 endmodule

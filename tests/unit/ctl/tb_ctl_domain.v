@@ -197,9 +197,16 @@ module tb_ctl_domain;
         if (replays_clear) replays_clears = replays_clears + 1;
     end
 
+    // the command pulses are registered, so one may still show in the first cycle of a DSP
+    // reset, where only units in reset see it
+    integer dsp_rst_cycles = 0;
+
     always @(posedge clk_dsp) begin
-        if (cmd_swap) swaps = swaps + 1;
-        if (cmd_clear) clears = clears + 1;
+        dsp_rst_cycles <= rst_dsp ? dsp_rst_cycles + 1 : 0;
+        if (rst_dsp && dsp_rst_cycles >= 1 && (cmd_swap || cmd_clear || cmd_restart))
+            fail("command during a DSP reset");
+        if (cmd_swap && !rst_dsp) swaps = swaps + 1;
+        if (cmd_clear && !rst_dsp) clears = clears + 1;
     end
 
     always @(posedge clk_ctl) begin
