@@ -543,7 +543,7 @@ setting is back in the DSP domain before the restart command arrives.
 ``tests/unit/ctl/test_ctl_top_upsets.py`` runs two ``ctl_top`` instances on the
 same inputs and compares every output in every cycle. One of them receives an
 upset in one copy of one protected register, or in one synchronizer chain,
-every few cycles, until each of the 642 copies and chains has been upset twice:
+every few cycles, until each of the 705 copies and chains has been upset twice:
 once timed by the control clock during bus traffic, and once timed by the DSP
 clock through a clock loss and restart. The list of copies is taken from the
 Yosys hierarchy at test time. A copy of the design whose voter passes one copy
