@@ -419,8 +419,13 @@ Test                             What it shows
                                  mid traffic (each side alone and both
                                  overlapping), a reset of each side at 0 to 15
                                  of its own cycles after an accept, upsets in
-                                 toggles and synchronizers
+                                 toggles, synchronizers and output registers
 ``test_async_fifo.py``           the same for the FIFO, with full and empty
+``test_crossing_depth.py``       Yosys ``ltp`` of ``cdc_handshake`` at 32 and 56
+                                 bits and of ``dsp_shadow``: at most three LUT
+                                 levels between registers and one (the voter)
+                                 to every output; a ``dst_valid`` or a command
+                                 taken before its register must fail
 ``test_tmr_check.py``            the netlist check passes a clean netlist and
                                  fails a missing, merged, short or flattened
                                  short copy, an empty and an unreadable netlist
