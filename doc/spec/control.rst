@@ -223,9 +223,8 @@ sent once, with the newest value. ``shadow_idle`` is high when nothing is left
 to send. One entry takes an accept cycle and a handshake round trip of 3 to 4
 DSP cycles and 3 to 4 control cycles, about four control cycles at 40 MHz and
 120 MHz, so a complete push of the 27 entries takes about 110 control cycles
-(2.7 us). ``regfile.v`` sizes the
-sender with ``ENTRIES``, and ``scripts/gen_regs.py`` fails when that number
-differs from the map.
+(2.7 us). ``regfile.v`` sizes the sender with ``ENTRIES``, and
+``scripts/gen_regs.py`` fails when that number differs from the map.
 
 The DSP commands (``swap``, ``clear``, ``restart``) are sent as indices from
 0x80 with no value. ``dsp_shadow`` decodes them like the entries, and the
