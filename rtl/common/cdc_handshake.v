@@ -55,9 +55,8 @@ module cdc_handshake #(
         .clk(dst_clk), .rst_p(3'b000), .en(arrived | dst_clear),
         .d(request_seen & ~dst_clear), .q(acknowledge));
 
-    // the word is taken into the destination clock with the request. datagram contents and
-    // status samples are datapath, so their crossings may hold the word in one copy on each
-    // side; the toggles stay triplicated in every case
+    // datagram contents and status samples are datapath, so their crossings may hold the word
+    // in one copy on each side. the toggles stay triplicated in every case
     generate
         if (PROTECT != 0) begin : protected_data
             tmr_reg #(.WIDTH(WIDTH)) data_reg (
