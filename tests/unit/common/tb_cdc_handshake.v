@@ -34,7 +34,7 @@ module tb_cdc_handshake;
         .dst_clk(dst_clk), .dst_rst_p(dst_rst_p), .dst_valid(dst_valid), .dst_data(dst_data));
 
     integer errors = 0;
-    integer seed = SEED;
+    integer seed;
     integer sent = 0;
     integer received = 0;
     integer delivered = 0;
@@ -47,7 +47,11 @@ module tb_cdc_handshake;
     integer src_rst_cycles = 0;
     integer dst_rst_cycles = 0;
 
-    // the outputs are registered, so a reset shows at the first clock edge after it asserts;
+    // set here, because with the value in the declaration Verilator 5.046 ran the same
+    // sequence for every SEED
+    initial seed = SEED;
+
+    // the outputs are registered, so a reset shows at the first clock edge after it asserts.
     // the source learns of a destination reset a destination cycle, a synchronizer and two
     // registers later
     localparam integer DST_RST_SEEN = $rtoi(1.05 * DST_HALF / SRC_HALF + 0.999) + 5;
