@@ -36,11 +36,8 @@ module async_fifo #(
     function [PTR_W-1:0] binary_of;
         input [PTR_W-1:0] code;
         integer i;
-        begin
-            binary_of[PTR_W-1] = code[PTR_W-1];
-            for (i = PTR_W - 2; i >= 0; i = i - 1)
-                binary_of[i] = binary_of[i+1] ^ code[i];
-        end
+        for (i = 0; i < PTR_W; i = i + 1)
+            binary_of[i] = ^(code >> i);
     endfunction
 
     wire wr_clear;
@@ -52,22 +49,53 @@ module async_fifo #(
 
     reg [CODE_W-1:0] mem [0:(1<<ADDR_W)-1];
 
-    // write side
-    wire [PTR_W-1:0] wr_bin, wr_gray, rd_gray_seen;
-    wire [PTR_W-1:0] rd_bin, rd_gray, wr_gray_seen;
-    wire [CODE_W-1:0] wr_word;
-    wire [PTR_W-1:0] wr_gray_next;
-    wire [PTR_W-1:0] wr_bin_next = wr_bin + 1'b1;
-    wire [PTR_W-1:0] rd_gray_full = {~rd_gray_seen[PTR_W-1:PTR_W-2], rd_gray_seen[PTR_W-3:0]};
-    wire             wr_reset = (wr_rst_p[0] & wr_rst_p[1]) | (wr_rst_p[0] & wr_rst_p[2]) | (wr_rst_p[1] & wr_rst_p[2]);
-    wire             wr_full_held;
+    // pointers: bin, its gray code and the gray codes one and two steps on
+    wire [PTR_W-1:0]   wr_bin, wr_gray, wr_gray_1, wr_gray_2;
+    wire [PTR_W-1:0]   rd_bin, rd_gray, rd_gray_1, rd_gray_2;
+    wire [12*PTR_W-1:0] wr_ptr_copies, rd_ptr_copies;
 
-    // full one write ahead, so the accept needs no pointer compare. the link's busy arrives a
-    // cycle late, which is safe because the link's clear overrides that cycle's write
-    tmr_reg #(.WIDTH(1), .INIT(1'b1)) wr_full_reg (
+    // each copy of a pointer has its own synchronizer chain and is voted only on the far side,
+    // so no voter serves both clocks
+    wire [PTR_W-1:0] rd_seen0, rd_seen1, rd_seen2;
+    wire [PTR_W-1:0] wr_seen0, wr_seen1, wr_seen2;
+
+    generate
+        if (1) begin : rd_ptr_sync
+            sync_chain #(.WIDTH(PTR_W)) chain0 (.clk(wr_clk), .d(rd_ptr_copies[PTR_W +: PTR_W]), .q(rd_seen0));
+            sync_chain #(.WIDTH(PTR_W)) chain1 (.clk(wr_clk), .d(rd_ptr_copies[5*PTR_W +: PTR_W]), .q(rd_seen1));
+            sync_chain #(.WIDTH(PTR_W)) chain2 (.clk(wr_clk), .d(rd_ptr_copies[9*PTR_W +: PTR_W]), .q(rd_seen2));
+        end
+
+        if (1) begin : wr_ptr_sync
+            sync_chain #(.WIDTH(PTR_W)) chain0 (.clk(rd_clk), .d(wr_ptr_copies[PTR_W +: PTR_W]), .q(wr_seen0));
+            sync_chain #(.WIDTH(PTR_W)) chain1 (.clk(rd_clk), .d(wr_ptr_copies[5*PTR_W +: PTR_W]), .q(wr_seen1));
+            sync_chain #(.WIDTH(PTR_W)) chain2 (.clk(rd_clk), .d(wr_ptr_copies[9*PTR_W +: PTR_W]), .q(wr_seen2));
+        end
+    endgenerate
+
+    wire [PTR_W-1:0] rd_gray_seen = (rd_seen0 & rd_seen1) | (rd_seen0 & rd_seen2) | (rd_seen1 & rd_seen2);
+    wire [PTR_W-1:0] wr_gray_seen = (wr_seen0 & wr_seen1) | (wr_seen0 & wr_seen2) | (wr_seen1 & wr_seen2);
+
+    // write side
+    wire [CODE_W-1:0] wr_word;
+    wire [PTR_W-1:0]  rd_gray_full = {~rd_gray_seen[PTR_W-1:PTR_W-2], rd_gray_seen[PTR_W-3:0]};
+    wire              wr_reset = (wr_rst_p[0] & wr_rst_p[1]) | (wr_rst_p[0] & wr_rst_p[2]) | (wr_rst_p[1] & wr_rst_p[2]);
+    wire              wr_busy_late;
+    wire [2:0]        wr_match;
+    wire              wr_full_held;
+
+    // the compares are registered, and the decision taken from them a cycle later still holds,
+    // because the pointer moves by at most two in the meantime. full is therefore set at
+    // 2**ADDR_W - 2 words as seen a cycle earlier. busy comes two cycles late, which is safe
+    // because the link's clear overrides those cycles' writes
+    tmr_reg #(.WIDTH(1), .INIT(1'b1)) wr_busy_reg (
+        .clk(wr_clk), .rst_p(wr_rst_p), .en(1'b1), .d(wr_busy), .q(wr_busy_late));
+    tmr_reg #(.WIDTH(3)) wr_match_reg (
         .clk(wr_clk), .rst_p(wr_rst_p), .en(1'b1),
-        .d(wr_busy | (wr_gray == rd_gray_full) | (wr_gray_next == rd_gray_full)),
-        .q(wr_full_held));
+        .d({wr_gray_2 == rd_gray_full, wr_gray_1 == rd_gray_full, wr_gray == rd_gray_full}),
+        .q(wr_match));
+    tmr_reg #(.WIDTH(1), .INIT(1'b1)) wr_full_reg (
+        .clk(wr_clk), .rst_p(wr_rst_p), .en(1'b1), .d(wr_busy_late | (|wr_match)), .q(wr_full_held));
 
     assign wr_full = wr_full_held | wr_reset;
 
@@ -83,12 +111,10 @@ module async_fifo #(
     assign wr_level = wr_bin - rd_bin_seen;
 
     // pointers are cleared by the link only, see cdc_handshake
-    tmr_reg #(.WIDTH(3*PTR_W)) wr_ptr_reg (
+    tmr_reg #(.WIDTH(4*PTR_W)) wr_ptr_reg (
         .clk(wr_clk), .rst_p(3'b000), .en(wr_accept | wr_clear),
-        .d(wr_clear ? {gray(1), {2*PTR_W{1'b0}}} : {gray(wr_bin + 2'd2), wr_gray_next, wr_bin_next}),
-        .q({wr_gray_next, wr_gray, wr_bin}));
-
-    sync_level_tmr #(.WIDTH(PTR_W)) rd_ptr_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_seen));
+        .d(wr_clear ? {gray(2), gray(1), {2*PTR_W{1'b0}}} : {gray(wr_bin + 2'd3), wr_gray_2, wr_gray_1, wr_bin + 1'b1}),
+        .q({wr_gray_2, wr_gray_1, wr_gray, wr_bin}), .copies(wr_ptr_copies));
 
     secded_encode #(.DATA_W(WIDTH)) encoder (.data(wr_data), .codeword(wr_word));
 
@@ -97,20 +123,27 @@ module async_fifo #(
             mem[wr_bin[ADDR_W-1:0]] <= wr_word;
 
     // read side
-    wire [PTR_W-1:0] rd_gray_next;
-    wire [PTR_W-1:0] rd_bin_next = rd_bin + 1'b1;
     wire             rd_reset = (rd_rst_p[0] & rd_rst_p[1]) | (rd_rst_p[0] & rd_rst_p[2]) | (rd_rst_p[1] & rd_rst_p[2]);
+    wire             rd_busy_late;
+    wire [2:0]       rd_match;
+    wire             rd_took;
     wire             rd_empty_held;
     wire             rd_accept;
 
-    // empty one read ahead. the compares are kept apart, or synthesis compares the pointer after
-    // the read's multiplexer
-    (* keep *) wire rd_empty_now = rd_gray == wr_gray_seen;
-    (* keep *) wire rd_empty_after = rd_gray_next == wr_gray_seen;
+    // the compares are a cycle old, so the read of that cycle picks which one applies
+    tmr_reg #(.WIDTH(1), .INIT(1'b1)) rd_busy_reg (
+        .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1), .d(rd_busy), .q(rd_busy_late));
+    tmr_reg #(.WIDTH(4)) rd_match_reg (
+        .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1),
+        .d({rd_accept, rd_gray_2 == wr_gray_seen, rd_gray_1 == wr_gray_seen, rd_gray == wr_gray_seen}),
+        .q({rd_took, rd_match}));
+
+    wire rd_empty_stay = rd_took ? rd_match[1] : rd_match[0];
+    wire rd_empty_step = rd_took ? rd_match[2] : rd_match[1];
 
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) rd_empty_reg (
         .clk(rd_clk), .rst_p(rd_rst_p), .en(1'b1),
-        .d(rd_busy | (rd_accept ? rd_empty_after : rd_empty_now)),
+        .d(rd_busy_late | (rd_accept ? rd_empty_step : rd_empty_stay)),
         .q(rd_empty_held));
 
     assign rd_empty = rd_empty_held | rd_reset;
@@ -124,12 +157,10 @@ module async_fifo #(
 
     assign rd_level = wr_bin_seen - rd_bin;
 
-    tmr_reg #(.WIDTH(3*PTR_W)) rd_ptr_reg (
+    tmr_reg #(.WIDTH(4*PTR_W)) rd_ptr_reg (
         .clk(rd_clk), .rst_p(3'b000), .en(rd_accept | rd_clear),
-        .d(rd_clear ? {gray(1), {2*PTR_W{1'b0}}} : {gray(rd_bin + 2'd2), rd_gray_next, rd_bin_next}),
-        .q({rd_gray_next, rd_gray, rd_bin}));
-
-    sync_level_tmr #(.WIDTH(PTR_W)) wr_ptr_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_seen));
+        .d(rd_clear ? {gray(2), gray(1), {2*PTR_W{1'b0}}} : {gray(rd_bin + 2'd3), rd_gray_2, rd_gray_1, rd_bin + 1'b1}),
+        .q({rd_gray_2, rd_gray_1, rd_gray, rd_bin}), .copies(rd_ptr_copies));
 
     reg              read_valid;
     reg [CODE_W-1:0] read_word;

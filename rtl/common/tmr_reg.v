@@ -8,7 +8,8 @@ module tmr_reg #(
     input  wire [2:0]       rst_p,
     input  wire             en,
     input  wire [WIDTH-1:0] d,
-    output wire [WIDTH-1:0] q
+    output wire [WIDTH-1:0] q,
+    output wire [3*WIDTH-1:0] copies
 );
 
     wire [WIDTH-1:0] q0, q1, q2;
@@ -22,6 +23,7 @@ module tmr_reg #(
     tmr_copy #(.WIDTH(WIDTH), .INIT(INIT)) copy2 (.clk(clk), .rst(rst_p[2]), .next(next), .q(q2));
 
     assign q = (q0 & q1) | (q0 & q2) | (q1 & q2);
+    assign copies = {q2, q1, q0};
 
 endmodule
 

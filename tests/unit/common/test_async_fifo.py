@@ -15,7 +15,7 @@ def test_async_fifo(wr_half, rd_half):
 
 def test_async_fifo_unsynchronized_reset_is_caught():
     source = (ROOT / "rtl" / "common" / "async_fifo.v").read_text()
-    broken = source.replace(".d(rd_busy | (rd_accept ?", ".d((rd_accept ?")
+    broken = source.replace(".d(rd_busy_late | (rd_accept ?", ".d((rd_accept ?")
     assert broken != source
     out = BUILD / "unit" / "common" / "async_fifo_mutant"
     out.mkdir(parents=True, exist_ok=True)
