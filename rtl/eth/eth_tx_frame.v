@@ -44,41 +44,76 @@ module eth_tx_frame #(
     output reg         tx_valid
 );
 
-    localparam IDLE = 3'd0;
-    localparam PREPARE = 3'd1;
-    localparam CHECKSUM = 3'd2;
-    localparam PREAMBLE = 3'd3;
-    localparam BODY = 3'd4;
-    localparam FCS = 3'd5;
-    localparam GAP = 3'd6;
+    // one-hot states, so every decision reads its state bit straight from a voter
+    localparam IDLE = 0;
+    localparam PREPARE = 1;
+    localparam CHECKSUM = 2;
+    localparam PREAMBLE = 3;
+    localparam BODY = 4;
+    localparam FCS = 5;
+    localparam GAP = 6;
 
     localparam KIND_ARP = 2'd0;
     localparam KIND_RESPONSE = 2'd1;
     localparam KIND_STREAM = 2'd2;
 
     // protected sequencing state
-    wire [2:0]  state;
+    wire [6:0]  state;
     wire [1:0]  kind;
     wire        select;
     wire        last_select;
+    wire [3:0]  step;
     wire [10:0] position;
     wire [10:0] frame_length;
     wire [7:0]  word_count;
-    wire [3:0]  step;
-    reg  [2:0]  state_next;
-    reg  [1:0]  kind_next;
-    reg         select_next;
-    reg         last_select_next;
-    reg  [10:0] position_next;
-    reg  [10:0] frame_length_next;
-    reg  [7:0]  word_count_next;
+
+    reg  [6:0]  state_next;
     reg  [3:0]  step_next;
 
-    tmr_reg #(.WIDTH(41)) sequencer_reg (
+    // the next frame is chosen a cycle ahead from the pending flags, so leaving idle waits for
+    // no priority decode. the flags only rise while idle, and a sent frame clears its flag one
+    // cycle before idle, so the choice is never stale
+    wire [2:0] choice;
+    wire       choice_pick;
+    wire       go_arp = choice[0];
+    wire       go_response = choice[1];
+    wire       go_stream = choice[2];
+    wire       go = |choice;
+
+    wire pick_capture = stream_ready[1] && (!stream_ready[0] || !last_select);
+    wire response_ready = response_pending && host_known;
+
+    tmr_reg #(.WIDTH(4)) choice_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({state_next, kind_next, select_next, last_select_next, position_next, frame_length_next,
-            word_count_next, step_next}),
-        .q({state, kind, select, last_select, position, frame_length, word_count, step}));
+        .d({pick_capture,
+            !arp_pending && !response_ready && host_known && stream_ready != 2'b00,
+            !arp_pending && response_ready,
+            arp_pending}),
+        .q({choice_pick, choice}));
+
+    tmr_reg #(.WIDTH(15), .INIT(15'b000_0001_00_0_0_0000)) state_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({state_next,
+            state[IDLE] ? (go_arp ? KIND_ARP : go_response ? KIND_RESPONSE : KIND_STREAM) : kind,
+            state[IDLE] ? choice_pick : select,
+            state[IDLE] && go_stream ? choice_pick : last_select,
+            step_next}),
+        .q({state, kind, select, last_select, step}));
+
+    // body bytes, cleared while idle
+    tmr_reg #(.WIDTH(11)) position_reg (
+        .clk(clk), .rst_p(rst_p), .en(state[IDLE] || state[BODY]),
+        .d(state[IDLE] ? 11'd0 : position + 11'd1), .q(position));
+
+    // register and arp frames are 60 bytes, a stream frame takes its length in prepare
+    wire [7:0]  chunk;
+    reg  [10:0] length_0;
+    reg  [10:0] length_1;
+
+    tmr_reg #(.WIDTH(19)) length_reg (
+        .clk(clk), .rst_p(rst_p), .en(state[IDLE] || state[PREPARE]),
+        .d(state[IDLE] ? {11'd60, word_count} : {select ? length_1 : length_0, chunk}),
+        .q({frame_length, word_count}));
 
     reg [47:0] peer_mac;
     reg [31:0] peer_ip;
@@ -104,7 +139,7 @@ module eth_tx_frame #(
     reg [11:0]  address_strobe;
     reg [45:0]  arp_strobe;
     reg [45:0]  udp_strobe;
-    reg         past_header;
+    reg         stream_bytes;
 
     wire [95:0]  address_bytes = {peer_mac, local_mac};
     wire [367:0] arp_bytes = {16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
@@ -125,20 +160,26 @@ module eth_tx_frame #(
                                       | ({8{udp_strobe[byte_index]}} & udp_bytes[367 - 8 * byte_index -: 8]);
     end
 
-    wire [7:0] frame_byte = past_header && kind == KIND_STREAM ? word[63:56] : header_byte;
+    wire [7:0] frame_byte = stream_bytes ? word[63:56] : header_byte;
 
     // ip header checksum terms, each added a cycle after its step
+    // the term index is a registered copy of the step, so the term multiplexer starts from
+    // flip-flops beside it rather than from the step's voter
+    reg [3:0]  term_step;
+    reg        term_valid;
     reg [15:0] checksum_term;
     reg [15:0] checksum_addend;
     reg        checksum_add;
 
     always @(posedge clk) begin
+        term_step       <= step;
+        term_valid      <= state[CHECKSUM] && !rst;
         checksum_addend <= checksum_term;
-        checksum_add    <= state == CHECKSUM && !rst;
+        checksum_add    <= term_valid && !rst;
     end
 
     always @(*) begin
-        case (step)
+        case (term_step)
             4'd0: checksum_term = 16'h4500;
             4'd1: checksum_term = ip_length;
             4'd2: checksum_term = ip_identification;
@@ -160,6 +201,7 @@ module eth_tx_frame #(
     // multiplexer and the crc each get a cycle of their own
     reg [7:0] frame_q;
     reg       lead_q;
+    reg       lead_end_q;
     reg       body_q;
     reg       fcs_q;
     reg [1:0] fcs_index_q;
@@ -175,9 +217,8 @@ module eth_tx_frame #(
     // the head block of a stream stays put while it is ready, so its chunk can be taken early
     reg  [7:0]  chunk_0;
     reg  [7:0]  chunk_1;
-    reg  [10:0] length_0;
-    reg  [10:0] length_1;
-    wire [7:0]  chunk = select ? chunk_1 : chunk_0;
+
+    assign chunk = select ? chunk_1 : chunk_0;
 
     always @(posedge clk) begin
         chunk_0  <= stream_count_0 > WORDS ? WORDS : stream_count_0[7:0];
@@ -197,18 +238,18 @@ module eth_tx_frame #(
 
     // word due, decided a cycle ahead: after the last header byte, then every eighth cycle
     always @(posedge clk)
-        stream_word <= !rst && state == BODY && words_left != 8'd0 &&
+        stream_word <= !rst && state[BODY] && words_left != 8'd0 &&
                        (header_left == 6'd1 || (header_left == 6'd0 && slot == 3'd7));
 
     always @(posedge clk) begin
         second_last <= frame_length - 11'd2;
-        last_byte   <= state == BODY && position == second_last;
-        past_header <= state == BODY && header_left == 6'd0;
-        if (state == PREAMBLE) begin
+        last_byte   <= state[BODY] && position == second_last;
+        stream_bytes <= state[BODY] && header_left == 6'd0 && kind == KIND_STREAM;
+        if (state[PREAMBLE]) begin
             header_left <= 6'd57;
             slot        <= 3'd0;
             words_left  <= kind == KIND_STREAM ? word_count : 8'd0;
-        end else if (state == BODY) begin
+        end else if (state[BODY]) begin
             if (header_left != 6'd0)
                 header_left <= header_left - 6'd1;
             else
@@ -219,98 +260,47 @@ module eth_tx_frame #(
     end
 
     always @(*) begin
-        crc_clear  = rst || state == IDLE;
+        crc_clear  = rst || state[IDLE];
         crc_enable = body_q;
     end
 
-    // streams take turns when both are ready
-    wire pick_capture = stream_ready[1] && (!stream_ready[0] || !last_select);
+    // every step count restarts at zero when its state is entered
+    wire step_clear = state[IDLE] || state[PREPARE] || state[BODY] || (state[CHECKSUM] && step == 4'd8) ||
+                      (state[FCS] && step == 4'd3);
 
     always @(*) begin
-        state_next        = state;
-        kind_next         = kind;
-        select_next       = select;
-        last_select_next  = last_select;
-        position_next     = position;
-        frame_length_next = frame_length;
-        word_count_next   = word_count;
-        step_next         = step;
-        case (state)
-            IDLE: begin
-                step_next     = 4'd0;
-                position_next = 11'd0;
-                if (arp_pending) begin
-                    kind_next         = KIND_ARP;
-                    frame_length_next = 11'd60;
-                    state_next        = PREAMBLE;
-                end else if (response_pending && host_known) begin
-                    kind_next         = KIND_RESPONSE;
-                    frame_length_next = 11'd60;
-                    state_next        = CHECKSUM;
-                end else if (host_known && stream_ready != 2'b00) begin
-                    kind_next        = KIND_STREAM;
-                    select_next      = pick_capture;
-                    last_select_next = pick_capture;
-                    state_next       = PREPARE;
-                end
-            end
-            PREPARE: begin
-                word_count_next   = chunk;
-                frame_length_next = select ? length_1 : length_0;
-                state_next        = CHECKSUM;
-            end
-            CHECKSUM: begin
-                step_next = step + 4'd1;
-                if (step == 4'd8) begin
-                    step_next  = 4'd0;
-                    state_next = PREAMBLE;
-                end
-            end
-            PREAMBLE: begin
-                step_next = step + 4'd1;
-                if (step == 4'd7)
-                    state_next = BODY;
-            end
-            BODY: begin
-                position_next = position + 11'd1;
-                if (last_byte) begin
-                    state_next = FCS;
-                    step_next  = 4'd0;
-                end
-            end
-            FCS: begin
-                step_next = step + 4'd1;
-                if (step == 4'd3) begin
-                    state_next = GAP;
-                    step_next  = 4'd0;
-                end
-            end
-            GAP: begin
-                step_next = step + 4'd1;
-                if (step == 4'd11)
-                    state_next = IDLE;
-            end
-            default:
-                state_next = IDLE;
-        endcase
+        step_next = step_clear ? 4'd0 : step + 4'd1;
+
+        state_next[IDLE]     = (state[IDLE] && !go) || (state[GAP] && step == 4'd11);
+        state_next[PREPARE]  = state[IDLE] && go_stream;
+        state_next[CHECKSUM] = (state[IDLE] && go_response) || state[PREPARE] || (state[CHECKSUM] && step != 4'd8);
+        state_next[PREAMBLE] = (state[IDLE] && go_arp) || (state[CHECKSUM] && step == 4'd8) ||
+                               (state[PREAMBLE] && step != 4'd7);
+        state_next[BODY]     = (state[PREAMBLE] && step == 4'd7) || (state[BODY] && !last_byte);
+        state_next[FCS]      = (state[BODY] && last_byte) || (state[FCS] && step != 4'd3);
+        state_next[GAP]      = (state[FCS] && step == 4'd3) || (state[GAP] && step != 4'd11);
     end
 
-    // the pending flag clears on the edge that returns to idle, so a frame is never sent twice
-    wire frame_done = state == GAP && step == 4'd11;
+    // the pending flag clears on the edge before idle, in time for the next choice. done is
+    // registered from the step before
+    wire frame_done;
 
-    assign arp_done = frame_done && kind == KIND_ARP;
-    assign response_done = frame_done && kind == KIND_RESPONSE;
+    tmr_reg #(.WIDTH(3)) done_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1),
+        .d({state[GAP] && step == 4'd9, {2{state[GAP] && step == 4'd9}} & {kind == KIND_RESPONSE, kind == KIND_ARP}}),
+        .q({frame_done, response_done, arp_done}));
 
     // output stage. the last body byte enters the crc in the first fcs step, so the fcs bytes
     // follow from the second step on
     always @(posedge clk) begin
-        frame_q     <= state == PREAMBLE ? (step == 4'd7 ? 8'hD5 : 8'h55) : frame_byte;
-        lead_q      <= state == PREAMBLE && !rst;
-        body_q      <= state == BODY && !rst;
-        fcs_q       <= state == FCS && !rst;
+        frame_q     <= frame_byte;
+        lead_q      <= state[PREAMBLE] && !rst;
+        lead_end_q  <= step == 4'd7;
+        body_q      <= state[BODY] && !rst;
+        fcs_q       <= state[FCS] && !rst;
         fcs_index_q <= step[1:0];
         tx_valid    <= (lead_q || body_q || fcs_q) && !rst;
-        tx_data     <= fcs_q ? ~crc[8 * fcs_index_q +: 8] : frame_q;
+        tx_data     <= fcs_q ? ~crc[8 * fcs_index_q +: 8] : lead_q ? (lead_end_q ? 8'hD5 : 8'h55) : frame_q;
     end
 
     // the strobes start in the last preamble cycle and shift in all other cycles. they are clear
@@ -319,7 +309,7 @@ module eth_tx_frame #(
     reg strobe_start;
 
     always @(posedge clk)
-        strobe_start <= !rst && state == PREAMBLE && step == 4'd6;
+        strobe_start <= !rst && state[PREAMBLE] && step == 4'd6;
 
     always @(posedge clk)
         if (rst || strobe_start) begin
@@ -342,49 +332,46 @@ module eth_tx_frame #(
             if (checksum_add)
                 checksum_sum <= checksum_sum + {4'd0, checksum_addend};
 
-            case (state)
-                IDLE: begin
-                    checksum_sum <= 20'd0;
-                    if (arp_pending) begin
-                        peer_mac <= arp_mac;
-                        peer_ip  <= arp_ip;
-                    end else if (response_pending && host_known) begin
-                        peer_mac     <= host_mac;
-                        peer_ip      <= host_ip;
-                        peer_port    <= host_port;
-                        source_port  <= register_port;
-                        payload_head <= {response, 32'd0};
-                        udp_length   <= 16'd20;
-                        ip_length    <= 16'd40;
-                    end else begin
-                        peer_mac <= host_mac;
-                        peer_ip  <= host_ip;
-                    end
+            if (state[IDLE]) begin
+                checksum_sum <= 20'd0;
+                if (go_arp) begin
+                    peer_mac <= arp_mac;
+                    peer_ip  <= arp_ip;
+                end else if (go_response) begin
+                    peer_mac     <= host_mac;
+                    peer_ip      <= host_ip;
+                    peer_port    <= host_port;
+                    source_port  <= register_port;
+                    payload_head <= {response, 32'd0};
+                    udp_length   <= 16'd20;
+                    ip_length    <= 16'd40;
+                end else begin
+                    peer_mac <= host_mac;
+                    peer_ip  <= host_ip;
                 end
+            end
 
-                PREPARE: begin
-                    peer_port    <= select ? capture_port : spectrum_port;
-                    source_port  <= select ? capture_port : spectrum_port;
-                    udp_length   <= 16'd24 + {5'd0, chunk, 3'b000};
-                    ip_length    <= 16'd44 + {5'd0, chunk, 3'b000};
-                    payload_head <= select ?
-                        {16'd2, stream_flags_1, stream_tag_1, stream_offset_1, 24'd0, chunk} :
-                        {16'd1, stream_flags_0, stream_tag_0, stream_offset_0, 24'd0, chunk};
-                end
+            if (state[PREPARE]) begin
+                peer_port    <= select ? capture_port : spectrum_port;
+                source_port  <= select ? capture_port : spectrum_port;
+                udp_length   <= 16'd24 + {5'd0, chunk, 3'b000};
+                ip_length    <= 16'd44 + {5'd0, chunk, 3'b000};
+                payload_head <= select ?
+                    {16'd2, stream_flags_1, stream_tag_1, stream_offset_1, 24'd0, chunk} :
+                    {16'd1, stream_flags_0, stream_tag_0, stream_offset_0, 24'd0, chunk};
+            end
 
-                BODY: begin
-                    // stream words, most significant byte first
-                    if (stream_word) begin
-                        word                <= select ? stream_data_1 : stream_data_0;
-                        stream_read[select] <= 1'b1;
-                    end else
-                        word <= {word[55:0], 8'h00};
-                end
+            // stream words, most significant byte first
+            if (state[BODY]) begin
+                if (stream_word) begin
+                    word                <= select ? stream_data_1 : stream_data_0;
+                    stream_read[select] <= 1'b1;
+                end else
+                    word <= {word[55:0], 8'h00};
+            end
 
-                default:
-                    if (frame_done && kind != KIND_ARP)
-                        ip_identification <= ip_identification + 16'd1;
-            endcase
+            if (frame_done && kind != KIND_ARP)
+                ip_identification <= ip_identification + 16'd1;
         end
     end
 
