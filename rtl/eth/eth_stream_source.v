@@ -53,7 +53,7 @@ module eth_stream_source #(
     wire        hold_valid;
     wire [1:0]  fill_block;
     wire [6:0]  fill_word;
-    wire [2:0]  blocks;
+    wire [3:0]  blocks;
     wire        synced;
     wire        cut_pending;
     wire        gap_pending;
@@ -79,7 +79,12 @@ module eth_stream_source #(
     assign fifo_read = fetch_pending == 3'd0 && !hold_valid && fifo_available;
 
     wire [2:0] fetch_pending_next = fifo_read ? FETCH_CYCLES : fetch_pending - {2'd0, fetch_pending != 3'd0};
-    wire [2:0] blocks_next = blocks + {2'd0, close} - {2'd0, block_done};
+    // closed blocks as a thermometer code, bit k set while more than k are closed, so the
+    // count moves by a shift and is tested by one bit. a close is counted a cycle late, off the
+    // fill decision, and the fill side counts it at once through closing
+    wire       closing;
+    wire [3:0] blocks_next = closing && !block_done ? {blocks[2:0], 1'b1} :
+                             block_done && !closing ? {1'b0, blocks[3:1]} : blocks;
 
     // partial and last_slot follow fill_word, kept beside it so that no decision waits for a
     // compare on the word index
@@ -89,24 +94,25 @@ module eth_stream_source #(
     wire partial_next = close || discard ? 1'b0 : write ? 1'b1 : partial;
     wire last_slot_next = close || discard ? 1'b0 : write ? fill_word == 7'd126 : last_slot;
 
-    tmr_reg #(.WIDTH(18)) fill_reg (
+    tmr_reg #(.WIDTH(20)) fill_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d({fetch_pending_next, hold_valid_next | fifo_valid, fill_block_next, fill_word_next, blocks_next,
-            partial_next, last_slot_next}),
-        .q({fetch_pending, hold_valid, fill_block, fill_word, blocks, partial, last_slot}));
+            partial_next, last_slot_next, close}),
+        .q({fetch_pending, hold_valid, fill_block, fill_word, blocks, partial, last_slot, closing}));
+    // writes are at least a fetch apart, so the offset compare can be a cycle old
     wire snapshot_last;
-    wire snapshot_last_next = discard || (write && snapshot_last) ? 1'b0 :
-                              write ? snapshot_offset == SNAPSHOT_WORDS - 2 : snapshot_last;
+    wire snapshot_near;
+    wire snapshot_last_next = discard || (write && snapshot_last) ? 1'b0 : write ? snapshot_near : snapshot_last;
 
     // open snapshot as a flag, so the cut check needs no offset compare
     wire snapshot_open;
     wire snapshot_open_next = discard || (write && snapshot_last) ? 1'b0 : write ? 1'b1 : snapshot_open;
 
-    tmr_reg #(.WIDTH(20 + QUIET_W), .INIT({3'b001, {(17 + QUIET_W){1'b0}}})) stream_reg (
+    tmr_reg #(.WIDTH(21 + QUIET_W), .INIT({3'b001, {(18 + QUIET_W){1'b0}}})) stream_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d({synced_next, cut_pending_next, gap_pending_next, snapshot_offset_next, quiet_next, snapshot_last_next,
-            snapshot_open_next}),
-        .q({synced, cut_pending, gap_pending, snapshot_offset, quiet, snapshot_last, snapshot_open}));
+            snapshot_open_next, snapshot_offset == SNAPSHOT_WORDS - 2 && !discard}),
+        .q({synced, cut_pending, gap_pending, snapshot_offset, quiet, snapshot_last, snapshot_open, snapshot_near}));
 
     reg [64:0] hold;
 
@@ -125,7 +131,7 @@ module eth_stream_source #(
     reg [3:0] block_mark;
     reg [3:0] block_cut;
 
-    wire       open = blocks != 3'd4;
+    wire       open = !blocks[3] && !(blocks[2] && closing);
     wire       mark = hold[64] | (SNAPSHOT == 0 && gap_pending);
     wire [7:0] filled = {1'b0, fill_word} + 8'd1;
 
@@ -226,7 +232,7 @@ module eth_stream_source #(
 
     // decided a cycle ahead, off the write enable. a read comes after the write of its block's
     // last word, and the fill side never writes a closed block
-    wire        ring_request = blocks != 3'd0 && !head_valid && drain_pending == 3'd0;
+    wire        ring_request = blocks[0] && !head_valid && drain_pending == 3'd0;
 
     // the ring write lands a cycle after the fill decision, off the decision logic
     always @(posedge clk) begin
@@ -249,9 +255,18 @@ module eth_stream_source #(
         .cnt_corrected(unused_count_corrected), .cnt_uncorrectable(unused_count_uncorrectable),
         .scrub_sweeps(unused_sweeps));
 
-    // drain: one word ahead of the framer
-    wire [7:0] head_count = block_count[drain_block];
+    // drain: one word ahead of the framer. the head block's side information is registered,
+    // as the head changes only at a block's last read and is not looked at for many cycles after
+    reg  [7:0] head_count;
+    reg        head_mark;
+    reg        head_cut;
     wire       last_word;
+
+    always @(posedge clk) begin
+        head_count <= block_count[drain_block];
+        head_mark  <= block_mark[drain_block];
+        head_cut   <= block_cut[drain_block];
+    end
 
     assign block_done = read && last_word;
 
@@ -262,7 +277,7 @@ module eth_stream_source #(
     wire last_word_next = !read && {1'b0, drain_word} + 8'd1 >= head_count;
 
     // ready falls a cycle late after a block's first word, when the framer no longer looks
-    wire ready_next = blocks != 3'd0 && head_valid && drain_word == 7'd0;
+    wire ready_next = blocks[0] && head_valid && drain_word == 7'd0;
 
     tmr_reg #(.WIDTH(16)) drain_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
@@ -284,7 +299,6 @@ module eth_stream_source #(
     // datagram header, from the block's side information and the running offset and number
     reg [31:0] running_offset;
     reg [31:0] running_tag;
-    wire       head_mark = block_mark[drain_block];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -298,11 +312,24 @@ module eth_stream_source #(
             running_tag <= head[31:0];
     end
 
-    assign count  = {3'd0, head_count};
+    // the framer takes these while ready is high, and they are settled by then
+    reg [10:0] count_held;
+    reg [31:0] tag_held;
+    reg [31:0] offset_held;
+    reg [15:0] flags_held;
+
+    always @(posedge clk) begin
+        count_held  <= {3'd0, head_count};
+        tag_held    <= SNAPSHOT != 0 && head_mark && drain_word == 7'd0 ? head[31:0] : running_tag;
+        offset_held <= head_mark ? 32'd0 : running_offset;
+        flags_held  <= {13'd0, head_cut, SNAPSHOT == 0 && head_mark, SNAPSHOT != 0};
+    end
+
+    assign count  = count_held;
     assign data   = head;
-    assign tag    = SNAPSHOT != 0 && head_mark && drain_word == 7'd0 ? head[31:0] : running_tag;
-    assign offset = head_mark ? 32'd0 : running_offset;
-    assign flags  = {13'd0, block_cut[drain_block], SNAPSHOT == 0 && head_mark, SNAPSHOT != 0};
+    assign tag    = tag_held;
+    assign offset = offset_held;
+    assign flags  = flags_held;
     assign ecc_events = {fifo_uncorrectable | ring_uncorrectable, fifo_corrected | ring_corrected};
 
 endmodule
