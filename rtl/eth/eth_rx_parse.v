@@ -27,21 +27,37 @@ module eth_rx_parse (
     output reg  [15:0] frames_bad
 );
 
-    localparam IDLE = 3'd0;
-    localparam PREAMBLE = 3'd1;
-    localparam BODY = 3'd2;
-    localparam DROP = 3'd3;
-    localparam QUEUE = 3'd4;
-    localparam CHECK = 3'd5;
-    localparam WAIT = 3'd6;
+    // one-hot states
+    localparam IDLE = 0;
+    localparam PREAMBLE = 1;
+    localparam BODY = 2;
+    localparam DROP = 3;
+    localparam QUEUE = 4;
+    localparam CHECK = 5;
+    localparam WAIT = 6;
+
+    // input stage, with the preamble and delimiter compares registered beside the byte
+    reg [7:0] byte_q;
+    reg       valid_q;
+    reg       error_q;
+    reg       preamble_q;
+    reg       delimiter_q;
+
+    always @(posedge clk) begin
+        byte_q      <= rx_data;
+        valid_q     <= rx_valid && !rst;
+        error_q     <= rx_error;
+        preamble_q  <= rx_data == 8'h55;
+        delimiter_q <= rx_data == 8'hD5;
+    end
 
     // protected sequencing state
-    wire [2:0]  state;
-    reg  [2:0]  state_next;
+    wire [6:0]  state;
+    reg  [6:0]  state_next;
     wire [10:0] index;
     reg  [10:0] index_next;
 
-    tmr_reg #(.WIDTH(3)) state_reg (
+    tmr_reg #(.WIDTH(7), .INIT(7'd1)) state_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1), .d(state_next), .q(state));
     tmr_reg #(.WIDTH(11)) index_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1), .d(index_next), .q(index));
@@ -49,7 +65,7 @@ module eth_rx_parse (
     wire [31:0] crc;
 
     eth_crc32 crc_check (
-        .clk(clk), .clear(state != BODY), .enable(state == BODY && rx_valid), .data(rx_data), .crc(crc));
+        .clk(clk), .clear(!state[BODY]), .enable(state[BODY] && valid_q), .data(byte_q), .crc(crc));
 
     // header fields
     reg [47:0] destination;
@@ -86,51 +102,35 @@ module eth_rx_parse (
                        udp_length >= 16'd20 && destination == local_mac;
     end
 
-    wire frame_end = state == CHECK;
+    wire frame_end = state[CHECK];
     wire frame_good = crc_good && !body_error && long_enough;
+    // the queue words are numbered 0 to 2, so bit 1 marks the last
+    wire queue_last = index[1];
 
     always @(*) begin
-        state_next = state;
-        index_next = index;
-        case (state)
-            IDLE:
-                if (rx_valid)
-                    state_next = rx_data == 8'h55 ? PREAMBLE : DROP;
-            PREAMBLE:
-                if (!rx_valid)
-                    state_next = IDLE;
-                else if (rx_data == 8'hD5) begin
-                    state_next = BODY;
-                    index_next = 11'd0;
-                end else if (rx_data != 8'h55)
-                    state_next = DROP;
-            BODY:
-                if (!rx_valid)
-                    state_next = CHECK;
-                // stops at 1,024, past the last field, on one bit
-                else if (!index[10])
-                    index_next = index + 11'd1;
-            CHECK: begin
-                state_next = frame_good && is_request ? WAIT : IDLE;
-                index_next = 11'd0;
-            end
+        state_next[IDLE]     = (state[IDLE] && !valid_q) || (state[PREAMBLE] && !valid_q) ||
+                               (state[CHECK] && !(frame_good && is_request)) ||
+                               (state[WAIT] && !request_room && !request_wait && !valid_q) ||
+                               (state[QUEUE] && queue_last && !valid_q) || (state[DROP] && !valid_q);
+        state_next[PREAMBLE] = (state[IDLE] && valid_q && preamble_q) ||
+                               (state[PREAMBLE] && valid_q && preamble_q);
+        state_next[BODY]     = (state[PREAMBLE] && valid_q && delimiter_q) || (state[BODY] && valid_q);
+        state_next[CHECK]    = state[BODY] && !valid_q;
+        state_next[WAIT]     = (state[CHECK] && frame_good && is_request) ||
+                               (state[WAIT] && !request_room && request_wait);
+        state_next[QUEUE]    = (state[WAIT] && request_room) || (state[QUEUE] && !queue_last);
+        state_next[DROP]     = (state[IDLE] && valid_q && !preamble_q) ||
+                               (state[PREAMBLE] && valid_q && !preamble_q && !delimiter_q) ||
+                               (state[WAIT] && !request_room && !request_wait && valid_q) ||
+                               (state[QUEUE] && queue_last && valid_q) || (state[DROP] && valid_q);
 
-            // the request keeps its fields while the queue leaves a reset hold, and frames that
-            // arrive meanwhile are dropped. the index stays at zero for the queue words
-            WAIT:
-                if (request_room)
-                    state_next = QUEUE;
-                else if (!request_wait)
-                    state_next = rx_valid ? DROP : IDLE;
-            QUEUE: begin
-                index_next = index + 11'd1;
-                if (index == 11'd2)
-                    state_next = rx_valid ? DROP : IDLE;
-            end
-            default:
-                if (!rx_valid)
-                    state_next = IDLE;
-        endcase
+        // the index stops at 1,024, past the last field, on one bit. it stays at zero for the
+        // queue words
+        index_next = index;
+        if ((state[PREAMBLE] && valid_q && delimiter_q) || state[CHECK])
+            index_next = 11'd0;
+        else if ((state[BODY] && valid_q && !index[10]) || state[QUEUE])
+            index_next = index + 11'd1;
     end
 
     // request words: client address, port and the 88 request bits (the zero byte is left out)
@@ -138,7 +138,7 @@ module eth_rx_parse (
 
     // registered, so the fifo's encoder starts from a flip-flop
     always @(posedge clk) begin
-        request_write <= state == QUEUE && !rst;
+        request_write <= state[QUEUE] && !rst;
         case (index[1:0])
             2'd0: request_word <= {2'd0, request_bits[185:124]};
             2'd1: request_word <= {2'd1, request_bits[123:62]};
@@ -175,29 +175,55 @@ module eth_rx_parse (
         end
     end
 
-    // field capture by byte offset
-    always @(posedge clk) begin
-        if (state == PREAMBLE)
-            body_error <= 1'b0;
-        if (state == BODY && rx_valid) begin
-            if (rx_error)
-                body_error <= 1'b1;
-            if (index < 11'd6)  destination <= {destination[39:0], rx_data};
-            else if (index < 11'd12) source <= {source[39:0], rx_data};
-            else if (index < 11'd14) ethertype <= {ethertype[7:0], rx_data};
+    // field capture by byte offset. the field selects are decoded from the index into registers
+    // and the byte follows them a cycle later
+    reg [7:0]  field_byte;
+    reg        field_valid;
+    reg [15:0] field_select;
 
-            if (index == 11'd14) ip_version <= rx_data;
-            if (index == 11'd23) ip_protocol <= rx_data;
-            if (index >= 11'd20 && index < 11'd22) arp_operation <= {arp_operation[7:0], rx_data};
-            if (index >= 11'd22 && index < 11'd28) arp_sender_mac <= {arp_sender_mac[39:0], rx_data};
-            if (index >= 11'd28 && index < 11'd32) arp_sender_ip <= {arp_sender_ip[23:0], rx_data};
-            if (index >= 11'd38 && index < 11'd42) arp_target <= {arp_target[23:0], rx_data};
-            if (index >= 11'd26 && index < 11'd30) ip_source <= {ip_source[23:0], rx_data};
-            if (index >= 11'd30 && index < 11'd34) ip_destination <= {ip_destination[23:0], rx_data};
-            if (index >= 11'd34 && index < 11'd36) udp_source <= {udp_source[7:0], rx_data};
-            if (index >= 11'd36 && index < 11'd38) udp_destination <= {udp_destination[7:0], rx_data};
-            if (index >= 11'd38 && index < 11'd40) udp_length <= {udp_length[7:0], rx_data};
-            if (index >= 11'd42 && index < 11'd54) payload <= {payload[87:0], rx_data};
+    always @(posedge clk) begin
+        field_byte   <= byte_q;
+        field_valid  <= state[BODY] && valid_q;
+        field_select <= {index >= 11'd42 && index < 11'd54,
+                         index >= 11'd38 && index < 11'd40,
+                         index >= 11'd36 && index < 11'd38,
+                         index >= 11'd34 && index < 11'd36,
+                         index >= 11'd30 && index < 11'd34,
+                         index >= 11'd26 && index < 11'd30,
+                         index >= 11'd38 && index < 11'd42,
+                         index >= 11'd28 && index < 11'd32,
+                         index >= 11'd22 && index < 11'd28,
+                         index >= 11'd20 && index < 11'd22,
+                         index == 11'd23,
+                         index == 11'd14,
+                         index >= 11'd12 && index < 11'd14,
+                         index >= 11'd6 && index < 11'd12,
+                         index < 11'd6,
+                         1'b0};
+    end
+
+    always @(posedge clk) begin
+        if (state[PREAMBLE])
+            body_error <= 1'b0;
+        if (state[BODY] && valid_q && error_q)
+            body_error <= 1'b1;
+
+        if (field_valid) begin
+            if (field_select[1])  destination <= {destination[39:0], field_byte};
+            if (field_select[2])  source <= {source[39:0], field_byte};
+            if (field_select[3])  ethertype <= {ethertype[7:0], field_byte};
+            if (field_select[4])  ip_version <= field_byte;
+            if (field_select[5])  ip_protocol <= field_byte;
+            if (field_select[6])  arp_operation <= {arp_operation[7:0], field_byte};
+            if (field_select[7])  arp_sender_mac <= {arp_sender_mac[39:0], field_byte};
+            if (field_select[8])  arp_sender_ip <= {arp_sender_ip[23:0], field_byte};
+            if (field_select[9])  arp_target <= {arp_target[23:0], field_byte};
+            if (field_select[10]) ip_source <= {ip_source[23:0], field_byte};
+            if (field_select[11]) ip_destination <= {ip_destination[23:0], field_byte};
+            if (field_select[12]) udp_source <= {udp_source[7:0], field_byte};
+            if (field_select[13]) udp_destination <= {udp_destination[7:0], field_byte};
+            if (field_select[14]) udp_length <= {udp_length[7:0], field_byte};
+            if (field_select[15]) payload <= {payload[87:0], field_byte};
         end
     end
 
