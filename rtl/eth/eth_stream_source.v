@@ -55,6 +55,7 @@ module eth_stream_source #(
     wire [6:0]  fill_word;
     wire [3:0]  blocks;
     wire        synced;
+    wire        snapshot_open;
     wire        cut_pending;
     wire        gap_pending;
     wire [13:0] snapshot_offset;
@@ -94,18 +95,29 @@ module eth_stream_source #(
     wire partial_next = close || discard ? 1'b0 : write ? 1'b1 : partial;
     wire last_slot_next = close || discard ? 1'b0 : write ? fill_word == 7'd126 : last_slot;
 
-    tmr_reg #(.WIDTH(20)) fill_reg (
+    // a snapshot word is judged as it arrives, because the snapshot state only changes with the
+    // word before it. a cut is judged again after the discard, as the word then opens a snapshot
+    wire word_cuts;
+    wire word_skipped;
+    wire word_cuts_next = SNAPSHOT != 0 && (fifo_valid ? fifo_mark && snapshot_open : word_cuts && !discard);
+    wire word_skipped_next = SNAPSHOT != 0 && (fifo_valid ? !fifo_mark && !synced : word_skipped);
+
+    // the same for a capture word that ends a short datagram, judged again after the close
+    wire word_breaks;
+    wire word_breaks_next = SNAPSHOT == 0 && (fifo_valid ? (fifo_mark || gap_pending) && partial : word_breaks && !close);
+
+    tmr_reg #(.WIDTH(23)) fill_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
         .d({fetch_pending_next, hold_valid_next | fifo_valid, fill_block_next, fill_word_next, blocks_next,
-            partial_next, last_slot_next, close}),
-        .q({fetch_pending, hold_valid, fill_block, fill_word, blocks, partial, last_slot, closing}));
+            partial_next, last_slot_next, close, word_cuts_next, word_skipped_next, word_breaks_next}),
+        .q({fetch_pending, hold_valid, fill_block, fill_word, blocks, partial, last_slot, closing, word_cuts,
+            word_skipped, word_breaks}));
     // writes are at least a fetch apart, so the offset compare can be a cycle old
     wire snapshot_last;
     wire snapshot_near;
     wire snapshot_last_next = discard || (write && snapshot_last) ? 1'b0 : write ? snapshot_near : snapshot_last;
 
     // open snapshot as a flag, so the cut check needs no offset compare
-    wire snapshot_open;
     wire snapshot_open_next = discard || (write && snapshot_last) ? 1'b0 : write ? 1'b1 : snapshot_open;
 
     tmr_reg #(.WIDTH(21 + QUIET_W), .INIT({3'b001, {(18 + QUIET_W){1'b0}}})) stream_reg (
@@ -150,13 +162,13 @@ module eth_stream_source #(
 
         if (SNAPSHOT != 0) begin
             if (hold_valid) begin
-                if (mark && snapshot_open) begin
+                if (word_cuts) begin
                     // a snapshot cut short: drop the block being filled and flag the next one
                     fill_word_next       = 7'd0;
                     snapshot_offset_next = 14'd0;
                     cut_pending_next     = 1'b1;
                     discard              = 1'b1;
-                end else if (!mark && !synced) begin
+                end else if (word_skipped) begin
                     hold_valid_next  = 1'b0;
                     cut_pending_next = 1'b1;
                 end else if (open) begin
@@ -180,7 +192,7 @@ module eth_stream_source #(
             end
         end else begin
             quiet_next = {(QUIET_W + 1){1'b0}};
-            if (hold_valid && mark && partial) begin
+            if (hold_valid && word_breaks) begin
                 // a gap word starts a datagram, so the words before it leave in a short one
                 close           = 1'b1;
                 fill_word_next  = 7'd0;
