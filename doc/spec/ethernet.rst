@@ -37,8 +37,13 @@ request is taken when it is broadcast or addressed to ``LOCAL_MAC`` and asks
 for ``LOCAL_IP``. A register request is taken when it is addressed to
 ``LOCAL_MAC`` and is IPv4 with a 5-word header, UDP, for ``LOCAL_IP`` and
 ``REGISTER_PORT``. The IPv4 header checksum of a received frame is not
-checked, because the FCS already covers the frame. The checks are registered,
-and a frame is judged two cycles after its last byte.
+checked, because the FCS already covers the frame.
+
+The parser registers the byte from ``rgmii_rx`` together with its compares
+against 0x55 and 0xD5, so the one-hot sequencer decides from flip-flops. The
+enables of the header fields are decoded from the byte index into registers,
+and the byte follows them into the fields one cycle later. The checks are
+registered, and a frame is judged three cycles after its last byte.
 
 A register request leaves the parser as three 64-bit words, each with its
 index in bits 63:62, so that the bridge can discard a request that a reset
@@ -119,7 +124,14 @@ Transmit path
 -------------
 
 The frame sequencer serves an ARP reply first, then a register response, then
-the streams. When both streams are ready they take turns. Responses and
+the streams. When both streams are ready they take turns. The choice is made
+in every cycle from the pending flags and the stream ready flags into a
+protected register, and the idle state acts on that register. The flags can
+only rise while the sequencer is idle, and the flag of a sent frame clears
+one cycle before the sequencer returns to idle, so the choice is never older
+than the frame it starts. The sequencer state is one-hot, and its position,
+length and step counters are separate protected registers with their own
+enables. Responses and
 streams need a known host, so nothing is sent on ports 7001 and 7002 until the
 first response after a transmit reset. The host MAC, IPv4 address and port
 are loaded from every response into a single register, and the host-known
@@ -135,7 +147,9 @@ the preamble to the end of the frame, so no byte is decoded from the position.
 Stream words are loaded into a shift register every eighth byte, from byte
 counters of their own. A byte passes one more register before the FCS
 generator and one in ``rgmii_tx``, so it reaches the pins three
-``clk_eth_tx`` cycles after the sequencer's body cycle. The sequencer leaves at least 12 idle byte times between frames. The IPv4
+``clk_eth_tx`` cycles after the sequencer's body cycle. The preamble bytes
+are chosen in that output register. The IPv4 header checksum adds one term
+per cycle, indexed by a registered copy of the step. The sequencer leaves at least 12 idle byte times between frames. The IPv4
 identification field counts UDP frames and is not protected. Frames are 60
 bytes for ARP replies and responses and 58 + 8n bytes for a stream datagram of
 n words, each without the FCS.
@@ -184,7 +198,14 @@ and queued for sending:
 * for the capture stream, when the crossing has been empty for 4,096 cycles
   (32.8 us) and the block holds at least one word.
 
+The number of closed blocks is a four-bit thermometer code. A close is
+counted one cycle late, and the fill side treats the block as closed in that
+cycle already, so the fill decision never feeds an adder.
+
 Each block has a word count, a mark flag and a cut flag beside the ring. The
+count, flags and running offset of the block at the head of the ring are
+registered for the drain side and again for the framer, which takes them only
+while the stream's ready flag has been high for several cycles. The
 datagram header is formed when the block is sent: the offset is 0 for a marked
 block and otherwise follows on from the previous block of the stream, the
 spectrum snapshot number is taken from bits 31:0 of the snapshot's first word,
@@ -239,16 +260,18 @@ replay table entries (SECDED, scrubbed)          ctl      eth_reg_bridge
 ARP and response pending flags, host-known flag, eth_tx   eth_core
 registered deliveries and sent report
 frame sequencer (state, kind, stream choice,     eth_tx   eth_tx_frame
-position, length, word count, step)
-ring fill and drain pointers, block count,       eth_tx   eth_stream_source
-snapshot offset, quiet timer, cut and gap flags,
-last-word, ready, open-snapshot and ring-read
-flags
+position, length, word count, step), next-frame
+choice, done flags
+ring fill and drain pointers, block count and    eth_tx   eth_stream_source
+close flag, snapshot offset and end compare,
+quiet timer, cut and gap flags, last-word,
+ready, open-snapshot and ring-read flags
 write and read sequencers of the split crossing  all      mark_fifo
 ================================================ ======== ==============
 
 Frame bytes, header fields, the held ARP target and response, the block side
-information, the running offset and datagram number, the IPv4 identification
+information and its registered copies, the running offset and datagram
+number, the IPv4 identification, the parser's input stage and field enables
 and the frame counters are datapath. An upset there spoils one frame or one
 datagram header. The host MAC, IPv4 address and port stay triplicated,
 because an upset there would send every later response and stream to the

@@ -24,6 +24,8 @@ Port        Dir   Width     Function
 ``en``      in    1         load ``d``
 ``d``       in    WIDTH     next value
 ``q``       out   WIDTH     voted value, combinational from the copies
+``copies``  out   3*WIDTH   copy k in bits ``k*WIDTH`` up, for a crossing that
+                            synchronizes each copy on its own
 =========== ===== ========= ====================================================
 
 Copy k loads ``INIT`` while ``rst_p[k]`` is high. Otherwise every copy loads
@@ -118,8 +120,14 @@ Asynchronous FIFO
 -----------------
 
 ``async_fifo #(WIDTH, ADDR_W, READ_LATENCY)`` has ``2**ADDR_W`` words with
-Gray-coded pointers. The pointers are ``tmr_reg`` instances and cross through
-``sync_level_tmr``. Words are SECDED-encoded on write and decoded on read.
+Gray-coded pointers. The pointers are ``tmr_reg`` instances. Copy k of the
+Gray pointer crosses through its own ``sync_chain`` (``chain0`` to ``chain2``
+in ``rd_ptr_sync`` and ``wr_ptr_sync``), and the three chains are voted on
+the receiving side only. No voter therefore serves both clocks, and the
+placer can keep each copy, its chain and the voter near the logic of one
+domain. Each chain samples its copy while that copy changes in at most one
+bit, so every chain holds the old or the new pointer and the vote is one of
+the two. Words are SECDED-encoded on write and decoded on read.
 ``READ_LATENCY`` is 3 (default) or 4. At 4 the raw word is registered after
 the memory read and ahead of the syndrome, as in ``ecc_ram``, which a FIFO in
 block RAM needs on a clock above about 130 MHz.
@@ -155,19 +163,30 @@ synchronizer. The levels have no meaning while the link is busy, which
 
 ``wr_full`` and ``rd_empty`` come from protected one-bit registers, so a write
 or read is accepted by the user's enable and one voter, without a pointer
-compare. The full register is set in the cycle after the FIFO holds
-``2**ADDR_W - 1`` or more words, counted with the synchronized read pointer.
-A write in the cycle that takes the FIFO to that level still lands, so
-back-to-back writes fill every word, while a write after a pause can find the
-FIFO full with one word free. The empty register is computed from the read of
-the same cycle and clears in the cycle after the synchronized write pointer
-shows a word. Each pointer register also holds the Gray code of the next pointer for
-these compares. The link's busy reaches both registers one cycle late. A
-write or read in that cycle is harmless, because the link's clear of the
-pointer overrides it and a read word is dropped by the decoder, which the
-link's busy resets. The own reset of a side reaches ``wr_full`` and
-``rd_empty`` without a register, so no transfer is accepted while a side is
-in reset.
+compare. Each pointer register holds the binary pointer and the Gray codes
+of the pointer and of the next two pointers. Each side compares these three
+Gray codes with the voted opposite pointer and registers the results in a
+protected register, and the full and empty registers are computed from
+these results in the next cycle. The pointer moves by at most two in the
+meantime, and the opposite pointer is one cycle older, which only makes
+the FIFO look fuller or emptier than it is.
+
+The full register is set two cycles after the FIFO holds ``2**ADDR_W - 2``
+or more words, counted with the synchronized read pointer. Back-to-back
+writes still fill every word, while a write after a pause can find the FIFO
+full with two words free. The empty register uses the read of the current
+cycle and the read of the previous cycle (``rd_took``) to pick the compare
+that belongs to the next read pointer. It clears two cycles after the
+synchronized write pointer shows a word.
+
+The link's busy passes one more protected register in the FIFO
+(``wr_busy_reg``, ``rd_busy_reg``) before it reaches the full and empty
+registers. A write or read that is accepted after the link has seen the other
+side's hold and before ``wr_full`` or ``rd_empty`` follows is harmless,
+because the link's clear of the pointer overrides it for as long as that hold
+lasts, and a read word is dropped by the decoder, which the link's busy
+resets. The own reset of a side reaches ``wr_full`` and ``rd_empty`` without
+a register, so no transfer is accepted while a side is in reset.
 
 A FIFO has no scrubber. Every word is decoded when it is read, and a word
 stays in the FIFO only for the time that the reader takes to drain it.

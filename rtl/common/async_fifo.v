@@ -86,8 +86,8 @@ module async_fifo #(
 
     // the compares are registered, and the decision taken from them a cycle later still holds,
     // because the pointer moves by at most two in the meantime. full is therefore set at
-    // 2**ADDR_W - 2 words as seen a cycle earlier. busy comes two cycles late, which is safe
-    // because the link's clear overrides those cycles' writes
+    // 2**ADDR_W - 2 words as seen a cycle earlier. busy passes one more register, which is safe
+    // because the link's clear overrides the writes of those cycles
     tmr_reg #(.WIDTH(1), .INIT(1'b1)) wr_busy_reg (
         .clk(wr_clk), .rst_p(wr_rst_p), .en(1'b1), .d(wr_busy), .q(wr_busy_late));
     tmr_reg #(.WIDTH(3)) wr_match_reg (
