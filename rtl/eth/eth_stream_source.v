@@ -67,7 +67,6 @@ module eth_stream_source #(
     reg         synced_next;
     reg         cut_pending_next;
     reg         gap_pending_next;
-    reg  [13:0] snapshot_offset_next;
     reg  [QUIET_W:0] quiet_next;
     reg         close;
     reg         write;
@@ -120,11 +119,16 @@ module eth_stream_source #(
     // open snapshot as a flag, so the cut check needs no offset compare
     wire snapshot_open_next = discard || (write && snapshot_last) ? 1'b0 : write ? 1'b1 : snapshot_open;
 
-    tmr_reg #(.WIDTH(21 + QUIET_W), .INIT({3'b001, {(18 + QUIET_W){1'b0}}})) stream_reg (
+    tmr_reg #(.WIDTH(7 + QUIET_W), .INIT({3'b001, {(4 + QUIET_W){1'b0}}})) stream_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({synced_next, cut_pending_next, gap_pending_next, snapshot_offset_next, quiet_next, snapshot_last_next,
-            snapshot_open_next, snapshot_offset == SNAPSHOT_WORDS - 2 && !discard}),
-        .q({synced, cut_pending, gap_pending, snapshot_offset, quiet, snapshot_last, snapshot_open, snapshot_near}));
+        .d({synced_next, cut_pending_next, gap_pending_next, quiet_next, snapshot_last_next, snapshot_open_next,
+            snapshot_offset == SNAPSHOT_WORDS - 2 && !discard}),
+        .q({synced, cut_pending, gap_pending, quiet, snapshot_last, snapshot_open, snapshot_near}));
+
+    // the offset's own enable keeps the increment off the fill decision
+    tmr_reg #(.WIDTH(14)) offset_reg (
+        .clk(clk), .rst_p(rst_p), .en(SNAPSHOT != 0 && (write || discard)),
+        .d(discard || snapshot_last ? 14'd0 : snapshot_offset + 14'd1), .q(snapshot_offset));
 
     reg [64:0] hold;
 
@@ -154,7 +158,6 @@ module eth_stream_source #(
         synced_next          = synced;
         cut_pending_next     = cut_pending;
         gap_pending_next     = gap_pending;
-        snapshot_offset_next = snapshot_offset;
         quiet_next           = quiet;
         close                = 1'b0;
         write                = 1'b0;
@@ -164,19 +167,17 @@ module eth_stream_source #(
             if (hold_valid) begin
                 if (word_cuts) begin
                     // a snapshot cut short: drop the block being filled and flag the next one
-                    fill_word_next       = 7'd0;
-                    snapshot_offset_next = 14'd0;
-                    cut_pending_next     = 1'b1;
-                    discard              = 1'b1;
+                    fill_word_next   = 7'd0;
+                    cut_pending_next = 1'b1;
+                    discard          = 1'b1;
                 end else if (word_skipped) begin
                     hold_valid_next  = 1'b0;
                     cut_pending_next = 1'b1;
                 end else if (open) begin
-                    write                = 1'b1;
-                    hold_valid_next      = 1'b0;
-                    fill_word_next       = fill_word + 7'd1;
-                    snapshot_offset_next = snapshot_offset + 14'd1;
-                    synced_next          = 1'b1;
+                    write           = 1'b1;
+                    hold_valid_next = 1'b0;
+                    fill_word_next  = fill_word + 7'd1;
+                    synced_next     = 1'b1;
                     if (!partial)
                         cut_pending_next = 1'b0;
                     if (last_slot || snapshot_last) begin
@@ -184,10 +185,8 @@ module eth_stream_source #(
                         fill_word_next  = 7'd0;
                         fill_block_next = fill_block + 2'd1;
                     end
-                    if (snapshot_last) begin
-                        snapshot_offset_next = 14'd0;
-                        synced_next          = 1'b0;
-                    end
+                    if (snapshot_last)
+                        synced_next = 1'b0;
                 end
             end
         end else begin
