@@ -316,6 +316,33 @@ loads of the held header fields (seeds 1 and 3) and through the fill state of
 the spectrum source (seed 2), each 6.5 to 6.7 ns with 4.6 to 5.1 ns of
 routing.
 
+The runs below repeat the measurement on seeds 1 to 3 at dd95532 and after
+the crossing, parser, framer and stream source changes at a99efb0.
+
+=============== ========================= ========================= ========
+Clock           Fmax, dd95532, seeds 1-3  Fmax, a99efb0, seeds 1-3  Target
+=============== ========================= ========================= ========
+``clk_eth_tx``  152.1, 138.2, 153.2 MHz   157.9, 152.2, 159.2 MHz   166 MHz
+``clk_eth_rx``  168.8, 165.8, 168.0 MHz   183.9, 190.0, 180.7 MHz   166 MHz
+``clk_dsp``     203.3, 199.0, 192.5 MHz   214.2, 208.9, 199.1 MHz   160 MHz
+``clk_sdram``   162.2, 171.4, 161.9 MHz   168.8, 163.2, 178.9 MHz   133 MHz
+``clk_ctl``     112.8, 114.9, 111.0 MHz   117.9, 114.8, 119.4 MHz   53 MHz
+=============== ========================= ========================= ========
+
+At a99efb0 ``clk_eth_rx`` meets its target on every seed. ``clk_eth_tx``
+still misses by 4 to 8%. Its critical paths are the handshake of the sent
+report (seed 1), the fill decision of the spectrum source (seed 2) and the
+SECDED decoder of a ring, which is part of ``ecc_ram``.
+
+The LUT levels were counted on the unit netlist of ``synth_ecp5 -nowidelut``,
+with a carry chain taken as one level. Between dd95532 and a99efb0 the
+deepest path of the Ethernet modules and ``async_fifo`` on ``clk_eth_tx``
+fell from 9 to 7 levels and on ``clk_eth_rx`` from 7 to 6, and the number of
+their registers above the limits of four levels at a protected copy and six
+elsewhere fell from 61 to 26. ABC maps paths that are not critical in the
+netlist as deep as the deepest path allows, so these counts follow the
+deepest path of the whole unit.
+
 ========================= ========= =========
 Resource                  43667a4   782d032
 ========================= ========= =========
