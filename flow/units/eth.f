@@ -21,3 +21,4 @@ rtl/common/sync_level.v
 rtl/common/sync_level_tmr.v
 rtl/common/tmr_copy.v
 rtl/common/tmr_reg.v
+rtl/common/tmr_reg_tapped.v
