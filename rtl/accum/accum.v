@@ -113,6 +113,7 @@ module accum #(
         .band(band0),
         .upper_half(bin0[11]),
         .active(active),
+        .stored_active(!frozen),
         .init_done(init_done),
         .swap_band(swap_band),
         .swap_count(swap_count),

@@ -14,6 +14,7 @@ module accum_frames (
     input  wire        upper_half,
 
     input  wire        active,
+    input  wire        stored_active,
     input  wire        init_done,
     input  wire [1:0]  swap_band,
     input  wire [21:0] swap_count,
@@ -46,9 +47,11 @@ module accum_frames (
     wire [1:0] frame_band;
     reg  [7:0] full;
 
+    // A restart clears the counts of the buffer that is active after it, so a frame that
+    // starts with the commit is never full, and otherwise the active buffer is the stored one.
     wire       open = start || in_frame;
-    wire [7:0] cleared;
-    wire       take_now = frame_ok && init_done && !(full[{active, band}] && !cleared[{active, band}]);
+    wire       full_now = full[{stored_active, band}];
+    wire       take_now = frame_ok && init_done && (restart || !full_now);
     wire       current_take = start ? take_now : frame_take;
     wire       current_buffer = start ? active : frame_buffer;
 
@@ -75,6 +78,17 @@ module accum_frames (
     // frame is open, and the count step needs only the registered frame state.
     wire         open_end = valid && last && frame_ok && !start && in_frame && frame_take;
 
+    // The count step is made one cycle after the last bin, so the counters' enables start from
+    // a voted register. count_next still holds the open frame's count then, a commit cannot
+    // come before the following cycle, and full follows the step at once.
+    wire       count_step;
+    wire       step_buffer;
+    wire [1:0] step_band;
+
+    tmr_reg #(.WIDTH(4)) step_reg (
+        .clk(clk), .rst_p(rst_p), .en(1'b1), .d({open_end, frame_buffer, frame_band}),
+        .q({count_step, step_buffer, step_band}));
+
     always @(posedge clk) begin
         count_open   <= counts[{frame_buffer, frame_band} * 22 +: 22];
         count_next   <= count_open + 1'b1;
@@ -86,16 +100,15 @@ module accum_frames (
     generate
         for (i = 0; i < 8; i = i + 1) begin : count
             wire zero = restart && restart_buffer == i[2];
-            wire step = open_end && {frame_buffer, frame_band} == i;
+            wire ending = open_end && {frame_buffer, frame_band} == i;
+            wire step = count_step && {step_buffer, step_band} == i;
 
             tmr_reg #(.WIDTH(22)) count_reg (
                 .clk(clk), .rst_p(rst_p), .en(zero || step),
                 .d(zero ? 22'd0 : count_next), .q(counts[i * 22 +: 22]));
 
-            assign cleared[i] = zero;
-
             always @(posedge clk)
-                full[i] <= zero ? 1'b0 : step ? &count_next : &counts[i * 22 +: 22];
+                full[i] <= zero ? 1'b0 : (ending || step) ? &count_next : &counts[i * 22 +: 22];
         end
     endgenerate
 
@@ -108,7 +121,7 @@ module accum_frames (
     wire [6:0] flags0;
     wire [6:0] flags1;
 
-    wire full_hit = start && frame_ok && init_done && !take_now;
+    wire full_hit = start && frame_ok && init_done && !restart && full_now;
     wire cut = start && in_frame;
     wire stray = valid && !open;
     wire suspect = start && take_now && frame_invalid;
@@ -118,12 +131,13 @@ module accum_frames (
         frame_set0 <= 7'd0;
         frame_set1 <= 7'd0;
         if (!rst) begin
+            // a full hit needs no commit, so its buffer is the stored one
+            frame_set1[FLAG_FULL] <= full_hit && stored_active;
+            frame_set0[FLAG_FULL] <= full_hit && !stored_active;
             if (active) begin
-                frame_set1[FLAG_FULL]      <= full_hit;
                 frame_set1[FLAG_MALFORMED] <= stray;
                 frame_set1[FLAG_INVALID]   <= suspect;
             end else begin
-                frame_set0[FLAG_FULL]      <= full_hit;
                 frame_set0[FLAG_MALFORMED] <= stray;
                 frame_set0[FLAG_INVALID]   <= suspect;
             end

@@ -180,21 +180,25 @@ module align (
     reg  [31:0] x_delayed;
     reg  [14:0] q_delayed;
 
-    // addresses from flip-flops, because the RAM compares them with its scrub address
-    reg [9:0] write_addr;
-    reg [9:0] read_addr;
+    // Address and word come from flip-flops that feed only the RAM, so the encoder starts next
+    // to it. The word is written in step 2 and read from step 3 on.
+    reg [9:0]  write_addr;
+    reg [9:0]  read_addr;
+    reg [46:0] ring_word;
 
     always @(posedge clk) begin
         write_addr <= wptr;
         read_addr  <= wptr - delay;
+        if (at1)
+            ring_word <= {q_reg, x_in};
     end
 
     // the per-read flags repeat what err_corrected and err_uncorrectable report
     /* verilator lint_off PINCONNECTEMPTY */
     ecc_ram #(.DATA_W(47), .ADDR_W(10), .READ_LATENCY(4)) ring (
         .clk(clk), .rst(rst),
-        .wr_en(at1), .wr_addr(write_addr), .wr_data({q_reg, x_in}),
-        .rd_en(at2), .rd_addr(read_addr), .rd_valid(ring_valid), .rd_data(ring_data),
+        .wr_en(at2), .wr_addr(write_addr), .wr_data(ring_word),
+        .rd_en(at3), .rd_addr(read_addr), .rd_valid(ring_valid), .rd_data(ring_data),
         .rd_corrected(), .rd_uncorrectable(),
         .scrub_hold(1'b0),
         .err_corrected(ecc_corrected), .err_uncorrectable(ecc_uncorrectable),

@@ -107,12 +107,20 @@ module align_taps (
             end
         end
 
+    // The limit compares are registered ahead of the step, so that the clear of the step comes
+    // from a flip-flop. The gradient holds for a whole block, so the extra stage costs nothing.
+    reg [37:0] fine_held;
+    reg        fine_high;
+    reg        fine_low;
+
     always @(posedge clk) begin
-        coarse <= $signed(gradient) >>> {mu_shift[4:3], 3'b000};
-        fine   <= $signed(coarse) >>> mu_shift[2:0];
-        step   <= ($signed(fine) > $signed(STEP_UP)) ? STEP_UP :
-                  ($signed(fine) < $signed(STEP_DOWN)) ? STEP_DOWN : fine;
-        sum    <= {{7{fraction[31]}}, fraction} + {step[37], step};
+        coarse    <= $signed(gradient) >>> {mu_shift[4:3], 3'b000};
+        fine      <= $signed(coarse) >>> mu_shift[2:0];
+        fine_held <= fine;
+        fine_high <= $signed(fine) > $signed(STEP_UP);
+        fine_low  <= $signed(fine) < $signed(STEP_DOWN);
+        step      <= fine_high ? STEP_UP : fine_low ? STEP_DOWN : fine_held;
+        sum       <= {{7{fraction[31]}}, fraction} + {step[37], step};
     end
 
     always @* begin

@@ -51,6 +51,7 @@ module ddc_nco #(
     reg [7:0]  split_dither_4;
     reg [8:0]  address_0, address_1;
     reg        bank;
+    reg        read_0, read_1;
 
     wire [19:0] split_next = fine + {{12{~split_dither_3[7]}}, ~split_dither_3[7], split_dither_3[6:0]};
 
@@ -65,6 +66,8 @@ module ddc_nco #(
         split_low      <= split_next[7:0];
         split_dither_4 <= split_dither_3;
         bank           <= bank_next;
+        read_0         <= !bank_next;
+        read_1         <= bank_next;
         if (!bank_next)
             address_0 <= address_next;
         if (bank_next)
@@ -79,13 +82,14 @@ module ddc_nco #(
         offset_5 <= $signed({1'b0, split_low}) - $signed({1'b0, split_dither_4});
     end
 
-    // the two identical tables are read on alternate cycles, so each scrubber gets every other cycle
+    // the two identical tables are read on alternate cycles, so each scrubber gets every other cycle.
+    // Each read enable has its own flip-flop, so no inverter sits between bank and a table.
     wire [27:0] rom_data_0, rom_data_1;
 
     /* verilator lint_off PINCONNECTEMPTY */
     ecc_rom #(.DATA_W(28), .ADDR_W(9), .INIT_FILE(TABLE_FILE), .READ_LATENCY(4)) table_0 (
         .clk(clk), .rst(rst),
-        .rd_en(!bank), .rd_addr(address_0), .rd_valid(), .rd_data(rom_data_0),
+        .rd_en(read_0), .rd_addr(address_0), .rd_valid(), .rd_data(rom_data_0),
         .rd_corrected(), .rd_uncorrectable(),
         .scrub_hold(1'b0),
         .err_corrected(rom_err_corrected[0]), .err_uncorrectable(rom_err_uncorrectable[0]),
@@ -94,7 +98,7 @@ module ddc_nco #(
 
     ecc_rom #(.DATA_W(28), .ADDR_W(9), .INIT_FILE(TABLE_FILE), .READ_LATENCY(4)) table_1 (
         .clk(clk), .rst(rst),
-        .rd_en(bank), .rd_addr(address_1), .rd_valid(), .rd_data(rom_data_1),
+        .rd_en(read_1), .rd_addr(address_1), .rd_valid(), .rd_data(rom_data_1),
         .rd_corrected(), .rd_uncorrectable(),
         .scrub_hold(1'b0),
         .err_corrected(rom_err_corrected[1]), .err_uncorrectable(rom_err_uncorrectable[1]),

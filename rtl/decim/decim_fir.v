@@ -98,7 +98,21 @@ module decim_fir #(
     // history, 64 CIC outputs per stage
     // one read per tap serves its three chunks, so two cycles in three stay free for the scrubber.
     // A job reads words base - 47 to base of its stage, and the stage's next write goes to base + 1,
-    // so no word is read in the cycle in which it is written.
+    // so no word is read in the cycle in which it is written. The write is registered once more,
+    // so the RAM inputs come from flip-flops, and base is first read two cycles after its write.
+    reg         h_write;
+    reg  [7:0]  h_address;
+    reg  [47:0] h_word;
+
+    always @(posedge clk) begin
+        if (rst)
+            h_write <= 1'b0;
+        else
+            h_write <= hist_valid;
+        h_address <= {hist_stage, write_ptr[6*hist_stage +: 6]};
+        h_word    <= hist_word;
+    end
+
     reg  [7:0]  a_address;
     reg         a_read;
     wire        word_valid;
@@ -107,7 +121,7 @@ module decim_fir #(
     /* verilator lint_off PINCONNECTEMPTY */
     ecc_ram #(.DATA_W(48), .ADDR_W(8), .READ_LATENCY(READ_LATENCY)) history (
         .clk(clk), .rst(rst),
-        .wr_en(hist_valid), .wr_addr({hist_stage, write_ptr[6*hist_stage +: 6]}), .wr_data(hist_word),
+        .wr_en(h_write), .wr_addr(h_address), .wr_data(h_word),
         .rd_en(a_read), .rd_addr(a_address),
         .rd_valid(word_valid), .rd_data(word_data),
         .rd_corrected(), .rd_uncorrectable(),

@@ -33,7 +33,8 @@ module fft_shared #(
     output wire [15:0]        delay_sweeps
 );
 
-    localparam READ_AHEAD = 4;
+    localparam READ_LATENCY = 4;
+    localparam READ_AHEAD = READ_LATENCY + 1;
     localparam [11:0] LAST_READ_A = 13'd4096 - READ_AHEAD;
 
     // receiver select
@@ -65,25 +66,45 @@ module fft_shared #(
     endgenerate
 
     // delay of receiver A's bins by one frame. A's bin at position j is stored at address j and
-    // read four positions ahead, during A's last four bins and then B's, so the read address is
-    // never the one written in the same cycle
+    // read five positions ahead, during A's last five bins and then B's. Write and read are
+    // registered a cycle ahead of the RAM, so its inputs and the encoder start at flip-flops
+    // that only feed the RAM, and the read address is never the one written in the same cycle.
     wire from_a = bin_valid && !bin_receiver;
     wire from_b = bin_valid && bin_receiver;
     wire read_ahead = from_a ? position >= LAST_READ_A : from_b && position < LAST_READ_A;
+
+    reg        write_issue;
+    reg [11:0] write_address;
+    reg [48:0] write_word;
+    reg        read_issue;
+    reg [11:0] read_address;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_issue <= 1'b0;
+            read_issue  <= 1'b0;
+        end else begin
+            write_issue <= from_a;
+            read_issue  <= read_ahead;
+        end
+        write_address <= position;
+        write_word    <= {bin_ok, bin_im, bin_re};
+        read_address  <= position + READ_AHEAD[11:0];
+    end
 
     wire        held_valid;
     wire [48:0] held;
     wire        held_uncorrectable;
     wire [15:0] unused_count_corrected, unused_count_uncorrectable;
 
-    ecc_ram #(.DATA_W(49), .ADDR_W(12), .READ_LATENCY(READ_AHEAD)) delay_line (
+    ecc_ram #(.DATA_W(49), .ADDR_W(12), .READ_LATENCY(READ_LATENCY)) delay_line (
         .clk(clk),
         .rst(rst),
-        .wr_en(from_a),
-        .wr_addr(position),
-        .wr_data({bin_ok, bin_im, bin_re}),
-        .rd_en(read_ahead),
-        .rd_addr(position + READ_AHEAD[11:0]),
+        .wr_en(write_issue),
+        .wr_addr(write_address),
+        .wr_data(write_word),
+        .rd_en(read_issue),
+        .rd_addr(read_address),
         .rd_valid(held_valid),
         .rd_data(held),
         .rd_corrected(),

@@ -258,7 +258,8 @@ def test_swap_into_full_buffer_without_forwarding_is_caught():
     folder = BUILD / "unit" / "accum" / "forward_mutant"
     folder.mkdir(parents=True, exist_ok=True)
     frames = mutate((ROOT / "rtl" / "accum" / "accum_frames.v").read_text(),
-                    "!(full[{active, band}] && !cleared[{active, band}])", "!full[{active, band}]")
+                    "(restart || !full_now)", "!full[{active, band}]")
+    frames = mutate(frames, "!restart && full_now", "full[{active, band}]")
     (folder / "accum_frames.v").write_text(frames)
     sources = [s for s in unit_sources() if not s.endswith("/accum_frames.v")]
     binary = build_testbench("forward_mutant_tb", sources + [str(folder / "accum_frames.v")])

@@ -236,13 +236,13 @@ def test_sweep_interval_at_full_load(binary):
     assert sweeps >= 4 and 0 < gap <= 2 * 32768, out[-500:]
 
 
-# planted faults: the receiver select inverted, the delay line read three positions ahead
-# instead of four or at the address being written, and a B frame one cycle late paired
+# planted faults: the receiver select inverted, the delay line read four positions ahead
+# instead of five or at the address being written, and a B frame one cycle late paired
 # with its A frame
 MUTANTS = {
-    "collision": (".rd_addr(position + READ_AHEAD[11:0])", ".rd_addr(position)"),
+    "collision": ("read_address  <= position + READ_AHEAD[11:0];", "read_address  <= position;"),
     "select": ("in_select ? in_data_b : in_data_a", "in_select ? in_data_a : in_data_b"),
-    "read_ahead": (".rd_addr(position + READ_AHEAD[11:0])", ".rd_addr(position + 12'd3)"),
+    "read_ahead": ("read_address  <= position + READ_AHEAD[11:0];", "read_address  <= position + 12'd4;"),
     "pairing": ("held_ok <= (held_ok || bin_first) && held_good;", "held_ok <= held_good;"),
 }
 
