@@ -107,8 +107,10 @@ Ring
 
 The ring holds 1,024 words of 47 bits: the input phase x[n] in bits 31..0
 and the instrument word q[n-2] in bits 46..32. It is one ``ecc_ram`` with
-four cycles of read latency (54-bit codewords, three DP16KD). The word read
-in slot n is the one written in slot n - D. Until D words have been written
+four cycles of read latency (54-bit codewords, three DP16KD). The word is
+taken into a register beside the RAM in step 1 of its slot, written in step 2
+and read in step 3, so that the RAM's inputs come from flip-flops that feed
+nothing else. The word read in slot n is the one written in slot n - D. Until D words have been written
 since reset, the read gives zero, so that the unit is deterministic after
 every reset.
 
@@ -265,7 +267,7 @@ one copy of a protected        masked by the vote and rewritten from it in
 register                       the next cycle
 tap register, MSB or other     replaced at the next latch, at most 16
                                samples filtered with it
-gradient or step register      one update, a delay step of at most 2\ :sup:`-9`
+gradient, step or limit flag   one update, a delay step of at most 2\ :sup:`-9`
                                sample, corrected by the loop
 low-pass or window register    a disturbance of the next few samples and at
                                most one update

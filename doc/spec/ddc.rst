@@ -101,9 +101,9 @@ stored twice, in two ``ecc_rom`` instances (512 x 28 bits, Hsiao code of 7
 check bits, one EBR each), read on alternate samples so that each scrubber has
 every other cycle. Each table is then swept in 3,071 cycles (25.6 us), as
 counted in the RTL testbench. Both use ``ecc_rom``'s four-cycle read
-(``READ_LATENCY`` 4). Each table has its own address register beside the
-split, loaded only before that table's read, so that each copy can be placed
-by its table's scrubber logic.
+(``READ_LATENCY`` 4). Each table has its own address register and read enable register beside
+the split, the address loaded only before that table's read, so that each
+copy can be placed by its table's scrubber logic.
 rtl/ddc/ddc_nco_table.hex is written by scripts/gen_ddc_nco_table.py from
 ``pna.ddc.table_words`` and ``pna.secded.encode``.
 

@@ -299,9 +299,13 @@ Every bin of an A frame is written to a 4,096-word ``ecc_ram`` at its output
 position j, with the frame flag beside it. Because the FFT's latency is the
 same for every frame and pass B starts in the cycle after pass A ends, bin j
 of the B frame leaves the FFT exactly 4,096 cycles after bin j of the A frame.
-The RAM is read four positions ahead, from A's last four bins on through B's
-frame, so the word for position j arrives with B's bin j and the read address
-never equals the address written in the same cycle. The pair leaves through
+The write and the read are registered in front of the RAM, so its inputs
+and the SECDED encoder start at flip-flops that feed nothing else. A bin is
+therefore written one cycle after it leaves the FFT. The read request for
+position j + 5 is made with the bin at position j, from A's last five bins on
+through B's frame, and reaches the RAM one cycle later, so the word for
+position j arrives with B's bin j and the read address never equals the
+address written in the same cycle. The pair leaves through
 one register, with B's band, index, first and last flags.
 
 ``out_frame_ok`` is high when both frame flags are high and every bin of the
@@ -403,8 +407,9 @@ A word (corrected, pair exact) and two flipped bits (flag low). A run at two
 bursts per band 0 period measures the delay line's sweep interval, and no
 case may read a delay-line word in the cycle in which it is written. Four
 further tests plant a fault in a copy of ``fft_shared`` (select inverted, the
-delay line read three positions ahead, the delay line read at the write
-address, the read check reset on every bin) and expect the testbench to fail.
+delay line read four positions ahead instead of five, the delay line read at
+the write address, the read check reset on every bin) and expect the
+testbench to fail.
 
 At the top level, the upset campaign's testbench (``tests/faults/tb_faults.v``
 at 07c1b75) was run with one flipped bit in the delay line at 1,180 us, while

@@ -75,17 +75,18 @@ module accum_control (
     wire sweep_off = sweep_state == SWEEP_OFF;
     wire request = swap_cmd || auto_request;
     wire commit_swap;
-    wire commit_clear;
-    wire commit = commit_swap || commit_clear;
+    wire commit;
     wire settled = boundary && sweep_off && !commit;
     wire choose_swap = settled && swap_pending && read_idle;
     wire choose_clear = settled && clear_pending && !choose_swap;
     wire deferring = !read_idle || commit_swap;
 
-    // the decision is control state for one cycle, so it is protected like the requests
+    // The decision is control state for one cycle, so it is protected like the requests. The
+    // register holds the swap and either decision, so the restart that fans out into the frame
+    // logic is a single vote.
     tmr_reg #(.WIDTH(2)) commit_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),
-        .d({choose_swap, choose_clear}), .q({commit_swap, commit_clear}));
+        .d({choose_swap, choose_swap || choose_clear}), .q({commit_swap, commit}));
 
     tmr_reg #(.WIDTH(2)) pending_reg (
         .clk(clk), .rst_p(rst_p), .en(1'b1),

@@ -87,8 +87,11 @@ module fft_shared #(
             write_issue <= from_a;
             read_issue  <= read_ahead;
         end
-        write_address <= position;
-        write_word    <= {bin_ok, bin_im, bin_re};
+        // loaded only with A's bins, which also keeps them apart from the equal output registers
+        if (from_a) begin
+            write_address <= position;
+            write_word    <= {bin_ok, bin_im, bin_re};
+        end
         read_address  <= position + READ_AHEAD[11:0];
     end
 
