@@ -295,3 +295,19 @@ The unit uses three DP16KD for the ring and six MULT18X18D: two for the FIR
 correlation and one for the tap engine. The two 21-tap low-pass delay lines
 hold 672 of its flip-flops. Out-of-context results at 160 MHz are kept in
 runs/align_study.md.
+
+The step limit and the ring inputs start at flip-flops (commit 8879326). The
+step's synchronous clear comes from a registered compare, one LUT level where
+the synthesized netlist of 862f7f4 has five from ``fine``, and the ring's
+data inputs are five LUT levels of SECDED encoder from a register that feeds
+only the RAM. ``flow/ooc.sh align 160`` gave:
+
+=========== ========== ========== ==========
+Commit      Seed 1     Seed 2     Seed 3
+=========== ========== ========== ==========
+862f7f4     158.05 MHz 171.97 MHz not run
+8879326     176.24 MHz 168.12 MHz 174.76 MHz
+=========== ========== ========== ==========
+
+The seed 1 figure of 8879326 was taken on 52c59ab, whose aligner RTL is the
+same. The worst paths of both commits on seed 1 run in the ratio divider.

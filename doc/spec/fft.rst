@@ -473,6 +473,12 @@ runs through the select or the delay line. The unit is 406 logic cells and
 402 flip-flops larger than the FFT alone, for the delay line's SECDED
 wrapper, its read address and the output registers of receiver A.
 
+At commit 8879326 the delay line's write and read come from registers in
+front of the RAM. ``flow/ooc.sh fft_shared 160`` gave 164.37 and 164.45 MHz
+on seeds 1 and 2, against 153.44 MHz on seed 1 at 862f7f4. Seed 3 was not
+run for either commit. The worst path of 8879326 on seed 1 runs inside a
+rotator (``rot_3``).
+
 The -j butterflies add an operand that is zero in the first half of each
 block, so their sums need no output multiplexer, and the sign of the rotated
 operand and the carry-in are taken into the same LUT and an extra low bit.
