@@ -474,9 +474,9 @@ runs through the select or the delay line. The unit is 406 logic cells and
 wrapper, its read address and the output registers of receiver A.
 
 At commit 8879326 the delay line's write and read come from registers in
-front of the RAM. ``flow/ooc.sh fft_shared 160`` gave 164.37 and 164.45 MHz
-on seeds 1 and 2, against 153.44 MHz on seed 1 at 862f7f4. Seed 3 was not
-run for either commit. The worst path of 8879326 on seed 1 runs inside a
+front of the RAM. ``flow/ooc.sh fft_shared 160`` gave 164.37, 164.45 and
+160.98 MHz on seeds 1 to 3, against 153.44 MHz on seed 1 at 862f7f4 (seeds 2
+and 3 not run there). The worst path of 8879326 on seed 1 runs inside a
 rotator (``rot_3``).
 
 The -j butterflies add an operand that is zero in the first half of each
