@@ -107,8 +107,10 @@ Ring
 
 The ring holds 1,024 words of 47 bits: the input phase x[n] in bits 31..0
 and the instrument word q[n-2] in bits 46..32. It is one ``ecc_ram`` with
-four cycles of read latency (54-bit codewords, three DP16KD). The word read
-in slot n is the one written in slot n - D. Until D words have been written
+four cycles of read latency (54-bit codewords, three DP16KD). The word is
+taken into a register beside the RAM in step 1 of its slot, written in step 2
+and read in step 3, so that the RAM's inputs come from flip-flops that feed
+nothing else. The word read in slot n is the one written in slot n - D. Until D words have been written
 since reset, the read gives zero, so that the unit is deterministic after
 every reset.
 
@@ -265,7 +267,7 @@ one copy of a protected        masked by the vote and rewritten from it in
 register                       the next cycle
 tap register, MSB or other     replaced at the next latch, at most 16
                                samples filtered with it
-gradient or step register      one update, a delay step of at most 2\ :sup:`-9`
+gradient, step or limit flag   one update, a delay step of at most 2\ :sup:`-9`
                                sample, corrected by the loop
 low-pass or window register    a disturbance of the next few samples and at
                                most one update
@@ -293,3 +295,19 @@ The unit uses three DP16KD for the ring and six MULT18X18D: two for the FIR
 correlation and one for the tap engine. The two 21-tap low-pass delay lines
 hold 672 of its flip-flops. Out-of-context results at 160 MHz are kept in
 runs/align_study.md.
+
+The step limit and the ring inputs start at flip-flops (commit 8879326). The
+step's synchronous clear comes from a registered compare, one LUT level where
+the synthesized netlist of 862f7f4 has five from ``fine``, and the ring's
+data inputs are five LUT levels of SECDED encoder from a register that feeds
+only the RAM. ``flow/ooc.sh align 160`` gave:
+
+=========== ========== ========== ==========
+Commit      Seed 1     Seed 2     Seed 3
+=========== ========== ========== ==========
+862f7f4     158.05 MHz 171.97 MHz not run
+8879326     176.24 MHz 168.12 MHz 174.76 MHz
+=========== ========== ========== ==========
+
+The seed 1 figure of 8879326 was taken on 52c59ab, whose aligner RTL is the
+same. The worst paths of both commits on seed 1 run in the ratio divider.

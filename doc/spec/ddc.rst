@@ -101,9 +101,9 @@ stored twice, in two ``ecc_rom`` instances (512 x 28 bits, Hsiao code of 7
 check bits, one EBR each), read on alternate samples so that each scrubber has
 every other cycle. Each table is then swept in 3,071 cycles (25.6 us), as
 counted in the RTL testbench. Both use ``ecc_rom``'s four-cycle read
-(``READ_LATENCY`` 4). Each table has its own address register beside the
-split, loaded only before that table's read, so that each copy can be placed
-by its table's scrubber logic.
+(``READ_LATENCY`` 4). Each table has its own address register and read enable register beside
+the split, the address loaded only before that table's read, so that each
+copy can be placed by its table's scrubber logic.
 rtl/ddc/ddc_nco_table.hex is written by scripts/gen_ddc_nco_table.py from
 ``pna.ddc.table_words`` and ``pna.secded.encode``.
 
@@ -343,6 +343,11 @@ Max frequency   172.8 MHz on seed 1,       181.0, 176.8, 167.3, 175.9,
                 174.6 MHz on seed 2        171.8 and 179.5 MHz on
                                            seeds 1 to 6
 =============== ========================== ==========================
+
+With the NCO table read enables from their own flip-flops (commit 8879326)
+the down-converter gave 170.97, 173.07 and 178.99 MHz on seeds 1 to 3 (seed 1
+run on 52c59ab, the same RTL), against
+169.26 MHz on seed 1 at 862f7f4.
 
 CCU2C counts are from synthesis. The noise fix costs about 300 LUTs, and the
 LUT RAM that replaced shift registers adds some more, so the LUT count is 3%
