@@ -27,7 +27,7 @@ if [ $status -ne 0 ]; then
   exit $status
 fi
 
-python3 scripts/path_estimate.py "$out/first.json" --over 8.33 > "$out/first_estimate.txt"
+python3 scripts/path_estimate.py "$out/first.json" --lpf constraints/pna.lpf > "$out/first_estimate.txt"
 
 # second pass: every copy in its own stripe beside its first-pass place, then routing
 PNA_FIRST_PLACEMENT="$out/first.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \

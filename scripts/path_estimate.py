@@ -261,7 +261,16 @@ def main():
     parser.add_argument("--over", type=float, default=0.0,
                         help="also count endpoints over this many ns by unit")
     parser.add_argument("--depth", type=int, default=3, help="name levels that make a unit")
+    parser.add_argument("--lpf", help="count endpoints over each clock's period from its FREQUENCY")
     args = parser.parse_args()
+
+    periods = {}
+    if args.lpf:
+        with open(args.lpf) as handle:
+            for net, mhz in re.findall(r'FREQUENCY (?:NET|PORT) "(\w+)" ([\d.]+) MHZ;', handle.read()):
+                periods[net] = 1000.0 / float(mhz)
+        if not periods:
+            raise SystemExit(f"no FREQUENCY constraint in {args.lpf}")
 
     with open(args.netlist) as handle:
         netlist = Netlist(json.load(handle))
@@ -281,10 +290,14 @@ def main():
             continue
         worst = results[0][0]
         print(f"{name}: worst {worst:.2f} ns ({1000 / worst:.1f} MHz), {len(results)} endpoints", file=out)
-        if args.over:
+        plain = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "").replace(" falling", "")
+        over = periods.get(plain, args.over) if args.lpf else args.over
+        if args.lpf and plain not in periods:
+            print(f"  no FREQUENCY for {plain}", file=out)
+        if over:
             units = collections.Counter(".".join(cell.split(".")[:args.depth])
-                                        for time, cell, *_ in results if time > args.over)
-            print(f"  {sum(units.values())} endpoints over {args.over} ns", file=out)
+                                        for time, cell, *_ in results if time > over)
+            print(f"  {sum(units.values())} endpoints over {over:.2f} ns", file=out)
             for unit, count in units.most_common(12):
                 print(f"    {count:6d}  {unit}", file=out)
         for time, cell, port, net, wire in results[:args.paths]:

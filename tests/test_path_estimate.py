@@ -77,4 +77,20 @@ def test_over_count():
     path = write("count", cells, {"clk": 2, "q": 3, "f": 4, "back": 5})
     result = estimate(path, "--over", "3.0", "--depth", "1")
     assert result.returncode == 0, result.stderr
-    assert "1 endpoints over 3.0 ns" in result.stdout
+    assert "1 endpoints over 3.00 ns" in result.stdout
+
+
+def test_period_from_lpf():
+    cells = [flop("first", 2, 5, 3, (2, 2)), lut("far", 3, 4, (12, 2)), flop("second", 2, 4, 5, (2, 2))]
+    path = write("lpf", cells, {"clk": 2, "q": 3, "f": 4, "back": 5})
+    lpf = OUT / "clock.lpf"
+    lpf.write_text('FREQUENCY NET "clk" 400 MHZ;\n')
+    result = estimate(path, "--lpf", str(lpf))
+    assert result.returncode == 0, result.stderr
+    assert "1 endpoints over 2.50 ns" in result.stdout
+    lpf.write_text('FREQUENCY NET "other" 400 MHZ;\n')
+    result = estimate(path, "--lpf", str(lpf))
+    assert "no FREQUENCY for clk" in result.stdout
+    lpf.write_text("\n")
+    result = estimate(path, "--lpf", str(lpf))
+    assert result.returncode != 0
