@@ -109,11 +109,12 @@ The table lists every module of the built design that instantiates
      - both sides
      - ``mark_fifo``
    * - capture restart flag, queue count, block pointers, block in progress,
-       gap list
+       gap list, the registered block decision flags and block request
      - dsp, sdram
      - ``capture_store``
-   * - controller state, wait and beat counters, refresh counter and owed
-       refreshes, block state
+   * - one-hot controller state, its down-counter and the timer load and
+       command registered a cycle ahead, refresh counter and owed refreshes,
+       block state and block accept
      - sdram
      - ``sdram_ctrl``
    * - FIFO pointers, handshake toggles and held words, hold and
@@ -148,8 +149,10 @@ voter):
 The synchronizer chains are placed in the copy regions and checked there
 like the ``copyK`` cells.
 
-Handshake crossings hold their word in a ``tmr_reg``, except those that
-carry datagram contents or status samples:
+Handshake crossings hold their word in a ``tmr_reg`` on the source side and
+again in a destination word register, a ``tmr_reg`` as well, except those
+that carry datagram contents or status samples, which keep one copy on each
+side:
 
 ======================= ===== ============== ======================================
 Crossing                Bits  Domains        Held word
@@ -358,7 +361,7 @@ which reads at 4.
      - 512 x 34
      - (41,34)
      - 2
-     - 3
+     - 4
      - 120 to 100 MHz
    * - capture crossing, SDRAM to transmit
      - ``eth_stream_source``, ``mark_fifo``

@@ -248,9 +248,15 @@ Not covered
 -----------
 
 - Upsets in the synthesized netlist. Every campaign runs on the RTL.
-- The synchronizer chains of ``reset_sync_tmr`` and ``sync_level_tmr`` in the
-  top-level campaign. They are not ``tmr_copy`` instances, and their upsets
-  are covered only by the primitive testbench (``tests/unit/common``).
+- The synchronizer chains of ``reset_sync_tmr`` and ``sync_level_tmr`` and
+  the chains of the ``reset_stage`` tree in the top-level campaign. They are
+  not ``tmr_copy`` instances, and their upsets are covered only by the
+  primitive testbenches (``tests/unit/common``).
+- The single flip-flops added in front of block RAMs and in the capture,
+  Ethernet and ECC scrub logic to shorten paths (write registers of the FFT
+  delay lines and FIR histories, the capture tap source and frame slip, the
+  parser's input stage, the scrub state). By design an upset there costs one
+  word or one sample at most, but no campaign flips them.
 - Effects that the top-level testbench does not observe. The SDRAM pins are
   left open, and the ADC serial port, MDIO and LEDs are not recorded, so
   upsets in the SDRAM controller and in those ports show only through the
