@@ -44,10 +44,18 @@ Port            Dir   Width Function
 ``rst``         out   1     majority of ``rst_p``, for unprotected logic
 =============== ===== ===== ====================================================
 
-Every unit instance takes each of its resets from a stage of its own, one
-stage per unit and clock domain. A reset net therefore stays inside one unit,
-and the reset nets that run between units go from flip-flop to flip-flop with
-no logic between them. The exceptions are the resets that enter another
+Every unit instance takes its voted reset (``rst``) from a stage of its own,
+one stage per unit and clock domain. The copy resets (``rst_p``) of the
+protected registers come from one shared stage per domain (``copy_reset`` in
+``dsp_core``, ``ctl_copy_reset``, ``dsp_copy_reset``, ``eth_rx_copy_reset``,
+``eth_tx_copy_reset`` and ``sdram_copy_reset`` in ``pna_top``) with the same
+number of levels. Per-unit copy resets gave every small unit's copies a
+control set of their own (341 clock and LSR sets instead of 184), and
+nextpnr's heap legalizer then found no legal place for them. A voted reset
+net therefore stays inside one unit, the copy reset nets go from flip-flop
+to flip-flop with no logic between them, and the capture domains keep one
+stage per unit for both, because their copies are placed by the pre-place
+script. The exceptions are the resets that enter another
 domain, which pass a voter on their way to a synchronizer. Stages are instantiated in ``pna_top`` for the top-level
 units, and in ``dsp_core`` for each DSP unit and for the core's own
 registers. The voted outputs ``rst_ctl`` and ``rst_dsp`` of the control and DSP

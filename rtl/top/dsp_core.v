@@ -46,11 +46,17 @@ module dsp_core #(
     output wire [21:0]  ecc_uncorrectable
 );
 
+    // the copies of every unit in a domain share one stage, so that the copies of a small unit
+    // need no logic tiles of their own reset; the stage count matches the units' own stages
+    wire [2:0] copy_rst_p;
+    reset_stage copy_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(copy_rst_p), .rst());
+
     // reset of the core's own registers
     wire [2:0] core_rst_p;
     wire       core_rst;
 
-    reset_stage core_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(core_rst_p), .rst(core_rst));
+    reset_stage core_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(core_rst));
+    assign core_rst_p = copy_rst_p;
 
     // sample strobe and a restart aligned to it
     // The chain does not restart at reset. The down-converters stay quiet until the sequencer's
@@ -64,7 +70,7 @@ module dsp_core #(
     tmr_reg #(.WIDTH(1), .INIT(1'b0)) restart_pending_reg (
         .clk(clk), .rst_p(core_rst_p), .en(cmd_restart | stb), .d(cmd_restart), .q(restart_pending));
 
-    reset_stage strobe_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(strobe_rst_p), .rst());
+    assign strobe_rst_p = copy_rst_p;
 
     strobe_gen strobe_source (.clk_dsp(clk), .rst_dsp_p(strobe_rst_p), .restart(1'b0), .stb(stb));
 
@@ -89,7 +95,8 @@ module dsp_core #(
             wire [2:0]  down_rst_p;
             wire        down_rst;
 
-            reset_stage down_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(down_rst_p), .rst(down_rst));
+            reset_stage down_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(down_rst));
+            assign down_rst_p = copy_rst_p;
 
             ddc #(.DITHER_SEED(SEED)) down (
                 .clk(clk), .rst(down_rst), .rst_p(down_rst_p),
@@ -109,7 +116,8 @@ module dsp_core #(
     wire [2:0]   vector_rst_p;
     wire         vector_rst;
 
-    reset_stage vector_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(vector_rst_p), .rst(vector_rst));
+    reset_stage vector_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(vector_rst));
+    assign vector_rst_p = copy_rst_p;
 
     cordic_quad vector (
         .clk(clk), .rst(vector_rst), .rst_p(vector_rst_p),
@@ -144,7 +152,8 @@ module dsp_core #(
             wire [2:0]  unit_rst_p;
             wire        unit_rst;
 
-            reset_stage unit_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(unit_rst_p), .rst(unit_rst));
+            reset_stage unit_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(unit_rst));
+            assign unit_rst_p = copy_rst_p;
 
             align unit (
                 .clk(clk), .rst(unit_rst), .rst_p(unit_rst_p),
@@ -231,7 +240,8 @@ module dsp_core #(
     wire [2:0] scheduler_rst_p;
     wire       scheduler_rst;
 
-    reset_stage scheduler_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(scheduler_rst_p), .rst(scheduler_rst));
+    reset_stage scheduler_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(scheduler_rst));
+    assign scheduler_rst_p = copy_rst_p;
 
     frame_sched scheduler (
         .clk(clk), .rst(scheduler_rst), .rst_p(scheduler_rst_p), .restart(decim_restart),
@@ -258,7 +268,8 @@ module dsp_core #(
     wire [2:0]  transform_rst_p;
     wire        transform_rst;
 
-    reset_stage transform_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(transform_rst_p), .rst(transform_rst));
+    reset_stage transform_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(transform_rst));
+    assign transform_rst_p = copy_rst_p;
 
     fft_shared transform (
         .clk(clk), .rst(transform_rst), .rst_p(transform_rst_p),
@@ -283,7 +294,8 @@ module dsp_core #(
     wire [2:0]  accumulator_rst_p;
     wire        accumulator_rst;
 
-    reset_stage accumulator_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(accumulator_rst_p), .rst(accumulator_rst));
+    reset_stage accumulator_reset (.clk(clk), .rst_in_p(rst_p), .rst_p(), .rst(accumulator_rst));
+    assign accumulator_rst_p = copy_rst_p;
 
     accum accumulator (
         .clk(clk), .rst(accumulator_rst), .rst_p(accumulator_rst_p),

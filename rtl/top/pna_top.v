@@ -71,8 +71,8 @@ module pna_top (
     wire [3:0] clk_cap = {adc3_dco, adc2_dco, adc1_dco, adc0_dco};
 
     // resets, one triplicated synchronizer per domain
-    // The synchronizers feed reset stages only. Every unit takes its resets from stages of its
-    // own, so no reset net spans more than one unit. Every consumer of a domain sees the same
+    // The synchronizers feed reset stages only. Every unit takes its voted reset from a stage of
+    // its own, so no reset that passes through logic spans more than one unit. Every consumer of a domain sees the same
     // number of stages, two in the dsp domain, whose units cover most of the die, and one in the
     // others. The voted rst_ctl and rst_dsp drive no logic and are kept for the testbenches.
     wire [2:0] rst_ctl_p, rst_dsp_p, rst_eth_tx_p, rst_eth_rx_p, rst_sdram_p;
@@ -88,6 +88,19 @@ module pna_top (
     reset_sync_tmr eth_tx_reset (.clk(clk_eth_tx), .rst_async(~eth_locked), .rst_p(rst_eth_tx_p), .rst());
     reset_sync_tmr eth_rx_reset (.clk(clk_eth_rx), .rst_async(~eth_locked), .rst_p(rst_eth_rx_p), .rst());
     reset_sync_tmr sdram_reset (.clk(clk_sdram), .rst_async(~eth_locked), .rst_p(rst_sdram_p), .rst());
+
+    // the copies of every unit in a domain share one stage, so that the copies of a small unit
+    // need no logic tiles of their own reset; the stage count matches the units' own stages
+    wire [2:0] ctl_copy_rst_p;
+    reset_stage ctl_copy_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(ctl_copy_rst_p), .rst());
+    wire [2:0] dsp_copy_rst_p;
+    reset_stage #(.DEPTH(2)) dsp_copy_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(dsp_copy_rst_p), .rst());
+    wire [2:0] eth_rx_copy_rst_p;
+    reset_stage eth_rx_copy_reset (.clk(clk_eth_rx), .rst_in_p(rst_eth_rx_p), .rst_p(eth_rx_copy_rst_p), .rst());
+    wire [2:0] eth_tx_copy_rst_p;
+    reset_stage eth_tx_copy_reset (.clk(clk_eth_tx), .rst_in_p(rst_eth_tx_p), .rst_p(eth_tx_copy_rst_p), .rst());
+    wire [2:0] sdram_copy_rst_p;
+    reset_stage sdram_copy_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(sdram_copy_rst_p), .rst());
 
     // the control reset holds the dsp and capture domains
     reset_stage dsp_hold_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(), .rst(dsp_hold));
@@ -126,7 +139,7 @@ module pna_top (
 
     wire [2:0] supervisor_rst_p;
 
-    reset_stage supervisor_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(supervisor_rst_p), .rst());
+    assign supervisor_rst_p = ctl_copy_rst_p;
 
     clock_supervisor supervisor (
         .clk(clk_ctl), .rst_p(supervisor_rst_p),
@@ -142,9 +155,8 @@ module pna_top (
     wire restart_dsp;
     wire [2:0] restart_ctl_rst_p, restart_dsp_rst_p;
 
-    reset_stage restart_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(restart_ctl_rst_p), .rst());
-    reset_stage #(.DEPTH(2)) restart_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(restart_dsp_rst_p),
-                                                .rst());
+    assign restart_ctl_rst_p = ctl_copy_rst_p;
+    assign restart_dsp_rst_p = dsp_copy_rst_p;
 
     cdc_handshake #(.WIDTH(1)) restart_crossing (
         .src_clk(clk_ctl), .src_rst_p(restart_ctl_rst_p), .src_valid(supervisor_restart), .src_ready(restart_ready),
@@ -160,7 +172,7 @@ module pna_top (
     wire       host_pending, sequence_busy;
     wire [2:0] sequencer_rst_p;
 
-    reset_stage #(.DEPTH(2)) sequencer_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(sequencer_rst_p), .rst());
+    assign sequencer_rst_p = dsp_copy_rst_p;
 
     restart_control sequencer (
         .clk(clk_dsp), .rst_p(sequencer_rst_p),
@@ -213,10 +225,10 @@ module pna_top (
     wire [2:0]   control_ctl_rst_p, control_dsp_rst_p;
     wire         control_ctl_rst;
 
-    reset_stage control_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(control_ctl_rst_p),
+    reset_stage control_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(),
                                    .rst(control_ctl_rst));
-    reset_stage #(.DEPTH(2)) control_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(control_dsp_rst_p),
-                                                .rst());
+    assign control_ctl_rst_p = ctl_copy_rst_p;
+    assign control_dsp_rst_p = dsp_copy_rst_p;
 
     ctl_domain control (
         .clk_ctl(clk_ctl), .rst_ctl_p(control_ctl_rst_p), .rst_ctl(control_ctl_rst),
@@ -295,18 +307,18 @@ module pna_top (
             wire       unit_cap_rst, unit_dsp_rst;
             wire [2:0] count_rst_p;
 
-            reset_stage #(.DEPTH(2)) reload_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(reload_dsp_rst_p),
-                                                       .rst());
+            assign reload_dsp_rst_p = dsp_copy_rst_p;
             reset_stage reload_cap_reset (.clk(clk_cap[adc]), .rst_in_p(rst_cap_p[adc]), .rst_p(reload_cap_rst_p),
                                           .rst());
-            reset_stage commands_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(commands_ctl_rst_p), .rst());
+            assign commands_ctl_rst_p = ctl_copy_rst_p;
             reset_stage commands_cap_reset (.clk(clk_cap[adc]), .rst_in_p(rst_cap_p[adc]), .rst_p(commands_cap_rst_p),
                                             .rst());
             reset_stage unit_cap_reset (.clk(clk_cap[adc]), .rst_in_p(rst_cap_p[adc]), .rst_p(unit_cap_rst_p),
                                         .rst(unit_cap_rst));
-            reset_stage #(.DEPTH(2)) unit_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(unit_dsp_rst_p),
+            reset_stage #(.DEPTH(2)) unit_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(),
                                                      .rst(unit_dsp_rst));
-            reset_stage count_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(count_rst_p), .rst());
+            assign unit_dsp_rst_p = dsp_copy_rst_p;
+            assign count_rst_p = ctl_copy_rst_p;
 
             cdc_handshake #(.WIDTH(1)) reload_crossing (
                 .src_clk(clk_dsp), .src_rst_p(reload_dsp_rst_p), .src_valid(reload_now),
@@ -383,10 +395,9 @@ module pna_top (
     // dsp status and capture buffer state towards the register file
     wire [2:0] status_dsp_rst_p, status_ctl_rst_p, align_events_rst_p;
 
-    reset_stage #(.DEPTH(2)) status_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(status_dsp_rst_p), .rst());
-    reset_stage status_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(status_ctl_rst_p), .rst());
-    reset_stage #(.DEPTH(2)) align_events_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(align_events_rst_p),
-                                                 .rst());
+    assign status_dsp_rst_p = dsp_copy_rst_p;
+    assign status_ctl_rst_p = ctl_copy_rst_p;
+    assign align_events_rst_p = dsp_copy_rst_p;
 
     status_link #(.WIDTH(72)) dsp_status_link (
         .src_clk(clk_dsp), .src_rst_p(status_dsp_rst_p), .src_data({snapshot, dsp_status, lane_align}),
@@ -407,7 +418,7 @@ module pna_top (
     genvar bank;
     generate
         for (bank = 0; bank < 6; bank = bank + 1) begin : counts_reset
-            reset_stage stage (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(counts_rst_p[bank]), .rst());
+            assign counts_rst_p[bank] = ctl_copy_rst_p;
         end
     endgenerate
 
@@ -452,16 +463,17 @@ module pna_top (
     wire [2:0]  ethernet_rx_rst_p, ethernet_tx_rst_p, ethernet_ctl_rst_p, ethernet_dsp_rst_p, ethernet_sdram_rst_p;
     wire        ethernet_rx_rst, ethernet_tx_rst, ethernet_ctl_rst;
 
-    reset_stage ethernet_rx_reset (.clk(clk_eth_rx), .rst_in_p(rst_eth_rx_p), .rst_p(ethernet_rx_rst_p),
+    reset_stage ethernet_rx_reset (.clk(clk_eth_rx), .rst_in_p(rst_eth_rx_p), .rst_p(),
                                    .rst(ethernet_rx_rst));
-    reset_stage ethernet_tx_reset (.clk(clk_eth_tx), .rst_in_p(rst_eth_tx_p), .rst_p(ethernet_tx_rst_p),
+    assign ethernet_rx_rst_p = eth_rx_copy_rst_p;
+    reset_stage ethernet_tx_reset (.clk(clk_eth_tx), .rst_in_p(rst_eth_tx_p), .rst_p(),
                                    .rst(ethernet_tx_rst));
-    reset_stage ethernet_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(ethernet_ctl_rst_p),
+    assign ethernet_tx_rst_p = eth_tx_copy_rst_p;
+    reset_stage ethernet_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(),
                                     .rst(ethernet_ctl_rst));
-    reset_stage #(.DEPTH(2)) ethernet_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(ethernet_dsp_rst_p),
-                                                 .rst());
-    reset_stage ethernet_sdram_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(ethernet_sdram_rst_p),
-                                      .rst());
+    assign ethernet_ctl_rst_p = ctl_copy_rst_p;
+    assign ethernet_dsp_rst_p = dsp_copy_rst_p;
+    assign ethernet_sdram_rst_p = sdram_copy_rst_p;
 
     eth_core ethernet (
         .clk_rx(clk_eth_rx), .rst_rx_p(ethernet_rx_rst_p), .rst_rx(ethernet_rx_rst),
@@ -482,9 +494,8 @@ module pna_top (
 
     wire [2:0] eth_status_rx_rst_p, eth_status_ctl_rst_p;
 
-    reset_stage eth_status_rx_reset (.clk(clk_eth_rx), .rst_in_p(rst_eth_rx_p), .rst_p(eth_status_rx_rst_p),
-                                     .rst());
-    reset_stage eth_status_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(eth_status_ctl_rst_p), .rst());
+    assign eth_status_rx_rst_p = eth_rx_copy_rst_p;
+    assign eth_status_ctl_rst_p = ctl_copy_rst_p;
 
     status_link #(.WIDTH(32)) eth_status_link (
         .src_clk(clk_eth_rx), .src_rst_p(eth_status_rx_rst_p), .src_data({frames_bad, frames_good}),
@@ -506,10 +517,12 @@ module pna_top (
     wire [2:0]  store_dsp_rst_p, store_sdram_rst_p;
     wire        store_dsp_rst, store_sdram_rst;
 
-    reset_stage #(.DEPTH(2)) store_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(store_dsp_rst_p),
+    reset_stage #(.DEPTH(2)) store_dsp_reset (.clk(clk_dsp), .rst_in_p(rst_dsp_p), .rst_p(),
                                               .rst(store_dsp_rst));
-    reset_stage store_sdram_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(store_sdram_rst_p),
+    assign store_dsp_rst_p = dsp_copy_rst_p;
+    reset_stage store_sdram_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(),
                                    .rst(store_sdram_rst));
+    assign store_sdram_rst_p = sdram_copy_rst_p;
 
     capture_store store (
         .clk_dsp(clk_dsp), .rst_dsp_p(store_dsp_rst_p), .rst_dsp(store_dsp_rst),
@@ -524,9 +537,8 @@ module pna_top (
 
     wire [2:0] sdram_status_sdram_rst_p, sdram_status_ctl_rst_p;
 
-    reset_stage sdram_status_sdram_reset (.clk(clk_sdram), .rst_in_p(rst_sdram_p), .rst_p(sdram_status_sdram_rst_p),
-                                          .rst());
-    reset_stage sdram_status_ctl_reset (.clk(clk_ctl), .rst_in_p(rst_ctl_p), .rst_p(sdram_status_ctl_rst_p), .rst());
+    assign sdram_status_sdram_rst_p = sdram_copy_rst_p;
+    assign sdram_status_ctl_rst_p = ctl_copy_rst_p;
 
     status_link #(.WIDTH(48)) sdram_status_link (
         .src_clk(clk_sdram), .src_rst_p(sdram_status_sdram_rst_p), .src_data({gaps, read_block, write_block}),
