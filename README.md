@@ -48,13 +48,13 @@ Figures name the commit or run record they come from.
 | Bit-exact model of every unit and the whole chain | written; every unit's RTL matches it bit for bit in its own testbench |
 | Model statistics (`runs/model_statistics.md`, `runs/model_statistics.txt`, 1c1adfa) | 69 of 74 rows met: source rejection 73.2 dB worst (target 60 dB), DUT recovery within 0.20 dB in bands 0 to 2, carriers without phase jumps, half-cycle offsets unchanged, frames contiguous, processing noise 37.1 dB or more under the floor in every band, DDC and CORDIC noise 24.2 and 22.6 dB under it (target 20 dB); band 3 recovery and band 3 noise at 20 and 40 dB not shown |
 | Delay-loop study (`runs/align_study.md`) | 60 dB met at fractions 0, 1/4, 1/2 and ratios 1, 1/5, 1/64 from 114 Hz to 1 MHz (worst 70.1 dB); DUT within 0.51 dB from 1 kHz to 1 MHz |
-| Units out of context at 160 MHz | met: DDC 181.0 (seeds 1 to 6, 3c51803), four-channel CORDIC 178.1 (a88a3ff), alignment 167.2 (seeds 1 to 3), band decimation 170.7, 165.6 and 174.0 (seeds 1 to 3, 6c3ddd1), capture 171.6, 172.4 and 160.6 (seeds 1 to 3, 634df46), frame scheduler with two passes 164.6 (seed 1, 57d327a), management port 172.9 (its clock is 40 MHz); Ethernet at 782d032: `clk_dsp` 205.2, 193.8 and 190.1, `clk_sdram` 176.1, 167.0 and 149.4 against 133, `clk_ctl` met; missed: shared FFT 156.8 and 158.9 on seeds 1 and 3 (168.6 on seed 2, ad0dad0), accumulators 145.9, 145.5 and 139.7 (b6ba1f5, heap placer), Ethernet `clk_eth_tx` 148.9, 148.9 and 153.4 against 166 and `clk_eth_rx` 157.2 on seed 1 (170.2 and 175.0 on seeds 2 and 3), SECDED RAM at latency 3 130.7 (latency 4 190.6), register file 108.7 (59d514d; its clock is 40 MHz) |
-| Whole-design synthesis (`runs/whole_design_pnr.md`, f4c2fc3) | 46,115 LUT4, 7,761 CCU2C, 776 LUT RAM, 62,835 FF, 171 EBR, 89 MULT18X18D; 70,025 of 83,640 logic cells (83%) and 62,835 flip-flops (75%) after packing; the flip-flops' control sets need 7,963 of 10,455 logic tiles (76.2%, `scripts/control_sets.py`); synchronous resets of nets under 16 flip-flops are built into LUTs (658 flip-flops on 197 nets); every crossing endpoint synchronized (`scripts/cdc_check.py`) |
-| Whole-design place and route (`runs/whole_design_pnr.md`) | not reached: the first placement pass of the two-pass flow completes (d9df261, heap placer 1,576 to 1,722 s and refinement about 1,070 s on seeds 1 and 101), but its routing and the second pass did not finish; the placer estimates `clk_dsp` at 44.0 MHz against 120; no routed Fmax, hold figure, placement picture or bitstream exists |
+| Units out of context at 160 MHz (seeds 1 to 3 unless named) | met: DDC 171.0, 173.1 and 179.0 (8879326), four-channel CORDIC 178.1 (a88a3ff), alignment 176.2, 168.1 and 174.8 (8879326), band decimation 174.0, 171.9 and 169.2 (8879326), shared FFT 164.4, 164.5 and 161.0 (8879326), capture 183.3, 178.1 and 183.5 (5ac27b6), SDRAM store and controller 176.2, 175.2 and 180.0 against 133 (12677ad), frame scheduler with two passes 164.6 (seed 1, 57d327a), management port 172.9 (its clock is 40 MHz); Ethernet at a99efb0: `clk_eth_rx` 183.9, 190.0 and 180.7 against 166, `clk_dsp` 214.2, 208.9 and 199.1, `clk_sdram` 168.8, 163.2 and 178.9 against 133, `clk_ctl` met; missed: accumulators 144.7, 146.0 and 152.4 (8879326), Ethernet `clk_eth_tx` 157.9, 152.2 and 159.2 against 166 (a99efb0), SECDED RAM at latency 3 126.4 (latency 4 194.7, seed 1, f3aa39e), register file 108.7 (59d514d; its clock is 40 MHz) |
+| Whole-design synthesis (494b38b) | 47,088 LUT4, 7,609 CCU2C, 776 LUT RAM, 66,841 FF, 171 EBR, 89 MULT18X18D; the flip-flops' control sets need 8,498 of 10,455 logic tiles (81.3%, `scripts/control_sets.py`; 7,963 or 76.2% at f4c2fc3); synchronous resets of nets under 16 flip-flops are built into LUTs (750 flip-flops on 211 nets); all 3,196 crossing endpoints synchronized (`scripts/cdc_check.py`) |
+| Whole-design place and route (`runs/whole_design_pnr.md`, `runs/whole_design_paths.md`) | not reached: on the dd95532 netlist both placement passes complete on every seed tried (first pass 2,708 to 2,881 s, second pass with every copy in its stripe about 24 minutes) and the placement is drawn in `runs/whole_design_first_pass.png`, but router2 stalls at 107,000 to 134,000 overused wires after four iterations; the placer estimates `clk_dsp` at 41.2 to 46.2 MHz against 120, and `scripts/path_estimate.py` traced the limiting paths to the voted reset, deep logic at protected copies and voters serving two clocks; the fixes merged since (494b38b) need 81.3% of the logic tiles for their control sets and the first pass no longer legalizes, so no placement, routed Fmax, hold figure or bitstream of the fixed design exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
-| Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at f4c2fc3 the netlist check finds all three copies of 699 protected registers (4,901 bits per copy) and 128 triplicated synchronizer groups; the campaign was not rerun after the shared FFT and later changes, and the RTL-level copy comparison of the control domain covers 699 copies (d37ba67) |
-| CI (`.ci/run` on a clean export of f5406d3, later commits change documents only) | 659 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 16 minutes, whole-design synthesis, packing and the three-copy netlist check included |
-| Top-level testbench (`tests/top/test_top_short.py`) | every check passes (CI at 044d63a): ADC lanes bit by bit with skew and drift, registers over Ethernet including a read sent as the control reset ends, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers; the slow three-frame case passed at a6bb6a4 and was not rerun after the last crossing changes |
+| Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at 494b38b the netlist check finds all three copies of 888 protected registers (5,736 bits per copy) and 178 triplicated synchronizer groups; the top-level campaign was not rerun after the shared FFT and later changes (four of its runs passed on the reset tree, 6649329), and the reset stages and the single flip-flops added to shorten paths are not flipped by any campaign |
+| CI (`.ci/run` on a clean export of 494b38b) | 691 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 15 minutes, whole-design synthesis, packing and the three-copy netlist check included |
+| Top-level testbench (`tests/top/test_top_short.py`) | every check passes (CI at 494b38b): ADC lanes bit by bit with skew and drift, registers over Ethernet including a read sent as the control reset ends, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers; the slow three-frame case passed at a6bb6a4 and was not rerun after the crossing, reset and unit reworks |
 | Four-state check (`tests/top/test_four_state.py`, Icarus) | met: all 40 control outputs known 2,000 control cycles after the control reset, with carrier-check samples required in the window (d40805a) |
 | Independent unit testbenches (`tests/independent/`, written from the specification) | CORDIC, accumulators, capture, shared FFT, frame flags and management port; one disagreement left, the management port's cut read (known issue 8) |
 
@@ -63,38 +63,32 @@ Figures name the commit or run record they come from.
 Each stays until it is fixed; no target has been eased.
 
 1. The whole design has not been placed and routed, so no whole-design Fmax,
-   hold figure, placement picture or bitstream exists
-   (`runs/whole_design_pnr.md`). The cause is nextpnr-ecp5's legalizer, which
-   gives the eight flip-flops of a tile one clock and one LSR net but places
-   them without regard to control sets: it placed the same few hundred
-   flip-flops of small control sets and small clock domains again and again.
-   Synchronous resets of small nets are now built into LUTs, and the
-   pre-place script places the copies and the own flip-flops of the capture,
-   SDRAM and Ethernet domains in tiles of their own beside their pins; with
-   that the heap placer's passes end (all 17 in 19 minutes on the 819f15f
-   netlist with the other copies in stripe regions). Region constraints then
-   make nextpnr's annealing refinement crawl (no fifth iteration in
-   78 minutes), so `flow/pnr.sh` now places in two passes and the script puts
-   every copy into its stripe beside its first-pass location. With that flow
-   (d9df261) the first placement pass completes (heap placer 1,576 to
-   1,722 s, refinement about 1,070 s, seeds 1 and 101); routing that
-   placement had 117,023 to 122,021 overused wires after two router
-   iterations of about 4 minutes when stopped, and the second pass, the
-   routing and the region check have not run. The placer's own estimate
-   after the first pass is 44.0 MHz for `clk_dsp` against 120, 58 to 78 MHz
-   for the Ethernet, SDRAM and capture clocks, and 46.6 MHz for `clk_ctl`
-   against 40; the limiting paths were not analysed.
-2. Out-of-context misses at 160 MHz: the shared FFT 156.8 and 158.9 MHz on
-   seeds 1 and 3 (position counters of two butterfly stages); the
-   accumulators 145.9, 145.5 and 139.7 MHz (b6ba1f5), limited by control
-   chains of four to six LUTs (swap and take decisions, the scrub write-back
-   decision, the count step) and by EBR outputs that the placer spreads over
-   the die; the Ethernet transmit clock 148.9 to 153.4 MHz against 166 (the
-   framer sequencer into the header loads, the spectrum source's fill state)
-   and the receive clock 157.2 MHz on seed 1 (the parser's byte index); the
-   register file 108.7 MHz (address decode; it runs at 40 MHz). The capture
-   unit meets 160 MHz on seed 3 by 0.6 MHz, and one of four repeats of that
-   seed gave 164.4 MHz, so nextpnr is not repeatable for a fixed seed.
+   hold figure or bitstream exists (`runs/whole_design_pnr.md`,
+   `runs/whole_design_paths.md`). On the dd95532 netlist the two-pass flow
+   places the whole design with every copy in its stripe, but router2 stalls
+   at 107,000 to 134,000 overused wires of about 1.5 million after four
+   iterations of about 10 minutes, on the final placement and on the first
+   pass's alike; what would let it converge has not been tried. The placer
+   estimated `clk_dsp` at 41.2 to 46.2 MHz against 120, and the path estimate
+   traced the loss to the voted reset crossing the die into logic, 7 to 11
+   LUT levels at protected copies placed 10 to 20 rows apart, and voters
+   serving two clocks. The fixes merged for these (reset tree, capture, ECC
+   scrubber, SDRAM store, crossings, Ethernet, DSP units; 269b543 to 494b38b)
+   add 4,006 flip-flops and raise the tiles the control sets need from 76.2%
+   to 81.3%, and the heap placer's first legalization of the fixed design
+   either finds no legal place for a flip-flop (22fb9e0) or churns on the
+   control reset's synchronizer chains and the first aligner's flip-flops
+   (494b38b), so the fixes' effect on the whole-design paths is not measured.
+2. Out-of-context misses at 160 MHz: the accumulators 144.7, 146.0 and
+   152.4 MHz (8879326), limited by the readout state, a multiplier operand
+   route and the ECC wrapper's write enable, with the commit and frame
+   registers' copies still 5 LUT levels deep and the saturating count and the
+   readout loop 6; the Ethernet transmit clock 157.9, 152.2 and 159.2 MHz
+   against 166 (a99efb0; the sent crossing, the spectrum source's fill
+   decision, the ring's decoder); the SECDED RAM at read latency 3 126.4 MHz
+   (the block RAM output into the decoder); the register file 108.7 MHz
+   (address decode; it runs at 40 MHz). nextpnr is not repeatable for a fixed
+   seed (one of four repeats of a capture seed differed by 4 MHz).
 3. Relock time: with the ECP5 PLL lock time of 15 ms, assumed and not
    confirmed from the data sheet, the relock takes about 15.1 ms against the
    10 ms requirement.
@@ -159,9 +153,43 @@ Each stays until it is fixed; no target has been eased.
     leftover taps reported for lanes that fail training can differ from
     earlier releases, and no test covers it. Training now takes about
     46,000 capture cycles (0.38 ms).
-17. Crossing primitives (`async_fifo`, `cdc_reset_link`): after a pause a
-    write can find a FIFO full with one word still free, levels lag one cycle
-    more, a reset hold ends one cycle later, and the stream crossings fetch
-    one word in 7 (spectrum) or 8 (capture) cycles instead of 6. The slow
-    three-frame top-level run was not repeated after the last two changes to
-    them.
+17. Crossing primitives (`async_fifo`, `cdc_handshake`, `cdc_reset_link`):
+    a FIFO now reports full with two words free, full and empty react one
+    cycle later, and the stream crossings fetch one word in 7 (spectrum) or 8
+    (capture) cycles instead of 6. The handshake's `src_ready`, `dst_valid`,
+    busy and command outputs can still be high in the first cycle of their
+    own side's reset, which is safe only where the consumer is reset by the
+    same domain reset (not checked for every consumer); a word accepted up to
+    two source cycles after a destination reset is seen, or shown in the
+    first cycle of that reset, is lost; a push of all 27 DSP shadows takes
+    108 control cycles instead of 81 (measured with an uncommitted copy of the
+    control testbench). The slow three-frame top-level run was not repeated
+    after these changes.
+18. Single flip-flops added to shorten paths (write registers in front of the
+    FFT delay lines and FIR histories, the capture tap source and frame slip,
+    the Ethernet parser's input stage and field enables, the framer's
+    checksum term index, the ECC scrub state) and the reset stages are not
+    flipped by any upset campaign; by design an upset there costs one word or
+    one sample.
+19. LUT depths quoted for the reworked units come from per-endpoint counting
+    scripts that are not in the repository, except the capture unit's
+    (`tests/unit/lane/test_capture_depth.py`) and the crossings'
+    (`tests/unit/common/test_crossing_depth.py`); Yosys's `ltp` does not treat
+    `TRELLIS_FF` as a flip-flop and gave no usable figure. Some paths remain
+    over the rule of 4 LUT levels at protected copies: 5 in six SDRAM store
+    groups with area recovery, 6 to 7 in the Ethernet capture fill, framer
+    and parser, 4 in the banked ECC write enable, 5 to 6 in the accumulator,
+    6 in a DDC half-band rounding.
+20. SDRAM store: a read block followed at once by another block has no cycle
+    of slack by a count from the RTL and is not run back to back in the
+    testbench; there is no independent testbench of the store; `out_level`
+    lateness is argued against the Ethernet crossing's spare records, not
+    checked with `eth_core`.
+21. ECC scrubber: the earlier equivalence proof no longer applies and there
+    is no new formal check; the decimator ring does not use the wrapper's
+    `WRITE_REGISTER` yet, because its write registers are shared by three
+    RAMs.
+22. The DSP core's decimator restart (`decim_restart`, from the strobe
+    counter through the armed flag) is still decoded in one cycle and drives
+    both decimators and the scheduler across the die; it was left because
+    registering it moves the residuals' alignment to the restart.

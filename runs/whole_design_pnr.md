@@ -102,3 +102,6 @@ first pass put it) is not known. The placer's estimate above says the design
 is far from closing timing; which paths limit it, and how much of it comes
 from the flip-flops placed beside the pins with their logic pulled after
 them, was not analysed.
+
+The second pass and the routing were run later, and the limiting paths read
+from the placement; the run record of the limiting paths has the figures.
