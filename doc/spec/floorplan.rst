@@ -41,6 +41,13 @@ set as below, before the placer and the router run. A copy flip-flop that the
 packer has joined to a carry chain cannot be placed by the script and keeps a
 region constraint instead.
 
+nextpnr prints critical paths only after routing. ``flow/pnr.sh`` therefore
+also writes ``first_estimate.txt`` from the first pass's placement with
+``scripts/path_estimate.py``, which lists the longest register-to-register
+paths of every clock with nextpnr's distance prediction for the wires and
+counts the endpoints over each clock's period. Its figures are an estimate
+for finding the limiting paths, not a timing result.
+
 Copies of the small clock domains
 ---------------------------------
 
