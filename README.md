@@ -53,7 +53,7 @@ Figures name the commit or run record they come from.
 | Whole-design place and route (`runs/whole_design_pnr.md`, `runs/whole_design_paths.md`) | not reached: on the dd95532 netlist both placement passes complete on every seed tried (first pass 2,708 to 2,881 s, second pass with every copy in its stripe about 24 minutes) and the placement is drawn in `runs/whole_design_first_pass.png`, but router2 stalls at 107,000 to 134,000 overused wires after four iterations; the placer estimates `clk_dsp` at 41.2 to 46.2 MHz against 120, and `scripts/path_estimate.py` traced the limiting paths to the voted reset, deep logic at protected copies and voters serving two clocks; the fixes merged since (494b38b) need 81.3% of the logic tiles for their control sets and the first pass no longer legalizes, so no placement, routed Fmax, hold figure or bitstream of the fixed design exists |
 | Planted faults (`tests/mutations.yaml`) | 7 of 7 caught |
 | Upset injection (`doc/spec/upsets.rst`, 7edb80f) | every copy of all 636 protected registers flipped at 7 moments, and 174 words in all 39 SECDED RAMs and ROMs plus the FIFO words, left every residual, bin, accumulator word and Ethernet byte unchanged; at 494b38b the netlist check finds all three copies of 888 protected registers (5,736 bits per copy) and 178 triplicated synchronizer groups; the top-level campaign was not rerun after the shared FFT and later changes (four of its runs passed on the reset tree, 6649329), and the reset stages and the single flip-flops added to shorten paths are not flipped by any campaign |
-| CI (`.ci/run` on a clean export of 494b38b) | 691 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 15 minutes, whole-design synthesis, packing and the three-copy netlist check included |
+| CI (`.ci/run` on a clean export of ae324c9; later commits change documents only) | 691 passed, 0 failed, 2 known misses (strict expected failures, listed below) in 14 minutes (494b38b, the last RTL change: the same totals in 15 minutes), whole-design synthesis, packing and the three-copy netlist check included |
 | Top-level testbench (`tests/top/test_top_short.py`) | every check passes (CI at 494b38b): ADC lanes bit by bit with skew and drift, registers over Ethernet including a read sent as the control reset ends, every DDC input sample, phase word and residual of both receivers, and the band 0 snapshot and its datagrams bit for bit against the model, with one FFT for both receivers; the slow three-frame case passed at a6bb6a4 and was not rerun after the crossing, reset and unit reworks |
 | Four-state check (`tests/top/test_four_state.py`, Icarus) | met: all 40 control outputs known 2,000 control cycles after the control reset, with carrier-check samples required in the window (d40805a) |
 | Independent unit testbenches (`tests/independent/`, written from the specification) | CORDIC, accumulators, capture, shared FFT, frame flags and management port; one disagreement left, the management port's cut read (known issue 8) |
